@@ -1,0 +1,327 @@
+Sackville-SFG specification
+===========================
+
+Sackville-SFG computes the four pixel-shift subframes of a 1920x1080 DMD from
+the 3840x2160 color fields of a projector. Fields arrive as 32x32-pixel
+windows whose 24x24-pixel cores tile the field (160 x 90 windows). For every
+window an engine builds four 16x16 subframes, one for each one-pixel shift
+offset, and refines them over three iterations. The block returns the 12x12
+DMD positions of each core, so a field yields exactly 1920x1080 positions.
+
+The block holds twelve engines, one in each hardened tile, and a top level
+that steers windows to the engines, sequences their passes and merges their
+results into one output stream. The port-level behaviour, the register ring
+and every case where requests meet on one resource are given in the interface
+specification. This document gives the arithmetic, the engine passes, the
+schedule, the clocks and resets, and the physical plan.
+
+Arithmetic
+----------
+
+Every value is an integer and the reference model matches the RTL bit for
+bit. The rules below are the only rounding points.
+
+Data formats
+~~~~~~~~~~~~
+
+======================= ============================ ===============================
+Quantity                Format                       Range
+======================= ============================ ===============================
+frame pixel ``f``       12-bit unsigned              0 to 4095
+subframe value ``s``    12-bit unsigned, 2 fraction  0 to 4095 (0 to 1023.75)
+residual ``r``          14-bit signed, 2 fraction    -8192 to 8191
+output value ``o``      10-bit unsigned              0 to 1023
+======================= ============================ ===============================
+
+A frame pixel and a subframe value have the same full scale, so the summed
+projection of the four subframes is directly comparable with the frame. The
+residual keeps two more fraction bits than the frame.
+
+Geometry
+~~~~~~~~
+
+Window pixels are ``f(y, x)`` with ``y`` and ``x`` from 0 to 31. Subframe
+``k`` has the shift offset ``dy = k / 2`` and ``dx = k mod 2`` (integer
+division), so subframe 0 is unshifted and subframe 3 is shifted by one pixel
+in both directions. Its DMD positions are ``s_k(i, j)`` with ``i`` and ``j``
+from 0 to 15.
+
+The kernel is ``w(-1) = 1``, ``w(0) = 3``, ``w(1) = 3``, ``w(2) = 1`` and zero
+elsewhere. Position ``(i, j)`` of subframe ``k`` and pixel ``(y, x)`` are
+linked by the weight ``w(y - 2i - dy) * w(x - 2j - dx)``. The weights of one
+position add up to 64, and the weights that reach one pixel from all four
+subframes also add up to 64 away from the window edge.
+
+Pixels outside the window and positions outside 0 to 15 are zero in every
+sum. The core is the pixels 4 to 27 in both directions, which are the DMD
+positions 2 to 13.
+
+Initial subframes
+~~~~~~~~~~~~~~~~~
+
+::
+
+    s_k(i, j) = (sum over t, u in -1..2 of w(t) * w(u) * f(2i + dy + t, 2j + dx + u) + 32) >> 6
+
+The sum is at most 64 x 4095, so the result fits 12 bits without a clamp.
+
+Residual
+~~~~~~~~
+
+::
+
+    p(y, x) = (sum over k, i, j of w(y - 2i - dy) * w(x - 2j - dx) * s_k(i, j) + 8) >> 4
+    r(y, x) = sat14(4 * f(y, x) - p(y, x))
+
+``p`` is the summed projection in units of a quarter pixel (at most 16380).
+``sat14`` limits its argument to -8192 and 8191. The difference reaches
++-16380, so the saturation acts on edges of high contrast.
+
+Back-projection
+~~~~~~~~~~~~~~~
+
+::
+
+    g_k(i, j) = sum over t, u in -1..2 of w(t) * w(u) * r(2i + dy + t, 2j + dx + u)
+    n = 8 + step
+    v = s_k(i, j) + ((g_k(i, j) + 2^(n-1)) >>> n)
+    s_k(i, j) = min(max(v, clamp_lo), clamp_hi)
+
+``g`` fits 20 bits signed. ``>>>`` is an arithmetic shift, so the rounding is
+half up for both signs (-2.5 rounds to -2). With the reset value ``step = 2``
+the gathered residual is scaled by 1/4. The lower limit is applied first, so
+``clamp_hi`` wins where ``clamp_lo`` is larger. The step shift (0 to 7) and
+the clamp limits (12 bits each) come from the register ring and are sampled
+once for each window, when its initial pass starts.
+
+Output
+~~~~~~
+
+::
+
+    o = min((s + 2) >> 2, 1023)
+
+The final subframe value is rounded half up to 10 bits and saturated, so
+1023.5 and above leave as 1023 rather than wrapping to 0.
+
+Iterations
+~~~~~~~~~~
+
+The engine runs the initial pass and then three iterations, each a residual
+pass followed by a back-projection pass. Every pass reads the values that the
+previous pass wrote in full. The output is taken from the third
+back-projection.
+
+Engine passes
+-------------
+
+Each pass streams 256 words of four 16-bit lanes (``PIXELS_PER_CYCLE`` is 4).
+At 3 pixels a cycle a window would take about 2,590 cycles, above the latency
+target, so the parameter is fixed at 4.
+
+===================== =================== ====================== ====================
+Pass                  Reads               Writes                 Unit
+===================== =================== ====================== ====================
+init                  frame 0, frame 1    sub 0                  initializer
+residual 1            frame 0, 1, sub 0   resid                  residual unit
+back-projection 1     resid, sub 0        sub 1                  back-projection unit
+residual 2            frame 0, 1, sub 1   resid                  residual unit
+back-projection 2     resid, sub 1        sub 0                  back-projection unit
+residual 3            frame 0, 1, sub 0   resid                  residual unit
+back-projection 3     resid, sub 0        sub 1, result port     back-projection unit
+===================== =================== ====================== ====================
+
+No bank is read and written in one pass, so a single-port bank never sees
+more than one access a cycle. A pass starts only after the previous pass has
+issued its last write. Back-projection 3 stops after DMD row 13, the last row
+of the core, and sends the core positions to the result port in raster order
+(``i`` then ``j``, both from 2 to 13).
+
+Each unit reads its input a little ahead of the output it writes, because the
+kernel reaches two frame rows or one DMD row ahead. The order of reads and
+writes within a pass is the unit's own choice and is described in the unit
+notes below. Extra pipeline stages are paid seven times in the latency, so
+stages are balanced by retiming under a fixed register count (Retiming
+lecture notes, section "Retiming for Clock Period Minimization") rather than
+by adding stages.
+
+The residual and back-projection units alternate, so each is idle half of the
+time even at full load. Their registers sit behind clock gates that close
+when the unit is idle, so their adder trees see no toggling operands and no
+isolation gates are needed on their paths.
+
+Memories
+--------
+
+Each engine owns five single-port 256x64 banks, placed at the top level beside
+its tile. The macro is ``fakeram_256x64`` (16.72 x 42.0 um, pins on one
+42 um edge on M4) behind the wrapper ``sfg_sram_256x64``. The kit's model of
+that macro ORs a write into the old word, so the wrapper carries its own
+behavioural model for simulation.
+
+============== ============================================= ===============
+Bank           Word (four 16-bit lanes, lane 0 in bits 15:0) Address
+============== ============================================= ===============
+frame 0        pixels ``x = 8b`` to ``8b + 3`` of row ``y``  ``4y + b``
+frame 1        pixels ``x = 8b + 4`` to ``8b + 7`` of row y  ``4y + b``
+sub 0, sub 1   lane ``k`` holds ``s_k(i, j)``                ``16i + j``
+resid          residuals ``x = 4c`` to ``4c + 3`` of row y   ``8y + c``
+============== ============================================= ===============
+
+Pixels and subframe values sit in bits 11:0 of a lane with zeros above.
+Residuals are sign-extended to 16 bits.
+
+Frame banks and the load
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both frame banks are written in the same cycle, the lower half of each input
+beat into frame 0 and the upper half into frame 1. Beat ``n`` of a window is
+written to address ``n``, so a window loads at the full rate of one beat a
+cycle and uses words 0 to 127 of each frame bank.
+
+The requirements ask for two frame banks that ping-pong with the load. A
+single-port 64-bit bank takes four pixels a cycle, so with one window in each
+bank the shared input stream would deliver a window only every 256 cycles.
+Three fields at 120 Hz need one every 205 cycles. Keeping the ping-pong would
+need a rate buffer of about 16 kbit at the top, more than the top's whole
+logic. The two frame banks therefore alternate in time rather than by window.
+The load of the next window overlaps back-projection 3 of the previous one,
+when neither frame bank is read. This is a deliberate departure from the
+requested ping-pong.
+
+Window schedule and latency
+---------------------------
+
+A window is exactly 128 beats. The distributor counts beats and checks
+``s_axis_tlast`` against the count, as the interface specification describes.
+It steers each window to the next enabled engine in round-robin order, and
+reads the enable mask only when it chooses an engine for a first beat. A
+window once started is loaded and processed to the end.
+
+The distributor takes a first beat only when both of the following hold.
+
+* The chosen engine can start its initial pass a fixed number of cycles after
+  the window's last beat. Its previous window must have finished residual 3,
+  which frees the frame banks, and its back-projection 3 must end within 127
+  cycles.
+* At least 32 cycles without a beat have passed since the previous window's
+  last beat, so the last beats of consecutive windows are at least 160 cycles
+  apart even when the engines are idle.
+
+The scheduler starts the initial pass of a window a fixed number of cycles
+after its last beat and issues the following passes at fixed intervals, so
+every window has the same latency whatever the gaps in the input stream.
+
+================================================ =================
+Latency item                                     Cycles (budget)
+================================================ =================
+input register and broadcast to the tile         4 or fewer
+last beat to the start of init                   4 or fewer
+seven passes of 256 words                        1,792
+pipeline of each pass, 24 or fewer               168 or fewer
+back-projection 3 stops after DMD row 13         -32
+merge and output register                        8 or fewer
+total, against the 2,000-cycle target            1,944 or fewer
+================================================ =================
+
+The measured figures are kept in the run records. An engine's next initial
+pass can begin only after its back-projection 3, so the engine period equals
+its processing time, about 1,940 cycles, and twelve engines take one window
+every 162 cycles or so. Three fields at 120 Hz need one every 205 cycles
+(5.18 million windows a second at 1.0625 GHz).
+
+Output merge
+------------
+
+The output is a valid-only stream with no backpressure. Each beat carries one
+DMD position, with the four output values in lanes 0 to 3. Windows leave in
+input order and their 144 positions in raster order.
+
+Back-projection 3 yields 12 core positions in every 16 cycles, so a window's
+output spans about 188 cycles and two windows can overlap by up to 28
+cycles. The merge gives the older window priority and holds the younger
+window's positions in a skid FIFO. In 28 cycles the younger window delivers
+at most 21 positions. After the older window ends, the FIFO drains by one
+position in every four cycles on average and is empty about 84 cycles later,
+long before the younger window's last position, so that position leaves
+without delay and the latency holds. The FIFO has 32 entries. The RTL asserts
+that it never overflows.
+
+Units and levels
+----------------
+
+=========== ============= ====================================================
+Level       Module        Contents
+=========== ============= ====================================================
+tile        ``sfg_tile``  one engine: ``sfg_engine_ctrl`` (pass control, load
+                          path, bank port multiplexing), ``sfg_initializer``,
+                          ``sfg_residual``, ``sfg_backproj`` (including the
+                          result port)
+top         ``sfg_top``   twelve tiles ``u_tile_0`` to ``u_tile_11``, their 60
+                          banks, ``sfg_distributor``, ``sfg_scheduler``,
+                          ``sfg_merge``, ``sfg_ring``
+=========== ============= ====================================================
+
+Wrappers hold every SRAM (``sfg_sram_256x64``), clock gate
+(``sfg_clock_gate``, ASAP7 ``ICGx1``), synchronizer (``sfg_sync``) and reset
+synchronizer (``sfg_reset_sync``). The tile is hardened once and placed
+twelve times. The package ``sfg_pkg`` holds the constants that both levels
+share, such as the pass codes and the pass lengths.
+
+Each unit generates its own bank addresses. A unit drives all of its bank
+request outputs low while it is idle, so the engine controller combines the
+units' requests with an OR and needs no select.
+
+Clocks, resets and modes
+------------------------
+
+=============== =============== =========================================== ==========================
+Clock           Port            Period                                      Domain
+=============== =============== =========================================== ==========================
+``core_clk``    ``core_clk``    941 ps in mode func, 10 ns in mode shift    everything but the ring
+``ring_clk``    ``ring_clk``    10 ns in both modes                         the register ring
+=============== =============== =========================================== ==========================
+
+The two clocks are asynchronous. The ring's settings cross into the core
+domain, and the core's status crosses back, through one four-phase request and
+acknowledge handshake with the data held stable. The ring repeats the
+transfer continuously, so the core always converges on the ring's current
+settings, after either reset too.
+
+Both resets are active low and are synchronized in their own domain, for
+assertion as well as release. Behind the synchronizer the core domain uses
+synchronous resets, because no ASAP7 scan flop has an asynchronous reset.
+The core reset reaches the tiles through a fixed number of register stages.
+``s_axis_tready`` is gated by the synchronized reset, so it falls just after
+a clock edge and before the distributor itself is reset. It rises only after
+the last register stage of the reset path to the tiles has released and the
+first settings transfer after the reset has completed. The interface
+specification gives what each reset alone does and its minimum length.
+
+The modes are ``func`` (the main mode) and ``shift``. In shift mode
+``test_mode`` and ``scan_en`` are 1 and both clocks run at 100 MHz. Scan is
+full. Every flop except synchronizer stages is on a chain, and chains do not
+mix clocks. Clock gates take ``scan_en`` on their test-enable pin, and bank
+chip enables are held off while ``test_mode`` is 1. Each tile has 8 chains and
+the top 16. Top chain 15 holds the ring's flops. The 96 tile chains are spread
+over top chains 0 to 14. Tile chain ``c`` of tile ``t`` has the index
+``m = 8t + c`` and belongs to top chain ``m mod 15``. Along one top chain the
+tile chains follow in increasing ``m``, and the top's own core flops are added
+by the layout flow.
+
+Budgets
+-------
+
+================================================================ =============================================
+Item                                                             Target
+================================================================ =============================================
+window latency, last input beat to last output beat              2,000 cycles at most, equal for every window
+peak throughput with the source always valid                     one window per 166.7 cycles or fewer
+standard-cell power, idle (no input)                             15% of full load at most
+standard-cell power, half rate (one window every 410 cycles)     60% of full load at most
+full load                                                        one window every 205 cycles (4K 120 Hz)
+flops behind clock gates                                         92% or more
+SLVT cells                                                       35% of cells at most
+tile utilization                                                 58% at the start
+static IR drop                                                   3% per rail, 2% top and 1% tile
+================================================================ =============================================
