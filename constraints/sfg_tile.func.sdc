@@ -1,0 +1,13 @@
+# Sackville-SFG engine tile, mode func
+
+set core_period 941.0
+
+# Clock
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+
+# Mode
+# Hold test_mode and scan_en low, because the functional mode neither shifts nor masks the bank enables.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+source [file join [file dirname [info script]] sfg_tile.common.sdc]

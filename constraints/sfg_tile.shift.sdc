@@ -1,0 +1,13 @@
+# Sackville-SFG engine tile, mode shift
+
+set core_period 10000.0
+
+# Clock
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+
+# Mode
+# Hold test_mode and scan_en high, because this mode times the chains while they shift.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+source [file join [file dirname [info script]] sfg_tile.common.sdc]
