@@ -1,0 +1,235 @@
+Timing constraints
+==================
+
+Sackville-SFG is timed at two levels, the engine tile ``sfg_tile`` and the
+top level ``sfg_top``, each in two modes, ``func`` and ``shift``. Every level
+and mode has its own SDC file in ``constraints/``. The mode file creates the
+clocks and sets the case analysis of the mode, and then sources the common
+file of its level, which holds everything that both modes share.
+
+====================================== ==========================================
+File                                   Contents
+====================================== ==========================================
+``constraints/sfg_top.func.sdc``       top clocks and case analysis, mode func
+``constraints/sfg_top.shift.sdc``      top clocks and case analysis, mode shift
+``constraints/sfg_top.common.sdc``     top uncertainty, derates, ports, crossings
+``constraints/sfg_tile.func.sdc``      tile clock and case analysis, mode func
+``constraints/sfg_tile.shift.sdc``     tile clock and case analysis, mode shift
+``constraints/sfg_tile.common.sdc``    tile uncertainty, derates, port budgets
+====================================== ==========================================
+
+A mode file finds its common file in its own folder, so you must keep the three
+files of a level together when you copy them into a run folder. All times are
+in picoseconds and all capacitances in femtofarads, the units of the ASAP7
+libraries. Synthesis, the layout flow and sign-off read the same files, and
+each file uses only commands that OpenSTA accepts.
+
+Port delays are given against the mean clock arrival at the registers, through
+``at_mean_arrival`` from the sign-off helper ``/opt/signoff/sdc.tcl``. Before
+the clock tree is built that is the ideal clock edge. Afterwards the helper
+adds a reference pin, so a budget keeps its meaning whatever the insertion
+delay. Because the helper reads the arrivals that are in force, the port
+delays come after the clocks, the case analysis, the derates, the drivers and
+the loads in every file.
+
+Clocks and modes
+----------------
+
+============ =========== =========== =============================================
+Clock        func        shift       Uncertainty (setup, hold)
+============ =========== =========== =============================================
+``core_clk`` 941 ps      10,000 ps   28 ps, 8 ps
+``ring_clk`` 10,000 ps   10,000 ps   28 ps, 8 ps
+============ =========== =========== =============================================
+
+The tile has ``core_clk`` only. Every cell and net is derated by 5% early and
+late. The bank macro ``fakeram_256x64`` has a typical view only, so its delays
+and its setup and hold checks are derated by 10% instead. Its 50 ps setup and
+hold times then count as 55 ps, and its 218 ps clock-to-output as 196 ps early
+and 240 ps late.
+
+============== ====== ======= =========================================
+Input          func   shift   Reason
+============== ====== ======= =========================================
+``test_mode``  0      1       bank enables are masked only in test
+``scan_en``    0      1       the chains shift only in mode shift
+============== ====== ======= =========================================
+
+Mode shift therefore times the scan paths at 100 MHz with the clock gates
+forced open, and mode func times the functional paths at 1.0625 GHz.
+
+Every input port is driven by ``BUFx4_ASAP7_75t_R`` and every output port is
+loaded with 5 fF, at both levels. The clock ports are included.
+
+Top-level port budgets
+----------------------
+
+The budgets of the top come from the specification. The minimum delays are
+0 ps, so that hold is checked against a neighbour that changes its data right
+at the clock edge.
+
+=============================================== =========== ========== ===========
+Ports                                           Clock       Direction  Maximum
+=============================================== =========== ========== ===========
+``s_axis_tdata``, ``s_axis_tvalid``,            core_clk    in         360 ps
+``s_axis_tlast``
+``s_axis_tready``                               core_clk    out        360 ps
+``out_valid``, ``out_data``, ``out_last``       core_clk    out        380 ps
+``ring_shift``, ``ring_update``, ``ring_in``    ring_clk    in         5,000 ps
+``ring_out``, ``ring_ready``                    ring_clk    out        5,000 ps
+``scan_in[14:0]``, ``scan_en``                  core_clk    in         half period
+``scan_out[14:0]``                              core_clk    out        half period
+``scan_in[15]``                                 ring_clk    in         half period
+``scan_out[15]``                                ring_clk    out        half period
+=============================================== =========== ========== ===========
+
+Chain 15 holds the ring's flops, so its scan ports are timed on ``ring_clk``.
+``test_mode`` is a static input and is held by case analysis in both modes.
+``core_rst_n`` and ``ring_rst_n`` are asynchronous and have no port delay (see
+the exceptions below).
+
+Tile port budgets
+-----------------
+
+Every tile port is registered next to its pin, and each group of ports meets
+either a register of the top across the channel or a bank macro beside the
+tile. The budgets below split the cycle between the two sides. They rest on
+these figures, read from the ASAP7 libraries at the slow corner (SS) unless
+the fast corner (FF) is named:
+
+* ``DFFHQNx1_ASAP7_75t_R`` clock-to-output into 10 fF, 140 ps (58 ps at FF
+  after the early derate), setup 35 ps and hold 9 ps,
+* ``BUFx4_ASAP7_75t_R`` with 100 um of M4 or M5 wire behind it, about 135 ps,
+* the bank's setup, hold and clock-to-output with the 10% derate, as above,
+* the clock of a bank, which the top's tree places about 60 ps ahead of the
+  tile flops that drive its inputs (taken as 45 to 75 ps here),
+* the top's channel registers, which stand within 100 um of the tile pin and
+  are clocked within 30 ps of the tile flops.
+
+The tile's side of each path is short (one buffer and the pin register), so
+the larger share goes to the top.
+
+Channel inputs
+~~~~~~~~~~~~~~
+
+``core_rst``, ``ld_valid``, ``ld_last``, ``ld_data``, ``cmd_valid``,
+``cmd_pass``, ``cfg_step``, ``cfg_clamp_lo`` and ``cfg_clamp_hi`` come from
+registers of the top.
+
+==================================================== ========= =========
+Item                                                 Late      Early
+==================================================== ========= =========
+clock offset of the top register                     +30 ps    -30 ps
+clock-to-output of the top register                  140 ps    58 ps
+repeater and channel wire                            135 ps    0 ps
+5% derate on the wire and repeater                   7 ps      0 ps
+arrival at the tile pin                              312 ps    28 ps
+budget (``set_input_delay``)                         380 ps    20 ps
+==================================================== ========= =========
+
+The tile keeps 941 - 28 - 380 = 533 ps from the pin to its pin register.
+
+Channel outputs
+~~~~~~~~~~~~~~~
+
+``res_valid``, ``res_last`` and ``res_data`` go to the merge registers in the
+channel.
+
+==================================================== ========= =========
+Item                                                 Late      Early
+==================================================== ========= =========
+repeater and channel wire                            135 ps    0 ps
+setup or hold of the merge register                  35 ps     9 ps
+clock offset of the merge register                   30 ps     30 ps
+5% derate on the wire and repeater                   7 ps      0 ps
+time needed after the tile pin                       207 ps    39 ps
+budget (``set_output_delay``)                        380 ps    -40 ps
+==================================================== ========= =========
+
+The tile keeps 533 ps from its pin register to the pin, against about 240 ps
+for a clock-to-output and an output buffer.
+
+Bank requests
+~~~~~~~~~~~~~
+
+``BANK_ce``, ``BANK_we``, ``BANK_addr`` and ``BANK_wdata`` of the five banks
+(``frame0``, ``frame1``, ``sub0``, ``sub1``, ``resid``) drive the bank's
+inputs a few micrometres away on M4. The bank is clocked ahead of the tile,
+so it captures early and holds early.
+
+==================================================== ========= =========
+Item                                                 Setup     Hold
+==================================================== ========= =========
+bank clock ahead of the tile flops                   75 ps     45 ps
+bank setup or hold time, derated                     55 ps     55 ps
+wire between the pins                                5 ps      0 ps
+budget (``set_output_delay``)                        140 ps    -10 ps
+==================================================== ========= =========
+
+The hold budget of -10 ps means that the data must not change within 10 ps
+after the tile's clock edge, which any register meets without delay cells.
+
+Bank read data
+~~~~~~~~~~~~~~
+
+``BANK_rdata`` comes from the bank's output.
+
+==================================================== ========= =========
+Item                                                 Late      Early
+==================================================== ========= =========
+bank clock ahead of the tile flops                   -45 ps    -75 ps
+bank clock-to-output, derated                        240 ps    196 ps
+wire between the pins                                5 ps      0 ps
+arrival at the tile pin                              200 ps    121 ps
+budget (``set_input_delay``)                         210 ps    120 ps
+==================================================== ========= =========
+
+Scan ports
+~~~~~~~~~~
+
+``scan_in``, ``scan_out`` and ``scan_en`` take half of the period, as at the
+top, with a minimum of 0 ps. In mode func this is 470.5 ps. The chains link
+tiles to each other and to the top, so each side gets one half.
+
+The same budgets stand in ``signoff/sfg_tile.toml``, where sign-off holds the
+SDC to them.
+
+Exceptions
+----------
+
+Every exception has its reason in a comment right above it in the SDC. None is
+a full false path or a clock group, because those would leave a crossing with
+no bound at all.
+
+====================================================== ============================================
+Exception                                              Reason
+====================================================== ============================================
+``set_case_analysis`` on ``test_mode`` and ``scan_en`` selects the mode, as in the table above
+``set_max_delay 941 -ignore_clock_latency`` between    settings and status cross through a request
+``core_clk`` and ``ring_clk``, both ways               and acknowledge handshake whose data is held
+                                                       for two synchronizer stages, so a path
+                                                       between the clocks needs a bound and not a
+                                                       cycle relation
+``set_false_path -hold`` between the clocks            the handshake, not the clock edges, keeps the
+                                                       data stable
+``set_max_delay 941 -ignore_clock_latency`` from       each reset enters a two-stage synchronizer of
+``core_rst_n`` and ``ring_rst_n``                      its own domain, so only the delay to its
+                                                       first stage is bounded
+``set_false_path -hold`` from the reset ports          the synchronizer takes assertion and release
+                                                       at any phase
+====================================================== ============================================
+
+The bound of 941 ps is one functional core period in both modes, so that the
+placement of the crossing does not depend on the mode. The crossings
+themselves are listed in ``signoff/sfg_top.toml`` with their schemes.
+
+The tile has no exception beyond its case analysis, because it has one clock
+and a synchronous reset that comes from a register of the top.
+
+Views of the tile
+-----------------
+
+The tile's timing views are read by the top. A clock port's driving cell is
+counted into every arc of a timing view (about 25 ps on ASAP7), so you must
+write the views from a copy of the tile's SDC without its
+``set_driving_cell`` line, one corner at a time.
