@@ -12,10 +12,6 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# Drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
-set_load 5 [all_outputs]
-
 # Channel inputs from top registers
 set core_edge [at_mean_arrival core_clk]
 set channel_inputs [get_ports {core_rst ld_valid ld_last ld_data[*] cmd_valid cmd_pass[*] cfg_step[*] cfg_clamp_lo[*] cfg_clamp_hi[*]}]

@@ -10,4 +10,8 @@ create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
 source [file join [file dirname [info script]] sfg_tile.common.sdc]

@@ -16,6 +16,7 @@ File                                   Contents
 ``constraints/sfg_tile.func.sdc``      tile clock and case analysis, mode func
 ``constraints/sfg_tile.shift.sdc``     tile clock and case analysis, mode shift
 ``constraints/sfg_tile.common.sdc``    tile uncertainty, derates, port budgets
+``constraints/sfg_tile.abstract.sdc``  tile clock for its timing views
 ====================================== ==========================================
 
 A mode file finds its common file in its own folder, so you must keep the three
@@ -229,7 +230,10 @@ and a synchronous reset that comes from a register of the top.
 Views of the tile
 -----------------
 
-The tile's timing views are read by the top. A clock port's driving cell is
-counted into every arc of a timing view (about 25 ps on ASAP7), so you must
-write the views from a copy of the tile's SDC without its
-``set_driving_cell`` line, one corner at a time.
+The tile's timing views are read by the top, and are written from
+``constraints/sfg_tile.abstract.sdc``, one corner at a time. That file has the
+functional clock, loads and budgets but no driving cells, because a timing view
+counts the clock port's driving cell into every arc (about 25 ps on ASAP7). It
+also has no case analysis, so the views keep the arcs of the scan paths for
+the top's mode shift. The tile's mode files set their drivers themselves for
+this reason, rather than in the common file.
