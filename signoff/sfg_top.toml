@@ -23,7 +23,7 @@ model = ["sim/fakeram_256x64.sv"]
 name = "sfg_tile"
 lef = "build/sfg_tile/abstract/sfg_tile.lef"
 gds = "build/sfg_tile/final.gds"
-lib = { slow = "build/sfg_tile/abstract/sfg_tile_SS.lib", typical = "build/sfg_tile/abstract/sfg_tile_TT.lib", fast = "build/sfg_tile/abstract/sfg_tile_FF.lib" }
+lib = { slow = "build/sfg_tile/abstract/sfg_tile_slow.lib", typical = "build/sfg_tile/abstract/sfg_tile_typical.lib", fast = "build/sfg_tile/abstract/sfg_tile_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
