@@ -1,0 +1,68 @@
+# Tool commands of the flow
+
+SYNTHESIS_EXE := gatesyn
+LAYOUT_EXE := /usr/local/bin/laypnr
+EQUIVALENCE_EXE := eqcheck
+
+# Synthesis of $(LEVEL) into $(SYNTH_DIR)
+define synthesize
+	mkdir -p $(SYNTH_DIR)
+	SYNTH_TOP=$(LEVEL) \
+	SYNTH_OUT=$(abspath $(SYNTH_DIR)) \
+	SYNTH_THREADS=$(NUM_CORES) \
+	SYNTH_LIBS='$(SLOW_LIBS)' \
+	SYNTH_MACRO_LIBS='$(MACRO_LIBS)' \
+	SYNTH_BLACKBOXES='$(BLACKBOXES)' \
+	SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
+	SYNTH_CLOCK_GATE='$(CLOCK_GATE)' \
+	SYNTH_RESETS='$(RESETS)' \
+	SYNTH_SDC=$(abspath $(SDC)) \
+	SYNTH_SDC_DIR=$(SDC_HELPER_DIR) \
+	SYNTH_RTL='$(abspath $(RTL))' \
+	$(SYNTHESIS_EXE) tools/synth.tcl 2>&1 | tee $(SYNTH_DIR)/synth.log
+endef
+
+# Stages of the layout flow, run by the stock make flow on the layout tool
+define layout_flow
+	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) --no-print-directory \
+	  -f $(FLOW_HOME)/Makefile \
+	  DESIGN_CONFIG=$(abspath flow/$(LEVEL)/config.mk) \
+	  WORK_HOME=$(abspath $(FLOW_WORK)) \
+	  SDC_FILE=$(abspath $(SDC)) \
+	  OPENROAD_EXE=$(LAYOUT_EXE) \
+	  NUM_CORES=$(NUM_CORES) \
+	  DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
+	  $(1)
+endef
+
+# A layout script on one database: $(1) script, $(2) database, $(3) log
+define layout_script
+	LAYOUT_DB=$(abspath $(2)) \
+	LAYOUT_SDC=$(abspath $(STAGE_SDC)) \
+	LAYOUT_LIBS='$(STAGE_LIBS) $(MACRO_LIBS)' \
+	LAYOUT_RCX=$(PLATFORM_DIR)/rcx_patterns.rules \
+	LAYOUT_DESIGN=$(LEVEL) \
+	LAYOUT_RC=$(PLATFORM_DIR)/setRC.tcl \
+	LAYOUT_OUT=$(abspath $(B)) \
+	LAYOUT_STAGE=$(STAGE_NAME) \
+	$(LAYOUT_EXE) -exit -no_init -threads $(NUM_CORES) $(1) 2>&1 | tee $(3)
+endef
+
+# Equivalence of the placed netlist and the RTL, in shift mode held off
+EQUIV_DIR = $(B)/equiv
+define prove_equivalence
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	$(SYNTHESIS_EXE) ref --top $(LEVEL) -I rtl \
+	  $(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),--lib $(lib)) \
+	  $(foreach box,$(BLACKBOXES),--blackbox $(box)) \
+	  --remove-port scan_out --findings $(EQUIV_DIR)/in/ref.findings \
+	  -o $(EQUIV_DIR)/in/ref.v $(RTL) 2>&1 | tee $(EQUIV_DIR)/ref.log
+	cp -r $(SYNTH_DIR)/hints $(EQUIV_DIR)/in/hints
+	$(call layout_script,tools/equiv_netlist.tcl,$(B)/placed.odb,$(EQUIV_DIR)/netlist.log)
+	LEVEL=$(LEVEL) \
+	EQUIV_LIBS='$(SLOW_LIBS) $(MACRO_LIBS)' \
+	EQUIV_THREADS=$(NUM_CORES) \
+	  tclsh tools/equiv_job.tcl > $(EQUIV_DIR)/job.yaml
+	cd "$$(realpath $(EQUIV_DIR))" && $(EQUIVALENCE_EXE) --config job.yaml 2>&1 | tee eqcheck.log
+endef
