@@ -23,12 +23,12 @@ package sfg_pkg;
 
   // Start pulse to the cycle after the unit's last bank request
   localparam int PASS_CYCLES_INIT = 270;
-  localparam int PASS_CYCLES_RESID = 280;
-  localparam int PASS_CYCLES_BACK = 290;
-  localparam int PASS_CYCLES_BACK_LAST = 260;
+  localparam int PASS_CYCLES_RESID = 272;
+  localparam int PASS_CYCLES_BACK = 281;
+  localparam int PASS_CYCLES_BACK_LAST = 249;
 
   // Start pulse of the last back-projection to res_last at the unit output
-  localparam int BACK_LAST_RES_CYCLES = 250;
+  localparam int BACK_LAST_RES_CYCLES = 246;
 
   // Last beat at the tile's ld pins to the earliest init command at its cmd pins
   localparam int LOAD_TO_INIT_CYCLES = 1;
