@@ -36,4 +36,42 @@ package sfg_pkg;
   // Result at the unit output to the tile's res pins
   localparam int RES_PORT_DELAY = 1;
 
+  // Tile t and tile t + COLUMNS face each other across the channel
+  localparam int COLUMNS = 6;
+
+  // Registers from s_axis to the tile's ld pins
+  localparam int LOAD_STAGES = 3;
+
+  // Registers from an engine's ready decode to s_axis_tready
+  localparam int READY_STAGES = 3;
+
+  // Registers from the core reset synchronizer to the tile's core_rst pin
+  localparam int RESET_STAGES = 2;
+
+  // Registers from the tile's res pins to out_*
+  localparam int MERGE_STAGES = 4;
+
+  // Cycles without a beat after a window's last beat before the next first beat
+  localparam int SPACING_CYCLES = 32;
+
+  // Skid FIFO of the output merge
+  localparam int MERGE_FIFO_DEPTH = 32;
+
+  // Write fields of the register ring, step in bits 2:0
+  typedef struct packed {
+    logic error_clear;
+    logic [11:0] engine_mask;
+    logic [11:0] clamp_hi;
+    logic [11:0] clamp_lo;
+    logic [2:0] step;
+  } settings_t;
+
+  localparam settings_t SETTINGS_RESET = '{
+    error_clear: 1'b0,
+    engine_mask: 12'hfff,
+    clamp_hi: 12'd4095,
+    clamp_lo: 12'd0,
+    step: 3'd2
+  };
+
 endpackage

@@ -1,0 +1,107 @@
+// Register ring
+
+module sfg_ring
+  import sfg_pkg::*;
+(
+  input  logic      ring_clk,
+  input  logic      ring_rst_n,
+  input  logic      ring_shift,
+  input  logic      ring_update,
+  input  logic      ring_in,
+  output logic      ring_out,
+  output logic      ring_ready,
+
+  output logic      transfer_request,
+  output settings_t transfer_data,
+  input  logic      transfer_ack,
+  input  logic      status_error
+);
+
+  logic ring_reset;
+  logic ack_seen;
+  logic [41:0] chain;
+  settings_t settings;
+  settings_t applied;
+  logic applied_valid;
+  logic captured_error;
+  logic settings_applied;
+  logic transfer_start;
+  logic transfer_done;
+
+  // Synchronize the reset and the acknowledge
+  sfg_reset_sync u_reset_sync (
+    .clk  (ring_clk),
+    .rst_n(ring_rst_n),
+    .rst  (ring_reset)
+  );
+
+  sfg_sync u_ack_sync (
+    .clk(ring_clk),
+    .d  (transfer_ack),
+    .q  (ack_seen)
+  );
+
+  assign ring_ready = ~ring_reset;
+  assign ring_out = chain[0];
+
+  // Shift, or capture the read-only fields
+  always_ff @(posedge ring_clk) begin
+    if (ring_reset)
+      chain <= {2'b00, SETTINGS_RESET};
+    else if (ring_shift)
+      chain <= {ring_in, chain[41:1]};
+    else
+      chain[41:40] <= {settings_applied, captured_error};
+  end
+
+  // Apply the write fields
+  always_ff @(posedge ring_clk) begin
+    if (ring_reset)
+      settings <= SETTINGS_RESET;
+    else if (ring_update && !ring_shift)
+      settings <= chain[39:0];
+  end
+
+  // Four-phase handshake, restarted as soon as the acknowledge has fallen
+  assign transfer_start = !transfer_request && !ack_seen && !ring_reset;
+  assign transfer_done = transfer_request && ack_seen;
+
+  always_ff @(posedge ring_clk) begin
+    if (ring_reset)
+      transfer_request <= 1'b0;
+    else if (transfer_start)
+      transfer_request <= 1'b1;
+    else if (transfer_done)
+      transfer_request <= 1'b0;
+  end
+
+  // Load the crossing data with the request and hold it until the next one.
+  // A ring reset leaves it alone, because the core may still be sampling it.
+  always_ff @(posedge ring_clk) begin
+    if (transfer_start)
+      transfer_data <= settings;
+  end
+
+  // Record what the core acknowledged
+  always_ff @(posedge ring_clk) begin
+    if (ring_reset)
+      applied_valid <= 1'b0;
+    else if (transfer_done)
+      applied_valid <= 1'b1;
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (transfer_done)
+      applied <= transfer_data;
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (ring_reset)
+      captured_error <= 1'b0;
+    else if (transfer_done)
+      captured_error <= status_error;
+  end
+
+  assign settings_applied = applied_valid && (applied == settings);
+
+endmodule
