@@ -1,0 +1,305 @@
+// Input distributor
+
+module sfg_distributor
+  import sfg_pkg::*;
+(
+  input  logic               core_clk,
+  input  logic               core_reset,
+  input  logic               path_reset,
+  input  logic               scan_en,
+
+  input  logic [127:0]       s_axis_tdata,
+  input  logic               s_axis_tvalid,
+  input  logic               s_axis_tlast,
+  output logic               s_axis_tready,
+
+  input  logic [ENGINES-1:0] engine_mask,
+  input  logic               settings_received,
+  input  logic [ENGINES-1:0] engine_ready,
+  output logic               framing_error_set,
+
+  output logic [ENGINES-1:0] ld_valid,
+  output logic [COLUMNS-1:0] ld_last,
+  output logic [127:0]       ld_data [COLUMNS],
+  output logic [COLUMNS-1:0] window_end,
+  output logic [COLUMNS-1:0] window_slot
+);
+
+  localparam int HALVES = 2;
+  localparam int HALF_COLUMNS = COLUMNS / HALVES;
+  localparam int LAST_BEAT = WINDOW_BEATS - 1;
+
+  // Framing state
+  logic [6:0] count;
+  logic discard;
+  logic retry;
+  logic [3:0] engine;
+  logic [3:0] candidate;
+  logic [3:0] choice;
+  logic slot;
+  logic [5:0] spacing;
+  logic ready;
+  logic up;
+  logic [ENGINES-1:0] engine_ready_seen;
+
+  // Beat at the input port
+  logic accept;
+  logic in_window;
+  logic final_beat;
+  logic early;
+  logic [3:0] beat_engine;
+  logic in_window_next;
+  logic retry_next;
+  logic spacing_ok_next;
+  logic first_ok;
+  logic load_beat;
+
+  // Input register
+  logic beat_clk;
+  logic beat_valid;
+  logic [127:0] beat_data;
+  logic beat_last;
+  logic beat_end;
+  logic [3:0] beat_tile;
+  logic beat_slot;
+
+  // Channel halves
+  logic [HALVES-1:0] half_load;
+  logic [HALVES-1:0] half_clk;
+  logic [HALVES-1:0] half_valid;
+  logic [127:0] half_data [HALVES];
+  logic [HALVES-1:0] half_last;
+  logic [HALVES-1:0] half_end;
+  logic [3:0] half_tile [HALVES];
+  logic [HALVES-1:0] half_slot;
+
+  // Columns
+  logic [COLUMNS-1:0] column_load;
+  logic [COLUMNS-1:0] column_clk;
+
+  function automatic int column_of(input logic [3:0] tile);
+    return (int'(tile) >= COLUMNS) ? int'(tile) - COLUMNS : int'(tile);
+  endfunction
+
+  function automatic int half_of(input logic [3:0] tile);
+    return column_of(tile) / HALF_COLUMNS;
+  endfunction
+
+  // Check the pipeline depth that the scheduler counts on
+  if (LOAD_STAGES != 3) begin : g_stage_check
+    $error("sfg_distributor builds three load stages, LOAD_STAGES is %0d", LOAD_STAGES);
+  end
+
+  // Classify the beat at the port
+  assign s_axis_tready = ready & ~core_reset;
+  assign accept = s_axis_tvalid & s_axis_tready;
+  assign in_window = discard || (count != 7'd0);
+  assign final_beat = !discard && (count == 7'(LAST_BEAT));
+  assign early = !discard && s_axis_tlast && (count != 7'(LAST_BEAT));
+  assign beat_engine = (count == 7'd0) ? candidate : engine;
+  assign load_beat = accept && !discard;
+
+  // Count beats and frame windows
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      count <= 7'd0;
+      discard <= 1'b0;
+      retry <= 1'b0;
+      engine <= 4'(ENGINES - 1);
+      slot <= 1'b0;
+    end
+    else if (accept) begin
+      if (discard) begin
+        discard <= !s_axis_tlast;
+      end
+      else begin
+        engine <= beat_engine;
+        discard <= final_beat && !s_axis_tlast;
+        if (early || final_beat)
+          count <= 7'd0;
+        else
+          count <= count + 7'd1;
+        if (early)
+          retry <= 1'b1;
+        else if (final_beat)
+          retry <= 1'b0;
+        if (final_beat)
+          slot <= !slot;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset)
+      framing_error_set <= 1'b0;
+    else
+      framing_error_set <= accept && (early || (final_beat && !s_axis_tlast));
+  end
+
+  // Count idle cycles after the last beat of a window
+  always_ff @(posedge core_clk) begin
+    if (core_reset)
+      spacing <= 6'(SPACING_CYCLES);
+    else if (accept && final_beat)
+      spacing <= 6'd0;
+    else if (!accept && spacing != 6'(SPACING_CYCLES))
+      spacing <= spacing + 6'd1;
+  end
+
+  // Pick the first enabled engine after the last one, wrapping round
+  always_comb begin
+    int next;
+    choice = engine;
+    for (int offset = ENGINES; offset >= 1; offset--) begin
+      next = int'(engine) + offset;
+      if (next >= ENGINES)
+        next = next - ENGINES;
+      if (engine_mask[next])
+        choice = 4'(next);
+    end
+  end
+
+  // Hold the engine of a discarded part for the beat that restarts it
+  always_ff @(posedge core_clk) begin
+    if (core_reset)
+      candidate <= 4'd0;
+    else if (accept && early)
+      candidate <= beat_engine;
+    else if (!retry)
+      candidate <= choice;
+  end
+
+  // Decide the ready for the next cycle
+  assign in_window_next = accept ? !s_axis_tlast : in_window;
+  assign retry_next = (accept && early) || (retry && !(accept && final_beat));
+  assign spacing_ok_next = !(accept && final_beat)
+                           && ((spacing == 6'(SPACING_CYCLES))
+                               || (spacing == 6'(SPACING_CYCLES - 1) && !accept));
+
+  // A restarted part keeps its engine, which was ready for the discarded one
+  assign first_ok = up && (|engine_mask) && spacing_ok_next
+                    && (retry_next || (choice == candidate && engine_ready_seen[candidate]));
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset)
+      ready <= 1'b0;
+    else
+      ready <= in_window_next || first_ok;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset)
+      up <= 1'b0;
+    else
+      up <= !path_reset && settings_received;
+  end
+
+  always_ff @(posedge core_clk) begin
+    engine_ready_seen <= engine_ready;
+  end
+
+  // Register the beat at the west edge
+  sfg_clock_gate u_beat_gate (
+    .clk      (core_clk),
+    .enable   (load_beat),
+    .test_en  (scan_en),
+    .gated_clk(beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    beat_data <= s_axis_tdata;
+    beat_last <= early || final_beat;
+    beat_end <= final_beat;
+    beat_tile <= beat_engine;
+    beat_slot <= slot;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset)
+      beat_valid <= 1'b0;
+    else
+      beat_valid <= load_beat;
+  end
+
+  // Drive each half of the channel
+  for (genvar h = 0; h < HALVES; h++) begin : g_half
+    logic [127:0] data;
+    logic last;
+    logic ends;
+    logic [3:0] tile;
+    logic slot_bit;
+
+    assign half_load[h] = beat_valid && (half_of(beat_tile) == h);
+
+    sfg_clock_gate u_half_gate (
+      .clk      (core_clk),
+      .enable   (half_load[h]),
+      .test_en  (scan_en),
+      .gated_clk(half_clk[h])
+    );
+
+    always_ff @(posedge half_clk[h]) begin
+      data <= beat_data;
+      last <= beat_last;
+      ends <= beat_end;
+      tile <= beat_tile;
+      slot_bit <= beat_slot;
+    end
+
+    assign half_data[h] = data;
+    assign half_last[h] = last;
+    assign half_end[h] = ends;
+    assign half_tile[h] = tile;
+    assign half_slot[h] = slot_bit;
+
+    always_ff @(posedge core_clk) begin
+      if (core_reset)
+        half_valid[h] <= 1'b0;
+      else
+        half_valid[h] <= half_load[h];
+    end
+  end
+
+  // Drive the pair of tiles in each column
+  for (genvar c = 0; c < COLUMNS; c++) begin : g_column
+    localparam int H = c / HALF_COLUMNS;
+
+    logic [127:0] data;
+    logic last;
+    logic ends;
+    logic slot_bit;
+
+    assign column_load[c] = half_valid[H] && (column_of(half_tile[H]) == c);
+
+    sfg_clock_gate u_column_gate (
+      .clk      (core_clk),
+      .enable   (column_load[c]),
+      .test_en  (scan_en),
+      .gated_clk(column_clk[c])
+    );
+
+    always_ff @(posedge column_clk[c]) begin
+      data <= half_data[H];
+      last <= half_last[H];
+      ends <= half_end[H];
+      slot_bit <= half_slot[H];
+    end
+
+    assign ld_data[c] = data;
+    assign ld_last[c] = last;
+    assign window_end[c] = ends;
+    assign window_slot[c] = slot_bit;
+  end
+
+  for (genvar t = 0; t < ENGINES; t++) begin : g_tile
+    localparam int H = (t % COLUMNS) / HALF_COLUMNS;
+
+    always_ff @(posedge core_clk) begin
+      if (core_reset)
+        ld_valid[t] <= 1'b0;
+      else
+        ld_valid[t] <= half_valid[H] && (half_tile[H] == 4'(t));
+    end
+  end
+
+endmodule
