@@ -1,0 +1,175 @@
+# Sackville-SFG build
+
+LEVEL ?= sfg_tile
+NUM_CORES ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+
+BUILD ?= build
+B := $(BUILD)/$(LEVEL)
+SYNTH_DIR := $(B)/synth
+FLOW_WORK := $(B)/flow
+RESULTS := $(FLOW_WORK)/results/asap7/$(LEVEL)/base
+REPORTS := $(FLOW_WORK)/reports/asap7/$(LEVEL)/base
+STAMPS := $(B)/stamps
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.PHONY: FORCE synth floorplan place equiv cts route gds abstract clean
+
+# RTL of each level
+TILE_RTL := rtl/sfg_pkg.sv rtl/sfg_clock_gate.sv rtl/sfg_engine_ctrl.sv \
+  rtl/sfg_initializer.sv rtl/sfg_residual.sv rtl/sfg_backproj.sv rtl/sfg_tile.sv
+TOP_RTL := rtl/sfg_pkg.sv rtl/sfg_clock_gate.sv rtl/sfg_sync.sv rtl/sfg_reset_sync.sv \
+  rtl/sfg_sram_256x64.sv rtl/sfg_distributor.sv rtl/sfg_scheduler.sv rtl/sfg_merge.sv \
+  rtl/sfg_ring.sv rtl/sfg_tile.sv rtl/sfg_top.sv
+
+ifeq ($(LEVEL),sfg_tile)
+RTL ?= $(TILE_RTL)
+RESETS := core_rst
+else ifeq ($(LEVEL),sfg_top)
+RTL ?= $(TOP_RTL)
+RESETS := core_rst_n ring_rst_n
+BLACKBOXES := sfg_tile
+MACRO_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
+else
+$(error LEVEL must be sfg_tile or sfg_top)
+endif
+
+SDC ?= constraints/$(LEVEL).func.sdc
+SDC_HELPER_DIR := /opt/signoff
+
+# Kit libraries, in regular and low threshold
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+THRESHOLDS := RVT LVT
+kit_libs = $(foreach vt,$(THRESHOLDS), \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+SLOW_LIBS := $(call kit_libs,SS)
+LIBS_slow := $(SLOW_LIBS)
+LIBS_typical := $(call kit_libs,TT)
+LIBS_fast := $(call kit_libs,FF)
+STAGE_LIBS = $(SLOW_LIBS)
+
+# Flops map to DFFHQN, whose scan twin SDFH the floorplan swaps in.
+# Clock gates are the one cell that the RTL wrapper uses.
+CLOCK_GATE := ICGx1_ASAP7_75t_R
+KIT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7*
+SYNTH_DONT_USE := $(KIT_DONT_USE) DFFHQx4* DFFASRHQN* DFFL* SDF* DHL* DLL* \
+  ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* ICGx1_ASAP7_75t_L ICGx1_ASAP7_75t_SL
+LAYOUT_DONT_USE := $(KIT_DONT_USE) SDF* ICG* DFFHQx4*
+
+include tools/tools.mk
+
+# Rewrite a stamp only when the digest of its inputs changes, so that a
+# fresh checkout with new file dates rebuilds nothing
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+# Stage inputs: the level's settings, the output of the stage before, and the
+# hooks whose names begin with the stage's name (floorplan*.tcl, place*.tcl ..)
+FLOW_SETTINGS := flow/$(LEVEL)/config.mk
+stage_hooks = $(sort $(wildcard flow/$(LEVEL)/$(1)*.tcl flow/common/$(1)*.tcl))
+
+# Synthesis
+synth: $(B)/synth.v
+
+$(STAMPS)/synth: FORCE
+	$(call stamp,$(RTL) $(SDC) tools/synth.tcl tools/tools.mk,$(SLOW_LIBS) $(MACRO_LIBS) $(SYNTH_DONT_USE) $(BLACKBOXES))
+
+$(B)/synth.v: $(STAMPS)/synth
+	$(synthesize)
+	cp $(SYNTH_DIR)/synth.v $@
+
+# Floorplan, with pins, taps, grid and scan flops
+floorplan: $(B)/floorplan.odb
+
+$(STAMPS)/floorplan: $(B)/synth.v FORCE
+	$(call stamp,$(B)/synth.v $(SDC) $(FLOW_SETTINGS) $(call stage_hooks,floorplan),$(LAYOUT_DONT_USE))
+
+$(B)/floorplan.odb: $(STAMPS)/floorplan
+	mkdir -p $(RESULTS)
+	cp $(B)/synth.v $(RESULTS)/1_2_yosys.v
+	echo 'source $(abspath $(SDC))' > $(RESULTS)/1_2_yosys.sdc
+	$(call layout_flow,do-1_synth do-floorplan)
+	cp $(RESULTS)/2_floorplan.odb $@
+
+# Placement, with the scan chains stitched after a first global placement
+place: $(B)/placed.def
+
+$(STAMPS)/place: $(B)/floorplan.odb FORCE
+	$(call stamp,$(B)/floorplan.odb $(FLOW_SETTINGS) $(call stage_hooks,place),)
+
+$(B)/placed.odb: $(STAMPS)/place
+	$(call layout_flow,do-place)
+	cp $(RESULTS)/3_place.odb $@
+
+$(B)/placed.def: STAGE_SDC = $(RESULTS)/3_place.sdc
+$(B)/placed.def: STAGE_NAME = placed
+$(B)/placed.def: $(B)/placed.odb
+	$(call layout_script,flow/common/report_stage.tcl,$<,$(B)/placed.rpt)
+
+# Equivalence of the placed netlist with the RTL
+equiv: $(EQUIV_DIR)/pass
+
+$(EQUIV_DIR)/pass: $(B)/placed.odb $(STAMPS)/synth
+	$(prove_equivalence)
+	touch $@
+
+# Clock tree
+cts: $(B)/cts.odb
+
+$(STAMPS)/cts: $(B)/placed.odb FORCE
+	$(call stamp,$(B)/placed.odb $(FLOW_SETTINGS) $(call stage_hooks,cts),)
+
+$(B)/cts.odb: $(STAMPS)/cts
+	$(call layout_flow,do-cts)
+	cp $(RESULTS)/4_cts.odb $@
+
+# Routing
+route: $(B)/route.odb
+
+$(STAMPS)/route: $(B)/cts.odb FORCE
+	$(call stamp,$(B)/cts.odb $(FLOW_SETTINGS) $(call stage_hooks,route),)
+
+$(B)/route.odb: $(STAMPS)/route
+	$(call layout_flow,do-route)
+	cp $(RESULTS)/5_route.odb $@
+
+# Final database, DEF and GDS
+gds: $(B)/final.gds
+
+$(STAMPS)/final: $(B)/route.odb FORCE
+	$(call stamp,$(B)/route.odb $(FLOW_SETTINGS) $(call stage_hooks,final),)
+
+$(B)/final.gds: $(STAMPS)/final
+	$(call layout_flow,do-finish do-gds)
+	cp $(RESULTS)/6_final.odb $(B)/final.odb
+	cp $(RESULTS)/6_final.def $(B)/final.def
+	cp $(RESULTS)/6_final.v $(B)/final.v
+	cp $(RESULTS)/6_final.sdc $(B)/final.sdc
+	cp $(RESULTS)/6_final.gds $@
+
+# Abstract: LEF and one timing view per corner, each in a session of its own
+ABSTRACT_SDC := constraints/$(LEVEL).abstract.sdc
+abstract: $(B)/abstract/$(LEVEL).lef
+
+$(B)/abstract/$(LEVEL).lef: $(foreach corner,slow typical fast,$(B)/abstract/$(LEVEL)_$(corner).lib)
+	test -s $@
+
+$(B)/abstract/$(LEVEL)_%.lib: STAGE_SDC = $(ABSTRACT_SDC)
+$(B)/abstract/$(LEVEL)_%.lib: STAGE_NAME = $*
+$(B)/abstract/$(LEVEL)_%.lib: STAGE_LIBS = $(LIBS_$*)
+$(B)/abstract/$(LEVEL)_%.lib: $(B)/final.gds $(ABSTRACT_SDC) flow/common/abstract.tcl
+	mkdir -p $(@D)
+	$(call layout_script,flow/common/abstract.tcl,$(B)/final.odb,$(B)/abstract/$*.log)
+
+clean:
+	rm -rf $(B)

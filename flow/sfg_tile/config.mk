@@ -1,0 +1,33 @@
+# Engine tile flow settings
+
+TILE_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+COMMON_FLOW := $(abspath $(TILE_FLOW)/../common)
+PROJECT_ROOT := $(abspath $(TILE_FLOW)/../..)
+
+# Design
+export DESIGN_NAME = sfg_tile
+export DESIGN_NICKNAME = sfg_tile
+export PLATFORM = asap7
+export SDC_FILE ?= $(PROJECT_ROOT)/constraints/sfg_tile.func.sdc
+
+# Libraries
+export ASAP7_USE_VT = RVT LVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+
+# Floorplan
+export DIE_AREA = 0 0 46.224 129.6
+export CORE_AREA = 1.08 1.08 45.144 128.52
+export FOOTPRINT_TCL = $(TILE_FLOW)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(COMMON_FLOW)/floorplan_scan.tcl
+export TAPCELL_TCL = $(TILE_FLOW)/floorplan_tapcell.tcl
+export PDN_TCL = $(TILE_FLOW)/floorplan_pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export SCAN_CHAINS = 8
+
+# Placement
+export PLACE_DENSITY = 0.66
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_FLOW)/place_scan.tcl
