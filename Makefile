@@ -22,7 +22,7 @@ TILE_RTL := rtl/sfg_pkg.sv rtl/sfg_clock_gate.sv rtl/sfg_engine_ctrl.sv \
   rtl/sfg_initializer.sv rtl/sfg_residual.sv rtl/sfg_backproj.sv rtl/sfg_tile.sv
 TOP_RTL := rtl/sfg_pkg.sv rtl/sfg_clock_gate.sv rtl/sfg_sync.sv rtl/sfg_reset_sync.sv \
   rtl/sfg_sram_256x64.sv rtl/sfg_distributor.sv rtl/sfg_scheduler.sv rtl/sfg_merge.sv \
-  rtl/sfg_ring.sv rtl/sfg_tile.sv rtl/sfg_top.sv
+  rtl/sfg_ring.sv rtl/sfg_ring_core.sv rtl/sfg_tile.sv rtl/sfg_top.sv
 
 ifeq ($(LEVEL),sfg_tile)
 RTL ?= $(TILE_RTL)
@@ -37,6 +37,7 @@ $(error LEVEL must be sfg_tile or sfg_top)
 endif
 
 SDC ?= constraints/$(LEVEL).func.sdc
+FLOW_SDC ?= $(firstword $(wildcard flow/$(LEVEL)/constraints.sdc) $(SDC))
 SDC_HELPER_DIR := /opt/signoff
 
 # Kit libraries, in regular and low threshold
@@ -60,7 +61,7 @@ STAGE_LIBS = $(SLOW_LIBS)
 CLOCK_GATE := ICGx1_ASAP7_75t_R
 KIT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7*
 SYNTH_DONT_USE := $(KIT_DONT_USE) DFFHQx4* DFFASRHQN* DFFL* SDF* DHL* DLL* \
-  ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* ICGx1_ASAP7_75t_L ICGx1_ASAP7_75t_SL
+  ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* ICGx1_ASAP7_75t_L
 LAYOUT_DONT_USE := $(KIT_DONT_USE) SDF* ICG* DFFHQx4*
 
 include tools/tools.mk
@@ -92,12 +93,12 @@ $(B)/synth.v: $(STAMPS)/synth
 floorplan: $(B)/floorplan.odb
 
 $(STAMPS)/floorplan: $(B)/synth.v FORCE
-	$(call stamp,$(B)/synth.v $(SDC) $(FLOW_SETTINGS) $(call stage_hooks,floorplan),$(LAYOUT_DONT_USE))
+	$(call stamp,$(B)/synth.v $(SDC) $(FLOW_SDC) $(FLOW_SETTINGS) $(call stage_hooks,floorplan),$(LAYOUT_DONT_USE))
 
 $(B)/floorplan.odb: $(STAMPS)/floorplan
 	mkdir -p $(RESULTS)
 	cp $(B)/synth.v $(RESULTS)/1_2_yosys.v
-	echo 'source $(abspath $(SDC))' > $(RESULTS)/1_2_yosys.sdc
+	echo 'source $(abspath $(FLOW_SDC))' > $(RESULTS)/1_2_yosys.sdc
 	$(call layout_flow,do-1_synth do-floorplan)
 	cp $(RESULTS)/2_floorplan.odb $@
 
