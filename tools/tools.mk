@@ -28,7 +28,7 @@ define layout_flow
 	  -f $(FLOW_HOME)/Makefile \
 	  DESIGN_CONFIG=$(abspath flow/$(LEVEL)/config.mk) \
 	  WORK_HOME=$(abspath $(FLOW_WORK)) \
-	  SDC_FILE=$(abspath $(SDC)) \
+	  SDC_FILE=$(abspath $(FLOW_SDC)) \
 	  OPENROAD_EXE=$(LAYOUT_EXE) \
 	  NUM_CORES=$(NUM_CORES) \
 	  DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
