@@ -36,6 +36,9 @@ module sfg_distributor
   logic [3:0] engine;
   logic [3:0] candidate;
   logic [3:0] choice;
+  logic [31:0] doubled_mask;
+  logic [ENGINES-1:0] rotated_mask;
+  logic [15:0] ready_table;
   logic slot;
   logic [5:0] spacing;
   logic ready;
@@ -147,16 +150,17 @@ module sfg_distributor
   end
 
   // Pick the first enabled engine after the last one, wrapping round
+  assign doubled_mask = {8'd0, engine_mask, engine_mask};
+  assign rotated_mask = doubled_mask[5'(engine) + 5'd1 +: ENGINES];
+
   always_comb begin
-    int next;
-    choice = engine;
-    for (int offset = ENGINES; offset >= 1; offset--) begin
-      next = int'(engine) + offset;
-      if (next >= ENGINES)
-        next = next - ENGINES;
-      if (engine_mask[next])
-        choice = 4'(next);
+    logic [4:0] next;
+    next = 5'(engine) + 5'd1;
+    for (int offset = ENGINES - 1; offset >= 0; offset--) begin
+      if (rotated_mask[offset])
+        next = 5'(engine) + 5'd1 + 5'(offset);
     end
+    choice = (next >= 5'(ENGINES)) ? 4'(next - 5'(ENGINES)) : 4'(next);
   end
 
   // Hold the engine of a discarded part for the beat that restarts it
@@ -178,7 +182,7 @@ module sfg_distributor
 
   // A restarted part keeps its engine, which was ready for the discarded one
   assign first_ok = up && (|engine_mask) && spacing_ok_next
-                    && (retry_next || (choice == candidate && engine_ready_seen[candidate]));
+                    && (retry_next || (choice == candidate && ready_table[candidate]));
 
   always_ff @(posedge core_clk) begin
     if (core_reset)
@@ -197,6 +201,8 @@ module sfg_distributor
   always_ff @(posedge core_clk) begin
     engine_ready_seen <= engine_ready;
   end
+
+  assign ready_table = 16'(engine_ready_seen);
 
   // Register the beat at the west edge
   sfg_clock_gate u_beat_gate (
