@@ -24,10 +24,9 @@ module sfg_backproj (
   output logic [39:0] res_data
 );
 
-  // Slot n of the pass counts from the cycle after the start pulse. Residual
-  // index t (rows 2p and 2p + 1 of pair p, word c, at t = 16p + 2c + row
-  // parity) is read in slot t. Position a = 16i + j is read from the source
-  // bank in slot a + 20, gathered in slot a + 22 and updated in slot a + 23.
+  // Rows 2p and 2p + 1 of word c are read in slots 16p + 2c and 16p + 2c + 1.
+  // Position 16i + j is read from the source bank 20 slots after its own
+  // number and written 24 slots after it.
   localparam int FINAL_SLOT = 279;
   localparam int FINAL_SLOT_LAST = 247;
   localparam int READ_END = 255;
@@ -41,7 +40,7 @@ module sfg_backproj (
   logic last_pass;
   logic [8:0] slot;
 
-  // Clock gate
+  // Gate the clock outside passes
   sfg_clock_gate u_clock_gate (
     .clk(clk),
     .enable(start | busy | rst),
@@ -49,7 +48,7 @@ module sfg_backproj (
     .gated_clk(gated_clk)
   );
 
-  // Pass counter
+  // Count the slots of a pass
   always_ff @(posedge gated_clk) begin
     if (rst) begin
       busy <= 1'b0;
@@ -91,7 +90,7 @@ module sfg_backproj (
                   && source_index <= (running_last ? 9'd223 : 9'd255);
   end
 
-  // Residual reads, rows 2p and 2p + 1 interleaved by word
+  // Read residual rows 2p and 2p + 1 interleaved by word
   always_ff @(posedge gated_clk) begin
     if (rst) begin
       resid_ce <= 1'b0;
@@ -102,7 +101,7 @@ module sfg_backproj (
     end
   end
 
-  // Source reads, one position a slot
+  // Read one source position a slot
   always_ff @(posedge gated_clk) begin
     if (rst) begin
       src_ce <= 1'b0;
@@ -113,7 +112,7 @@ module sfg_backproj (
     end
   end
 
-  // Control of the vertical stage
+  // Register the controls of the vertical stage
   logic hold_step;
   logic vertical_step;
   logic mask_oldest;
@@ -140,7 +139,7 @@ module sfg_backproj (
     first_column <= upcoming[3:0] == 4'd5;
   end
 
-  // Line buffer of rows 2p - 3, 2p - 2 and 2p - 1, one entry for each word
+  // Keep rows 2p - 3, 2p - 2 and 2p - 1 with one entry for each word
   logic [167:0] line [8];
   logic [55:0]  held_row;
   logic [13:0]  oldest_lane [4];
@@ -162,7 +161,7 @@ module sfg_backproj (
     end
   end
 
-  // Mask rows outside the window: row -1 for pair 1, rows 32 and 33 after the last pair
+  // Zero row -1 for pair 1 and rows 32 and 33 after the last pair
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
       oldest_lane[lane] = mask_oldest ? 14'd0 : line[0][14 * lane +: 14];
@@ -173,7 +172,7 @@ module sfg_backproj (
     end
   end
 
-  // Vertical sums for both row offsets
+  // Sum five rows for both row offsets
   logic signed [17:0] vertical_dy0 [4];
   logic signed [17:0] vertical_dy1 [4];
 
@@ -186,7 +185,7 @@ module sfg_backproj (
     end
   end
 
-  // Operand window of columns 2j - 1 to 2j + 3
+  // Hold columns 2j - 1 to 2j + 3 of position j
   logic signed [17:0] operand_dy0 [5];
   logic signed [17:0] operand_dy1 [5];
   logic signed [17:0] pending_dy0 [2];
@@ -216,7 +215,7 @@ module sfg_backproj (
     end
   end
 
-  // Position pipeline
+  // Carry the position along the pipeline
   logic       operand_valid;
   logic       gather_valid;
   logic       update_valid;
@@ -267,7 +266,7 @@ module sfg_backproj (
       gathered_q <= gathered;
   end
 
-  // Limits of the pass
+  // Round the limits for the result port
   logic        limits_crossed;
   logic [9:0]  output_lo;
   logic [9:0]  output_hi;
@@ -298,7 +297,8 @@ module sfg_backproj (
     for (int lane = 0; lane < 4; lane++) begin
       scaled[lane] = 13'((gathered_q[lane] >>> 7) >>> step);
       twice_value[lane] = $signed({3'b000, src_rdata[16 * lane +: 12], 1'b1}) + 16'(scaled[lane]);
-      below_lo[lane] = twice_value[lane] - $signed({3'b000, clamp_lo, 1'b0});
+      below_lo[lane] = $signed({3'b000, src_rdata[16 * lane +: 12], 1'b1}) + 16'(scaled[lane])
+                       - $signed({3'b000, clamp_lo, 1'b0});
       above_hi[lane] = $signed({3'b000, clamp_hi, 1'b0}) - $signed({3'b000, src_rdata[16 * lane +: 12], 1'b0})
                        - 16'(scaled[lane]);
       output_sum[lane] = $signed({3'b000, src_rdata[16 * lane +: 12], 1'b0}) + 16'(scaled[lane]) + 16'sd5;
@@ -317,7 +317,7 @@ module sfg_backproj (
     end
   end
 
-  // Destination writes and results
+  // Write the destination bank and send core results
   logic in_core;
 
   assign in_core = update_position[7:4] >= 4'd2 && update_position[7:4] <= 4'd13

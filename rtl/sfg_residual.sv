@@ -20,9 +20,7 @@ module sfg_residual (
   output logic [63:0] resid_wdata
 );
 
-  // Slot s of the pass counts from the cycle after the start pulse. Column s
-  // of the sub bank is requested in slot s, its vertical sums are formed in
-  // slot s + 3 and the residual word of write slot s is formed in slot s + 4.
+  // Column s is read in slot s, summed in slot s + 3 and written in slot s + 5
   localparam int FINAL_SLOT = 270;
   localparam int TAIL_SLOT = 256;
   localparam int DOUBLE_SLOT = 259;
@@ -32,7 +30,7 @@ module sfg_residual (
   logic busy;
   logic [8:0] slot;
 
-  // Clock gate
+  // Gate the clock outside passes
   sfg_clock_gate u_clock_gate (
     .clk(clk),
     .enable(start | busy | rst),
@@ -40,7 +38,7 @@ module sfg_residual (
     .gated_clk(gated_clk)
   );
 
-  // Pass counter
+  // Count the slots of a pass
   always_ff @(posedge gated_clk) begin
     if (rst) begin
       busy <= 1'b0;
@@ -54,7 +52,7 @@ module sfg_residual (
     end
   end
 
-  // Sub bank reads in raster order
+  // Read the sub bank in raster order
   always_ff @(posedge gated_clk) begin
     if (rst) begin
       src_ce <= 1'b0;
@@ -110,7 +108,7 @@ module sfg_residual (
     end
   end
 
-  // Frame reads three slots ahead of the residual stage
+  // Read the frame three slots ahead of the residual stage
   always_ff @(posedge gated_clk) begin
     if (rst) begin
       frame0_ce <= 1'b0;
@@ -125,7 +123,7 @@ module sfg_residual (
     end
   end
 
-  // Control pipeline to the vertical stage
+  // Delay the slot controls to the vertical and residual stages
   logic [2:0] column_valid_pipe;
   logic [2:0] column_odd_pipe;
   logic [2:0] column_double_pipe;
@@ -168,8 +166,8 @@ module sfg_residual (
     end
   end
 
-  // Line buffers of the two previous sub rows, split by column parity. An
-  // entry holds row i - 1 in bits 47:0 and lanes 2 and 3 of row i - 2 above.
+  // Keep the two previous sub rows, split by column parity. An entry holds
+  // row i - 1 in bits 47:0 and lanes 2 and 3 of row i - 2 above them.
   logic [71:0] even_line [8];
   logic [71:0] odd_line [8];
   logic [71:0] line_head;
@@ -217,8 +215,8 @@ module sfg_residual (
     end
   end
 
-  // Vertical sums of one sub column. A collects subframes 0 and 2 (no
-  // horizontal shift), B subframes 1 and 3, for frame rows 2i - 1 and 2i.
+  // Sum one sub column for frame rows 2i - 1 and 2i. A collects subframes 0
+  // and 2, which have no horizontal shift, and B collects subframes 1 and 3.
   logic [14:0] odd_a;
   logic [14:0] odd_b;
   logic [14:0] even_a;
@@ -235,7 +233,8 @@ module sfg_residual (
     extra_b = 15'(3 * tail_previous_lane[1]) + 15'(3 * tail_previous_lane[3]) + 15'(tail_older_lane[3]);
   end
 
-  // Column window, oldest first
+  // Shift the column window, oldest first. Row 31 needs no new sub row, so
+  // after the last pair both line buffers feed it two columns a slot.
   logic [14:0] window_odd_a [4];
   logic [14:0] window_odd_b [4];
   logic [14:0] window_even_a [4];
@@ -269,9 +268,9 @@ module sfg_residual (
     end
   end
 
-  // Operands of the next residual word
+  // Select the operands of the next residual word
   logic [14:0] operand_a [4];
-  logic [14:0] operand_b [4];
+  logic [14:0] operand_b [3];
   logic [14:0] select_a [4];
   logic [14:0] select_b [4];
   logic        first_word;
@@ -293,7 +292,7 @@ module sfg_residual (
     end
   end
 
-  // Zero the columns outside the window: column -1 for word 0, column 16 for word 7
+  // Zero column -1 for word 0 and column 16 for word 7
   always_ff @(posedge gated_clk) begin
     if (write_valid_pipe[2]) begin
       operand_a[0] <= first_word ? 15'd0 : select_a[0];
@@ -306,7 +305,7 @@ module sfg_residual (
     end
   end
 
-  // Projection and residual of four pixels
+  // Project and subtract four pixels
   logic [63:0] frame_word;
   logic [17:0] projection [4];
   logic signed [19:0] difference [4];
@@ -332,7 +331,7 @@ module sfg_residual (
     end
   end
 
-  // Residual bank writes
+  // Write the residual bank
   always_ff @(posedge gated_clk) begin
     if (rst) begin
       resid_ce <= 1'b0;
