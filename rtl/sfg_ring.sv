@@ -24,6 +24,7 @@ module sfg_ring
   settings_t applied;
   logic applied_valid;
   logic captured_error;
+  settings_t settings_next;
   logic settings_applied;
   logic transfer_start;
   logic transfer_done;
@@ -102,6 +103,8 @@ module sfg_ring
       captured_error <= status_error;
   end
 
-  assign settings_applied = applied_valid && (applied == settings);
+  // Compare with the settings as they stand after this edge, so an update reads back 0 at once
+  assign settings_next = (ring_update && !ring_shift) ? settings_t'(chain[39:0]) : settings;
+  assign settings_applied = applied_valid && (applied == settings_next);
 
 endmodule

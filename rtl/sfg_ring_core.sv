@@ -22,6 +22,7 @@ module sfg_ring_core
 );
 
   logic request_seen;
+  logic request_fresh;
   logic take;
   logic framing_error;
   logic framing_error_next;
@@ -32,8 +33,16 @@ module sfg_ring_core
     .q  (request_seen)
   );
 
-  // Take the data once for each request; the acknowledge follows the request
-  assign take = request_seen && !transfer_ack;
+  // Take only a request that rose after the core reset, because one raised before it may carry
+  // settings that a ring reset has since replaced. The acknowledge follows every request.
+  always_ff @(posedge core_clk) begin
+    if (core_reset)
+      request_fresh <= 1'b0;
+    else if (!request_seen)
+      request_fresh <= 1'b1;
+  end
+
+  assign take = request_seen && !transfer_ack && request_fresh;
 
   always_ff @(posedge core_clk) begin
     if (core_reset)
