@@ -21,8 +21,8 @@ module sfg_distributor
   output logic [ENGINES-1:0] ld_valid,
   output logic [COLUMNS-1:0] ld_last,
   output logic [127:0]       ld_data [COLUMNS],
-  output logic [COLUMNS-1:0] window_end,
-  output logic [COLUMNS-1:0] window_slot
+  output logic [ENGINES-1:0] window_end,
+  output logic [ENGINES-1:0] window_slot
 );
 
   localparam int HALVES = 2;
@@ -272,8 +272,6 @@ module sfg_distributor
 
     logic [127:0] data;
     logic last;
-    logic ends;
-    logic slot_bit;
 
     assign column_load[c] = half_valid[H] && (column_of(half_tile[H]) == c);
 
@@ -287,24 +285,27 @@ module sfg_distributor
     always_ff @(posedge column_clk[c]) begin
       data <= half_data[H];
       last <= half_last[H];
-      ends <= half_end[H];
-      slot_bit <= half_slot[H];
     end
 
     assign ld_data[c] = data;
     assign ld_last[c] = last;
-    assign window_end[c] = ends;
-    assign window_slot[c] = slot_bit;
   end
 
+  // Tell the scheduler about a window's last beat one cycle before it reaches the ld pins
   for (genvar t = 0; t < ENGINES; t++) begin : g_tile
     localparam int H = (t % COLUMNS) / HALF_COLUMNS;
+
+    logic selected;
+
+    assign selected = half_valid[H] && (half_tile[H] == 4'(t));
+    assign window_end[t] = selected && half_end[H];
+    assign window_slot[t] = half_slot[H];
 
     always_ff @(posedge core_clk) begin
       if (core_reset)
         ld_valid[t] <= 1'b0;
       else
-        ld_valid[t] <= half_valid[H] && (half_tile[H] == 4'(t));
+        ld_valid[t] <= selected;
     end
   end
 

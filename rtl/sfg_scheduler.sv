@@ -7,9 +7,8 @@ module sfg_scheduler
   input  logic [ENGINES-1:0] tile_reset,
   input  logic               scan_en,
 
-  input  logic [ENGINES-1:0] ld_valid,
-  input  logic [COLUMNS-1:0] window_end,
-  input  logic [COLUMNS-1:0] window_slot,
+  input  logic [ENGINES-1:0] window_end,
+  input  logic [ENGINES-1:0] window_slot,
 
   output logic [ENGINES-1:0] engine_ready,
   output logic [ENGINES-1:0] engine_slot,
@@ -25,14 +24,17 @@ module sfg_scheduler
   output logic [11:0]        cfg_clamp_hi [COLUMNS]
 );
 
-  // Cycles from a first beat at the port to the earliest last beat at the ld pins
-  localparam int LOAD_TO_LAST = WINDOW_BEATS - 1 + LOAD_STAGES - 1;
+  // A timeline starts one cycle before the window's last beat reaches the ld pins
+  localparam int INIT_OFFSET = LOAD_TO_INIT_CYCLES + 1;
+
+  // Cycles from a first beat at the port to the earliest start of its timeline
+  localparam int LOAD_TO_START = WINDOW_BEATS - 1 + LOAD_STAGES - 2;
 
   // Earliest first beat after the back-projection 3 command for each hazard: the next initial
   // pass meets the end of back-projection 3, the engine's merge slot changes before its last
   // result has been registered, or the load writes a frame bank before residual 3 has read it
-  localparam int AFTER_BACK_END = PASS_CYCLES_BACK_LAST - LOAD_TO_INIT_CYCLES - LOAD_TO_LAST;
-  localparam int AFTER_RESULT = START_DELAY + BACK_LAST_RES_CYCLES + RES_PORT_DELAY + 1 - LOAD_TO_LAST;
+  localparam int AFTER_BACK_END = PASS_CYCLES_BACK_LAST - INIT_OFFSET - LOAD_TO_START;
+  localparam int AFTER_RESULT = START_DELAY + BACK_LAST_RES_CYCLES + RES_PORT_DELAY + 1 - LOAD_TO_START;
   localparam int AFTER_FRAMES = 2 - LOAD_STAGES;
   localparam int FIRST_BEAT_AFTER = (AFTER_BACK_END > AFTER_RESULT)
                                     ? ((AFTER_BACK_END > AFTER_FRAMES) ? AFTER_BACK_END : AFTER_FRAMES)
@@ -76,14 +78,12 @@ module sfg_scheduler
     endcase
   endfunction
 
-  if (LOAD_TO_INIT_CYCLES < 1) begin : g_init_check
-    $error("sfg_scheduler needs LOAD_TO_INIT_CYCLES of 1 or more, not %0d", LOAD_TO_INIT_CYCLES);
+  if (LOAD_TO_INIT_CYCLES < 0) begin : g_init_check
+    $error("sfg_scheduler needs LOAD_TO_INIT_CYCLES of 0 or more, not %0d", LOAD_TO_INIT_CYCLES);
   end
 
   // One timeline for each engine
   for (genvar e = 0; e < ENGINES; e++) begin : g_engine
-    localparam int C = e % COLUMNS;
-
     logic start;
     logic due;
     logic issue;
@@ -92,11 +92,10 @@ module sfg_scheduler
     logic [2:0] phase;
     logic [COUNT_BITS-1:0] countdown;
 
-    // Start at the window's last beat on the ld pins
-    assign start = ld_valid[e] && window_end[C];
+    assign start = window_end[e];
     assign due = busy && (countdown == '0);
 
-    if (LOAD_TO_INIT_CYCLES == 1) begin : g_init_at_start
+    if (INIT_OFFSET == 1) begin : g_init_at_start
       assign issue = start || (due && phase != WAIT_INDEX);
       assign issue_index = start ? 3'd0 : phase;
     end
@@ -122,13 +121,13 @@ module sfg_scheduler
     // Step through the passes
     always_ff @(posedge core_clk) begin
       if (start) begin
-        if (LOAD_TO_INIT_CYCLES == 1) begin
+        if (INIT_OFFSET == 1) begin
           phase <= 3'd1;
           countdown <= pass_wait(3'd0);
         end
         else begin
           phase <= 3'd0;
-          countdown <= COUNT_BITS'(LOAD_TO_INIT_CYCLES - 2);
+          countdown <= COUNT_BITS'(INIT_OFFSET - 2);
         end
       end
       else if (due) begin
@@ -148,7 +147,7 @@ module sfg_scheduler
     // Merge slot of the engine's window
     always_ff @(posedge core_clk) begin
       if (start)
-        engine_slot[e] <= window_slot[C];
+        engine_slot[e] <= window_slot[e];
     end
 
     assign engine_ready[e] = !busy;

@@ -56,8 +56,8 @@ module sfg_top
   logic [ENGINES-1:0] ld_valid;
   logic [COLUMNS-1:0] ld_last;
   logic [127:0] ld_data [COLUMNS];
-  logic [COLUMNS-1:0] window_end;
-  logic [COLUMNS-1:0] window_slot;
+  logic [ENGINES-1:0] window_end;
+  logic [ENGINES-1:0] window_slot;
 
   // Pass commands and settings to the tiles
   logic [ENGINES-1:0] engine_ready;
@@ -182,7 +182,6 @@ module sfg_top
     .core_clk        (core_clk),
     .tile_reset      (tile_reset),
     .scan_en         (scan_en),
-    .ld_valid        (ld_valid),
     .window_end      (window_end),
     .window_slot     (window_slot),
     .engine_ready    (engine_ready),
