@@ -19,10 +19,10 @@ package sfg_pkg;
   localparam int READ_LATENCY = 3;
 
   // Command at the tile pins to the unit's start pulse
-  localparam int START_DELAY = 2;
+  localparam int START_DELAY = 1;
 
   // Start pulse to the cycle after the unit's last bank request
-  localparam int PASS_CYCLES_INIT = 270;
+  localparam int PASS_CYCLES_INIT = 266;
   localparam int PASS_CYCLES_RESID = 272;
   localparam int PASS_CYCLES_BACK = 281;
   localparam int PASS_CYCLES_BACK_LAST = 249;
@@ -31,7 +31,7 @@ package sfg_pkg;
   localparam int BACK_LAST_RES_CYCLES = 246;
 
   // Last beat at the tile's ld pins to the earliest init command at its cmd pins
-  localparam int LOAD_TO_INIT_CYCLES = 1;
+  localparam int LOAD_TO_INIT_CYCLES = 0;
 
   // Result at the unit output to the tile's res pins
   localparam int RES_PORT_DELAY = 1;
