@@ -1,0 +1,47 @@
+# Top level flow settings
+
+TOP_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+COMMON_FLOW := $(abspath $(TOP_FLOW)/../common)
+PROJECT_ROOT := $(abspath $(TOP_FLOW)/../..)
+
+# Design
+export DESIGN_NAME = sfg_top
+export DESIGN_NICKNAME = sfg_top
+export PLATFORM = asap7
+export SDC_FILE ?= $(PROJECT_ROOT)/constraints/sfg_top.func.sdc
+
+# Libraries
+export ASAP7_USE_VT = RVT LVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+
+# Tile abstract and banks
+export SFG_TILE_LEF ?= $(PROJECT_ROOT)/build/sfg_tile/abstract/sfg_tile.lef
+export SFG_TILE_LIB ?= $(PROJECT_ROOT)/build/sfg_tile/abstract/sfg_tile_slow.lib
+export ADDITIONAL_LEFS = $(SFG_TILE_LEF) $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(SFG_TILE_LIB) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# Floorplan
+export DIE_AREA = 0 0 550.80 275.40
+export CORE_AREA = 1.08 1.08 549.72 274.32
+export TILE_PIN_GAP = 2.16
+export CHANNEL_HEIGHT = 11.88
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export MIN_ROW_WIDTH = 14
+export POST_FLOORPLAN_TCL = $(TOP_FLOW)/floorplan_scan.tcl
+export IO_CONSTRAINTS = $(TOP_FLOW)/floorplan_pins.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/floorplan_macros.tcl
+export POST_TAPCELL_TCL = $(TOP_FLOW)/floorplan_keepout.tcl
+export PDN_TCL = $(TOP_FLOW)/floorplan_pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# Placement
+export PLACE_DENSITY = 0.50
+export SCAN_CHAINS = 16
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/place_scan.tcl
