@@ -1,0 +1,13 @@
+Runs
+====
+
+Each row is one run of a level's flow. Slack is at the slow corner in
+picoseconds, overflow is that of global routing, and area is the core area in
+square micrometres. Figures marked with an asterisk rest on an abstract or a
+stand-in and are estimates.
+
+======================== ======== ========= ========= ======== ======== ======== ======== ===== ========= ================================
+Run                      Level    Commit    Stage     WNS      TNS      Hold     Overflow DRC   Area      Record
+======================== ======== ========= ========= ======== ======== ======== ======== ===== ========= ================================
+top placement, planned   sfg_top  760ac8e   place     +86 *    0 *      +41 *    --       --    149,910   ``top_place_planned_tile.rst``
+======================== ======== ========= ========= ======== ======== ======== ======== ===== ========= ================================
