@@ -189,10 +189,12 @@ if {$level ne "sfg_tile"} {
 } elseif {![file exists $netlist]} {
   verdict 0 utilization/start "no synthesized netlist $netlist"
 } else {
+  # Count each flop at the size of its scan twin, because the floorplan swaps them in and the core is sized for the scan netlist.
   set start_area 0.0
   set stream [open $netlist]
   while {[gets $stream line] >= 0} {
     if {[regexp {^\s*([A-Za-z]\w*)\s+\S+\s*\(} $line -> name]} {
+      regsub {^DFFHQN(x\d)_} $name {SDFH\1_} name
       set master [$db findMaster $name]
       if {$master ne "NULL" && ![$master isBlock]} {
         set start_area [expr {$start_area + [area_um2 $master]}]
