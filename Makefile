@@ -74,6 +74,8 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
 endef
 
+ROUTING_LAYERS = $(shell sed -n 's/^export MIN_ROUTING_LAYER *= *//p' $(FLOW_SETTINGS))-$(shell sed -n 's/^export MAX_ROUTING_LAYER *= *//p' $(FLOW_SETTINGS))
+
 # Stage inputs: the level's settings, the output of the stage before, and the
 # hooks whose names begin with the stage's name (floorplan*.tcl, place*.tcl ..)
 FLOW_SETTINGS := flow/$(LEVEL)/config.mk
@@ -114,7 +116,7 @@ $(B)/placed.odb: $(STAMPS)/place
 
 $(B)/placed.def: STAGE_SDC = $(RESULTS)/3_place.sdc
 $(B)/placed.def: STAGE_NAME = placed
-$(B)/placed.def: $(B)/placed.odb
+$(B)/placed.def: $(B)/placed.odb flow/common/report_stage.tcl
 	$(call layout_script,flow/common/report_stage.tcl,$<,$(B)/placed.rpt)
 
 # Equivalence of the placed netlist with the RTL

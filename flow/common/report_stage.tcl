@@ -58,3 +58,11 @@ dict for {flavour count} $flavours {
 }
 
 write_def $out/$stage.def
+
+# Route globally on a scratch copy to see the congestion
+if {$stage eq "placed"} {
+  puts "== $stage trial global route"
+  set_global_routing_layer_adjustment $::env(LAYOUT_LAYERS) 0.25
+  set_routing_layers -signal $::env(LAYOUT_LAYERS)
+  global_route -allow_congestion -verbose
+}
