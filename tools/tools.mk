@@ -45,6 +45,7 @@ define layout_script
 	LAYOUT_RC=$(PLATFORM_DIR)/setRC.tcl \
 	LAYOUT_OUT=$(abspath $(B)) \
 	LAYOUT_STAGE=$(STAGE_NAME) \
+	LAYOUT_LAYERS=$(ROUTING_LAYERS) \
 	$(LAYOUT_EXE) -exit -no_init -threads $(NUM_CORES) $(1) 2>&1 | tee $(3)
 endef
 
