@@ -10,18 +10,20 @@ export DESIGN_NICKNAME = sfg_top
 export PLATFORM = asap7
 export SDC_FILE ?= $(PROJECT_ROOT)/constraints/sfg_top.func.sdc
 
-# Libraries
+# Tile abstract and banks
+export SFG_TILE_LEF ?= $(PROJECT_ROOT)/build/sfg_tile/abstract/sfg_tile.lef
+export SFG_TILE_SLOW_LIB ?= $(PROJECT_ROOT)/build/sfg_tile/abstract/sfg_tile_slow.lib
+export SFG_TILE_FAST_LIB ?= $(PROJECT_ROOT)/build/sfg_tile/abstract/sfg_tile_fast.lib
+BANK_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export ADDITIONAL_LEFS = $(SFG_TILE_LEF) $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(SFG_TILE_SLOW_LIB) $(BANK_LIB)
+
+# Libraries, with the macro views in both corners
 export ASAP7_USE_VT = RVT LVT
 export CORNER = WC
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
-
-# Tile abstract and banks
-export SFG_TILE_LEF ?= $(PROJECT_ROOT)/build/sfg_tile/abstract/sfg_tile.lef
-export SFG_TILE_LIB ?= $(PROJECT_ROOT)/build/sfg_tile/abstract/sfg_tile_slow.lib
-export ADDITIONAL_LEFS = $(SFG_TILE_LEF) $(PLATFORM_DIR)/lef/fakeram_256x64.lef
-export ADDITIONAL_LIBS = $(SFG_TILE_LIB) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SFG_TILE_SLOW_LIB) $(BANK_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SFG_TILE_FAST_LIB) $(BANK_LIB)
 
 # Floorplan
 export DIE_AREA = 0 0 550.80 275.40
@@ -45,3 +47,4 @@ export IO_PLACER_V = M5
 export PLACE_DENSITY = 0.50
 export SCAN_CHAINS = 16
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/place_scan.tcl
+export POST_RESIZE_TCL = $(TOP_FLOW)/place_repair.tcl
