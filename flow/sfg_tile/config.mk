@@ -18,8 +18,8 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 
 # Floorplan
-export DIE_AREA = 0 0 42.336 129.6
-export CORE_AREA = 1.08 1.08 41.256 128.52
+export DIE_AREA = 0 0 47.52 129.6
+export CORE_AREA = 1.08 1.08 46.44 128.52
 export FOOTPRINT_TCL = $(TILE_FLOW)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(COMMON_FLOW)/floorplan_scan.tcl
 export TAPCELL_TCL = $(TILE_FLOW)/floorplan_tapcell.tcl
