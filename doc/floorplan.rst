@@ -4,6 +4,119 @@ Floorplan
 Engine tile
 -----------
 
+The tile is a tall rectangle. Its height is set by the three banks that stand
+in a column on its west side (``frame0``, ``frame1`` and ``resid``), and its
+width by the engine's cell area. The ``ld_``, ``cmd_``, ``cfg_``, ``res_``,
+clock, reset and scan pins lie on the north edge, which faces the channel in
+both rows of the top. Each bank's ports lie on the edge that faces the bank,
+level with the macro pins that they connect to, so every bank wire runs
+straight across the pin gap on M4.
+
+Sizes
+~~~~~
+
+The die is drawn on a grid of 2.16 um in y and 0.432 um in x. In y that is a
+whole number of rows (0.27 um) and of M4 tracks (0.048 um), so that an MX
+copy at the top keeps its pins on track. In x it is a whole number of sites
+(0.054 um) and of M5 tracks (0.048 um). The core stays 1.08 um (four rows,
+twenty sites) inside the die on every side.
+
+================================================ ============== ==========================================
+Item                                             Value          Derivation
+================================================ ============== ==========================================
+bank column                                      128.4 um       3 x 42.0 + 2 x 1.2 between banks
+die height                                       129.6 um       next multiple of 2.16 above the column
+core height                                      127.44 um      129.6 - 2 x 1.08
+synthesized cell area                            2,958 um2      first synthesis, 18,624 cells
+the same with scan flops                         3,350 um2      5,376 flops at 0.0729 um2 more each
+core width at 58%                                45.32 um       3,350 / 0.58 / 127.44
+die width                                        47.52 um       next multiple of 0.432 above 45.32 + 2.16
+start utilization                                57.9%          3,350 / (45.36 x 127.44)
+================================================ ============== ==========================================
+
+When synthesis moves the cell area by more than a few percent, you recompute
+the width from these lines and set ``DIE_AREA`` and ``CORE_AREA`` in
+``flow/sfg_tile/config.mk``. The height stays as long as the bank does.
+
+Pins
+~~~~
+
+``floorplan.tcl`` finds the ports by name pattern and places each one
+exactly once; it stops if a port is left over. Bank pins take their offsets
+from the macro's own LEF, so they follow the macro view without numbers of
+their own.
+
+====================================================== ======= ======= ======================================================
+Ports                                                  Edge    Layer   Position
+====================================================== ======= ======= ======================================================
+``frame0_*``, ``frame1_*``, ``resid_*``                west    M4      level with the macro pins, banks from north to south
+``sub0_*``, ``sub1_*``                                 east    M4      level with the macro pins, in the two southern slots
+``ld_*``                                               north   M5      western part
+``cmd_*``, ``cfg_*``                                   north   M5      after ``ld_*``
+``core_rst``, ``test_mode``, ``scan_en``, ``core_clk`` north   M5      middle
+``scan_in*``, ``scan_out*``                            north   M5      after the clock
+``res_*``                                              north   M5      eastern part
+====================================================== ======= ======= ======================================================
+
+The 223 north pins are spread evenly at a pitch of 0.192 um (four M5 tracks),
+1.2 um clear of the corners. The bank slots below give the bottom edge of
+each macro above the tile's origin. The top places its banks by the tile's
+pins, so these offsets are the only place where the slots are set.
+
+======== ====== ============= ====================
+Bank     Edge   Slot (um)     Pins (um above slot)
+======== ====== ============= ====================
+frame0   west   86.976        0.060 to 41.388
+frame1   west   43.776        0.060 to 41.388
+resid    west   0.576         0.060 to 41.388
+sub0     east   43.776        0.060 to 41.388
+sub1     east   0.576         0.060 to 41.388
+======== ====== ============= ====================
+
+The north-east slot beside the sub banks is left empty, so the top's logic
+there opens onto the channel.
+
+Power grid
+~~~~~~~~~~
+
+The tile routes signals on M2 to M6. The supply pins are the M6 straps, which
+the top reaches with stacked vias from M7.
+
+============ ============ ============ ==============================
+Layer        Width (um)   Pitch (um)   Use
+============ ============ ============ ==============================
+M1, M2       0.018        0.54         cell rails
+M5           0.12         5.4          straps over the rows
+M6           0.288        5.4          straps and supply pins
+============ ============ ============ ==============================
+
+Taps stand at both ends of every row and every 25 um along it, so that every
+cell lies within the kit's 30 um of a tap.
+
+Scan
+~~~~
+
+The floorplan swaps every ``DFFHQN`` flop for the ``SDFH`` flop of the same
+drive and threshold, ties its ``SE`` pin to ``scan_en`` and joins the test
+enable of every clock gate to ``scan_en``, including the gates that synthesis
+inferred. Because ``SDFH`` has only ``QN``, every chain inverts at each flop.
+
+After a first global placement, ``place_scan.tcl`` cuts the core into eight
+vertical strips of equal flop count, one for each chain. A chain runs south
+through the west half of its strip and back north through the east half, so
+both of its ends lie near the north edge. ``scan_in[c]`` feeds the first
+flop, and the last flop drives ``scan_out[c]``. The chain order is written
+to ``scan_chains.txt`` in the flow's report folder for the shift
+simulation. The tile has no synchronizer, so no chain ends on one.
+
+Placement
+~~~~~~~~~
+
+Global placement is timing driven, at a target density 5% above the lower
+bound that the cell area sets. The layout SDC (``flow/sfg_tile/constraints.sdc``)
+is the functional SDC with ``scan_en`` released, so that placement buffers
+its tree and hold repair later covers the chains.
+
 Top level
 ---------
 
