@@ -10,4 +10,5 @@ stand-in and are estimates.
 Run                      Level    Commit    Stage     WNS      TNS      Hold     Overflow DRC   Area      Record
 ======================== ======== ========= ========= ======== ======== ======== ======== ===== ========= ================================
 top placement, planned   sfg_top  760ac8e   place     +86 *    0 *      +41 *    --       --    149,910   ``top_place_planned_tile.rst``
+top placement, placed     sfg_top  e7efef9   place     +45 *    0 *      +41 *    --       --    149,910   ``top_place_placed_tile.rst``
 ======================== ======== ========= ========= ======== ======== ======== ======== ===== ========= ================================

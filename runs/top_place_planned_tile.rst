@@ -69,6 +69,16 @@ the chains. The core flops are uneven across the chains: 13 chains take 267 to
 flops go to the nearest link with room, and few lie near the links of those
 two chains. The longest chain is still within a tenth of an even share.
 
+Correction
+----------
+
+In this run the flow's two corners listed only the kit's cell libraries, and
+the stage report read only the bank view, so the placer saw the tiles and the
+banks as black boxes, and the stage report the tiles. A separate timing with
+the planned tile view loaded gave the same worst path, because that view has
+fixed port delays that do not grow with the load. ``top_place_placed_tile.rst``
+records the fix.
+
 Not checked
 -----------
 
