@@ -245,7 +245,10 @@ taken as one load at its centre.
 Placement and scan
 ~~~~~~~~~~~~~~~~~~
 
-Global placement is timing driven at a target density of 0.5. The
+Global placement is timing driven at a target density of 0.5. A setup
+repair follows the sizing step of placement, so that a long wire that stays
+within its slew limit still gets a buffer when it misses the clock. The flow
+reads the tile and bank views in both of its corners. The
 floorplan swaps every flop for its scan twin except the synchronizer stages,
 which stay plain and off the chains. After a first global placement,
 ``place_scan.tcl`` stitches the chains.
