@@ -38,6 +38,7 @@ export IO_CONSTRAINTS = $(TOP_FLOW)/floorplan_pins.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/floorplan_macros.tcl
 export POST_TAPCELL_TCL = $(TOP_FLOW)/floorplan_keepout.tcl
 export PDN_TCL = $(TOP_FLOW)/floorplan_pdn.tcl
+export POST_PDN_TCL = $(TOP_FLOW)/floorplan_grid_check.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export IO_PLACER_H = M4
