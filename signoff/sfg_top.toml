@@ -25,6 +25,18 @@ lef = "build/sfg_tile/abstract/sfg_tile.lef"
 gds = "build/sfg_tile/final.gds"
 lib = { slow = "build/sfg_tile/abstract/sfg_tile_slow.lib", typical = "build/sfg_tile/abstract/sfg_tile_typical.lib", fast = "build/sfg_tile/abstract/sfg_tile_fast.lib" }
 
+# The stream budgets hold in mode shift too, because the neighbours' delays do not follow the period
+[[timing.port]]
+name = ["s_axis_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.36]
+output_ns = [0.0, 0.36]
+
+[[timing.port]]
+name = ["out_*"]
+modes = ["shift"]
+output_ns = [0.0, 0.38]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
