@@ -6,8 +6,7 @@ set core_period 941.0
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 
 # Mode
-# Hold test_mode and scan_en low, because the functional mode neither shifts nor masks the bank enables.
-set_case_analysis 0 [get_ports test_mode]
+# Hold scan_en low, because the functional mode never shifts.
 set_case_analysis 0 [get_ports scan_en]
 
 # Drivers and loads

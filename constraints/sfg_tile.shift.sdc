@@ -6,8 +6,7 @@ set core_period 10000.0
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 
 # Mode
-# Hold test_mode and scan_en high, because this mode times the chains while they shift.
-set_case_analysis 1 [get_ports test_mode]
+# Hold scan_en high, because this mode times the chains while they shift.
 set_case_analysis 1 [get_ports scan_en]
 
 # Drivers and loads

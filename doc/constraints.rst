@@ -57,7 +57,9 @@ Input          func   shift   Reason
 ============== ====== ======= =========================================
 
 Mode shift therefore times the scan paths at 100 MHz with the clock gates
-forced open, and mode func times the functional paths at 1.0625 GHz.
+forced open, and mode func times the functional paths at 1.0625 GHz. The tile
+reads no ``test_mode``, because the banks that it masks stand at the top, so
+the tile's files hold ``scan_en`` alone.
 
 Every input port is driven by ``BUFx4_ASAP7_75t_R`` and every output port is
 loaded with 5 fF, at both levels. The clock ports are included.

@@ -47,15 +47,15 @@ input_pct = [0, 50]
 output_pct = [0, 50]
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout flow swaps in scan flops and stitches the chains after the first global placement"
 
-[[crossing]]
-scheme = "static"
-from = ["test_mode"]
-reason = "test_mode is set before a test starts and held for all of it"
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the interface gives the tile test_mode, but the banks that it masks stand at the top with their wrappers"
 
 [power]
 workload = "test=workload,seed=1"
