@@ -83,9 +83,9 @@ if {$level eq "sfg_top"} {
   }
 
   set grid_layers {}
-  set stream [open flow/$level/pdn.tcl]
+  set stream [open flow/$level/[file tail [setting PDN_TCL]]]
   while {[gets $stream line] >= 0} {
-    if {[regexp {^\s*add_pdn_stripe .*-grid core .*-layer (\S+)} $line -> layer]} {
+    if {[regexp {^\s*add_pdn_stripe .*-layer (\S+)} $line -> layer]} {
       lappend grid_layers $layer
     }
   }
@@ -96,7 +96,7 @@ if {$level eq "sfg_top"} {
       lappend missing $layer
     }
   }
-  verdict [expr {![llength $missing]}] settings/supply "the core grid has straps on [join $grid_layers {, }], and needs $supply_layers"
+  verdict [expr {![llength $missing]}] settings/supply "the grid script lays straps on [join [lsort -unique $grid_layers] {, }], and needs $supply_layers"
 }
 
 if {$def_file eq ""} {
