@@ -155,12 +155,38 @@ proc link_distance {x y from to} {
   return [list [expr {hypot($x - $px, $y - $py)}] $along]
 }
 
-# Give each core flop to the nearest link whose chain has room, so that no chain takes over a tenth more than an even share
+# Start each chain with the core flop nearest to its first tile, because the tile's scan input is captured by the tile's own early clock and leaves too little of the period for the wire from the south edge
 set room [expr {int(ceil(1.1 * [llength $core_flops] / $core_chains))}]
 set chain_fill [dict create]
 set link_flops [dict create]
+set first_flops [dict create]
+set index 0
+foreach link $links {
+  lassign $link chain from to
+  if {![dict exists $chain_fill $chain]} {
+    set best ""
+    set best_distance 0
+    foreach flop $core_flops {
+      lassign $flop name x y
+      set distance [expr {abs($x - [lindex $to 0]) + abs($y - [lindex $to 1])}]
+      if {![dict exists $first_flops $name] && ($best eq "" || $distance < $best_distance)} {
+        set best $name
+        set best_distance $distance
+      }
+    }
+    dict set first_flops $best 1
+    dict set chain_fill $chain 1
+    dict lappend link_flops $index [list $best 1.0]
+  }
+  incr index
+}
+
+# Give every other core flop to the nearest link whose chain has room, so that no chain takes over a tenth more than an even share
 foreach flop $core_flops {
   lassign $flop name x y
+  if {[dict exists $first_flops $name]} {
+    continue
+  }
   set choices {}
   set index 0
   foreach link $links {
