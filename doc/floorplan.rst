@@ -148,21 +148,21 @@ core.
 ============================================ ================ ============================================
 Item                                         Size (um)        Derivation
 ============================================ ================ ============================================
-tile                                         46.224 x 129.6   tile floorplan
+tile                                         47.52 x 129.6    tile floorplan
 bank (``fakeram_256x64``)                    16.72 x 42.0     macro view
 pin gap between a bank column and its tile   2.16             40 sites, bank wires only
 clearance between back-to-back columns       0.108            two sites, for the track snap of a tile
-slot                                         84.092           2 x 16.72 + 2 x 2.16 + 46.224 + 0.108
-six slots                                    504.55           6 x 84.092
+slot                                         85.388           2 x 16.72 + 2 x 2.16 + 47.52 + 0.108
+six slots                                    512.33           6 x 85.388
 channel                                      11.88            44 rows, within the 12 um limit
 tile to core edge                            1.08             four rows, the macro row halo
 core height                                  273.24           2 x 129.6 + 11.88 + 2 x 1.08
 die                                          550.80 x 275.40  core plus 1.08 on each side, 2:1
-west and east ends                           22.0 each        (548.64 - 504.55) / 2
+west and east ends                           18.2 each        (548.64 - 512.33) / 2
 ============================================ ================ ============================================
 
-At placement the macros cover 114,022 um2 (tiles 71,888, banks 42,134) of a
-149,910 um2 core, and 25,530 um2 of rows remain for the top's own logic.
+The macros cover 116,038 um2 (tiles 73,903, banks 42,134) of the 149,910 um2
+core, and 23,481 um2 of rows remain for the top's own logic.
 
 Macro placement
 ~~~~~~~~~~~~~~~
@@ -183,9 +183,8 @@ lower (0-5)  R0         MY               R0
 upper (6-11) MX         R180             MX
 ============ ========== ================ =================
 
-In the first placement, on a tile abstract of the planned size, all 8,220
-bank-to-tile pin pairs were level and at most 2.19 um apart, and all 19,296
-macro signal pins lay on a track.
+With the routed tile's abstract, all 8,220 bank-to-tile pin pairs were level
+and at most 2.19 um apart, and all 19,224 macro signal pins lay on a track.
 
 Ports
 ~~~~~
@@ -237,8 +236,8 @@ because the generator's default spacing breaks the rule deck.
 
 The static IR drop of the top is held to 2% of the supply. With 1.5 mW for
 each bank, 40 mW assumed for each tile and the placed cells at default
-activity (576 mW in all, typical corner, 0.7 V), the placed grid fed over its
-M9 straps dropped 0.84% on VDD and 1.09% on VSS, worst at the upper tiles.
+activity (577 mW in all, typical corner, 0.7 V), the placed grid fed over its
+M9 straps dropped 0.93% on VDD and 0.55% on VSS.
 This is an estimate: the tile's power is a planning figure and the tile is
 taken as one load at its centre.
 
@@ -261,7 +260,12 @@ Chains      Clock    Contents
 15          ring_clk the ring's flops, from the west, each to the nearest one left
 =========== ======== ========================================================================
 
-A core flop goes to the nearest link between two tile chains (or between a
-chain end and its port) whose chain has room, and no chain takes more than a
+Each chain starts with the core flop nearest to its first tile. The tile's
+clock pin must see the clock about 215 ps ahead of the top's registers, so
+that the tile's own tree lines up with them, and a wire from the scan input
+on the south edge straight to the tile does not fit what that leaves of the
+half period. Every
+other core flop goes to the nearest link between two tile chains (or between
+a chain end and its port) whose chain has room, and no chain takes more than a
 tenth above an even share. The flops of one link follow each other along it.
 The script checks that every tile chain sits on top chain ``(8t + c) mod 15``.
