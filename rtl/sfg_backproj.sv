@@ -246,7 +246,7 @@ module sfg_backproj (
   logic signed [17:0] column_dy0 [5];
   logic signed [17:0] column_dy1 [5];
   logic signed [19:0] gathered [4];
-  logic signed [19:0] gathered_q [4];
+  logic signed [12:0] gathered_high [4];
 
   assign last_column = gather_position[3:0] == 4'd15;
 
@@ -261,9 +261,12 @@ module sfg_backproj (
     gathered[3] = 20'(column_dy1[1]) + 20'(3 * column_dy1[2]) + 20'(3 * column_dy1[3]) + 20'(column_dy1[4]);
   end
 
+  // Drop the seven low bits, which the shift by 8 + step always discards
   always_ff @(posedge gated_clk) begin
-    if (gather_valid)
-      gathered_q <= gathered;
+    if (gather_valid) begin
+      for (int lane = 0; lane < 4; lane++)
+        gathered_high[lane] <= gathered[lane][19:7];
+    end
   end
 
   // Round the limits for the result port
@@ -295,7 +298,7 @@ module sfg_backproj (
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      scaled[lane] = 13'((gathered_q[lane] >>> 7) >>> step);
+      scaled[lane] = gathered_high[lane] >>> step;
       twice_value[lane] = $signed({3'b000, src_rdata[16 * lane +: 12], 1'b1}) + 16'(scaled[lane]);
       below_lo[lane] = $signed({3'b000, src_rdata[16 * lane +: 12], 1'b1}) + 16'(scaled[lane])
                        - $signed({3'b000, clamp_lo, 1'b0});
