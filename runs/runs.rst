@@ -11,4 +11,5 @@ Run                      Level    Commit    Stage     WNS      TNS      Hold    
 ======================== ======== ========= ========= ======== ======== ======== ======== ===== ========= ================================
 top placement, planned   sfg_top  760ac8e   place     +86 *    0 *      +41 *    --       --    149,910   ``top_place_planned_tile.rst``
 top placement, placed     sfg_top  e7efef9   place     +45 *    0 *      +41 *    --       --    149,910   ``top_place_placed_tile.rst``
+top placement, routed     sfg_top  ddf28bd   place     +67 *    0 *      +48 *    --       --    149,910   ``top_place_routed_tile.rst``
 ======================== ======== ========= ========= ======== ======== ======== ======== ===== ========= ================================
