@@ -31,3 +31,8 @@ export SCAN_CHAINS = 8
 # Placement
 export PLACE_DENSITY_LB_ADDON = 0.05
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_FLOW)/place_scan.tcl
+
+# Clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(COMMON_FLOW)/cts_budgets.tcl
+export LAYOUT_CONSTRAINTS = $(TILE_FLOW)/constraints.sdc
