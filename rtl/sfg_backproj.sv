@@ -134,7 +134,7 @@ module sfg_backproj (
   // the two held back, so the operand window moves two columns every slot.
   always_ff @(posedge gated_clk) begin
     mask_oldest <= vertical_index[8:4] == 5'd1;
-    mask_newest <= vertical_index[8:4] == 5'd16;
+    mask_newest <= vertical_index[8:4] >= (running_last ? 5'd15 : 5'd16);
     take_vertical <= !upcoming[0];
     first_column <= upcoming[3:0] == 4'd5;
   end
@@ -161,7 +161,9 @@ module sfg_backproj (
     end
   end
 
-  // Zero row -1 for pair 1 and rows 32 and 33 after the last pair
+  // Zero row -1 for pair 1 and rows 32 and 33 after the last pair. The new
+  // rows also stay zero between passes to keep the adders still while the unit
+  // is idle, and the source word does the same in the update stage.
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
       oldest_lane[lane] = mask_oldest ? 14'd0 : line[0][14 * lane +: 14];
@@ -286,6 +288,7 @@ module sfg_backproj (
 
   // Scale, add and clamp. With t = 2s + (g >>> (7 + step)) + 1 the new value
   // is t >>> 1, so both limit tests run beside the adder instead of after it.
+  logic [11:0]        source_lane [4];
   logic signed [12:0] scaled [4];
   logic signed [15:0] twice_value [4];
   logic signed [15:0] below_lo [4];
@@ -298,13 +301,14 @@ module sfg_backproj (
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
+      source_lane[lane] = update_valid ? src_rdata[16 * lane +: 12] : 12'd0;
       scaled[lane] = gathered_high[lane] >>> step;
-      twice_value[lane] = $signed({3'b000, src_rdata[16 * lane +: 12], 1'b1}) + 16'(scaled[lane]);
-      below_lo[lane] = $signed({3'b000, src_rdata[16 * lane +: 12], 1'b1}) + 16'(scaled[lane])
+      twice_value[lane] = $signed({3'b000, source_lane[lane], 1'b1}) + 16'(scaled[lane]);
+      below_lo[lane] = $signed({3'b000, source_lane[lane], 1'b1}) + 16'(scaled[lane])
                        - $signed({3'b000, clamp_lo, 1'b0});
-      above_hi[lane] = $signed({3'b000, clamp_hi, 1'b0}) - $signed({3'b000, src_rdata[16 * lane +: 12], 1'b0})
+      above_hi[lane] = $signed({3'b000, clamp_hi, 1'b0}) - $signed({3'b000, source_lane[lane], 1'b0})
                        - 16'(scaled[lane]);
-      output_sum[lane] = $signed({3'b000, src_rdata[16 * lane +: 12], 1'b0}) + 16'(scaled[lane]) + 16'sd5;
+      output_sum[lane] = $signed({3'b000, source_lane[lane], 1'b0}) + 16'(scaled[lane]) + 16'sd5;
       if (limits_crossed || above_hi[lane] < 0) begin
         clamped[lane] = clamp_hi;
         output_value[lane] = output_hi;

@@ -87,7 +87,7 @@ module sfg_residual (
     column_odd = slot[0] | column_double;
     shift_even = column_valid && (!slot[0] || column_double);
     shift_odd = column_valid && (slot[0] || column_double);
-    mask_new = slot >= 9'(TAIL_SLOT);
+    mask_new = !busy || slot >= 9'(TAIL_SLOT);
     mask_previous = slot[8:4] == 5'd0;
     mask_older = slot[8:4] <= 5'd1;
 
@@ -133,6 +133,7 @@ module sfg_residual (
   logic [2:0] mask_previous_pipe;
   logic [2:0] mask_older_pipe;
   logic [3:0] write_valid_pipe;
+  logic [1:0] frame_select;
   logic [2:0] write_odd_row_pipe;
   logic [4:0] write_row_pipe [4];
   logic [2:0] write_word_pipe [4];
@@ -143,11 +144,13 @@ module sfg_residual (
       shift_even_pipe <= '0;
       shift_odd_pipe <= '0;
       write_valid_pipe <= '0;
+      frame_select <= '0;
     end else begin
       column_valid_pipe <= {column_valid_pipe[1:0], column_valid};
       shift_even_pipe <= {shift_even_pipe[1:0], shift_even};
       shift_odd_pipe <= {shift_odd_pipe[1:0], shift_odd};
       write_valid_pipe <= {write_valid_pipe[2:0], write_valid};
+      frame_select <= {write_valid_pipe[2] && write_word_pipe[2][0], write_valid_pipe[2] && !write_word_pipe[2][0]};
     end
   end
 
@@ -192,7 +195,8 @@ module sfg_residual (
     end
   end
 
-  // Mask rows outside the window
+  // Zero rows outside the window. The new row is also zero between passes,
+  // so that reads of the sub bank by other units do not toggle the adders.
   logic [11:0] new_lane [4];
   logic [11:0] previous_lane [4];
   logic [11:0] older_lane [4];
@@ -311,7 +315,8 @@ module sfg_residual (
   logic signed [19:0] difference [4];
   logic [63:0] residual_word;
 
-  assign frame_word = write_word_pipe[3][0] ? frame1_rdata : frame0_rdata;
+  // Select the frame word, zero between writes
+  assign frame_word = ({64{frame_select[1]}} & frame1_rdata) | ({64{frame_select[0]}} & frame0_rdata);
 
   always_comb begin
     projection[0] = 18'(operand_a[0]) + 18'(3 * operand_a[1]) + 18'(operand_b[1]) + 18'(3 * operand_b[0]);
