@@ -33,6 +33,7 @@ module sfg_backproj (
   localparam int READ_END_LAST = 239;
   localparam int VERTICAL_END = 271;
   localparam int SOURCE_SLOT = 20;
+  localparam int POSITION_END_LAST = 223;
   localparam int LAST_CORE_POSITION = 221;
 
   logic gated_clk;
@@ -87,7 +88,7 @@ module sfg_backproj (
     vertical_next = running && upcoming >= 9'd3 && vertical_index[0]
                     && vertical_index <= (running_last ? 9'(READ_END_LAST) : 9'(VERTICAL_END));
     source_next = running && upcoming >= 9'(SOURCE_SLOT)
-                  && source_index <= (running_last ? 9'd223 : 9'd255);
+                  && source_index <= (running_last ? 9'(POSITION_END_LAST) : 9'd255);
   end
 
   // Read residual rows 2p and 2p + 1 interleaved by word
