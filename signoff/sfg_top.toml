@@ -46,23 +46,23 @@ reason = "the layout flow swaps in scan flops and stitches the chains after the 
 # Settings handshake, ring to core
 [[crossing]]
 scheme = "synchroniser"
-from = ["*transfer_request"]
+from = ["u_ring.transfer_request*"]
 reason = "the ring's request enters a two-stage synchronizer in the core domain"
 
 [[crossing]]
 scheme = "qualified"
-from = ["*transfer_data*"]
+from = ["u_ring.transfer_data*"]
 reason = "the settings are held from the request until the next one, and the core takes them when the synchronized request arrives"
 
 # Status handshake, core to ring
 [[crossing]]
 scheme = "synchroniser"
-from = ["*transfer_ack"]
+from = ["u_ring_core.transfer_ack*"]
 reason = "the core's acknowledge enters a two-stage synchronizer in the ring domain"
 
 [[crossing]]
 scheme = "qualified"
-from = ["*status_error"]
+from = ["u_ring_core.status_error*"]
 reason = "the framing error snapshot is held with the acknowledge, and the ring takes it when the synchronized acknowledge arrives"
 
 # Resets
