@@ -65,6 +65,19 @@ module sfg_backproj (
     end
   end
 
+  // Hold the settings of the pass next to the update stage
+  logic [2:0]  pass_step;
+  logic [11:0] pass_lo;
+  logic [11:0] pass_hi;
+
+  always_ff @(posedge gated_clk) begin
+    if (start) begin
+      pass_step <= step;
+      pass_lo <= clamp_lo;
+      pass_hi <= clamp_hi;
+    end
+  end
+
   // Decode the next slot
   logic       running;
   logic       running_last;
@@ -280,9 +293,9 @@ module sfg_backproj (
   logic [10:0] rounded_hi;
 
   always_comb begin
-    limits_crossed = clamp_lo > clamp_hi;
-    rounded_lo = 11'((13'(clamp_lo) + 13'd2) >> 2);
-    rounded_hi = 11'((13'(clamp_hi) + 13'd2) >> 2);
+    limits_crossed = pass_lo > pass_hi;
+    rounded_lo = 11'((13'(pass_lo) + 13'd2) >> 2);
+    rounded_hi = 11'((13'(pass_hi) + 13'd2) >> 2);
     output_lo = rounded_lo[10] ? 10'd1023 : rounded_lo[9:0];
     output_hi = rounded_hi[10] ? 10'd1023 : rounded_hi[9:0];
   end
@@ -303,18 +316,18 @@ module sfg_backproj (
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
       source_lane[lane] = update_valid ? src_rdata[16 * lane +: 12] : 12'd0;
-      scaled[lane] = gathered_high[lane] >>> step;
+      scaled[lane] = gathered_high[lane] >>> pass_step;
       twice_value[lane] = $signed({3'b000, source_lane[lane], 1'b1}) + 16'(scaled[lane]);
       below_lo[lane] = $signed({3'b000, source_lane[lane], 1'b1}) + 16'(scaled[lane])
-                       - $signed({3'b000, clamp_lo, 1'b0});
-      above_hi[lane] = $signed({3'b000, clamp_hi, 1'b0}) - $signed({3'b000, source_lane[lane], 1'b0})
+                       - $signed({3'b000, pass_lo, 1'b0});
+      above_hi[lane] = $signed({3'b000, pass_hi, 1'b0}) - $signed({3'b000, source_lane[lane], 1'b0})
                        - 16'(scaled[lane]);
       output_sum[lane] = $signed({3'b000, source_lane[lane], 1'b0}) + 16'(scaled[lane]) + 16'sd5;
       if (limits_crossed || above_hi[lane] < 0) begin
-        clamped[lane] = clamp_hi;
+        clamped[lane] = pass_hi;
         output_value[lane] = output_hi;
       end else if (below_lo[lane] < 0) begin
-        clamped[lane] = clamp_lo;
+        clamped[lane] = pass_lo;
         output_value[lane] = output_lo;
       end else begin
         clamped[lane] = twice_value[lane][12:1];
