@@ -3,13 +3,20 @@ Runs
 
 Each row is one run of a level's flow. Slack is at the slow corner in
 picoseconds, overflow is that of global routing, and area is the core area in
-square micrometres. Figures marked with an asterisk rest on an abstract or a
-stand-in and are estimates.
+square micrometres. Cells are standard cells without taps and fill, and the
+synthesis rows count the macros too. Figures marked with an asterisk rest on
+an abstract or a stand-in and are estimates.
 
-======================== ======== ========= ========= ======== ======== ======== ======== ===== ========= ================================
-Run                      Level    Commit    Stage     WNS      TNS      Hold     Overflow DRC   Area      Record
-======================== ======== ========= ========= ======== ======== ======== ======== ===== ========= ================================
-top placement, planned   sfg_top  760ac8e   place     +86 *    0 *      +41 *    --       --    149,910   ``top_place_planned_tile.rst``
-top placement, placed     sfg_top  e7efef9   place     +45 *    0 *      +41 *    --       --    149,910   ``top_place_placed_tile.rst``
-top placement, routed     sfg_top  ddf28bd   place     +67 *    0 *      +48 *    --       --    149,910   ``top_place_routed_tile.rst``
-======================== ======== ========= ========= ======== ======== ======== ======== ===== ========= ================================
+======================== ======== ======= ===== ===== === ====== ======== === ======= ====== ==============================
+Run                      Level    Commit  Stage WNS   TNS Hold   Overflow DRC Area    Cells  Record
+======================== ======== ======= ===== ===== === ====== ======== === ======= ====== ==============================
+top placement, planned   sfg_top  760ac8e place +86 * 0 * +41 *  --       --  149,910 --     ``top_place_planned_tile.rst``
+top placement, placed    sfg_top  e7efef9 place +45 * 0 * +41 *  --       --  149,910 --     ``top_place_placed_tile.rst``
+top placement, routed    sfg_top  ddf28bd place +67 * 0 * +48 *  --       --  149,910 --     ``top_place_routed_tile.rst``
+tile first synthesis     sfg_tile b531f5e synth --    --  --     --       --  --      18,624 ``tile_synth_first.rst``
+top first synthesis      sfg_top  b531f5e synth --    --  --     --       --  --      8,794  ``tile_synth_first.rst``
+tile placement, 42.3 um  sfg_tile badef57 place +25   0   +16    0        --  5,120   20,248 ``tile_place_first.rst``
+tile placement, 47.5 um  sfg_tile 0c32571 place +15   0   +17    0        --  5,781   20,262 ``tile_place_first.rst``
+tile route, stock repair sfg_tile 0c32571 route -17   -54 3 ends 0        0   5,781   --     ``tile_route_budgets.rst``
+tile route, tree budgets sfg_tile 15304d8 route +11   0   +7     0        0   5,781   22,116 ``tile_route_budgets.rst``
+======================== ======== ======= ===== ===== === ====== ======== === ======= ====== ==============================
