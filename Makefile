@@ -37,6 +37,7 @@ $(error LEVEL must be sfg_tile or sfg_top)
 endif
 
 SDC ?= constraints/$(LEVEL).func.sdc
+LEVEL_SDCS := $(wildcard constraints/$(LEVEL).*.sdc)
 FLOW_SDC ?= $(firstword $(wildcard flow/$(LEVEL)/constraints.sdc) $(SDC))
 SDC_HELPER_DIR := /opt/signoff
 
@@ -85,7 +86,7 @@ stage_hooks = $(sort $(wildcard flow/$(LEVEL)/$(1)*.tcl flow/common/$(1)*.tcl))
 synth: $(B)/synth.v
 
 $(STAMPS)/synth: FORCE
-	$(call stamp,$(RTL) $(SDC) tools/synth.tcl tools/tools.mk,$(SLOW_LIBS) $(MACRO_LIBS) $(SYNTH_DONT_USE) $(BLACKBOXES))
+	$(call stamp,$(RTL) $(SDC) $(LEVEL_SDCS) tools/synth.tcl tools/tools.mk,$(SLOW_LIBS) $(MACRO_LIBS) $(SYNTH_DONT_USE) $(BLACKBOXES))
 
 $(B)/synth.v: $(STAMPS)/synth
 	$(synthesize)
@@ -95,7 +96,7 @@ $(B)/synth.v: $(STAMPS)/synth
 floorplan: $(B)/floorplan.odb
 
 $(STAMPS)/floorplan: $(B)/synth.v FORCE
-	$(call stamp,$(B)/synth.v $(SDC) $(FLOW_SDC) $(FLOW_SETTINGS) $(call stage_hooks,floorplan),$(LAYOUT_DONT_USE))
+	$(call stamp,$(B)/synth.v $(LEVEL_SDCS) $(FLOW_SDC) $(FLOW_SETTINGS) $(call stage_hooks,floorplan),$(LAYOUT_DONT_USE))
 
 $(B)/floorplan.odb: $(STAMPS)/floorplan
 	mkdir -p $(RESULTS)
@@ -116,13 +117,19 @@ $(B)/placed.odb: $(STAMPS)/place
 
 $(B)/placed.def: STAGE_SDC = $(RESULTS)/3_place.sdc
 $(B)/placed.def: STAGE_NAME = placed
-$(B)/placed.def: $(B)/placed.odb flow/common/report_stage.tcl
-	$(call layout_script,flow/common/report_stage.tcl,$<,$(B)/placed.rpt)
+$(STAMPS)/placed_report: $(B)/placed.odb FORCE
+	$(call stamp,$(B)/placed.odb flow/common/report_stage.tcl,)
+
+$(B)/placed.def: $(STAMPS)/placed_report
+	$(call layout_script,flow/common/report_stage.tcl,$(B)/placed.odb,$(B)/placed.rpt)
 
 # Equivalence of the placed netlist with the RTL
 equiv: $(EQUIV_DIR)/pass
 
-$(EQUIV_DIR)/pass: $(B)/placed.odb $(STAMPS)/synth
+$(STAMPS)/equiv: $(B)/placed.odb FORCE
+	$(call stamp,$(B)/placed.odb $(RTL) $(wildcard tools/equiv_*.tcl),)
+
+$(EQUIV_DIR)/pass: $(STAMPS)/equiv
 	$(prove_equivalence)
 	touch $@
 
@@ -170,7 +177,10 @@ $(B)/abstract/$(LEVEL).lef: $(foreach corner,slow typical fast,$(B)/abstract/$(L
 $(B)/abstract/$(LEVEL)_%.lib: STAGE_SDC = $(ABSTRACT_SDC)
 $(B)/abstract/$(LEVEL)_%.lib: STAGE_NAME = $*
 $(B)/abstract/$(LEVEL)_%.lib: STAGE_LIBS = $(LIBS_$*)
-$(B)/abstract/$(LEVEL)_%.lib: $(B)/final.gds $(ABSTRACT_SDC) flow/common/abstract.tcl
+$(STAMPS)/abstract: $(B)/final.gds FORCE
+	$(call stamp,$(B)/final.odb $(LEVEL_SDCS) flow/common/abstract.tcl,)
+
+$(B)/abstract/$(LEVEL)_%.lib: $(STAMPS)/abstract
 	mkdir -p $(@D)
 	$(call layout_script,flow/common/abstract.tcl,$(B)/final.odb,$(B)/abstract/$*.log)
 
