@@ -52,7 +52,8 @@ Case                                            Outcome
 =============================================== ==========================================================
 ``s_axis_tlast`` on beat 127 only               normal window
 ``s_axis_tlast`` on beat ``n`` below 127        the ``n + 1`` beats are discarded and ``framing_error`` is
-                                                set; the next beat is a first beat for the same engine
+                                                set; the next beat is a first beat, steered as if the
+                                                discarded beats had not come
 no ``s_axis_tlast`` on beat 127                 the 128 beats are processed as a window and
                                                 ``framing_error`` is set; every later beat up to and
                                                 including the next one with ``s_axis_tlast`` is discarded
@@ -60,7 +61,8 @@ no ``s_axis_tlast`` on beat 127                 the 128 beats are processed as a
 
 A discarded window produces no output and does not count as a window for the
 spacing rule or the round-robin order. Discarded beats after a long window
-are accepted at the full rate.
+are accepted at the full rate. The distributor clears bits 15:12 of every
+lane before the beat reaches a tile, so a frame bank holds zeros there.
 
 ``s_axis_tready`` is high for every beat of a window after its first. For a
 first beat it is high only when all of these hold:
@@ -71,11 +73,15 @@ first beat it is high only when all of these hold:
 * the next enabled engine in round-robin order is ready (see the
   specification, section Window schedule and latency),
 * at least 32 cycles without an accepted beat have passed since the last beat
-  of the previous window that was not discarded.
+  of the previous window that was not discarded. The 32 cycles are counted
+  and need not be consecutive, so discarded beats in between delay the next
+  first beat by one cycle each.
 
 The round-robin order starts at engine 0 after reset. After a window has gone
 to engine ``e``, the next window goes to the first enabled engine after ``e``
-in the order 0 to 11, wrapping round.
+in the order 0 to 11, wrapping round. The choice is made again in every cycle
+until a first beat is accepted, with the mask of that cycle, so a mask change
+while the distributor waits for a busy engine takes effect at once.
 
 Output stream
 ~~~~~~~~~~~~~
@@ -108,7 +114,9 @@ The ring is a 42-bit shift register on ``ring_clk``. At an edge where
   takes ``ring_in``, and ``ring_out`` shows the new bit 0;
 * with ``ring_shift`` low and ``ring_update`` high, the write fields of the
   ring are copied into the settings;
-* with ``ring_shift`` low, the read-only fields take the current status.
+* with ``ring_shift`` low, the read-only fields and bit 39 take the current
+  status, including at an update edge, where they show the state after the
+  update.
 
 ``ring_out`` is always bit 0 of the ring, so to read and write the whole ring
 you present the new bit 0 on ``ring_in`` first and shift 42 times, sampling
@@ -123,9 +131,9 @@ Bits      Field                 Access   Reset   Function
 14:3      ``clamp_lo``          rw       0       lower clamp limit of subframe values
 26:15     ``clamp_hi``          rw       4095    upper clamp limit of subframe values
 38:27     ``engine_mask``       rw       0xFFF   engine ``e`` takes windows when bit ``e`` is 1
-39        ``error_clear``       rw       0       while 1, each transfer clears ``framing_error``
-40        ``framing_error``     ro               sticky framing error of the input stream
-41        ``settings_applied``  ro               the core holds the current settings
+39        ``error_clear``       w1       0       1 clears ``framing_error`` once, see below
+40        ``framing_error``     ro       0       sticky framing error of the input stream
+41        ``settings_applied``  ro       0       the core holds the current settings
 ========= ===================== ======== ======= ====================================================
 
 After a ring reset the ring holds the reset values of the write fields, which
@@ -134,15 +142,27 @@ are also the settings.
 Transfer of settings and status
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The ring sends its settings (all write fields) to the core domain over a
-four-phase request and acknowledge handshake, and repeats it as soon as the
-previous transfer has finished. The core takes the settings when it sees the
-request, and returns a snapshot of ``framing_error`` with its acknowledge.
+The ring sends its settings (the write fields as the last update left them,
+not the shift register) to the core domain over a four-phase request and
+acknowledge handshake, and repeats it as soon as the previous transfer has
+finished. The core takes the settings when it sees the request, and returns a
+snapshot of ``framing_error`` with its acknowledge. The snapshot is taken
+after the transfer's own clear, so a transfer that clears the flag returns 0
+unless a new framing error came in the same cycle.
+
 ``settings_applied`` is 1 when the last acknowledged transfer carried the
-settings that the ring holds now. After a ``ring_update`` that changes a
-setting it reads 0 until a transfer with the new values has been
-acknowledged, which takes no more than two rounds of the handshake (about
-20 ring cycles).
+``step``, ``clamp_lo``, ``clamp_hi`` and ``engine_mask`` that the settings
+hold now. After a ``ring_update`` that changes one of them it reads 0 from the
+update edge until a transfer with the new values has been acknowledged, which
+takes no more than two rounds of the handshake (about 20 ring cycles). It is
+0 after a ring reset until the first transfer is acknowledged. A core reset
+alone does not change it. Shifting without an update changes neither the
+settings nor ``settings_applied``.
+
+Writing 1 to ``error_clear`` with an update requests one clear. The request
+travels with the next transfer, and bit 39 reads back 1 until that transfer
+has been acknowledged and 0 afterwards, so a master that leaves the bit at 1
+in its next write requests another clear.
 
 =========================================== ====================================================
 Setting                                     Takes effect
@@ -151,13 +171,13 @@ Setting                                     Takes effect
                                             core has taken the transfer
 ``engine_mask``                             for the next choice of an engine for a first beat; an
                                             engine that leaves the mask finishes its window
-``error_clear``                             at each transfer that carries it as 1
+``error_clear``                             once, at the next transfer after the update
 =========================================== ====================================================
 
 ``framing_error`` is set in the core domain by a framing error and cleared by
-a core reset or by a transfer with ``error_clear`` at 1. Where both happen in
-one cycle, the flag is set. The value in the ring lags the core by up to two
-rounds of the handshake.
+a core reset or by a transfer that carries a clear request. Where both happen
+in one cycle, the flag is set. The value in the ring lags the core by up to
+two rounds of the handshake.
 
 Resets
 ------
@@ -184,11 +204,16 @@ stage and the handshake in its domain.
 Core reset at the ports
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-``core_rst_n`` is sampled by a two-stage synchronizer. ``s_axis_tready`` is low
-from the second ``core_clk`` edge after ``core_rst_n`` falls (the third at the
-latest, depending on the phase). A beat transferred before that belongs to a
-window that the reset discards. ``out_valid`` is low from the third edge after
-``core_rst_n`` falls.
+``core_rst_n`` is sampled by a two-stage synchronizer whose output asserts at
+the second ``core_clk`` edge after ``core_rst_n`` falls (the third at the
+latest, depending on the phase). ``s_axis_tready`` falls just after that edge.
+A beat can still be transferred at that edge, and it belongs to a window that
+the reset discards. No beat is transferred at a later edge until the reset has
+ended. ``out_valid`` is low from the third edge after ``core_rst_n`` falls
+(the fourth at the latest). The reset reaches the tiles two register stages
+after the synchronizer, and the result path at the top stays in reset until
+the tiles' own reset has taken effect, so no output of a lost window appears
+after the reset.
 
 After ``core_rst_n`` rises, ``s_axis_tready`` stays low until the reset path
 to the tiles has released and the first settings transfer after the reset has

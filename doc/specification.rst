@@ -87,8 +87,9 @@ Back-projection
     v = s_k(i, j) + ((g_k(i, j) + 2^(n-1)) >>> n)
     s_k(i, j) = min(max(v, clamp_lo), clamp_hi)
 
-``g`` fits 20 bits signed. ``>>>`` is an arithmetic shift, so the rounding is
-half up for both signs (-2.5 rounds to -2). With the reset value ``step = 2``
+``g`` fits 20 bits signed, but ``g + 2^(n-1)`` needs 21, and ``v`` lies in
+-2048 to 6143. ``>>>`` is an arithmetic shift, so the rounding is half up for
+both signs (-2.5 rounds to -2). With the reset value ``step = 2``
 the gathered residual is scaled by 1/4. The lower limit is applied first, so
 ``clamp_hi`` wins where ``clamp_lo`` is larger. The step shift (0 to 7) and
 the clamp limits (12 bits each) come from the register ring and are sampled
@@ -241,11 +242,12 @@ Back-projection 3 yields 12 core positions in every 16 cycles, so a window's
 output spans about 188 cycles and two windows can overlap by up to 28
 cycles. The merge gives the older window priority and holds the younger
 window's positions in a skid FIFO. In 28 cycles the younger window delivers
-at most 21 positions. After the older window ends, the FIFO drains by one
-position in every four cycles on average and is empty about 84 cycles later,
-long before the younger window's last position, so that position leaves
-without delay and the latency holds. The FIFO has 32 entries. The RTL asserts
-that it never overflows.
+up to 24 positions, and about 4 of them leave in the older window's last row
+gaps, so the FIFO peaks at about 20 entries. After the older window ends, the
+FIFO drains by one position in every four cycles on average and is empty
+about 80 cycles later, long before the younger window's last position, so
+that position leaves without delay and the latency holds. The FIFO has 32
+entries. The RTL asserts that it never overflows.
 
 Units and levels
 ----------------
