@@ -125,3 +125,75 @@ Cases on resets, framing and the ring
        reset has released. The master shifts and updates only while it is
        high.
      - ``resets`` (shift attempts during and right after a ring reset)
+
+Review of the revised specification
+-----------------------------------
+
+The specification that took in the cases above changed the architecture
+(``ring_ready``, the continuous settings transfer, synchronized reset
+assertion, realignment on TLAST), so it was read again in the same way, from
+the requirements and the specification alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The mask is {0, 5} and a window to engine 5 ends with TLAST on beat
+       10 while a transfer adds engine 3, which is busy. "The same engine"
+       sends the next first beat to engine 5 at once, while the round-robin
+       rule waits for engine 3. With a new mask of {0}, the first reading
+       uses a disabled engine.
+     - medium
+     - A discarded window leaves the round-robin order unchanged. The engine
+       for a first beat is chosen again in every cycle with the mask of that
+       cycle.
+     - ``framing`` and ``ring`` (early TLAST with a mask change in the
+       discarded part)
+   * - With a minimum-length core reset, a tile that is reset a few stages
+       later than the merge can still deliver a result of a lost window
+       after the merge has left reset.
+     - medium
+     - The result path at the top stays in reset until the tiles' own reset
+       has taken effect.
+     - ``resets`` (minimum-length core reset during a window's output)
+   * - ``g + 2^(n-1)`` reaches 524,736 at the reset step, beyond the 20 bits
+       that the specification gave for ``g``. A 20-bit rounding adder wraps
+       and gives 0 where the model gives 250 (full-scale frame,
+       ``clamp_hi`` of 1000).
+     - medium
+     - The specification states that the rounding sum needs 21 bits and that
+       ``v`` lies in -2048 to 6143.
+     - ``extremes`` (full-scale frame with ``clamp_hi`` of 1000)
+   * - ``error_clear`` held at 1 clears every later framing error before the
+       master can read it, for at least the 43 ring cycles that the next
+       write takes.
+     - medium
+     - ``error_clear`` is a one-shot request that reads back 1 until a
+       transfer has carried it. The status snapshot is taken after the
+       transfer's clear.
+     - ``framing`` (error, clear, read back, a second error after the
+       clear)
+   * - The specification said that frame lanes hold zeros above bit 11, while
+       the tile writes the input beat as it comes, so a lane of 0xF800 gives
+       two different bank words.
+     - low
+     - The distributor clears bits 15:12 of every lane.
+     - ``extremes`` (input lanes with their upper bits set)
+   * - The pass overheads rested on unit notes that the specification did
+       not yet have, and back-projection in raster order needs at least 17
+       cycles of read-ahead, which leaves little of a 24-cycle budget.
+     - low
+     - The specification describes each unit's read and write order and
+       gives the measured pass lengths and latency.
+     - ``peak`` and ``workload`` (latency figure)
+
+The same reading found five places where two implementations could differ
+at the ports: how the 32 idle cycles are counted around discarded beats,
+``settings_applied`` at an update edge and after either reset, the reset
+values of the read-only ring fields, the exact edges of ``s_axis_tready`` and
+``out_valid`` around a core reset, and the figures a tile bench needs. The
+interface specification now gives one outcome for each.
