@@ -1,0 +1,48 @@
+# Flat timing of the top with its tiles
+
+set corner $::env(FLAT_CORNER)
+set mode $::env(FLAT_MODE)
+set view $::env(FLAT_VIEW)
+set top_routed $::env(FLAT_TOP_ROUTED)
+set tiles 12
+
+# Load the libraries of this corner, and the tile's own view when the tiles stay black boxes
+foreach lib $::env(FLAT_LIBS) {
+  read_liberty $lib
+}
+if {$view eq "views"} {
+  read_liberty $::env(FLAT_TILE_LIB)
+}
+
+# Link the top, with the tile netlist under every tile instance in the flat view
+read_verilog $::env(FLAT_TOP_NETLIST)
+if {$view eq "flat"} {
+  read_verilog $::env(FLAT_TILE_NETLIST)
+}
+link_design sfg_top
+read_sdc $::env(FLAT_SDC)
+
+# Read the top's parasitics, and each tile's at its own instance
+read_spef $::env(FLAT_TOP_SPEF)
+if {$view eq "flat"} {
+  for {set tile 0} {$tile < $tiles} {incr tile} {
+    read_spef -path u_tile_$tile $::env(FLAT_TILE_SPEF)
+  }
+}
+
+# Clocks
+# Before the top has its tree, every clock stays ideal at both levels, as the tile's timing view assumes that the top's tree will line the tile's registers up with its own.
+if {$top_routed} {
+  set_propagated_clock [all_clocks]
+  set source "routed top, extracted parasitics, propagated clocks"
+} else {
+  set source "placed top, estimated parasitics, ideal clocks"
+}
+
+# Report the worst paths and the slack
+puts "== $view timing, $corner corner, mode $mode ($source)"
+report_tns -digits 1
+report_checks -path_delay max -format full_clock_expanded -digits 1
+report_checks -path_delay min -format full_clock_expanded -digits 1
+puts [format "SLACK %s %s %s setup %.1f hold %.1f (%s)" \
+  $view $corner $mode [worst_slack -max] [worst_slack -min] $source]
