@@ -35,7 +35,8 @@ module xcheck_top_tb;
   int beats;
   int positions;
   int last_cycle = -1;
-  bit checking;
+  bit core_checking;
+  bit ring_checking;
 
   always #(CORE_PERIOD / 2) core_clk = ~core_clk;
   always #(RING_PERIOD / 2) ring_clk = ~ring_clk;
@@ -74,23 +75,30 @@ module xcheck_top_tb;
     end
   endfunction
 
-  // Hold both resets for at least their minimum length, then release them together
+  // Hold each reset for its minimum length and release it in its own domain
   initial begin
     $display("Resets asserted from an unknown start");
     fork
-      repeat (RESET_CYCLES) @(posedge core_clk);
-      repeat (RESET_CYCLES) @(posedge ring_clk);
+      begin
+        repeat (RESET_CYCLES) @(posedge core_clk);
+        @(negedge core_clk);
+        core_rst_n = 1'b1;
+        core_checking = 1'b1;
+        $display("Core reset released at %0t ps", $time);
+      end
+      begin
+        repeat (RESET_CYCLES) @(posedge ring_clk);
+        @(negedge ring_clk);
+        ring_rst_n = 1'b1;
+        ring_checking = 1'b1;
+        $display("Ring reset released at %0t ps", $time);
+      end
     join
-    @(negedge core_clk);
-    core_rst_n = 1'b1;
-    ring_rst_n = 1'b1;
-    checking = 1'b1;
-    $display("Resets released at %0t ps, checking the control outputs", $time);
   end
 
   // Check the core clock's outputs between its edges
   always @(negedge core_clk) begin
-    if (checking) begin
+    if (core_checking) begin
       core_cycles++;
       report_unknown("s_axis_tready", s_axis_tready, core_cycles);
       report_unknown("out_valid", out_valid, core_cycles);
@@ -106,7 +114,7 @@ module xcheck_top_tb;
 
   // Check the ring clock's outputs between its edges
   always @(negedge ring_clk) begin
-    if (checking) begin
+    if (ring_checking) begin
       ring_cycles++;
       report_unknown("ring_out", ring_out, ring_cycles);
       report_unknown("ring_ready", ring_ready, ring_cycles);
@@ -116,7 +124,7 @@ module xcheck_top_tb;
 
   // Send one window once the input is ready, so that the output stream runs too
   initial begin
-    wait (checking);
+    wait (core_checking && ring_checking);
     while (beats < WINDOW_BEATS) begin
       @(posedge core_clk);
       if (s_axis_tvalid && s_axis_tready === 1'b1)
@@ -138,7 +146,7 @@ module xcheck_top_tb;
 
   // Verdict
   initial begin
-    wait (checking);
+    wait (core_checking && ring_checking);
     wait (last_cycle >= 0 || core_cycles >= CYCLE_LIMIT);
     repeat (32) @(negedge core_clk);
     $display("%0d core and %0d ring cycles checked, %0d unknown outputs, %0d positions out, last in cycle %0d",
