@@ -2,7 +2,7 @@ Scan shift, four-state and flat timing on the placed top
 =========================================================
 
 These are the first runs of the project's own netlist checks, at commit
-``02f4f8b``, on the routed tile and the placed top that stood in the build
+``168295b``, on the routed tile and the placed top that stood in the build
 folder. The tile had been routed from the RTL of the working tree, and the
 top was placed on an earlier abstract of that tile with the same pins. The
 top has no clock tree yet, so its clocks are ideal and its parasitics are
@@ -37,25 +37,39 @@ sfg_top   16      4,074 to 5,009 on chains 0 to 14, 165 on     2,048        pass
 Four-state reset check
 ----------------------
 
-The top starts with every register unknown, both resets are held for at least
-four cycles of their clocks, and one window is sent once ``s_axis_tready``
-rises. Every control output is checked between clock edges from the release
+The top starts with every register unknown. Each reset is held for its
+minimum length of four cycles of its own clock and released in its own
+domain, and one window is sent once ``s_axis_tready`` rises. Every control
+output is checked between the edges of its clock from its domain's release
 on. The run fails::
 
-   s_axis_tready rose in cycle 37
-   2095 core and 197 ring cycles checked, 27276 unknown outputs, 144 positions out, last in cycle 2064
-   scan_out[0] unknown in 2095 cycles, the last 2095
+   Core reset released at 4000 ps
+   Ring reset released at 40000 ps
+   s_axis_tready rose in cycle 71
+   2129 core and 197 ring cycles checked, 27817 unknown outputs, 144 positions out, last in cycle 2098
+   s_axis_tready unknown in 64 cycles, the last 70
+   scan_out[0] unknown in 2129 cycles, the last 2129
    scan_out[15] unknown in 6 cycles, the last 6
-   scan_out[9] unknown in 35 cycles, the last 35
 
-``s_axis_tready``, ``out_valid``, ``out_last``, ``ring_out`` and
-``ring_ready`` are known in every cycle. The scan outputs are not, because
-the layout ends each chain on whatever flop lies nearest its port, and in
-function mode the output then shows that flop, which for 13 chains is a data
-register without reset. A copy of the netlist in which every ``scan_out`` is
-gated by ``scan_en`` (an AND2 a chain) passes with no unknown output, so
-either that gate at the top or a chain that ends on a reset flop would close
-the item.
+``out_valid``, ``out_last``, ``ring_out`` and ``ring_ready`` are known in
+every cycle. Two causes remain open.
+
+The scan outputs stay unknown because the layout ends each chain on whatever
+flop lies nearest its port, and in function mode the output then shows that
+flop, which for 13 chains is a data register without reset. A copy of the
+netlist in which every ``scan_out`` is gated by ``scan_en`` (an AND2 a
+chain) has no unknown scan output, so either that gate at the top or a chain
+that ends on a reset flop would close the item.
+
+``s_axis_tready`` is unknown from core cycle 7 to 70. The core reset ends
+after 3.8 ns, while the ring's own reset synchronizer acts only at its second
+edge (15 ns), so the core samples a transfer request that the ring has not
+yet reset. Its ``request_fresh`` and ``settings_received`` flags then take
+that unknown request, and ``s_axis_tready`` follows them until the first real
+transfer completes. In silicon the core could take one set of settings from a
+ring in its power-up state. With both resets released together after the
+ring's four cycles (commit ``d3f9f0a``), ``s_axis_tready`` was known from
+the release on and only the scan outputs failed.
 
 Flat timing
 -----------
@@ -108,7 +122,7 @@ tile netlist, one flop's scan input tied low     trace fails: chain 1 ends after
 tile netlist, one flop's scan enable tied low    trace passes, simulation fails: chain 1, 128 bits
                                                  unknown
 top netlist with gated scan outputs and the      four-state check fails on ``out_valid`` in all
-``out_valid`` driver cut                         4,031 cycles
+``out_valid`` driver cut                         4,031 cycles (and on ``s_axis_tready`` as above)
 one flat timing session missing                  summary fails: a session is missing
 ================================================ ===================================================
 

@@ -21,6 +21,6 @@ tile route, stock repair sfg_tile 0c32571 route -17   -54 3 ends 0        0   5,
 tile route, tree budgets sfg_tile 15304d8 route +11   0   +7     0        0   5,781   22,116 ``tile_route_budgets.rst``
 scan shift, tile, pass   sfg_tile 02f4f8b route --    --  --     --       --  --      --     ``checks_placed_top.rst``
 scan shift, top, pass    sfg_top  02f4f8b place --    --  --     --       --  --      --     ``checks_placed_top.rst``
-four-state, top, fail    sfg_top  02f4f8b place --    --  --     --       --  --      --     ``checks_placed_top.rst``
+four-state, top, fail    sfg_top  168295b place --    --  --     --       --  --      --     ``checks_placed_top.rst``
 flat timing, placed top  sfg_top  02f4f8b place -13 * -13 +41 *  --       --  --      --     ``checks_placed_top.rst``
 ======================== ======== ======= ===== ===== === ====== ======== === ======= ====== ==============================
