@@ -121,6 +121,8 @@ tile netlist, one flop's scan input tied low     trace fails: chain 1 ends after
                                                  flops on no chain
 tile netlist, one flop's scan enable tied low    trace passes, simulation fails: chain 1, 128 bits
                                                  unknown
+top netlist, scan inputs of tile 0's chains 0    trace fails: top chains 0 and 1 leave at each
+and 1 swapped                                    other's output, 14 tile chains out of order
 top netlist with gated scan outputs and the      four-state check fails on ``out_valid`` in all
 ``out_valid`` driver cut                         4,031 cycles (and on ``s_axis_tready`` as above)
 one flat timing session missing                  summary fails: a session is missing
