@@ -186,3 +186,6 @@ $(B)/abstract/$(LEVEL)_%.lib: $(STAMPS)/abstract
 
 clean:
 	rm -rf $(B)
+
+# Own checks beside the sign-off command
+include mk/checks.mk
