@@ -93,8 +93,11 @@ module sfg_distributor
     $error("sfg_distributor builds three load stages, LOAD_STAGES is %0d", LOAD_STAGES);
   end
 
-  // Classify the beat at the port
+  // Drop ready with the synchronized reset, one edge before this block resets, so that no beat
+  // is taken by logic that is about to clear
   assign s_axis_tready = ready & ~core_reset;
+
+  // Classify the beat at the port
   assign accept = s_axis_tvalid & s_axis_tready;
   assign in_window = discard || (count != 7'd0);
   assign final_beat = !discard && (count == 7'(LAST_BEAT));
