@@ -56,9 +56,10 @@ module sfg_initializer
   logic [14:0] column_upper [11];
   logic [14:0] column_lower [11];
 
-  logic [3:0]  output_slot;
-  logic [1:0]  tap_offset;
-  logic        block_start;
+  logic [3:0]  next_output_slot;
+  logic [1:0]  next_offset;
+  logic        next_block_start;
+  logic [3:0]  tap_select [5];
   logic        write_valid;
   logic [14:0] tap_upper [5];
   logic [14:0] tap_lower [5];
@@ -196,31 +197,42 @@ module sfg_initializer
     end
   end
 
-  // Decode the output slot
-  assign output_slot = count[3:0] - 4'(OUTPUT_FIRST);
-  assign tap_offset = output_slot[1:0];
-  assign block_start = output_slot[3:2] == 2'd0;
-  assign write_valid = busy & (count >= 9'(WRITE_FIRST)) & (count <= 9'(WRITE_LAST));
+  // Select the taps of the next output slot one cycle ahead, so that the
+  // column multiplexers see a register rather than a decoder. At the first
+  // block of a row, offset 0 finishes the previous row without columns 32
+  // and 33, and offset 1 starts the new row without column -1.
+  assign next_output_slot = count[3:0] + 4'd1 - 4'(OUTPUT_FIRST);
+  assign next_offset = next_output_slot[1:0];
+  assign next_block_start = next_output_slot[3:2] == 2'd0;
 
-  // Pick five columns, masking those outside the window. At the first
-  // block of a row, offset 0 finishes the previous row and offset 1 starts
-  // the new one at column -1.
-  always_comb begin
+  always_ff @(posedge unit_clk) begin
     for (int t = 0; t < 5; t++) begin
-      tap_upper[t] = column_upper[2 * tap_offset + t];
-      tap_lower[t] = column_lower[2 * tap_offset + t];
+      for (int m = 0; m < 4; m++) begin
+        tap_select[t][m] <= next_offset == 2'(m);
+      end
     end
-    if (block_start && tap_offset == 2'd0) begin
-      tap_upper[3] = 15'd0;
-      tap_upper[4] = 15'd0;
-      tap_lower[3] = 15'd0;
-      tap_lower[4] = 15'd0;
+    if (next_block_start && next_offset == 2'd0) begin
+      tap_select[3] <= 4'd0;
+      tap_select[4] <= 4'd0;
     end
-    if (block_start && tap_offset == 2'd1) begin
-      tap_upper[0] = 15'd0;
-      tap_lower[0] = 15'd0;
+    if (next_block_start && next_offset == 2'd1) begin
+      tap_select[0] <= 4'd0;
     end
   end
+
+  // Pick five columns
+  always_comb begin
+    for (int t = 0; t < 5; t++) begin
+      tap_upper[t] = 15'd0;
+      tap_lower[t] = 15'd0;
+      for (int m = 0; m < 4; m++) begin
+        tap_upper[t] = tap_upper[t] | ({15{tap_select[t][m]}} & column_upper[2 * m + t]);
+        tap_lower[t] = tap_lower[t] | ({15{tap_select[t][m]}} & column_lower[2 * m + t]);
+      end
+    end
+  end
+
+  assign write_valid = busy & (count >= 9'(WRITE_FIRST)) & (count <= 9'(WRITE_LAST));
 
   // Weigh across the row
   assign value[0] = weigh(tap_upper[0], tap_upper[1], tap_upper[2], tap_upper[3]);
