@@ -23,27 +23,37 @@ module sfg_engine_ctrl
   output logic         frame0_we,
   output logic [7:0]   frame0_addr,
   output logic [63:0]  frame0_wdata,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [63:0]  frame0_rdata,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic         frame1_ce,
   output logic         frame1_we,
   output logic [7:0]   frame1_addr,
   output logic [63:0]  frame1_wdata,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [63:0]  frame1_rdata,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic         sub0_ce,
   output logic         sub0_we,
   output logic [7:0]   sub0_addr,
   output logic [63:0]  sub0_wdata,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [63:0]  sub0_rdata,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic         sub1_ce,
   output logic         sub1_we,
   output logic [7:0]   sub1_addr,
   output logic [63:0]  sub1_wdata,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [63:0]  sub1_rdata,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic         resid_ce,
   output logic         resid_we,
   output logic [7:0]   resid_addr,
   output logic [63:0]  resid_wdata,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [63:0]  resid_rdata,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   output logic         init_start,
   output logic         resid_start,
@@ -267,29 +277,42 @@ module sfg_engine_ctrl
 
   // Read data port registers, loaded only in the cycle that a bank returns
   // a word. Both subframe banks share one register, because a pass reads at
-  // most one of them.
-  always_ff @(posedge clk) begin
-    if (read_pending[FRAME0]) begin
-      frame0_data <= frame0_rdata;
-    end
-  end
+  // most one of them. Only the bits below the zero or sign extension of each
+  // lane are registered.
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    logic [11:0] frame0_value;
+    logic [11:0] frame1_value;
+    logic [11:0] src_value;
+    logic [13:0] resid_value;
 
-  always_ff @(posedge clk) begin
-    if (read_pending[FRAME1]) begin
-      frame1_data <= frame1_rdata;
+    always_ff @(posedge clk) begin
+      if (read_pending[FRAME0]) begin
+        frame0_value <= frame0_rdata[16 * lane +: 12];
+      end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    if (read_pending[SUB0] || read_pending[SUB1]) begin
-      src_data <= read_pending[SUB1] ? sub1_rdata : sub0_rdata;
+    always_ff @(posedge clk) begin
+      if (read_pending[FRAME1]) begin
+        frame1_value <= frame1_rdata[16 * lane +: 12];
+      end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    if (read_pending[RESID]) begin
-      resid_data <= resid_rdata;
+    always_ff @(posedge clk) begin
+      if (read_pending[SUB0] || read_pending[SUB1]) begin
+        src_value <= read_pending[SUB1] ? sub1_rdata[16 * lane +: 12] : sub0_rdata[16 * lane +: 12];
+      end
     end
+
+    always_ff @(posedge clk) begin
+      if (read_pending[RESID]) begin
+        resid_value <= resid_rdata[16 * lane +: 14];
+      end
+    end
+
+    assign frame0_data[16 * lane +: 16] = {4'h0, frame0_value};
+    assign frame1_data[16 * lane +: 16] = {4'h0, frame1_value};
+    assign src_data[16 * lane +: 16] = {4'h0, src_value};
+    assign resid_data[16 * lane +: 16] = {{2{resid_value[13]}}, resid_value};
   end
 
   // Result port registers
