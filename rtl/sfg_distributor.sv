@@ -28,6 +28,9 @@ module sfg_distributor
   localparam int HALVES = 2;
   localparam int HALF_COLUMNS = COLUMNS / HALVES;
   localparam int LAST_BEAT = WINDOW_BEATS - 1;
+  localparam int LANES = 8;
+  localparam int PIXEL_BITS = 12;
+  localparam int PIXELS_BITS = LANES * PIXEL_BITS;
 
   // Framing state
   logic [6:0] count;
@@ -60,7 +63,8 @@ module sfg_distributor
   // Input register
   logic beat_clk;
   logic beat_valid;
-  logic [127:0] beat_data;
+  logic [PIXELS_BITS-1:0] pixels;
+  logic [PIXELS_BITS-1:0] beat_data;
   logic beat_last;
   logic beat_end;
   logic [3:0] beat_tile;
@@ -70,7 +74,7 @@ module sfg_distributor
   logic [HALVES-1:0] half_load;
   logic [HALVES-1:0] half_clk;
   logic [HALVES-1:0] half_valid;
-  logic [127:0] half_data [HALVES];
+  logic [PIXELS_BITS-1:0] half_data [HALVES];
   logic [HALVES-1:0] half_last;
   logic [HALVES-1:0] half_end;
   logic [3:0] half_tile [HALVES];
@@ -207,6 +211,11 @@ module sfg_distributor
 
   assign ready_table = 16'(engine_ready_seen);
 
+  // Drop bits 15:12 of every lane, which reach the tiles as zeros
+  for (genvar l = 0; l < LANES; l++) begin : g_lane
+    assign pixels[PIXEL_BITS * l +: PIXEL_BITS] = s_axis_tdata[16 * l +: PIXEL_BITS];
+  end
+
   // Register the beat at the west edge
   sfg_clock_gate u_beat_gate (
     .clk      (core_clk),
@@ -216,7 +225,7 @@ module sfg_distributor
   );
 
   always_ff @(posedge beat_clk) begin
-    beat_data <= s_axis_tdata;
+    beat_data <= pixels;
     beat_last <= early || final_beat;
     beat_end <= final_beat;
     beat_tile <= beat_engine;
@@ -232,7 +241,7 @@ module sfg_distributor
 
   // Drive each half of the channel
   for (genvar h = 0; h < HALVES; h++) begin : g_half
-    logic [127:0] data;
+    logic [PIXELS_BITS-1:0] data;
     logic last;
     logic ends;
     logic [3:0] tile;
@@ -273,7 +282,7 @@ module sfg_distributor
   for (genvar c = 0; c < COLUMNS; c++) begin : g_column
     localparam int H = c / HALF_COLUMNS;
 
-    logic [127:0] data;
+    logic [PIXELS_BITS-1:0] data;
     logic last;
 
     assign column_load[c] = half_valid[H] && (column_of(half_tile[H]) == c);
@@ -290,7 +299,10 @@ module sfg_distributor
       last <= half_last[H];
     end
 
-    assign ld_data[c] = data;
+    for (genvar l = 0; l < LANES; l++) begin : g_lane
+      assign ld_data[c][16 * l +: 16] = {4'd0, data[PIXEL_BITS * l +: PIXEL_BITS]};
+    end
+
     assign ld_last[c] = last;
   end
 
