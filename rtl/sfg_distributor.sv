@@ -35,8 +35,8 @@ module sfg_distributor
   // Framing state
   logic [6:0] count;
   logic discard;
-  logic retry;
   logic [3:0] engine;
+  logic [3:0] last_engine;
   logic [3:0] candidate;
   logic [3:0] choice;
   logic [31:0] doubled_mask;
@@ -55,7 +55,6 @@ module sfg_distributor
   logic early;
   logic [3:0] beat_engine;
   logic in_window_next;
-  logic retry_next;
   logic spacing_ok_next;
   logic first_ok;
   logic load_beat;
@@ -114,8 +113,8 @@ module sfg_distributor
     if (core_reset) begin
       count <= 7'd0;
       discard <= 1'b0;
-      retry <= 1'b0;
       engine <= 4'(ENGINES - 1);
+      last_engine <= 4'(ENGINES - 1);
       slot <= 1'b0;
     end
     else if (accept) begin
@@ -129,10 +128,8 @@ module sfg_distributor
           count <= 7'd0;
         else
           count <= count + 7'd1;
-        if (early)
-          retry <= 1'b1;
-        else if (final_beat)
-          retry <= 1'b0;
+        if (final_beat)
+          last_engine <= beat_engine;
         if (final_beat)
           slot <= !slot;
       end
@@ -156,40 +153,38 @@ module sfg_distributor
       spacing <= spacing + 6'd1;
   end
 
-  // Pick the first enabled engine after the last one, wrapping round
+  // Pick the first enabled engine after the last completed window, wrapping round.
+  // A discarded part leaves last_engine alone, so its restart is steered as if it had not come.
   assign doubled_mask = {8'd0, engine_mask, engine_mask};
-  assign rotated_mask = doubled_mask[5'(engine) + 5'd1 +: ENGINES];
+  assign rotated_mask = doubled_mask[5'(last_engine) + 5'd1 +: ENGINES];
 
   always_comb begin
     logic [4:0] next;
-    next = 5'(engine) + 5'd1;
+    next = 5'(last_engine) + 5'd1;
     for (int offset = ENGINES - 1; offset >= 0; offset--) begin
       if (rotated_mask[offset])
-        next = 5'(engine) + 5'd1 + 5'(offset);
+        next = 5'(last_engine) + 5'd1 + 5'(offset);
     end
     choice = (next >= 5'(ENGINES)) ? 4'(next - 5'(ENGINES)) : 4'(next);
   end
 
-  // Hold the engine of a discarded part for the beat that restarts it
+  // Choose again in every cycle, with the mask of that cycle
   always_ff @(posedge core_clk) begin
     if (core_reset)
       candidate <= 4'd0;
-    else if (accept && early)
-      candidate <= beat_engine;
-    else if (!retry)
+    else
       candidate <= choice;
   end
 
   // Decide the ready for the next cycle
   assign in_window_next = accept ? !s_axis_tlast : in_window;
-  assign retry_next = (accept && early) || (retry && !(accept && final_beat));
   assign spacing_ok_next = !(accept && final_beat)
                            && ((spacing == 6'(SPACING_CYCLES))
                                || (spacing == 6'(SPACING_CYCLES - 1) && !accept));
 
-  // A restarted part keeps its engine, which was ready for the discarded one
+  // Offer a first beat only to a choice that held for a cycle, whose readiness is then known
   assign first_ok = up && (|engine_mask) && spacing_ok_next
-                    && (retry_next || (choice == candidate && ready_table[candidate]));
+                    && choice == candidate && ready_table[candidate];
 
   always_ff @(posedge core_clk) begin
     if (core_reset)
