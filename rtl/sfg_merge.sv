@@ -5,7 +5,8 @@ module sfg_merge
 (
   input  logic               core_clk,
   input  logic               core_reset,
-  input  logic [ENGINES-1:0] tile_reset,
+  input  logic               merge_reset,
+  input  logic [ENGINES-1:0] result_reset,
   input  logic               scan_en,
 
   input  logic [ENGINES-1:0] res_valid,
@@ -26,6 +27,9 @@ module sfg_merge
   if (MERGE_STAGES != 4) begin : g_stage_check
     $error("sfg_merge builds four stages, MERGE_STAGES is %0d", MERGE_STAGES);
   end
+
+  // Reset of the queues and the output stage
+  logic queue_reset;
 
   // Result registers beside each tile
   logic [ENGINES-1:0] result_valid;
@@ -57,6 +61,8 @@ module sfg_merge
   logic out_clk;
   logic [39:0] out_values;
 
+  assign queue_reset = core_reset | merge_reset;
+
   // Register the results at the tile pins
   for (genvar t = 0; t < ENGINES; t++) begin : g_tile
     logic result_clk;
@@ -76,7 +82,7 @@ module sfg_merge
     assign result[t] = held;
 
     always_ff @(posedge core_clk) begin
-      if (tile_reset[t])
+      if (result_reset[t])
         result_valid[t] <= 1'b0;
       else
         result_valid[t] <= res_valid[t];
@@ -115,14 +121,14 @@ module sfg_merge
       assign stream[h][s] = held;
 
       always_ff @(posedge core_clk) begin
-        if (core_reset)
+        if (queue_reset)
           stream_valid[h][s] <= 1'b0;
         else
           stream_valid[h][s] <= |select;
       end
 
 `ifndef SYNTHESIS
-      a_one_tile: assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0) $onehot0(select))
+      a_one_tile: assert property (@(posedge core_clk) disable iff (queue_reset !== 1'b0) $onehot0(select))
         else $error("two tiles deliver results in merge slot %0d at once", s);
 `endif
     end
@@ -147,7 +153,7 @@ module sfg_merge
     assign merged[s] = held;
 
     always_ff @(posedge core_clk) begin
-      if (core_reset)
+      if (queue_reset)
         merged_valid[s] <= 1'b0;
       else
         merged_valid[s] <= stream_valid[0][s] | stream_valid[1][s];
@@ -175,7 +181,7 @@ module sfg_merge
   end
 
   always_ff @(posedge core_clk) begin
-    if (core_reset) begin
+    if (queue_reset) begin
       current <= 1'b0;
       write_pointer <= '0;
       read_pointer <= '0;
@@ -228,7 +234,7 @@ module sfg_merge
   end
 
   always_ff @(posedge core_clk) begin
-    if (core_reset) begin
+    if (queue_reset) begin
       out_valid <= 1'b0;
       out_last <= 1'b0;
     end
@@ -253,7 +259,7 @@ module sfg_merge
     assign window_start[s] = merged_valid[s] && !arriving[s];
 
     always_ff @(posedge core_clk) begin
-      if (core_reset)
+      if (queue_reset)
         arriving[s] <= 1'b0;
       else if (merged_valid[s])
         arriving[s] <= !merged[s][40];
@@ -261,22 +267,22 @@ module sfg_merge
   end
 
   always_ff @(posedge core_clk) begin
-    if (core_reset)
+    if (queue_reset)
       active <= 2'd0;
     else
       active <= active + 2'(window_start[0]) + 2'(window_start[1]) - 2'(out_valid && out_last);
   end
 
-  a_no_overflow: assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0)
+  a_no_overflow: assert property (@(posedge core_clk) disable iff (queue_reset !== 1'b0)
                                   push && !pop |-> fill < (POINTER_BITS + 1)'(MERGE_FIFO_DEPTH))
     else $error("merge FIFO overflow");
-  a_two_windows: assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0)
+  a_two_windows: assert property (@(posedge core_clk) disable iff (queue_reset !== 1'b0)
                                   |window_start |-> int'(active) + int'(window_start[0]) + int'(window_start[1]) <= 2)
     else $error("a third window reached the merge while two were active");
-  a_one_queue: assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0)
+  a_one_queue: assert property (@(posedge core_clk) disable iff (queue_reset !== 1'b0)
                                 !(younger_valid && fifo_current))
     else $error("the younger window arrived while the FIFO still held the older one");
-  a_last_direct: assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0)
+  a_last_direct: assert property (@(posedge core_clk) disable iff (queue_reset !== 1'b0)
                                   !(push && push_entry[40]))
     else $error("a window's last position was delayed in the FIFO");
 `endif

@@ -33,11 +33,20 @@ module sfg_top
   localparam int CORE_CHAINS = 15;
   localparam int LINKS = TILE_CHAINS * ENGINES;
 
+  // Registers in the tile from its core_rst pin to a cleared res_valid: the reset port register
+  // and the result port register
+  localparam int TILE_RESULT_STAGES = 2;
+  localparam int RESULT_TRAIL = RESET_STAGES + TILE_RESULT_STAGES - 1;
+
   // Resets
   logic core_reset;
   logic reset_central;
   logic reset_replica;
   logic [ENGINES-1:0] tile_reset;
+  logic [RESULT_TRAIL-1:0] reset_trail;
+  logic result_hold;
+  logic merge_reset;
+  logic [ENGINES-1:0] result_reset;
 
   // Settings and status
   logic transfer_request;
@@ -120,6 +129,20 @@ module sfg_top
     tile_reset <= {ENGINES{reset_central}};
   end
 
+  // Hold the result path in reset until the tiles' result ports have cleared. A lost window's
+  // result can still leave a tile a few cycles after core_reset rises, and the merge must not
+  // take it once its own reset has ended.
+  always_ff @(posedge core_clk) begin
+    reset_trail <= {reset_trail[RESULT_TRAIL-2:0], core_reset};
+  end
+
+  assign result_hold = core_reset | (|reset_trail);
+
+  always_ff @(posedge core_clk) begin
+    merge_reset <= result_hold;
+    result_reset <= {ENGINES{result_hold}};
+  end
+
   // Copy the last reset stage beside the distributor, which holds the input until it releases
   always_ff @(posedge core_clk) begin
     reset_replica <= reset_central;
@@ -200,8 +223,9 @@ module sfg_top
   // Results to the output stream
   sfg_merge u_merge (
     .core_clk   (core_clk),
-    .core_reset (core_reset),
-    .tile_reset (tile_reset),
+    .core_reset  (core_reset),
+    .merge_reset (merge_reset),
+    .result_reset(result_reset),
     .scan_en    (scan_en),
     .res_valid  (res_valid),
     .res_last   (res_last),
