@@ -57,9 +57,8 @@ package sfg_pkg;
   // Skid FIFO of the output merge
   localparam int MERGE_FIFO_DEPTH = 32;
 
-  // Write fields of the register ring, step in bits 2:0
+  // Settings in ring bits 38:0, step in bits 2:0
   typedef struct packed {
-    logic error_clear;
     logic [11:0] engine_mask;
     logic [11:0] clamp_hi;
     logic [11:0] clamp_lo;
@@ -67,11 +66,16 @@ package sfg_pkg;
   } settings_t;
 
   localparam settings_t SETTINGS_RESET = '{
-    error_clear: 1'b0,
     engine_mask: 12'hfff,
     clamp_hi: 12'd4095,
     clamp_lo: 12'd0,
     step: 3'd2
   };
+
+  // One transfer from the ring to the core
+  typedef struct packed {
+    logic error_clear;
+    settings_t settings;
+  } transfer_t;
 
 endpackage

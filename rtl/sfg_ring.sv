@@ -12,7 +12,7 @@ module sfg_ring
   output logic      ring_ready,
 
   output logic      transfer_request,
-  output settings_t transfer_data,
+  output transfer_t transfer_data,
   input  logic      transfer_ack,
   input  logic      status_error
 );
@@ -20,12 +20,16 @@ module sfg_ring
   logic ring_reset;
   logic ack_seen;
   logic [41:0] chain;
+  logic update;
   settings_t settings;
+  settings_t settings_next;
   settings_t applied;
   logic applied_valid;
-  logic captured_error;
-  settings_t settings_next;
   logic settings_applied;
+  logic clear_request;
+  logic clear_pending;
+  logic clear_status;
+  logic captured_error;
   logic transfer_start;
   logic transfer_done;
 
@@ -44,24 +48,41 @@ module sfg_ring
 
   assign ring_ready = ~ring_reset;
   assign ring_out = chain[0];
+  assign update = ring_update && !ring_shift;
 
-  // Shift, or capture the read-only fields
+  // Shift, or capture the read-only fields and the clear request
   always_ff @(posedge ring_clk) begin
     if (ring_reset)
-      chain <= {2'b00, SETTINGS_RESET};
+      chain <= {3'b000, SETTINGS_RESET};
     else if (ring_shift)
       chain <= {ring_in, chain[41:1]};
     else
-      chain[41:40] <= {settings_applied, captured_error};
+      chain[41:39] <= {settings_applied, captured_error, clear_status};
   end
 
   // Apply the write fields
   always_ff @(posedge ring_clk) begin
     if (ring_reset)
       settings <= SETTINGS_RESET;
-    else if (ring_update && !ring_shift)
-      settings <= chain[39:0];
+    else if (update)
+      settings <= chain[38:0];
   end
+
+  // Keep a clear request until a transfer takes it. A request made at the edge that starts a
+  // transfer waits for the next one, because that transfer was loaded without it.
+  assign clear_request = update && chain[39];
+
+  always_ff @(posedge ring_clk) begin
+    if (ring_reset)
+      clear_pending <= 1'b0;
+    else if (clear_request)
+      clear_pending <= 1'b1;
+    else if (transfer_start)
+      clear_pending <= 1'b0;
+  end
+
+  // Read back 1 until the transfer that carries the clear is acknowledged
+  assign clear_status = clear_request || clear_pending || (transfer_request && transfer_data.error_clear);
 
   // Four-phase handshake, restarted as soon as the acknowledge has fallen
   assign transfer_start = !transfer_request && !ack_seen && !ring_reset;
@@ -79,8 +100,10 @@ module sfg_ring
   // Load the crossing data with the request and hold it until the next one.
   // A ring reset leaves it alone, because the core may still be sampling it.
   always_ff @(posedge ring_clk) begin
-    if (transfer_start)
-      transfer_data <= settings;
+    if (transfer_start) begin
+      transfer_data.error_clear <= clear_pending;
+      transfer_data.settings <= settings;
+    end
   end
 
   // Record what the core acknowledged
@@ -93,7 +116,7 @@ module sfg_ring
 
   always_ff @(posedge ring_clk) begin
     if (transfer_done)
-      applied <= transfer_data;
+      applied <= transfer_data.settings;
   end
 
   always_ff @(posedge ring_clk) begin
@@ -104,7 +127,7 @@ module sfg_ring
   end
 
   // Compare with the settings as they stand after this edge, so an update reads back 0 at once
-  assign settings_next = (ring_update && !ring_shift) ? settings_t'(chain[39:0]) : settings;
+  assign settings_next = update ? settings_t'(chain[38:0]) : settings;
   assign settings_applied = applied_valid && (applied == settings_next);
 
 endmodule

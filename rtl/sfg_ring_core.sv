@@ -7,7 +7,7 @@ module sfg_ring_core
   input  logic        core_reset,
 
   input  logic        transfer_request,
-  input  settings_t   transfer_data,
+  input  transfer_t   transfer_data,
   output logic        transfer_ack,
   output logic        status_error,
 
@@ -60,10 +60,10 @@ module sfg_ring_core
       engine_mask <= SETTINGS_RESET.engine_mask;
     end
     else if (take) begin
-      step <= transfer_data.step;
-      clamp_lo <= transfer_data.clamp_lo;
-      clamp_hi <= transfer_data.clamp_hi;
-      engine_mask <= transfer_data.engine_mask;
+      step <= transfer_data.settings.step;
+      clamp_lo <= transfer_data.settings.clamp_lo;
+      clamp_hi <= transfer_data.settings.clamp_hi;
+      engine_mask <= transfer_data.settings.engine_mask;
     end
   end
 

@@ -50,7 +50,7 @@ module sfg_top
 
   // Settings and status
   logic transfer_request;
-  settings_t transfer_data;
+  transfer_t transfer_data;
   logic transfer_ack;
   logic status_error;
   logic framing_error_set;
