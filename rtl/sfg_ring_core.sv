@@ -5,6 +5,7 @@ module sfg_ring_core
 (
   input  logic        core_clk,
   input  logic        core_reset,
+  input  logic        ring_rst_n,
 
   input  logic        transfer_request,
   input  transfer_t   transfer_data,
@@ -21,6 +22,8 @@ module sfg_ring_core
   output logic        settings_changed
 );
 
+  logic ring_running;
+  logic ring_in_reset;
   logic request_seen;
   logic request_fresh;
   logic take;
@@ -33,16 +36,27 @@ module sfg_ring_core
     .q  (request_seen)
   );
 
-  // Take only a request that rose after the core reset, because one raised before it may carry
-  // settings that a ring reset has since replaced. The acknowledge follows every request.
+  // Watch the ring reset in this domain. The core can leave its reset while the ring's flops are
+  // still in their power-up state, so it must not trust the request before the ring has reset.
+  sfg_sync u_ring_reset_sync (
+    .clk(core_clk),
+    .d  (ring_rst_n),
+    .q  (ring_running)
+  );
+
+  assign ring_in_reset = !ring_running;
+
+  // Take only a request that rose after both resets, once the core has seen it low. The ring
+  // holds the request low for at least two ring cycles after ring_rst_n rises, so the core always
+  // sees it low. The acknowledge follows every request.
   always_ff @(posedge core_clk) begin
-    if (core_reset)
+    if (core_reset || ring_in_reset)
       request_fresh <= 1'b0;
     else if (!request_seen)
       request_fresh <= 1'b1;
   end
 
-  assign take = request_seen && !transfer_ack && request_fresh;
+  assign take = request_seen && !transfer_ack && request_fresh && !ring_in_reset;
 
   always_ff @(posedge core_clk) begin
     if (core_reset)

@@ -166,6 +166,7 @@ module sfg_top
   sfg_ring_core u_ring_core (
     .core_clk         (core_clk),
     .core_reset       (core_reset),
+    .ring_rst_n       (ring_rst_n),
     .transfer_request (transfer_request),
     .transfer_data    (transfer_data),
     .transfer_ack     (transfer_ack),
