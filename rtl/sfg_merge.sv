@@ -127,10 +127,8 @@ module sfg_merge
           stream_valid[h][s] <= |select;
       end
 
-`ifndef SYNTHESIS
       a_one_tile: assert property (@(posedge core_clk) disable iff (queue_reset !== 1'b0) $onehot0(select))
         else $error("two tiles deliver results in merge slot %0d at once", s);
-`endif
     end
   end
 
@@ -249,7 +247,6 @@ module sfg_merge
     assign out_data[16 * k +: 16] = {6'd0, out_values[10 * k +: 10]};
   end
 
-`ifndef SYNTHESIS
   // Windows that have reached the east end and not yet left
   logic [1:0] active;
   logic [SLOTS-1:0] arriving;
@@ -285,6 +282,5 @@ module sfg_merge
   a_last_direct: assert property (@(posedge core_clk) disable iff (queue_reset !== 1'b0)
                                   !(push && push_entry[40]))
     else $error("a window's last position was delayed in the FIFO");
-`endif
 
 endmodule

@@ -152,10 +152,8 @@ module sfg_scheduler
 
     assign engine_ready[e] = !busy;
 
-`ifndef SYNTHESIS
     a_start_when_ready: assert property (@(posedge core_clk) disable iff (tile_reset[e] !== 1'b0) start |-> !busy)
       else $error("engine %0d got a window before it was ready", e);
-`endif
   end
 
   // Copy the settings to each column, where the tiles sample them at the initial pass
