@@ -107,8 +107,6 @@ module sfg_engine_ctrl
   localparam int RESID = 4;
   localparam int BANKS = 5;
 
-  logic         cmd_valid_q;
-  logic [2:0]   pass;
   logic         source_swap;
 
   logic         ld_valid_q;
@@ -132,19 +130,22 @@ module sfg_engine_ctrl
     rst <= core_rst;
   end
 
-  // The valid port registers have no reset. They follow their pins, which
-  // the top holds low in reset, and so take a beat or a command in the
-  // first cycle after core_rst falls, while rst is still high.
+  // The command is decoded ahead of its port registers, so that every start
+  // pulse leaves a flop. These and ld_valid_q have no reset. They follow
+  // their pins, which the top holds low in reset, and so take a command or a
+  // beat in the first cycle after core_rst falls, while rst is still high.
   always_ff @(posedge clk) begin
-    cmd_valid_q <= cmd_valid;
+    init_start <= cmd_valid && cmd_pass == PASS_INIT;
+    resid_start <= cmd_valid && (cmd_pass == PASS_RESID_0 || cmd_pass == PASS_RESID_1);
+    back_start <= cmd_valid && (cmd_pass == PASS_BACK_0 || cmd_pass == PASS_BACK_1 || cmd_pass == PASS_BACK_LAST);
     ld_valid_q <= ld_valid;
   end
 
-  // The pass code stays in its port register until the next command, so it
-  // also holds the bank routing for the whole pass.
+  // Hold the routing of the pass until the next command
   always_ff @(posedge clk) begin
     if (cmd_valid) begin
-      pass <= cmd_pass;
+      back_last <= cmd_pass == PASS_BACK_LAST;
+      source_swap <= cmd_pass == PASS_RESID_1 || cmd_pass == PASS_BACK_1;
     end
   end
 
@@ -157,13 +158,6 @@ module sfg_engine_ctrl
       clamp_hi <= cfg_clamp_hi;
     end
   end
-
-  // Decode the pass
-  assign init_start = cmd_valid_q & (pass == PASS_INIT);
-  assign resid_start = cmd_valid_q & (pass == PASS_RESID_0 || pass == PASS_RESID_1);
-  assign back_start = cmd_valid_q & (pass == PASS_BACK_0 || pass == PASS_BACK_1 || pass == PASS_BACK_LAST);
-  assign back_last = pass == PASS_BACK_LAST;
-  assign source_swap = pass == PASS_RESID_1 || pass == PASS_BACK_1;
 
   // Load port registers
   always_ff @(posedge clk) begin

@@ -33,16 +33,23 @@ module sfg_initializer
   logic        unit_clk;
   logic        busy;
   logic [8:0]  count;
+  logic [8:0]  next_count;
 
   logic [8:0]  read_slot;
   logic [5:0]  read_row;
   logic        read_valid;
   logic [2:0]  read_issued;
 
-  logic [8:0]  data_slot;
-  logic [1:0]  data_phase;
-  logic        data_active;
-  logic        first_row;
+  logic [8:0]  next_data_slot;
+  logic [1:0]  next_phase;
+  logic        next_data;
+  logic        load_partial;
+  logic        load_line;
+  logic        load_columns;
+  logic        phase_first;
+  logic        above_zero;
+  logic        triple_upper;
+  logic        triple_lower;
   logic [11:0] pixel [8];
   logic [13:0] pixel_triple [8];
   logic [14:0] base_upper [8];
@@ -85,18 +92,22 @@ module sfg_initializer
   );
 
   // Pass count
+  always_comb begin
+    next_count = 9'd0;
+    if (start) begin
+      next_count = 9'd1;
+    end else if (busy && count != 9'(LAST_COUNT)) begin
+      next_count = count + 9'd1;
+    end
+  end
+
   always_ff @(posedge unit_clk) begin
     if (rst) begin
       busy <= 1'b0;
       count <= '0;
-    end else if (start) begin
-      busy <= 1'b1;
-      count <= 9'd1;
-    end else if (busy && count == 9'(LAST_COUNT)) begin
-      busy <= 1'b0;
-      count <= '0;
-    end else if (busy) begin
-      count <= count + 9'd1;
+    end else begin
+      busy <= next_count != 9'd0;
+      count <= next_count;
     end
   end
 
@@ -128,11 +139,21 @@ module sfg_initializer
     end
   end
 
-  // Decode the data phase
-  assign data_slot = count - 9'(DATA_FIRST);
-  assign data_phase = data_slot[1:0];
-  assign data_active = busy & (count >= 9'(DATA_FIRST)) & (count <= 9'(DATA_LAST));
-  assign first_row = data_slot < 9'd16;
+  // Decode the data phase one cycle ahead, so that the enables and operand
+  // selects of the column arithmetic leave flops
+  assign next_data_slot = next_count - 9'(DATA_FIRST);
+  assign next_phase = next_data_slot[1:0];
+  assign next_data = next_count >= 9'(DATA_FIRST) && next_count <= 9'(DATA_LAST);
+
+  always_ff @(posedge unit_clk) begin
+    load_partial <= next_data && next_phase != 2'd3;
+    load_line <= next_data && next_phase == 2'd1;
+    load_columns <= next_data && next_phase == 2'd3;
+    phase_first <= next_phase == 2'd0;
+    above_zero <= next_data_slot < 9'd16;
+    triple_upper <= next_phase == 2'd0 || next_phase == 2'd1;
+    triple_lower <= next_phase == 2'd1 || next_phase == 2'd2;
+  end
 
   // Rows below the window are never read, so their pixels are masked to zero.
   always_comb begin
@@ -148,16 +169,16 @@ module sfg_initializer
       pixel_triple[x] = {1'b0, pixel[x], 1'b0} + {2'b00, pixel[x]};
       base_upper[x] = partial_upper[x];
       base_lower[x] = partial_lower[x];
-      if (data_phase == 2'd0) begin
-        base_upper[x] = first_row ? 15'd0 : {3'b000, line[0][x]};
+      if (phase_first) begin
+        base_upper[x] = above_zero ? 15'd0 : {3'b000, line[0][x]};
         base_lower[x] = 15'd0;
       end
-      if (data_phase[1]) begin
-        sum_upper[x] = base_upper[x] + {3'b000, pixel[x]};
-      end else begin
+      if (triple_upper) begin
         sum_upper[x] = base_upper[x] + {1'b0, pixel_triple[x]};
+      end else begin
+        sum_upper[x] = base_upper[x] + {3'b000, pixel[x]};
       end
-      if (data_phase == 2'd1 || data_phase == 2'd2) begin
+      if (triple_lower) begin
         sum_lower[x] = base_lower[x] + {1'b0, pixel_triple[x]};
       end else begin
         sum_lower[x] = base_lower[x] + {3'b000, pixel[x]};
@@ -167,7 +188,7 @@ module sfg_initializer
 
   // Accumulate the first three rows of a block
   always_ff @(posedge unit_clk) begin
-    if (data_active && data_phase != 2'd3) begin
+    if (load_partial) begin
       partial_upper <= sum_upper;
       partial_lower <= sum_lower;
     end
@@ -175,7 +196,7 @@ module sfg_initializer
 
   // Keep row 2i + 1 for the next DMD row
   always_ff @(posedge unit_clk) begin
-    if (data_active && data_phase == 2'd1) begin
+    if (load_line) begin
       line[0] <= line[1];
       line[1] <= line[2];
       line[2] <= line[3];
@@ -185,7 +206,7 @@ module sfg_initializer
 
   // Load a block of column sums behind the last three of the previous block
   always_ff @(posedge unit_clk) begin
-    if (data_active && data_phase == 2'd3) begin
+    if (load_columns) begin
       for (int x = 0; x < 3; x++) begin
         column_upper[x] <= column_upper[x + 8];
         column_lower[x] <= column_lower[x + 8];
