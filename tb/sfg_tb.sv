@@ -1,0 +1,1363 @@
+// Sackville-SFG top-level testbench
+
+module sfg_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import sfg_model_pkg::*;
+  import sfg_tb_pkg::*;
+
+  // Cycles from a window's last beat within which its init may still start
+  localparam int INIT_MARGIN = 40;
+
+  // Ports
+  logic core_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic [127:0] s_axis_tdata = '0;
+  logic s_axis_tvalid = 1'b0;
+  logic s_axis_tlast = 1'b0;
+  logic s_axis_tready;
+  logic out_valid;
+  logic [63:0] out_data;
+  logic out_last;
+  logic ring_clk = 1'b0;
+  logic ring_rst_n = 1'b0;
+  logic ring_shift = 1'b0;
+  logic ring_update = 1'b0;
+  logic ring_in = 1'b0;
+  logic ring_out;
+  logic ring_ready;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+
+  sfg_top dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .s_axis_tdata(s_axis_tdata),
+    .s_axis_tvalid(s_axis_tvalid),
+    .s_axis_tlast(s_axis_tlast),
+    .s_axis_tready(s_axis_tready),
+    .out_valid(out_valid),
+    .out_data(out_data),
+    .out_last(out_last),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .ring_shift(ring_shift),
+    .ring_update(ring_update),
+    .ring_in(ring_in),
+    .ring_out(ring_out),
+    .ring_ready(ring_ready),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Run options
+  string test_name = "workload";
+  int unsigned seed = 1;
+  real core_period_ns = 0.941;
+  real ring_period_ns = 10.0;
+  sfg_tb_stimulus stimulus = new(1);
+
+  // Clocks
+  initial begin
+    int period_ps;
+    real high_ns;
+    real low_ns;
+
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    period_ps = $rtoi(core_period_ns * 1000.0 + 0.5);
+    high_ns = (period_ps / 2) / 1000.0;
+    low_ns = (period_ps - period_ps / 2) / 1000.0;
+    forever begin
+      #(low_ns);
+      core_clk = 1'b1;
+      #(high_ns);
+      core_clk = 1'b0;
+    end
+  end
+
+  // Start the ring clock off any simple ratio of the core clock's phase.
+  initial begin
+    #3.377;
+    forever begin
+      #(ring_period_ns / 2.0);
+      ring_clk = ~ring_clk;
+    end
+  end
+
+  // Cycle counts; a process woken by a rising edge reads the index of that edge
+  longint cycle = 0;
+  longint ring_cycle = 0;
+
+  always @(posedge core_clk)
+    cycle <= cycle + 1;
+
+  always @(posedge ring_clk)
+    ring_cycle <= ring_cycle + 1;
+
+  // Reporting
+  int errors = 0;
+
+  function automatic void note(input string text);
+    $display("%10.1f ns  %s", $realtime, text);
+  endfunction
+
+  function automatic void fail(input string text);
+    errors++;
+    if (errors <= 20)
+      $display("%10.1f ns  ERROR %s", $realtime, text);
+    if (errors == 20) begin
+      $display("%10.1f ns  stopping after 20 errors", $realtime);
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // Settings that the core holds, as far as the bench knows
+  // ---------------------------------------------------------------------
+
+  settings_t core_settings = RESET_SETTINGS;
+  settings_t pending_settings = RESET_SETTINGS;
+  bit settings_pending = 1'b0;
+
+  // Windows that the bench has accepted and not yet seen leave
+  sfg_tb_window expected [$];
+
+  // A change is in flight: windows whose init may come after it may take it.
+  function automatic void settings_begin(input settings_t next);
+    pending_settings = next;
+    settings_pending = 1'b1;
+    foreach (expected[w]) begin
+      if (cycle - expected[w].last_cycle <= INIT_MARGIN)
+        expected[w].add_candidate(next);
+    end
+  endfunction
+
+  // The core is known to hold the pending settings.
+  function automatic void settings_end();
+    if (settings_pending)
+      core_settings = pending_settings;
+    settings_pending = 1'b0;
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // Reset tracking
+  // ---------------------------------------------------------------------
+
+  bit monitor_on = 1'b0;
+  longint core_fall_edge = 0;
+  longint core_rise_edge = -100;
+  bit core_reset_flushed = 1'b1;
+  bit settings_awaited = 1'b0;
+  longint ring_fall_edge = 0;
+  longint ring_rise_edge = -100;
+  int core_resets = 0;
+  int ring_resets = 0;
+
+  // Record the index of the first edge after each reset edge
+  always @(negedge core_rst_n) begin
+    core_fall_edge = cycle;
+    core_reset_flushed = 1'b0;
+  end
+
+  // The core takes the ring's current settings before it accepts a beat.
+  always @(posedge core_rst_n) begin
+    core_rise_edge = cycle;
+    settings_awaited = 1'b1;
+    settings_end();
+  end
+
+  always @(negedge ring_rst_n) begin
+    ring_fall_edge = ring_cycle;
+    if (monitor_on)
+      settings_begin(RESET_SETTINGS);
+  end
+
+  always @(posedge ring_rst_n)
+    ring_rise_edge = ring_cycle;
+
+  // ---------------------------------------------------------------------
+  // Scoreboard
+  // ---------------------------------------------------------------------
+
+  beats_t in_beats;
+  int in_count = 0;
+  bit in_discard = 1'b0;
+  longint in_first_cycle = 0;
+  longint last_counted_end = -1;
+  int out_position = 0;
+
+  int windows_in = 0;
+  int windows_out = 0;
+  int windows_lost = 0;
+  int discarded_parts = 0;
+  int framing_errors = 0;
+  longint beats_accepted = 0;
+  longint first_beats [$];
+
+  int latency_reference = -1;
+  int latency_min = 0;
+  int latency_max = 0;
+
+  function automatic void complete_window();
+    sfg_tb_window window;
+
+    window = new();
+    window.index = windows_in;
+    window.frame = sfg_model_frame(in_beats);
+    window.first_cycle = in_first_cycle;
+    window.last_cycle = cycle;
+    window.add_candidate(core_settings);
+    if (settings_pending)
+      window.add_candidate(pending_settings);
+    expected.push_back(window);
+    first_beats.push_back(in_first_cycle);
+    last_counted_end = cycle;
+    windows_in++;
+  endfunction
+
+  function automatic void finish_window(input sfg_tb_window window);
+    int latency;
+
+    latency = int'(cycle - window.last_cycle);
+    if (latency_reference < 0) begin
+      latency_reference = latency;
+      latency_min = latency;
+      latency_max = latency;
+      note($sformatf("window %0d: latency %0d cycles", window.index, latency));
+    end
+    if (latency < latency_min)
+      latency_min = latency;
+    if (latency > latency_max)
+      latency_max = latency;
+    if (latency != latency_reference)
+      fail($sformatf("window %0d: latency %0d cycles, earlier windows %0d", window.index, latency, latency_reference));
+    if (latency > LATENCY_LIMIT)
+      fail($sformatf("window %0d: latency %0d cycles, above %0d", window.index, latency, LATENCY_LIMIT));
+    windows_out++;
+    if (windows_out % 8 == 0)
+      note($sformatf("%0d windows out, latency %0d", windows_out, latency));
+  endfunction
+
+  function automatic void check_output(input bit in_core_reset);
+    sfg_tb_window window;
+    int i;
+    int j;
+
+    if (out_valid !== 1'b1) begin
+      if (out_valid !== 1'b0 && !in_core_reset)
+        fail("out_valid is unknown");
+      return;
+    end
+
+    if (expected.size() == 0) begin
+      fail("out_valid high with no window outstanding");
+      return;
+    end
+
+    window = expected[0];
+    if (out_position == 0)
+      window.compute();
+
+    // Compare the whole word, so the upper six bits of each lane must be zero
+    if (!window.check(out_position, out_data) && !window.reported) begin
+      window.reported = 1'b1;
+      i = 2 + out_position / 12;
+      j = 2 + out_position % 12;
+      fail($sformatf("window %0d position %0d (i %0d, j %0d): out_data %h, expected %h (%s)",
+                     window.index, out_position, i, j, out_data, window.expected_data(out_position),
+                     settings_text(window.candidates[0])));
+    end
+
+    if (out_last !== (out_position == WINDOW_POSITIONS - 1))
+      fail($sformatf("window %0d position %0d: out_last %b", window.index, out_position, out_last));
+
+    out_position++;
+    if (out_position == WINDOW_POSITIONS) begin
+      finish_window(window);
+      void'(expected.pop_front());
+      out_position = 0;
+    end
+  endfunction
+
+  function automatic void check_input(input bit in_core_reset, input longint since_fall);
+    bit handshake;
+
+    handshake = s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1;
+
+    if (!handshake) begin
+      // Only the first beat of a window may wait.
+      if (s_axis_tvalid === 1'b1 && s_axis_tready !== 1'b1 && !in_core_reset && core_reset_flushed
+          && (in_count != 0 || in_discard))
+        fail($sformatf("s_axis_tready low at beat %0d of a window", in_count));
+      return;
+    end
+
+    if (in_core_reset && since_fall > 3)
+      fail($sformatf("beat transferred %0d edges after core_rst_n fell", since_fall));
+    beats_accepted++;
+
+    // Beats after a long window, up to the next TLAST
+    if (in_discard) begin
+      if (s_axis_tlast === 1'b1)
+        in_discard = 1'b0;
+      return;
+    end
+
+    // First beat rules
+    if (in_count == 0) begin
+      in_first_cycle = cycle;
+      if (last_counted_end >= 0 && cycle - last_counted_end < FIRST_BEAT_GAP)
+        fail($sformatf("first beat %0d cycles after the previous window's last beat", cycle - last_counted_end));
+      if (core_settings.engine_mask == 0 && !settings_pending && !in_core_reset)
+        fail("first beat accepted while engine_mask is 0");
+    end
+
+    in_beats[in_count] = s_axis_tdata;
+    if (in_count == WINDOW_BEATS - 1) begin
+      complete_window();
+      if (s_axis_tlast !== 1'b1) begin
+        in_discard = 1'b1;
+        framing_errors++;
+      end
+      in_count = 0;
+    end
+    else if (s_axis_tlast === 1'b1) begin
+      in_count = 0;
+      discarded_parts++;
+      framing_errors++;
+    end
+    else begin
+      in_count++;
+    end
+  endfunction
+
+  // Drop everything that a core reset discards
+  function automatic void flush_for_reset();
+    if (expected.size() != 0 || in_count != 0 || out_position != 0)
+      note($sformatf("core reset: %0d windows dropped, %0d beats of a load dropped", expected.size(), in_count));
+    windows_lost += expected.size();
+    expected.delete();
+    out_position = 0;
+    in_count = 0;
+    in_discard = 1'b0;
+    last_counted_end = -1;
+    core_reset_flushed = 1'b1;
+  endfunction
+
+  always @(posedge core_clk) begin
+    bit in_core_reset;
+    longint since_fall;
+    longint since_rise;
+
+    if (monitor_on) begin
+      in_core_reset = core_rst_n !== 1'b1;
+      since_fall = cycle - core_fall_edge + 1;
+      since_rise = cycle - core_rise_edge + 1;
+
+      // Control outputs known out of reset
+      if (!in_core_reset && since_rise > 3 && $isunknown(s_axis_tready))
+        fail("s_axis_tready is unknown");
+
+      // Core reset at the ports
+      if (in_core_reset && since_fall > 3) begin
+        if (s_axis_tready !== 1'b0)
+          fail($sformatf("s_axis_tready not low %0d edges after core_rst_n fell", since_fall));
+        if (out_valid !== 1'b0)
+          fail($sformatf("out_valid not low %0d edges after core_rst_n fell", since_fall));
+      end
+      if (!in_core_reset && since_rise <= 3 && s_axis_tready !== 1'b0)
+        fail($sformatf("s_axis_tready high %0d edges after core_rst_n rose", since_rise));
+      if (settings_awaited && s_axis_tready === 1'b1)
+        fail("s_axis_tready high after a core reset before the ring left its own reset");
+
+      check_output(in_core_reset);
+      check_input(in_core_reset, since_fall);
+
+      if (in_core_reset && !core_reset_flushed && since_fall >= 3)
+        flush_for_reset();
+      if (settings_awaited && !in_core_reset && ring_ready === 1'b1)
+        settings_awaited = 1'b0;
+
+      // Every window must be out within the latency limit
+      if (expected.size() != 0) begin
+        if (cycle - expected[0].last_cycle > LATENCY_LIMIT) begin
+          fail($sformatf("window %0d: %0d positions out %0d cycles after its last beat",
+                         expected[0].index, out_position, LATENCY_LIMIT));
+          void'(expected.pop_front());
+          out_position = 0;
+        end
+      end
+    end
+  end
+
+  // Ring reset and ready at the ports
+  always @(posedge ring_clk) begin
+    longint since_fall;
+    longint since_rise;
+
+    if (monitor_on) begin
+      since_fall = ring_cycle - ring_fall_edge + 1;
+      since_rise = ring_cycle - ring_rise_edge + 1;
+      if (ring_rst_n !== 1'b1 && since_fall > 3 && ring_ready !== 1'b0)
+        fail($sformatf("ring_ready not low %0d ring edges after ring_rst_n fell", since_fall));
+      if (ring_rst_n === 1'b1 && since_rise <= 2 && ring_ready !== 1'b0)
+        fail($sformatf("ring_ready high %0d ring edges after ring_rst_n rose", since_rise));
+      if (ring_rst_n === 1'b1 && since_rise > 4 && ring_ready !== 1'b1)
+        fail($sformatf("ring_ready not high %0d ring edges after ring_rst_n rose", since_rise));
+      if (ring_ready === 1'b1 && $isunknown(ring_out))
+        fail("ring_out is unknown");
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // Input stream driver
+  // ---------------------------------------------------------------------
+
+  int gap_percent = 0;
+  int gap_max = 1;
+  int stall_beat = -1;
+  int stall_cycles = 0;
+  bit abort_load = 1'b0;
+  int load_beats = 0;
+  int windows_sent = 0;
+  longint driver_cycle = -1;
+
+  // The driver changes its outputs only at falling edges, and learns that a beat
+  // was taken from the monitor's count, so that no rising edge sees it race.
+  task automatic align_driver();
+    if (!(core_clk === 1'b0 && driver_cycle == cycle))
+      @(negedge core_clk);
+    driver_cycle = cycle;
+  endtask
+
+  task automatic idle_cycles(input int count);
+    align_driver();
+    s_axis_tvalid = 1'b0;
+    repeat (count) @(negedge core_clk);
+    driver_cycle = cycle;
+  endtask
+
+  // Hold one beat until it is taken; return 0 if a reset aborted it
+  task automatic put_beat(input logic [127:0] data, input logic last, output bit taken);
+    longint accepted_before;
+
+    align_driver();
+    s_axis_tdata = data;
+    s_axis_tlast = last;
+    s_axis_tvalid = 1'b1;
+    accepted_before = beats_accepted;
+    taken = 1'b0;
+    forever begin
+      @(negedge core_clk);
+      driver_cycle = cycle;
+      if (beats_accepted != accepted_before) begin
+        taken = 1'b1;
+        break;
+      end
+      if (abort_load)
+        break;
+    end
+    s_axis_tvalid = 1'b0;
+    s_axis_tlast = 1'b0;
+  endtask
+
+  // Send the beats of one window; last_beat -1 sends no TLAST, drop_beat is skipped
+  task automatic send_window(input int kind = NATURAL, input int last_beat = WINDOW_BEATS - 1,
+                             input int beat_count = WINDOW_BEATS, input int drop_beat = -1);
+    bit taken;
+
+    stimulus.make(kind);
+    abort_load = 1'b0;
+    load_beats = 0;
+    windows_sent++;
+    for (int n = 0; n < beat_count; n++) begin
+      if (n == drop_beat)
+        continue;
+
+      // Insert the stall or a random gap
+      if (n == stall_beat && stall_cycles > 0)
+        idle_cycles(stall_cycles);
+      else if (n > 0 && gap_percent > 0 && stimulus.chance(gap_percent))
+        idle_cycles(stimulus.range(1, gap_max));
+
+      put_beat(stimulus.beat(n), n == last_beat, taken);
+      if (!taken) begin
+        abort_load = 1'b0;
+        return;
+      end
+      load_beats = n + 1;
+    end
+  endtask
+
+  // First beats a fixed number of cycles apart where the block allows
+  task automatic send_periodic(input int count, input int period, input int kind = NATURAL);
+    longint start;
+
+    for (int w = 0; w < count; w++) begin
+      start = cycle;
+      send_window(kind);
+      while (cycle < start + period)
+        @(negedge core_clk);
+    end
+  endtask
+
+  // The source always valid
+  task automatic send_back_to_back(input int count, input int kind = NATURAL);
+    for (int w = 0; w < count; w++)
+      send_window(kind);
+  endtask
+
+  task automatic wait_core(input int count);
+    repeat (count) @(negedge core_clk);
+  endtask
+
+  // Wait until every accepted window has left
+  task automatic drain();
+    longint start;
+
+    start = cycle;
+    while (expected.size() != 0 && cycle - start < LATENCY_LIMIT + 200)
+      @(negedge core_clk);
+    wait_core(20);
+  endtask
+
+  // Wait until the driver has had beat number beat of window number window taken
+  task automatic wait_load(input int window, input int beat);
+    while (!(windows_sent > window || (windows_sent == window && load_beats > beat)))
+      @(negedge core_clk);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Register ring master
+  // ---------------------------------------------------------------------
+
+  settings_t ring_contents = RESET_SETTINGS;
+  settings_t ring_settings = RESET_SETTINGS;
+
+  // Shift the whole ring; bit 0 goes first and comes back last.
+  task automatic ring_shift_word(input logic [41:0] write, output logic [41:0] read,
+                                 input bit recirculate = 1'b0, input bit update_level = 1'b0);
+    int position;
+    int waited;
+
+    position = 0;
+    waited = 0;
+    read = '0;
+    while (position < RING_BITS) begin
+      @(negedge ring_clk);
+      if (ring_ready === 1'b1) begin
+        read[position] = ring_out;
+        ring_in = recirculate ? ring_out : write[position];
+        ring_shift = 1'b1;
+        ring_update = update_level;
+        position++;
+      end
+      else begin
+        ring_shift = 1'b0;
+        ring_update = 1'b0;
+        waited++;
+        if (waited > 200) begin
+          fail("ring_ready stayed low for 200 ring cycles");
+          return;
+        end
+      end
+    end
+    @(negedge ring_clk);
+    ring_shift = 1'b0;
+    ring_update = 1'b0;
+    ring_in = 1'b0;
+  endtask
+
+  task automatic ring_update_pulse();
+    int waited;
+
+    waited = 0;
+    @(negedge ring_clk);
+    while (ring_ready !== 1'b1 && waited < 200) begin
+      @(negedge ring_clk);
+      waited++;
+    end
+    if (ring_ready !== 1'b1)
+      fail("ring_ready stayed low for 200 ring cycles");
+    ring_update = 1'b1;
+    @(negedge ring_clk);
+    ring_update = 1'b0;
+  endtask
+
+  // Read the ring without changing it; the status is taken at the idle edge before
+  task automatic ring_read(output logic [41:0] word);
+    @(negedge ring_clk);
+    ring_shift_word('0, word, 1'b1);
+  endtask
+
+  task automatic ring_write(input settings_t next, input bit wait_applied = 1'b1, input bit check_cleared = 1'b0);
+    logic [41:0] old;
+
+    ring_shift_word({2'b00, next}, old);
+    if (old[39:0] !== ring_contents)
+      fail($sformatf("ring shifted out %h, expected %h", old[39:0], ring_contents));
+    ring_contents = next;
+    ring_write_update(wait_applied, check_cleared);
+  endtask
+
+  // Apply what the ring holds
+  task automatic ring_write_update(input bit wait_applied = 1'b1, input bit check_cleared = 1'b0);
+    bit changed;
+
+    changed = ring_contents != ring_settings;
+    settings_begin(ring_contents);
+    ring_update_pulse();
+    ring_settings = ring_contents;
+    if (wait_applied)
+      ring_wait_applied(check_cleared && changed);
+  endtask
+
+  // Read until settings_applied is 1, at most twice after the first read
+  task automatic ring_wait_applied(input bit expect_zero_first = 1'b0);
+    logic [41:0] word;
+    int reads;
+
+    ring_read(word);
+    if (expect_zero_first && word[RING_SETTINGS_APPLIED] !== 1'b0)
+      fail("settings_applied read 1 two ring cycles after an update that changed a setting");
+    reads = 1;
+    while (word[RING_SETTINGS_APPLIED] !== 1'b1 && reads < 3) begin
+      ring_read(word);
+      reads++;
+    end
+    if (word[RING_SETTINGS_APPLIED] !== 1'b1)
+      fail($sformatf("settings_applied still %b after %0d reads", word[RING_SETTINGS_APPLIED], reads));
+    if (word[39:0] !== ring_contents)
+      fail($sformatf("ring read back %h, expected %h", word[39:0], ring_contents));
+    settings_end();
+  endtask
+
+  // Read the ring and compare its fields; -1 leaves a status bit unchecked
+  task automatic ring_expect(input int framing_error, input int settings_applied);
+    logic [41:0] word;
+
+    ring_read(word);
+    if (word[39:0] !== ring_contents)
+      fail($sformatf("ring read back %h (%s), expected %h", word[39:0], settings_text(word[39:0]), ring_contents));
+    if (framing_error >= 0 && word[RING_FRAMING_ERROR] !== framing_error[0])
+      fail($sformatf("framing_error read %b, expected %0d", word[RING_FRAMING_ERROR], framing_error));
+    if (settings_applied >= 0 && word[RING_SETTINGS_APPLIED] !== settings_applied[0])
+      fail($sformatf("settings_applied read %b, expected %0d", word[RING_SETTINGS_APPLIED], settings_applied));
+  endtask
+
+  task automatic ring_wait(input int count);
+    repeat (count) @(negedge ring_clk);
+  endtask
+
+  // Change the arithmetic settings between windows and wait until the core holds them
+  task automatic configure(input int step, input int clamp_lo, input int clamp_hi, input bit check_cleared = 1'b0);
+    settings_t next;
+
+    next = ring_contents;
+    next.step = 3'(step);
+    next.clamp_lo = 12'(clamp_lo);
+    next.clamp_hi = 12'(clamp_hi);
+    ring_write(next, 1'b1, check_cleared);
+    note($sformatf("settings now %s", settings_text(next)));
+  endtask
+
+  task automatic write_mask(input logic [11:0] mask, input bit wait_applied = 1'b1);
+    settings_t next;
+
+    next = ring_contents;
+    next.engine_mask = mask;
+    ring_write(next, wait_applied);
+  endtask
+
+  task automatic write_error_clear(input bit value);
+    settings_t next;
+
+    next = ring_contents;
+    next.error_clear = value;
+    ring_write(next);
+  endtask
+
+  // Clear framing_error and read it back as 0
+  task automatic clear_framing_error();
+    write_error_clear(1'b1);
+    write_error_clear(1'b0);
+    ring_expect(0, 1);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Resets
+  // ---------------------------------------------------------------------
+
+  // Assert core_rst_n at a fraction of a cycle after an edge, for a number of cycles
+  task automatic core_reset_pulse(input real phase, input int cycles = CORE_RESET_CYCLES);
+    @(posedge core_clk);
+    #(phase * core_period_ns);
+    core_rst_n = 1'b0;
+    core_resets++;
+    note($sformatf("core_rst_n low for %0d cycles at phase %0.2f", cycles, phase));
+    fork
+      begin
+        #(cycles * core_period_ns);
+        core_rst_n = 1'b1;
+      end
+      begin
+        // Abort the driver's window once tready is low
+        repeat (3) @(posedge core_clk);
+        abort_load = 1'b1;
+      end
+    join
+  endtask
+
+  // Assert ring_rst_n, optionally shifting and updating while it is low
+  task automatic ring_reset_pulse(input real phase, input int cycles = RING_RESET_CYCLES, input bit junk = 1'b1);
+    @(posedge ring_clk);
+    #(phase * ring_period_ns);
+    ring_rst_n = 1'b0;
+    ring_resets++;
+    note($sformatf("ring_rst_n low for %0d ring cycles at phase %0.2f", cycles, phase));
+    fork
+      begin
+        #(cycles * ring_period_ns);
+        ring_rst_n = 1'b1;
+      end
+      begin
+        // Shift and update while ring_ready is low; all of it must be ignored.
+        while (junk && ring_rst_n !== 1'b1) begin
+          @(negedge ring_clk);
+          if (ring_rst_n !== 1'b1) begin
+            ring_shift = stimulus.chance(70);
+            ring_update = stimulus.chance(50);
+            ring_in = stimulus.chance(50);
+          end
+        end
+      end
+    join
+    ring_shift = 1'b0;
+    ring_update = 1'b0;
+    ring_in = 1'b0;
+    ring_contents = RESET_SETTINGS;
+    ring_settings = RESET_SETTINGS;
+  endtask
+
+  // Both resets from time zero, then the first configuration
+  task automatic start_up(input int step = 2, input int clamp_lo = 0, input int clamp_hi = 4095);
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    repeat (RING_RESET_CYCLES + 2) @(posedge ring_clk);
+    monitor_on = 1'b1;
+    #(0.31 * ring_period_ns);
+    ring_rst_n = 1'b1;
+    @(posedge core_clk);
+    #(0.43 * core_period_ns);
+    core_rst_n = 1'b1;
+    note("resets released");
+
+    // Wait for the first transfer
+    ring_wait(25);
+    ring_expect(0, 1);
+    if (step != 2 || clamp_lo != 0 || clamp_hi != 4095)
+      configure(step, clamp_lo, clamp_hi);
+    @(posedge core_clk);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Runs
+  // ---------------------------------------------------------------------
+
+  task automatic print_power_window(input string name, input realtime start_ns, input realtime end_ns);
+    $display("FIGURE %s_start_ns %0.1f", name, start_ns);
+    $display("FIGURE %s_end_ns %0.1f", name, end_ns);
+  endtask
+
+  // Full load, 4K 120 Hz
+  task automatic run_workload();
+    realtime steady_start;
+
+    start_up();
+    note("36 windows, one every 205 cycles");
+    send_periodic(12, 205, NATURAL);
+    steady_start = $realtime;
+    send_periodic(24, 205, NATURAL);
+    print_power_window("steady", steady_start, $realtime);
+    drain();
+  endtask
+
+  // Half rate, 4K 60 Hz
+  task automatic run_half();
+    realtime steady_start;
+
+    start_up();
+    note("20 windows, one every 410 cycles");
+    send_periodic(8, 410, NATURAL);
+    steady_start = $realtime;
+    send_periodic(12, 410, NATURAL);
+    print_power_window("steady", steady_start, $realtime);
+    drain();
+  endtask
+
+  // Blanking: configured, no input
+  task automatic run_idle();
+    realtime idle_start;
+
+    start_up(3, 16, 4000);
+    write_mask(12'hfff);
+    note("no input for 8,000 cycles");
+    wait_core(200);
+    idle_start = $realtime;
+    wait_core(8000);
+    print_power_window("idle", idle_start, $realtime);
+    if (windows_out != 0 || expected.size() != 0)
+      fail("output during the idle stretch");
+    note("one window after the idle stretch");
+    send_window(NATURAL);
+    drain();
+  endtask
+
+  // Source always valid from idle
+  task automatic run_peak();
+    real average;
+    int first;
+    int last;
+
+    start_up();
+    note("32 windows with the source always valid");
+    send_back_to_back(32, MIXED);
+    drain();
+
+    // Steady state once every engine has had a window
+    first = 12;
+    last = first_beats.size() - 1;
+    if (last - first < 12) begin
+      fail($sformatf("only %0d windows taken", first_beats.size()));
+      return;
+    end
+    average = real'(first_beats[last] - first_beats[first]) / real'(last - first);
+    $display("FIGURE peak_window_cycles %0.1f", average);
+    if (average > 166.7)
+      fail($sformatf("peak rate %0.1f cycles a window, above 166.7", average));
+  endtask
+
+  // Resets of each domain, alone and together
+  task automatic run_resets();
+    real phases [4] = '{0.13, 0.37, 0.61, 0.89};
+    int beats [4] = '{40, 77, -1, 126};
+    int target;
+
+    start_up(3, 0, 4095);
+
+    // Core reset alone in mid-traffic, then the ring's current settings (step 3)
+    for (int p = 0; p < 4; p++) begin
+      target = windows_sent + 5;
+      fork
+        send_periodic(6, 205, MIXED);
+        begin
+          if (beats[p] >= 0)
+            wait_load(target, beats[p]);
+          else begin
+            // Between loads, with windows in the engines
+            wait_load(target, WINDOW_BEATS - 1);
+            wait_core(30);
+          end
+          core_reset_pulse(phases[p]);
+        end
+      join
+      drain();
+    end
+
+    // Two ring updates while the core is in reset; the last one wins
+    note("two ring updates during a core reset");
+    target = windows_sent + 3;
+    fork
+      send_periodic(4, 205, NATURAL);
+      begin
+        wait_load(target, 20);
+        @(posedge core_clk);
+        #(0.55 * core_period_ns);
+        core_rst_n = 1'b0;
+        core_resets++;
+        repeat (3) @(posedge core_clk);
+        abort_load = 1'b1;
+        configure_no_wait(5, 100, 3900);
+        configure_no_wait(6, 0, 4000);
+        ring_wait(3);
+        #(0.21 * core_period_ns);
+        core_rst_n = 1'b1;
+      end
+    join
+    ring_wait_applied();
+    send_periodic(3, 205, NATURAL);
+    drain();
+
+    // Ring reset alone in mid-traffic, with shifts while it is low
+    note("ring reset in mid-traffic");
+    target = windows_sent + 4;
+    fork
+      send_periodic(10, 205, NATURAL);
+      begin
+        wait_load(target, 30);
+        ring_reset_pulse(0.42);
+
+        // Start shifting in the first ring cycle after the release
+        ring_expect(0, -1);
+        ring_wait(20);
+        ring_wait_applied();
+      end
+    join
+    drain();
+
+    // Ring resets at successive cycles of the transfer, with windows in flight
+    note("ring resets at successive cycles of the transfer");
+    configure(4, 50, 4050);
+    fork
+      send_periodic(12, 205, MIXED);
+      begin
+        for (int offset = 0; offset < 12; offset++) begin
+          ring_reset_pulse(0.07 * offset + 0.05);
+          ring_wait(2 + offset);
+        end
+        ring_wait(20);
+        ring_wait_applied();
+      end
+    join
+    send_periodic(2, 205, NATURAL);
+    drain();
+
+    // Core resets across a transfer, each followed by a window with step 3
+    note("core resets at successive cycles of the transfer");
+    configure(3, 0, 4095);
+    for (int offset = 0; offset < 4; offset++) begin
+      ring_wait(1);
+      wait_core(offset * 17 + 3);
+      core_reset_pulse(0.2 * offset + 0.1);
+      send_window(NATURAL);
+      drain();
+    end
+
+    // Both together, core released first while the ring stays in reset
+    note("both resets together, core released first");
+    configure(5, 0, 4095);
+    target = windows_sent + 4;
+    fork
+      send_periodic(6, 205, NATURAL);
+      begin
+        wait_load(target, 64);
+        @(posedge ring_clk);
+        #(0.27 * ring_period_ns);
+        core_rst_n = 1'b0;
+        ring_rst_n = 1'b0;
+        core_resets++;
+        ring_resets++;
+        repeat (3) @(posedge core_clk);
+        abort_load = 1'b1;
+        wait_core(CORE_RESET_CYCLES);
+        core_rst_n = 1'b1;
+        ring_wait(12);
+        ring_rst_n = 1'b1;
+        ring_contents = RESET_SETTINGS;
+        ring_settings = RESET_SETTINGS;
+        ring_wait(20);
+        ring_wait_applied();
+      end
+    join
+    drain();
+
+    // Both together, ring released first
+    note("both resets together, ring released first");
+    configure(7, 200, 3800);
+    target = windows_sent + 3;
+    fork
+      send_periodic(5, 205, NATURAL);
+      begin
+        wait_load(target, 100);
+        #(0.64 * core_period_ns);
+        core_rst_n = 1'b0;
+        ring_rst_n = 1'b0;
+        core_resets++;
+        ring_resets++;
+        repeat (3) @(posedge core_clk);
+        abort_load = 1'b1;
+        #(RING_RESET_CYCLES * ring_period_ns);
+        ring_rst_n = 1'b1;
+        ring_contents = RESET_SETTINGS;
+        ring_settings = RESET_SETTINGS;
+        wait_core(7);
+        core_rst_n = 1'b1;
+        ring_wait(20);
+        ring_wait_applied();
+      end
+    join
+    drain();
+    if (windows_lost == 0)
+      fail("no window was in flight at any core reset");
+  endtask
+
+  task automatic configure_no_wait(input int step, input int clamp_lo, input int clamp_hi);
+    settings_t next;
+
+    next = ring_contents;
+    next.step = 3'(step);
+    next.clamp_lo = 12'(clamp_lo);
+    next.clamp_hi = 12'(clamp_hi);
+    ring_write(next, 1'b0);
+  endtask
+
+  // Ring writes in mid-traffic, read-back and the engine mask
+  task automatic run_ring();
+    logic [41:0] word;
+    settings_t next;
+    int positions [4] = '{0, 37, 90, 127};
+    logic [11:0] masks [4] = '{12'h001, 12'h800, 12'h0f0, 12'hfff};
+    int target;
+
+    start_up();
+    ring_expect(0, 1);
+
+    // Arithmetic settings with windows in flight before and after
+    send_periodic(10, 205, NATURAL);
+    configure(5, 0, 4095, 1'b1);
+    send_periodic(3, 205, NATURAL);
+    configure(5, 300, 4095, 1'b1);
+    send_periodic(3, 205, MIXED);
+    configure(5, 300, 3500, 1'b1);
+    send_periodic(3, 205, MIXED);
+    configure(0, 1000, 2500, 1'b1);
+    send_periodic(3, 205, NATURAL);
+
+    // Two updates in quick succession
+    note("two updates in quick succession");
+    configure_no_wait(1, 100, 4095);
+    configure(6, 0, 3000);
+    send_periodic(3, 205, NATURAL);
+
+    // An update with no change leaves settings_applied at 1
+    ring_write_update(1'b0);
+    ring_expect(0, 1);
+    settings_end();
+
+    // ring_update is ignored while ring_shift is high
+    next = ring_contents;
+    next.step = 3'd7;
+    ring_shift_word({2'b00, next}, word, 1'b0, 1'b1);
+    ring_contents = next;
+    ring_expect(0, 1);
+    send_periodic(3, 205, NATURAL);
+    next.step = 3'd6;
+    ring_shift_word({2'b00, next}, word);
+    ring_contents = next;
+
+    // Every field with random values
+    for (int trial = 0; trial < 2; trial++) begin
+      next = ring_contents;
+      next.step = 3'(stimulus.range(0, 7));
+      next.clamp_lo = 12'(stimulus.range(0, 1500));
+      next.clamp_hi = 12'(stimulus.range(2500, 4095));
+      next.engine_mask = 12'(stimulus.range(1, 4095));
+      next.error_clear = 1'(trial);
+      ring_write(next, 1'b1, 1'b1);
+      note($sformatf("settings now %s", settings_text(next)));
+      send_periodic(2, 205, MIXED);
+    end
+    next.engine_mask = 12'hfff;
+    next.error_clear = 1'b0;
+    ring_write(next);
+
+    // Mask of 0 written at several beats of a stretched load
+    for (int trial = 0; trial < 4; trial++) begin
+      note($sformatf("engine_mask 0 after beat %0d of a load", positions[trial]));
+      next = ring_contents;
+      next.engine_mask = 12'h000;
+      ring_shift_word({2'b00, next}, word);
+      ring_contents = next;
+      gap_percent = 60;
+      gap_max = 4;
+      target = windows_sent + 1;
+      fork
+        send_window(NATURAL);
+        begin
+          wait_load(target, positions[trial]);
+          ring_write_update(1'b1, 1'b1);
+        end
+      join
+      gap_percent = 0;
+
+      // The next first beat must wait until a bit is set
+      fork
+        send_window(NATURAL);
+        begin
+          wait_core(300);
+          if (load_beats != 0)
+            fail("a first beat was taken with engine_mask 0");
+          write_mask(masks[trial]);
+        end
+      join
+    end
+    drain();
+
+    // Few engines, so windows wait for an engine to be ready
+    note("two engines enabled, source always valid");
+    write_mask(12'h210);
+    send_back_to_back(4, NATURAL);
+    note("one engine enabled, source always valid");
+    write_mask(12'h040);
+    send_back_to_back(2, NATURAL);
+    write_mask(12'hfff);
+    send_back_to_back(4, NATURAL);
+    drain();
+  endtask
+
+  // TLAST early, late and missing, a lost beat, and the error flag
+  task automatic run_framing();
+    start_up();
+    ring_expect(0, 1);
+
+    // Engines busy, then TLAST at beat 64
+    note("TLAST at beat 64");
+    send_back_to_back(13, NATURAL);
+    send_window(NATURAL, 64, 65);
+    send_back_to_back(3, NATURAL);
+    ring_wait(30);
+    ring_expect(1, 1);
+    clear_framing_error();
+
+    // TLAST at beat 140: 128 beats are a window, 13 are discarded
+    note("TLAST at beat 140");
+    send_back_to_back(12, NATURAL);
+    send_window(NATURAL, 140, 141);
+    send_back_to_back(3, NATURAL);
+    ring_wait(30);
+    ring_expect(1, 1);
+    clear_framing_error();
+
+    // No TLAST: the next window up to its TLAST is discarded
+    note("TLAST missing");
+    send_back_to_back(12, NATURAL);
+    send_window(NATURAL, -1);
+    send_window(NATURAL);
+    send_back_to_back(3, NATURAL);
+    ring_wait(30);
+    ring_expect(1, 1);
+    clear_framing_error();
+
+    // One beat lost upstream: only that window is lost
+    note("beat 50 lost upstream");
+    send_back_to_back(12, NATURAL);
+    send_window(NATURAL, WINDOW_BEATS - 1, WINDOW_BEATS, 50);
+    send_back_to_back(3, NATURAL);
+    ring_wait(30);
+    ring_expect(1, 1);
+    drain();
+
+    // Framing errors in every cycle while error_clear is 1: clears meet errors
+    note("framing errors in every cycle with error_clear held at 1");
+    write_error_clear(1'b1);
+    fork
+      begin
+        align_driver();
+        for (int n = 0; n < 1500; n++) begin
+          s_axis_tdata = {8{4'h0, 12'(n)}};
+          s_axis_tlast = 1'b1;
+          s_axis_tvalid = 1'b1;
+          @(negedge core_clk);
+        end
+        s_axis_tvalid = 1'b0;
+        s_axis_tlast = 1'b0;
+        driver_cycle = cycle;
+      end
+      begin
+        ring_wait(40);
+        ring_expect(1, 1);
+      end
+    join
+    ring_wait(30);
+    ring_expect(0, 1);
+    write_error_clear(1'b0);
+    ring_expect(0, 1);
+
+    // Normal windows after all of it
+    send_periodic(4, 205, NATURAL);
+    drain();
+    if (framing_errors == 0)
+      fail("no framing error was seen");
+  endtask
+
+  // Full scale, zero, clamps, contrast and every step
+  // The specification fixes these results without the model
+  function automatic void check_model_constant(input int step, input int clamp_lo, input int clamp_hi,
+                                               input int value, input string what);
+    result_t result;
+
+    result = sfg_model_window(stimulus.frame, step, clamp_lo, clamp_hi);
+    foreach (result[p, k]) begin
+      if (result[p][k] != 10'(value)) begin
+        fail($sformatf("model gives %0d at position %0d lane %0d of %s, expected %0d", result[p][k], p, k, what, value));
+        return;
+      end
+    end
+  endfunction
+
+  task automatic run_extremes();
+    // Check the model where the answer is known
+    stimulus.flat(4095);
+    check_model_constant(2, 0, 4095, 1023, "a full-scale window");
+    check_model_constant(2, 0, 4093, 1023, "a full-scale window with clamp_hi 4093");
+    stimulus.flat(0);
+    check_model_constant(2, 0, 4095, 0, "a zero window");
+    stimulus.natural();
+    check_model_constant(2, 3000, 1000, 250, "clamp_lo 3000 above clamp_hi 1000");
+
+    start_up();
+    note("full-scale and zero windows");
+    stimulus.flat(4095);
+    send_window(PREPARED);
+    stimulus.flat(0);
+    send_window(PREPARED);
+    stimulus.flat(4095);
+    send_window(PREPARED);
+
+    for (int limit = 4093; limit <= 4095; limit++) begin
+      configure(2, 0, limit);
+      stimulus.flat(4095);
+      send_window(PREPARED);
+    end
+
+    note("clamp_lo above clamp_hi");
+    configure(2, 3000, 1000);
+    send_window(NATURAL);
+    send_window(CONTRAST);
+    configure(2, 2048, 2048);
+    send_window(NATURAL);
+
+    note("contrast that saturates the residual");
+    configure(2, 0, 4095);
+    stimulus.checkerboard(1, 0, 4095);
+    send_window(PREPARED);
+    stimulus.checkerboard(2, 0, 4095);
+    send_window(PREPARED);
+    stimulus.boundary(0, 16, 0, 4095);
+    send_window(PREPARED);
+    stimulus.boundary(1, 5, 4095, 0);
+    send_window(PREPARED);
+    stimulus.boundary(2, 31, 0, 4095);
+    send_window(PREPARED);
+    stimulus.noise();
+    send_window(PREPARED);
+    stimulus.checkerboard(1, 4095, 0);
+    send_window(PREPARED);
+
+    note("every step value");
+    for (int step = 0; step < 8; step++) begin
+      configure(step, 0, 4095);
+      send_window(CONTRAST);
+      send_window(NATURAL);
+    end
+    drain();
+  endtask
+
+  // Gaps, stalls and the source always valid after an idle gap
+  task automatic run_stalls();
+    start_up();
+
+    note("random gaps within and between windows");
+    gap_percent = 25;
+    gap_max = 6;
+    for (int w = 0; w < 12; w++) begin
+      send_window(MIXED);
+      idle_cycles(stimulus.range(0, 120));
+    end
+    gap_percent = 0;
+
+    note("80-cycle stall inside a window, then a window back to back");
+    stall_beat = 70;
+    stall_cycles = 80;
+    send_window(NATURAL);
+    stall_beat = -1;
+    stall_cycles = 0;
+    send_back_to_back(3, NATURAL);
+
+    note("idle gap, then the source always valid");
+    drain();
+    wait_core(1500);
+    send_back_to_back(14, MIXED);
+
+    note("long random stalls");
+    gap_percent = 5;
+    gap_max = 40;
+    send_back_to_back(6, NATURAL);
+    gap_percent = 0;
+    drain();
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Main
+  // ---------------------------------------------------------------------
+
+  longint watchdog_cycles = 100000;
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    stimulus = new(seed);
+    $display("sfg_tb: test %s, seed %0d", test_name, seed);
+
+    // Allow each run about twice its length
+    case (test_name)
+      "workload", "half", "peak", "idle": watchdog_cycles = 30000;
+      "stalls": watchdog_cycles = 40000;
+      default: watchdog_cycles = 100000;
+    endcase
+
+    case (test_name)
+      "workload": run_workload();
+      "half": run_half();
+      "idle": run_idle();
+      "peak": run_peak();
+      "resets": run_resets();
+      "ring": run_ring();
+      "framing": run_framing();
+      "extremes": run_extremes();
+      "stalls": run_stalls();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    finish_run();
+  end
+
+  task automatic finish_run();
+    wait_core(200);
+    if (expected.size() != 0)
+      fail($sformatf("%0d windows never left", expected.size()));
+    $display("sfg_tb: %0d windows in, %0d out, %0d lost to core resets, %0d discarded parts, %0d framing errors",
+             windows_in, windows_out, windows_lost, discarded_parts, framing_errors);
+    if (windows_out > 0) begin
+      $display("FIGURE latency_cycles %0d", latency_max);
+      $display("FIGURE latency_spread_cycles %0d", latency_max - latency_min);
+    end
+    else if (test_name != "idle") begin
+      fail("no window came out");
+    end
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // Watchdog
+  initial begin
+    #1;
+    while (cycle < watchdog_cycles)
+      @(posedge core_clk);
+    fail($sformatf("watchdog: run still going after %0d cycles", watchdog_cycles));
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule

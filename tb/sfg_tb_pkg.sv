@@ -1,0 +1,266 @@
+// Sackville-SFG testbench types and stimulus
+
+package sfg_tb_pkg;
+
+  import sfg_model_pkg::*;
+
+  // Write fields of the register ring, bit 0 last
+  typedef struct packed {
+    logic error_clear;
+    logic [11:0] engine_mask;
+    logic [11:0] clamp_hi;
+    logic [11:0] clamp_lo;
+    logic [2:0] step;
+  } settings_t;
+
+  localparam settings_t RESET_SETTINGS = '{
+    error_clear: 1'b0,
+    engine_mask: 12'hfff,
+    clamp_hi: 12'd4095,
+    clamp_lo: 12'd0,
+    step: 3'd2
+  };
+
+  // Ring bit positions
+  localparam int RING_BITS = 42;
+  localparam int RING_FRAMING_ERROR = 40;
+  localparam int RING_SETTINGS_APPLIED = 41;
+
+  // Window content kinds
+  localparam int NATURAL = 0;
+  localparam int CONTRAST = 1;
+  localparam int MIXED = 2;
+  localparam int PREPARED = 3;
+
+  // Limits from the interface
+  localparam int LATENCY_LIMIT = 2000;
+  localparam int WINDOW_BEATS = 128;
+  localparam int WINDOW_POSITIONS = 144;
+  localparam int FIRST_BEAT_GAP = 33;
+  localparam int CORE_RESET_CYCLES = 4;
+  localparam int RING_RESET_CYCLES = 4;
+
+  // Only step and the clamp limits change a window's result.
+  function automatic bit same_arithmetic(input settings_t a, input settings_t b);
+    return a.step == b.step && a.clamp_lo == b.clamp_lo && a.clamp_hi == b.clamp_hi;
+  endfunction
+
+  function automatic string settings_text(input settings_t s);
+    return $sformatf("step %0d, clamp %0d..%0d, mask %03h, error_clear %0d",
+                     s.step, s.clamp_lo, s.clamp_hi, s.engine_mask, s.error_clear);
+  endfunction
+
+  // Seeded stimulus, independent of the simulator's own generator
+  class sfg_tb_stimulus;
+    int unsigned state;
+    frame_t frame;
+
+    function new(input int unsigned seed);
+      state = seed * 32'h9e3779b9 + 32'h6a09e667;
+      if (state == 0)
+        state = 32'h1234567;
+      void'(next());
+      void'(next());
+    endfunction
+
+    function int unsigned next();
+      state ^= state << 13;
+      state ^= state >> 17;
+      state ^= state << 5;
+      return state;
+    endfunction
+
+    // Uniform in low..high, both included
+    function int range(input int low, input int high);
+      return low + int'(next() % (32'(high - low) + 1));
+    endfunction
+
+    function bit chance(input int percent);
+      return range(0, 99) < percent;
+    endfunction
+
+    // Next window of a kind; PREPARED keeps the frame already set
+    function void make(input int kind);
+      if (kind == CONTRAST || (kind == MIXED && chance(15)))
+        contrast();
+      else if (kind != PREPARED)
+        natural();
+    endfunction
+
+    function logic [127:0] beat(input int n);
+      return sfg_model_beat(frame, n % WINDOW_BEATS);
+    endfunction
+
+    function logic [11:0] limit_pixel(input int value);
+      if (value < 0)
+        return 12'd0;
+      if (value > 4095)
+        return 12'd4095;
+      return 12'(value);
+    endfunction
+
+    // Flat field
+    function void flat(input int value);
+      for (int y = 0; y < 32; y++) begin
+        for (int x = 0; x < 32; x++)
+          frame[y][x] = limit_pixel(value);
+      end
+    endfunction
+
+    // Checkerboard of square cells
+    function void checkerboard(input int size, input int low, input int high);
+      for (int y = 0; y < 32; y++) begin
+        for (int x = 0; x < 32; x++)
+          frame[y][x] = limit_pixel((((y / size) + (x / size)) % 2) != 0 ? high : low);
+      end
+    endfunction
+
+    // Straight edge: vertical (0), horizontal (1) or diagonal (2)
+    function void boundary(input int direction, input int position, input int low, input int high);
+      int distance;
+
+      for (int y = 0; y < 32; y++) begin
+        for (int x = 0; x < 32; x++) begin
+          case (direction)
+            0: distance = x - position;
+            1: distance = y - position;
+            default: distance = x + y - position;
+          endcase
+          frame[y][x] = limit_pixel(distance >= 0 ? high : low);
+        end
+      end
+    endfunction
+
+    // Uniform noise over the whole range
+    function void noise();
+      for (int y = 0; y < 32; y++) begin
+        for (int x = 0; x < 32; x++)
+          frame[y][x] = 12'(range(0, 4095));
+      end
+    endfunction
+
+    // Natural-looking content: a smooth surface from a coarse grid of levels,
+    // an occasional soft or hard edge, and a little grain.
+    function void natural();
+      int grid [5][5];
+      int base;
+      int spread;
+      int gy;
+      int gx;
+      int fy;
+      int fx;
+      int top;
+      int bottom;
+      int value;
+      int edge_kind;
+      int edge_offset;
+      int edge_step;
+      int edge_width;
+      int grain;
+      int distance;
+
+      // Draw the coarse grid around a random mean level
+      base = range(300, 3700);
+      spread = range(100, 900);
+      for (int row = 0; row < 5; row++) begin
+        for (int column = 0; column < 5; column++)
+          grid[row][column] = base + range(-spread, spread);
+      end
+
+      edge_kind = range(0, 3);
+      edge_offset = range(8, 54);
+      edge_step = range(-1500, 1500);
+      edge_width = range(0, 3);
+      grain = range(2, 40);
+
+      for (int y = 0; y < 32; y++) begin
+        for (int x = 0; x < 32; x++) begin
+          // Interpolate the grid bilinearly, eight pixels a cell
+          gy = y / 8;
+          gx = x / 8;
+          fy = y % 8;
+          fx = x % 8;
+          top = grid[gy][gx] * (8 - fx) + grid[gy][gx + 1] * fx;
+          bottom = grid[gy + 1][gx] * (8 - fx) + grid[gy + 1][gx + 1] * fx;
+          value = (top * (8 - fy) + bottom * fy) / 64;
+
+          // Add the edge, if any
+          if (edge_kind != 0) begin
+            case (edge_kind)
+              1: distance = 2 * x - edge_offset;
+              2: distance = 2 * y - edge_offset;
+              default: distance = x + y - edge_offset / 2;
+            endcase
+            if (distance > edge_width)
+              value += edge_step;
+            else if (distance >= -edge_width && edge_width != 0)
+              value += edge_step * (distance + edge_width) / (2 * edge_width + 1);
+          end
+
+          value += range(-grain, grain);
+          frame[y][x] = limit_pixel(value);
+        end
+      end
+    endfunction
+
+    // Windows that move the residual into saturation
+    function void contrast();
+      case (range(0, 4))
+        0: checkerboard(1, 0, 4095);
+        1: checkerboard(2, 0, 4095);
+        2: boundary(range(0, 2), range(4, 28), 0, 4095);
+        3: checkerboard(range(1, 4), range(0, 200), range(3900, 4095));
+        default: noise();
+      endcase
+    endfunction
+  endclass
+
+  // Expected window with the settings it may have sampled
+  class sfg_tb_window;
+    int index;
+    frame_t frame;
+    longint first_cycle;
+    longint last_cycle;
+    settings_t candidates [$];
+    result_t results [4];
+    bit mismatch [4];
+    bit reported;
+
+    function void add_candidate(input settings_t s);
+      foreach (candidates[c]) begin
+        if (same_arithmetic(candidates[c], s))
+          return;
+      end
+      if (candidates.size() < 4)
+        candidates.push_back(s);
+    endfunction
+
+    function void compute();
+      foreach (candidates[c]) begin
+        results[c] = sfg_model_window(frame, candidates[c].step, candidates[c].clamp_lo, candidates[c].clamp_hi);
+        mismatch[c] = 1'b0;
+      end
+    endfunction
+
+    // Return 1 while at least one candidate still matches
+    function bit check(input int position, input logic [63:0] data);
+      bit matching;
+
+      matching = 1'b0;
+      foreach (candidates[c]) begin
+        if (!mismatch[c]) begin
+          if (data !== sfg_model_out_data(results[c], position))
+            mismatch[c] = 1'b1;
+          else
+            matching = 1'b1;
+        end
+      end
+      return matching;
+    endfunction
+
+    function logic [63:0] expected_data(input int position);
+      return sfg_model_out_data(results[0], position);
+    endfunction
+  endclass
+
+endpackage
