@@ -66,7 +66,8 @@ module sfg_initializer
   logic [3:0]  next_output_slot;
   logic [1:0]  next_offset;
   logic        next_block_start;
-  logic [3:0]  tap_select [5];
+  logic        mask_left;
+  logic        mask_right;
   logic        write_valid;
   logic [14:0] tap_upper [5];
   logic [14:0] tap_lower [5];
@@ -204,52 +205,59 @@ module sfg_initializer
     end
   end
 
-  // Load a block of column sums behind the last three of the previous block
+  // Shift the columns by two every cycle, so that the taps are fixed, and
+  // load a new block behind the last three columns of the previous one. The
+  // multiplexer then sits in front of the column registers, where the
+  // column arithmetic has more slack than the row arithmetic behind them.
   always_ff @(posedge unit_clk) begin
+    for (int x = 0; x < 3; x++) begin
+      column_upper[x] <= column_upper[x + 2];
+      column_lower[x] <= column_lower[x + 2];
+    end
+    for (int x = 3; x < 9; x++) begin
+      if (load_columns) begin
+        column_upper[x] <= partial_upper[x - 3];
+        column_lower[x] <= sum_lower[x - 3];
+      end else begin
+        column_upper[x] <= column_upper[x + 2];
+        column_lower[x] <= column_lower[x + 2];
+      end
+    end
     if (load_columns) begin
-      for (int x = 0; x < 3; x++) begin
-        column_upper[x] <= column_upper[x + 8];
-        column_lower[x] <= column_lower[x + 8];
-      end
-      for (int x = 0; x < 8; x++) begin
-        column_upper[x + 3] <= partial_upper[x];
-        column_lower[x + 3] <= sum_lower[x];
-      end
+      column_upper[9] <= partial_upper[6];
+      column_upper[10] <= partial_upper[7];
+      column_lower[9] <= sum_lower[6];
+      column_lower[10] <= sum_lower[7];
     end
   end
 
-  // Select the taps of the next output slot one cycle ahead, so that the
-  // column multiplexers see a register rather than a decoder. At the first
-  // block of a row, offset 0 finishes the previous row without columns 32
-  // and 33, and offset 1 starts the new row without column -1.
+  // Mask the columns outside the window one cycle ahead. At the first block
+  // of a row, offset 0 finishes the previous row without columns 32 and 33,
+  // and offset 1 starts the new row without column -1.
   assign next_output_slot = count[3:0] + 4'd1 - 4'(OUTPUT_FIRST);
   assign next_offset = next_output_slot[1:0];
   assign next_block_start = next_output_slot[3:2] == 2'd0;
 
   always_ff @(posedge unit_clk) begin
-    for (int t = 0; t < 5; t++) begin
-      for (int m = 0; m < 4; m++) begin
-        tap_select[t][m] <= next_offset == 2'(m);
-      end
-    end
-    if (next_block_start && next_offset == 2'd0) begin
-      tap_select[3] <= 4'd0;
-      tap_select[4] <= 4'd0;
-    end
-    if (next_block_start && next_offset == 2'd1) begin
-      tap_select[0] <= 4'd0;
-    end
+    mask_right <= next_block_start && next_offset == 2'd0;
+    mask_left <= next_block_start && next_offset == 2'd1;
   end
 
-  // Pick five columns
+  // Take the five leading columns
   always_comb begin
     for (int t = 0; t < 5; t++) begin
-      tap_upper[t] = 15'd0;
-      tap_lower[t] = 15'd0;
-      for (int m = 0; m < 4; m++) begin
-        tap_upper[t] = tap_upper[t] | ({15{tap_select[t][m]}} & column_upper[2 * m + t]);
-        tap_lower[t] = tap_lower[t] | ({15{tap_select[t][m]}} & column_lower[2 * m + t]);
-      end
+      tap_upper[t] = column_upper[t];
+      tap_lower[t] = column_lower[t];
+    end
+    if (mask_left) begin
+      tap_upper[0] = 15'd0;
+      tap_lower[0] = 15'd0;
+    end
+    if (mask_right) begin
+      tap_upper[3] = 15'd0;
+      tap_upper[4] = 15'd0;
+      tap_lower[3] = 15'd0;
+      tap_lower[4] = 15'd0;
     end
   end
 
