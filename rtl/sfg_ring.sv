@@ -26,6 +26,7 @@ module sfg_ring
   settings_t applied;
   logic applied_valid;
   logic settings_applied;
+  logic [2:0] shifted_tail;
   logic clear_request;
   logic clear_pending;
   logic clear_status;
@@ -68,9 +69,19 @@ module sfg_ring
       settings <= chain[38:0];
   end
 
+  // Track the last three bits shifted in, which a whole-ring write leaves in bits 41:39. Bit 39
+  // of the chain takes the status at every edge with ring_shift low, so a master that leaves an
+  // idle edge between its last shift and the update would otherwise lose a clear request.
+  always_ff @(posedge ring_clk) begin
+    if (ring_reset)
+      shifted_tail <= 3'b000;
+    else if (ring_shift)
+      shifted_tail <= {ring_in, shifted_tail[2:1]};
+  end
+
   // Keep a clear request until a transfer takes it. A request made at the edge that starts a
   // transfer waits for the next one, because that transfer was loaded without it.
-  assign clear_request = update && chain[39];
+  assign clear_request = update && shifted_tail[0];
 
   always_ff @(posedge ring_clk) begin
     if (ring_reset)
