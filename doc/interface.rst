@@ -114,9 +114,8 @@ The ring is a 42-bit shift register on ``ring_clk``. At an edge where
   takes ``ring_in``, and ``ring_out`` shows the new bit 0;
 * with ``ring_shift`` low and ``ring_update`` high, the write fields of the
   ring are copied into the settings;
-* with ``ring_shift`` low, the read-only fields and bit 39 take the current
-  status, including at an update edge, where they show the state after the
-  update.
+* with ``ring_shift`` low, the read-only fields take the current status,
+  including at an update edge, where they show the state after the update.
 
 ``ring_out`` is always bit 0 of the ring, so to read and write the whole ring
 you present the new bit 0 on ``ring_in`` first and shift 42 times, sampling
@@ -159,10 +158,11 @@ takes no more than two rounds of the handshake (about 20 ring cycles). It is
 alone does not change it. Shifting without an update changes neither the
 settings nor ``settings_applied``.
 
-Writing 1 to ``error_clear`` with an update requests one clear. The request
-travels with the next transfer, and bit 39 reads back 1 until that transfer
-has been acknowledged and 0 afterwards, so a master that leaves the bit at 1
-in its next write requests another clear.
+An update with bit 39 at 1 requests one clear of ``framing_error``. The
+request waits in the ring and travels with the next transfer that starts
+after the update. Bit 39 reads back as it was shifted in, and every further
+update with bit 39 at 1 requests another clear. A master therefore writes 0
+to bit 39 in the writes that are not meant to clear the flag.
 
 =========================================== ====================================================
 Setting                                     Takes effect
@@ -199,7 +199,12 @@ Reset                   Minimum length        Effect
 
 The two resets may be asserted and released in any order and at any phase of
 either clock. A reset asserted for its minimum length clears every pipeline
-stage and the handshake in its domain.
+stage and the handshake in its domain. The core also synchronizes
+``ring_rst_n``. It takes no settings transfer while it sees the ring in
+reset, and afterwards takes only a request that rises after it has seen the
+request low. When both resets are applied together, ``s_axis_tready``
+therefore stays low until the first transfer that the ring starts after
+leaving its reset has completed.
 
 Core reset at the ports
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -216,8 +221,8 @@ the tiles' own reset has taken effect, so no output of a lost window appears
 after the reset.
 
 After ``core_rst_n`` rises, ``s_axis_tready`` stays low until the reset path
-to the tiles has released and the first settings transfer after the reset has
-completed. The first beat that it then accepts is a first beat, and its
+to the tiles has released and the first settings transfer that starts after
+both resets have ended has completed. The first beat that it then accepts is a first beat, and its
 window is processed like any other.
 
 Ring reset at the ports

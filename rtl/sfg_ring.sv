@@ -26,10 +26,8 @@ module sfg_ring
   settings_t applied;
   logic applied_valid;
   logic settings_applied;
-  logic [2:0] shifted_tail;
   logic clear_request;
   logic clear_pending;
-  logic clear_status;
   logic captured_error;
   logic transfer_start;
   logic transfer_done;
@@ -51,14 +49,14 @@ module sfg_ring
   assign ring_out = chain[0];
   assign update = ring_update && !ring_shift;
 
-  // Shift, or capture the read-only fields and the clear request
+  // Shift, or capture the read-only fields
   always_ff @(posedge ring_clk) begin
     if (ring_reset)
       chain <= {3'b000, SETTINGS_RESET};
     else if (ring_shift)
       chain <= {ring_in, chain[41:1]};
     else
-      chain[41:39] <= {settings_applied, captured_error, clear_status};
+      chain[41:40] <= {settings_applied, captured_error};
   end
 
   // Apply the write fields
@@ -69,19 +67,9 @@ module sfg_ring
       settings <= chain[38:0];
   end
 
-  // Track the last three bits shifted in, which a whole-ring write leaves in bits 41:39. Bit 39
-  // of the chain takes the status at every edge with ring_shift low, so a master that leaves an
-  // idle edge between its last shift and the update would otherwise lose a clear request.
-  always_ff @(posedge ring_clk) begin
-    if (ring_reset)
-      shifted_tail <= 3'b000;
-    else if (ring_shift)
-      shifted_tail <= {ring_in, shifted_tail[2:1]};
-  end
-
   // Keep a clear request until a transfer takes it. A request made at the edge that starts a
   // transfer waits for the next one, because that transfer was loaded without it.
-  assign clear_request = update && shifted_tail[0];
+  assign clear_request = update && chain[39];
 
   always_ff @(posedge ring_clk) begin
     if (ring_reset)
@@ -91,9 +79,6 @@ module sfg_ring
     else if (transfer_start)
       clear_pending <= 1'b0;
   end
-
-  // Read back 1 until the transfer that carries the clear is acknowledged
-  assign clear_status = clear_request || clear_pending || (transfer_request && transfer_data.error_clear);
 
   // Four-phase handshake, restarted as soon as the acknowledge has fallen
   assign transfer_start = !transfer_request && !ack_seen && !ring_reset;
