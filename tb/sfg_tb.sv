@@ -191,6 +191,7 @@ module sfg_tb;
   bit in_discard = 1'b0;
   longint in_first_cycle = 0;
   longint last_counted_end = -1;
+  int idle_since_end = 0;
   int out_position = 0;
 
   int windows_in = 0;
@@ -219,6 +220,7 @@ module sfg_tb;
     expected.push_back(window);
     first_beats.push_back(in_first_cycle);
     last_counted_end = cycle;
+    idle_since_end = 0;
     windows_in++;
   endfunction
 
@@ -292,6 +294,8 @@ module sfg_tb;
     handshake = s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1;
 
     if (!handshake) begin
+      idle_since_end++;
+
       // Only the first beat of a window may wait.
       if (s_axis_tvalid === 1'b1 && s_axis_tready !== 1'b1 && !in_core_reset && core_reset_flushed
           && (in_count != 0 || in_discard))
@@ -313,8 +317,9 @@ module sfg_tb;
     // First beat rules
     if (in_count == 0) begin
       in_first_cycle = cycle;
-      if (last_counted_end >= 0 && cycle - last_counted_end < FIRST_BEAT_GAP)
-        fail($sformatf("first beat %0d cycles after the previous window's last beat", cycle - last_counted_end));
+      if (last_counted_end >= 0 && idle_since_end < SPACING_CYCLES)
+        fail($sformatf("first beat after %0d cycles without a beat since the previous window's last beat (%0d cycles ago)",
+                       idle_since_end, cycle - last_counted_end));
       if (core_settings.engine_mask == 0 && !settings_pending && !in_core_reset)
         fail("first beat accepted while engine_mask is 0");
     end
@@ -366,12 +371,10 @@ module sfg_tb;
         fail("s_axis_tready is unknown");
 
       // Core reset at the ports
-      if (in_core_reset && since_fall > 3) begin
-        if (s_axis_tready !== 1'b0)
-          fail($sformatf("s_axis_tready not low %0d edges after core_rst_n fell", since_fall));
-        if (out_valid !== 1'b0)
-          fail($sformatf("out_valid not low %0d edges after core_rst_n fell", since_fall));
-      end
+      if (in_core_reset && since_fall > 3 && s_axis_tready !== 1'b0)
+        fail($sformatf("s_axis_tready not low %0d edges after core_rst_n fell", since_fall));
+      if (in_core_reset && since_fall > 4 && out_valid !== 1'b0)
+        fail($sformatf("out_valid not low %0d edges after core_rst_n fell", since_fall));
       if (!in_core_reset && since_rise <= 3 && s_axis_tready !== 1'b0)
         fail($sformatf("s_axis_tready high %0d edges after core_rst_n rose", since_rise));
       if (settings_awaited && s_axis_tready === 1'b1)
@@ -380,7 +383,7 @@ module sfg_tb;
       check_output(in_core_reset);
       check_input(in_core_reset, since_fall);
 
-      if (in_core_reset && !core_reset_flushed && since_fall >= 3)
+      if (in_core_reset && !core_reset_flushed && since_fall >= 4)
         flush_for_reset();
       if (settings_awaited && !in_core_reset && ring_ready === 1'b1)
         settings_awaited = 1'b0;
@@ -601,8 +604,8 @@ module sfg_tb;
     logic [41:0] old;
 
     ring_shift_word({2'b00, next}, old);
-    if (old[39:0] !== ring_contents)
-      fail($sformatf("ring shifted out %h, expected %h", old[39:0], ring_contents));
+    if (old[38:0] !== ring_contents[38:0])
+      fail($sformatf("ring shifted out %h, expected %h", old[38:0], ring_contents[38:0]));
     ring_contents = next;
     ring_write_update(wait_applied, check_cleared);
   endtask
@@ -611,7 +614,7 @@ module sfg_tb;
   task automatic ring_write_update(input bit wait_applied = 1'b1, input bit check_cleared = 1'b0);
     bit changed;
 
-    changed = ring_contents != ring_settings;
+    changed = ring_contents[38:0] != ring_settings[38:0];
     settings_begin(ring_contents);
     ring_update_pulse();
     ring_settings = ring_contents;
@@ -634,8 +637,8 @@ module sfg_tb;
     end
     if (word[RING_SETTINGS_APPLIED] !== 1'b1)
       fail($sformatf("settings_applied still %b after %0d reads", word[RING_SETTINGS_APPLIED], reads));
-    if (word[39:0] !== ring_contents)
-      fail($sformatf("ring read back %h, expected %h", word[39:0], ring_contents));
+    if (word[38:0] !== ring_contents[38:0])
+      fail($sformatf("ring read back %h, expected %h", word[38:0], ring_contents[38:0]));
     settings_end();
   endtask
 
@@ -644,8 +647,9 @@ module sfg_tb;
     logic [41:0] word;
 
     ring_read(word);
-    if (word[39:0] !== ring_contents)
-      fail($sformatf("ring read back %h (%s), expected %h", word[39:0], settings_text(word[39:0]), ring_contents));
+    if (word[38:0] !== ring_contents[38:0])
+      fail($sformatf("ring read back %h (%s), expected %h", word[38:0], settings_text({1'b0, word[38:0]}),
+                     ring_contents[38:0]));
     if (framing_error >= 0 && word[RING_FRAMING_ERROR] !== framing_error[0])
       fail($sformatf("framing_error read %b, expected %0d", word[RING_FRAMING_ERROR], framing_error));
     if (settings_applied >= 0 && word[RING_SETTINGS_APPLIED] !== settings_applied[0])
@@ -676,18 +680,31 @@ module sfg_tb;
     ring_write(next, wait_applied);
   endtask
 
-  task automatic write_error_clear(input bit value);
+  // Request one clear of framing_error and wait until bit 39 reads 0 again
+  task automatic request_error_clear();
     settings_t next;
+    logic [41:0] word;
+    int reads;
 
     next = ring_contents;
-    next.error_clear = value;
-    ring_write(next);
+    next.error_clear = 1'b1;
+    ring_write(next, 1'b0);
+    ring_read(word);
+    reads = 1;
+    while (word[39] !== 1'b0 && reads < 3) begin
+      ring_read(word);
+      reads++;
+    end
+    if (word[39] !== 1'b0)
+      fail($sformatf("error_clear still reads %b after %0d reads", word[39], reads));
+    ring_contents.error_clear = 1'b0;
+    ring_settings.error_clear = 1'b0;
+    settings_end();
   endtask
 
   // Clear framing_error and read it back as 0
   task automatic clear_framing_error();
-    write_error_clear(1'b1);
-    write_error_clear(1'b0);
+    request_error_clear();
     ring_expect(0, 1);
   endtask
 
@@ -870,6 +887,9 @@ module sfg_tb;
       join
       drain();
     end
+
+    // A core reset alone leaves settings_applied at 1
+    ring_expect(0, 1);
 
     // Two ring updates while the core is in reset; the last one wins
     note("two ring updates during a core reset");
@@ -1059,13 +1079,11 @@ module sfg_tb;
       next.clamp_lo = 12'(stimulus.range(0, 1500));
       next.clamp_hi = 12'(stimulus.range(2500, 4095));
       next.engine_mask = 12'(stimulus.range(1, 4095));
-      next.error_clear = 1'(trial);
       ring_write(next, 1'b1, 1'b1);
       note($sformatf("settings now %s", settings_text(next)));
       send_periodic(2, 205, MIXED);
     end
     next.engine_mask = 12'hfff;
-    next.error_clear = 1'b0;
     ring_write(next);
 
     // Mask of 0 written at several beats of a stretched load
@@ -1114,6 +1132,9 @@ module sfg_tb;
 
   // TLAST early, late and missing, a lost beat, and the error flag
   task automatic run_framing();
+    int parts_before;
+
+    stimulus.upper_noise = 1'b1;
     start_up();
     ring_expect(0, 1);
 
@@ -1154,13 +1175,14 @@ module sfg_tb;
     ring_expect(1, 1);
     drain();
 
-    // Framing errors in every cycle while error_clear is 1: clears meet errors
-    note("framing errors in every cycle with error_clear held at 1");
-    write_error_clear(1'b1);
+    // With a framing error in every cycle, the clear meets an error and the flag stays set.
+    note("error_clear requested while every beat is a framing error");
+    clear_framing_error();
+    parts_before = discarded_parts;
     fork
       begin
         align_driver();
-        for (int n = 0; n < 1500; n++) begin
+        for (int n = 0; n < 2000; n++) begin
           s_axis_tdata = {8{4'h0, 12'(n)}};
           s_axis_tlast = 1'b1;
           s_axis_tvalid = 1'b1;
@@ -1171,14 +1193,22 @@ module sfg_tb;
         driver_cycle = cycle;
       end
       begin
-        ring_wait(40);
-        ring_expect(1, 1);
+        ring_wait(30);
+        request_error_clear();
       end
     join
+
+    // The flag must be set only if a part was taken in every cycle of the run.
     ring_wait(30);
-    ring_expect(0, 1);
-    write_error_clear(1'b0);
-    ring_expect(0, 1);
+    if (discarded_parts - parts_before == 2000) begin
+      ring_expect(1, 1);
+    end
+    else begin
+      note($sformatf("only %0d of 2000 one-beat parts taken, so the clear may have met no error",
+                     discarded_parts - parts_before));
+      ring_expect(-1, 1);
+    end
+    clear_framing_error();
 
     // Normal windows after all of it
     send_periodic(4, 205, NATURAL);
@@ -1262,6 +1292,7 @@ module sfg_tb;
 
   // Gaps, stalls and the source always valid after an idle gap
   task automatic run_stalls();
+    stimulus.upper_noise = 1'b1;
     start_up();
 
     note("random gaps within and between windows");

@@ -36,7 +36,7 @@ package sfg_tb_pkg;
   localparam int LATENCY_LIMIT = 2000;
   localparam int WINDOW_BEATS = 128;
   localparam int WINDOW_POSITIONS = 144;
-  localparam int FIRST_BEAT_GAP = 33;
+  localparam int SPACING_CYCLES = 32;
   localparam int CORE_RESET_CYCLES = 4;
   localparam int RING_RESET_CYCLES = 4;
 
@@ -54,8 +54,10 @@ package sfg_tb_pkg;
   class sfg_tb_stimulus;
     int unsigned state;
     frame_t frame;
+    bit upper_noise;
 
     function new(input int unsigned seed);
+      upper_noise = 1'b0;
       state = seed * 32'h9e3779b9 + 32'h6a09e667;
       if (state == 0)
         state = 32'h1234567;
@@ -87,8 +89,16 @@ package sfg_tb_pkg;
         natural();
     endfunction
 
+    // Fill bits 15:12 of the lanes with noise when asked; the block must ignore them.
     function logic [127:0] beat(input int n);
-      return sfg_model_beat(frame, n % WINDOW_BEATS);
+      logic [127:0] data;
+
+      data = sfg_model_beat(frame, n % WINDOW_BEATS);
+      if (upper_noise) begin
+        for (int l = 0; l < 8; l++)
+          data[16 * l + 12 +: 4] = 4'(next());
+      end
+      return data;
     endfunction
 
     function logic [11:0] limit_pixel(input int value);
