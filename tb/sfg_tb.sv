@@ -604,8 +604,8 @@ module sfg_tb;
     logic [41:0] old;
 
     ring_shift_word({2'b00, next}, old);
-    if (old[38:0] !== ring_contents[38:0])
-      fail($sformatf("ring shifted out %h, expected %h", old[38:0], ring_contents[38:0]));
+    if (old[39:0] !== ring_contents)
+      fail($sformatf("ring shifted out %h, expected %h", old[39:0], ring_contents));
     ring_contents = next;
     ring_write_update(wait_applied, check_cleared);
   endtask
@@ -637,8 +637,8 @@ module sfg_tb;
     end
     if (word[RING_SETTINGS_APPLIED] !== 1'b1)
       fail($sformatf("settings_applied still %b after %0d reads", word[RING_SETTINGS_APPLIED], reads));
-    if (word[38:0] !== ring_contents[38:0])
-      fail($sformatf("ring read back %h, expected %h", word[38:0], ring_contents[38:0]));
+    if (word[39:0] !== ring_contents)
+      fail($sformatf("ring read back %h, expected %h", word[39:0], ring_contents));
     settings_end();
   endtask
 
@@ -647,9 +647,8 @@ module sfg_tb;
     logic [41:0] word;
 
     ring_read(word);
-    if (word[38:0] !== ring_contents[38:0])
-      fail($sformatf("ring read back %h (%s), expected %h", word[38:0], settings_text({1'b0, word[38:0]}),
-                     ring_contents[38:0]));
+    if (word[39:0] !== ring_contents)
+      fail($sformatf("ring read back %h (%s), expected %h", word[39:0], settings_text(word[39:0]), ring_contents));
     if (framing_error >= 0 && word[RING_FRAMING_ERROR] !== framing_error[0])
       fail($sformatf("framing_error read %b, expected %0d", word[RING_FRAMING_ERROR], framing_error));
     if (settings_applied >= 0 && word[RING_SETTINGS_APPLIED] !== settings_applied[0])
@@ -665,6 +664,7 @@ module sfg_tb;
     settings_t next;
 
     next = ring_contents;
+    next.error_clear = 1'b0;
     next.step = 3'(step);
     next.clamp_lo = 12'(clamp_lo);
     next.clamp_hi = 12'(clamp_hi);
@@ -676,30 +676,20 @@ module sfg_tb;
     settings_t next;
 
     next = ring_contents;
+    next.error_clear = 1'b0;
     next.engine_mask = mask;
     ring_write(next, wait_applied);
   endtask
 
-  // Request one clear of framing_error and wait until bit 39 reads 0 again
+  // Request one clear of framing_error and wait two rounds of the handshake
   task automatic request_error_clear();
     settings_t next;
-    logic [41:0] word;
-    int reads;
 
     next = ring_contents;
     next.error_clear = 1'b1;
     ring_write(next, 1'b0);
-    ring_read(word);
-    reads = 1;
-    while (word[39] !== 1'b0 && reads < 3) begin
-      ring_read(word);
-      reads++;
-    end
-    if (word[39] !== 1'b0)
-      fail($sformatf("error_clear still reads %b after %0d reads", word[39], reads));
-    ring_contents.error_clear = 1'b0;
-    ring_settings.error_clear = 1'b0;
     settings_end();
+    ring_wait(30);
   endtask
 
   // Clear framing_error and read it back as 0
@@ -925,7 +915,7 @@ module sfg_tb;
         ring_reset_pulse(0.42);
 
         // Start shifting in the first ring cycle after the release
-        ring_expect(0, -1);
+        ring_expect(0, 0);
         ring_wait(20);
         ring_wait_applied();
       end
@@ -1022,6 +1012,7 @@ module sfg_tb;
     settings_t next;
 
     next = ring_contents;
+    next.error_clear = 1'b0;
     next.step = 3'(step);
     next.clamp_lo = 12'(clamp_lo);
     next.clamp_hi = 12'(clamp_hi);
@@ -1063,6 +1054,7 @@ module sfg_tb;
 
     // ring_update is ignored while ring_shift is high
     next = ring_contents;
+    next.error_clear = 1'b0;
     next.step = 3'd7;
     ring_shift_word({2'b00, next}, word, 1'b0, 1'b1);
     ring_contents = next;
@@ -1075,6 +1067,7 @@ module sfg_tb;
     // Every field with random values
     for (int trial = 0; trial < 2; trial++) begin
       next = ring_contents;
+    next.error_clear = 1'b0;
       next.step = 3'(stimulus.range(0, 7));
       next.clamp_lo = 12'(stimulus.range(0, 1500));
       next.clamp_hi = 12'(stimulus.range(2500, 4095));
@@ -1090,6 +1083,7 @@ module sfg_tb;
     for (int trial = 0; trial < 4; trial++) begin
       note($sformatf("engine_mask 0 after beat %0d of a load", positions[trial]));
       next = ring_contents;
+    next.error_clear = 1'b0;
       next.engine_mask = 12'h000;
       ring_shift_word({2'b00, next}, word);
       ring_contents = next;
