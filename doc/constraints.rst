@@ -26,10 +26,11 @@ libraries. Synthesis, the layout flow and sign-off read the same files, and
 each file uses only commands that OpenSTA accepts.
 
 Port delays are given against the mean clock arrival at the registers, through
-``at_mean_arrival`` from the sign-off helper ``/opt/signoff/sdc.tcl``. Before
-the clock tree is built that is the ideal clock edge. Afterwards the helper
+``at_mean_arrival``, a procedure that the sign-off command ships in
+``/opt/signoff/sdc.tcl``. Before the clock tree is built that is the ideal
+clock edge. Afterwards the procedure
 adds a reference pin, so a budget keeps its meaning whatever the insertion
-delay. Because the helper reads the arrivals that are in force, the port
+delay. Because the procedure reads the arrivals that are in force, the port
 delays come after the clocks, the case analysis, the derates, the drivers and
 the loads in every file.
 
