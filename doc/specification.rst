@@ -140,11 +140,52 @@ of the core, and sends the core positions to the result port in raster order
 
 Each unit reads its input a little ahead of the output it writes, because the
 kernel reaches two frame rows or one DMD row ahead. The order of reads and
-writes within a pass is the unit's own choice and is described in the unit
-notes below. Extra pipeline stages are paid seven times in the latency, so
-stages are balanced by retiming under a fixed register count (Retiming
-lecture notes, section "Retiming for Clock Period Minimization") rather than
-by adding stages.
+writes within a pass is the unit's own choice and is given below. Extra
+pipeline stages are paid seven times in the latency, so stages are balanced
+by retiming under a fixed register count (Retiming lecture notes, section
+"Retiming for Clock Period Minimization") rather than by adding stages.
+
+Unit notes
+~~~~~~~~~~
+
+A unit's pass length counts from its start pulse to the cycle after its last
+bank request, and the next pass may start in that cycle. A read request
+returns its word three cycles later, through the tile's bank port register,
+the bank and the tile's read data register.
+
+============================= =========== ==========================================================
+Unit                          Pass length Order of reads and writes
+============================= =========== ==========================================================
+initializer                   266         For each DMD row ``i`` and 8-column block, frame rows
+                                          ``2i`` to ``2i + 3`` are read from both banks at once.
+                                          Only row ``2i - 1`` is kept in a line buffer. Sub words
+                                          are written in address order from 10 cycles after the
+                                          start.
+residual unit                 272         The sub bank is read in raster order, and two DMD rows
+                                          are kept in line buffers. Frame rows ``2i - 1`` and
+                                          ``2i`` are written word by word in turn while DMD row
+                                          ``i`` streams in, row 0 with DMD row 0 and row 31 after
+                                          the last DMD row.
+back-projection unit          281         Residual rows 0 and 1 are read first, then the pairs
+                                          ``(2p, 2p + 1)`` word by word, with three raw residual
+                                          rows in a line buffer. Each source word is read just in
+                                          time for its update, and positions are written one a
+                                          cycle in raster order.
+back-projection 3             249         As above, up to DMD row 13. The last core position
+                                          reaches the unit output 246 cycles after the start.
+============================= =========== ==========================================================
+
+The line buffers keep the previous window's values at a pass start. Pixels
+and positions outside the window are zeroed by masking, never by relying on
+cleared registers.
+
+Windows are processed independently with zeros outside them, so the window
+edge pulls the positions next to it. Each iteration carries that effect about
+two DMD positions inwards, and after three iterations at the reset step it
+reaches positions 2 and 3 of the core. A flat window of value ``v`` then
+gives core outputs within 3 of ``(v + 2) >> 2`` near the core's edge, and
+exactly that value in positions 4 to 11. This is a property of the specified
+arithmetic, which the model and the RTL share.
 
 The residual and back-projection units alternate, so each is idle half of the
 time even at full load. Their registers sit behind clock gates that close
@@ -213,23 +254,27 @@ The scheduler starts the initial pass of a window a fixed number of cycles
 after its last beat and issues the following passes at fixed intervals, so
 every window has the same latency whatever the gaps in the input stream.
 
-================================================ =================
-Latency item                                     Cycles (budget)
-================================================ =================
-input register and broadcast to the tile         4 or fewer
-last beat to the start of init                   4 or fewer
-seven passes of 256 words                        1,792
-pipeline of each pass, 24 or fewer               168 or fewer
-back-projection 3 stops after DMD row 13         -32
-merge and output register                        8 or fewer
-total, against the 2,000-cycle target            1,944 or fewer
-================================================ =================
+================================================ ================== ==========
+Latency item                                     Budget (cycles)    RTL
+================================================ ================== ==========
+input register and broadcast to the tile         4 or fewer         4
+last beat to the start of init                   4 or fewer         2
+seven passes of 256 words                        1,792              1,792
+pipeline of each pass, 24 or fewer               168 or fewer       95
+back-projection 3 stops after DMD row 13         -32                -42
+merge and output register                        8 or fewer         6
+total, against the 2,000-cycle target            1,944 or fewer     1,899
+================================================ ================== ==========
 
-The measured figures are kept in the run records. An engine's next initial
-pass can begin only after its back-projection 3, so the engine period equals
-its processing time, about 1,940 cycles, and twelve engines take one window
-every 162 cycles or so. Three fields at 120 Hz need one every 205 cycles
-(5.18 million windows a second at 1.0625 GHz).
+The passes take 266 + 3 x 272 + 2 x 281 = 1,644 cycles up to back-projection
+3, whose last core position reaches the tile's pins 247 cycles after its
+start. The latency that the testbench measures, 1,899 cycles, is the same for
+every window. An engine's next initial pass can begin only after its
+back-projection 3, so the engine period is about 1,894 cycles, and twelve
+engines could take one window every 158 cycles. The spacing rule binds first,
+so with the source always valid a window is taken every 160 cycles. Three
+fields at 120 Hz need one every 205 cycles (5.18 million windows a second at
+1.0625 GHz).
 
 Output merge
 ------------
