@@ -303,7 +303,7 @@ module sfg_tb;
       return;
     end
 
-    if (in_core_reset && since_fall > 3)
+    if (in_core_reset && since_fall > 2)
       fail($sformatf("beat transferred %0d edges after core_rst_n fell", since_fall));
     beats_accepted++;
 
@@ -370,10 +370,11 @@ module sfg_tb;
       if (!in_core_reset && since_rise > 3 && $isunknown(s_axis_tready))
         fail("s_axis_tready is unknown");
 
-      // Core reset at the ports
-      if (in_core_reset && since_fall > 3 && s_axis_tready !== 1'b0)
+      // Core reset at the ports; it never falls near an edge here, so the
+      // synchronizer asserts at the second edge and not at the third.
+      if (in_core_reset && since_fall > 2 && s_axis_tready !== 1'b0)
         fail($sformatf("s_axis_tready not low %0d edges after core_rst_n fell", since_fall));
-      if (in_core_reset && since_fall > 4 && out_valid !== 1'b0)
+      if (in_core_reset && since_fall > 3 && out_valid !== 1'b0)
         fail($sformatf("out_valid not low %0d edges after core_rst_n fell", since_fall));
       if (!in_core_reset && since_rise <= 3 && s_axis_tready !== 1'b0)
         fail($sformatf("s_axis_tready high %0d edges after core_rst_n rose", since_rise));
@@ -383,7 +384,7 @@ module sfg_tb;
       check_output(in_core_reset);
       check_input(in_core_reset, since_fall);
 
-      if (in_core_reset && !core_reset_flushed && since_fall >= 4)
+      if (in_core_reset && !core_reset_flushed && since_fall >= 3)
         flush_for_reset();
       if (settings_awaited && !in_core_reset && ring_ready === 1'b1)
         settings_awaited = 1'b0;
@@ -1023,8 +1024,8 @@ module sfg_tb;
   task automatic run_ring();
     logic [41:0] word;
     settings_t next;
-    int positions [4] = '{0, 37, 90, 127};
-    logic [11:0] masks [4] = '{12'h001, 12'h800, 12'h0f0, 12'hfff};
+    int positions [8] = '{0, 1, 19, 37, 64, 90, 126, 127};
+    logic [11:0] masks [8] = '{12'h001, 12'h800, 12'h0f0, 12'h100, 12'h003, 12'h555, 12'h020, 12'hfff};
     int target;
 
     start_up();
@@ -1080,7 +1081,7 @@ module sfg_tb;
     ring_write(next);
 
     // Mask of 0 written at several beats of a stretched load
-    for (int trial = 0; trial < 4; trial++) begin
+    for (int trial = 0; trial < 8; trial++) begin
       note($sformatf("engine_mask 0 after beat %0d of a load", positions[trial]));
       next = ring_contents;
     next.error_clear = 1'b0;
@@ -1127,6 +1128,11 @@ module sfg_tb;
   // TLAST early, late and missing, a lost beat, and the error flag
   task automatic run_framing();
     int parts_before;
+    int flood_cycles;
+    int flood_zero_reads;
+    bit flooding;
+    settings_t next;
+    logic [41:0] word;
 
     stimulus.upper_noise = 1'b1;
     start_up();
@@ -1169,17 +1175,28 @@ module sfg_tb;
     ring_expect(1, 1);
     drain();
 
-    // With a framing error in every cycle, the clear meets an error and the flag stays set.
-    note("error_clear requested while every beat is a framing error");
+    // A core reset alone clears the flag
+    note("core reset with framing_error set");
+    core_reset_pulse(0.5);
+    ring_wait(30);
+    ring_expect(0, 1);
+
+    // With a one-beat part taken in every cycle, every clear meets a framing error, so
+    // framing_error must read 1 at every capture, however soon after a clear it falls.
+    note("clears requested while every beat is a framing error");
     clear_framing_error();
     parts_before = discarded_parts;
+    flood_cycles = 0;
+    flood_zero_reads = 0;
+    flooding = 1'b1;
     fork
       begin
         align_driver();
-        for (int n = 0; n < 2000; n++) begin
-          s_axis_tdata = {8{4'h0, 12'(n)}};
+        while (flooding) begin
+          s_axis_tdata = {8{4'h0, 12'(stimulus.next())}};
           s_axis_tlast = 1'b1;
           s_axis_tvalid = 1'b1;
+          flood_cycles++;
           @(negedge core_clk);
         end
         s_axis_tvalid = 1'b0;
@@ -1188,20 +1205,32 @@ module sfg_tb;
       end
       begin
         ring_wait(30);
-        request_error_clear();
+        next = ring_contents;
+        next.error_clear = 1'b1;
+        ring_shift_word({2'b00, next}, word);
+        ring_contents = next;
+        for (int delay = 0; delay < 16; delay++) begin
+          ring_update_pulse();
+          ring_wait(delay);
+          ring_read(word);
+          if (word[RING_FRAMING_ERROR] !== 1'b1)
+            flood_zero_reads++;
+        end
+        flooding = 1'b0;
       end
     join
 
-    // The flag must be set only if a part was taken in every cycle of the run.
+    // Judge only if a part was taken in every cycle of the flood
+    if (discarded_parts - parts_before != flood_cycles)
+      fail($sformatf("only %0d of %0d one-beat parts taken, so no clear could be made to meet an error",
+                     discarded_parts - parts_before, flood_cycles));
+    else if (flood_zero_reads != 0)
+      fail($sformatf("framing_error read 0 in %0d of 16 reads while every cycle had a framing error", flood_zero_reads));
+    next = ring_contents;
+    next.error_clear = 1'b0;
+    ring_write(next, 1'b0);
     ring_wait(30);
-    if (discarded_parts - parts_before == 2000) begin
-      ring_expect(1, 1);
-    end
-    else begin
-      note($sformatf("only %0d of 2000 one-beat parts taken, so the clear may have met no error",
-                     discarded_parts - parts_before));
-      ring_expect(-1, 1);
-    end
+    ring_expect(1, 1);
     clear_framing_error();
 
     // Normal windows after all of it

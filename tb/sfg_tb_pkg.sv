@@ -236,6 +236,15 @@ package sfg_tb_pkg;
     bit mismatch [4];
     bit reported;
 
+    function new();
+      index = 0;
+      first_cycle = 0;
+      last_cycle = 0;
+      reported = 1'b0;
+      foreach (mismatch[c])
+        mismatch[c] = 1'b0;
+    endfunction
+
     function void add_candidate(input settings_t s);
       foreach (candidates[c]) begin
         if (same_arithmetic(candidates[c], s))
