@@ -1,4 +1,4 @@
-# Placed netlist for the equivalence checker
+# Layout netlist for the equivalence checker
 
 read_db $::env(LAYOUT_DB)
 set block [ord::get_db_block]
@@ -10,4 +10,4 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-write_verilog -remove_cells {TAPCELL*} $::env(LAYOUT_OUT)/equiv/in/net.v
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $::env(EQUIV_NETLIST)

@@ -49,21 +49,22 @@ define layout_script
 	$(LAYOUT_EXE) -exit -no_init -threads $(NUM_CORES) $(1) 2>&1 | tee $(3)
 endef
 
-# Equivalence of the placed netlist and the RTL, in shift mode held off
-EQUIV_DIR = $(B)/equiv
+# Equivalence of a layout's netlist and the RTL, with scan held off:
+# $(1) database, $(2) folder
 define prove_equivalence
-	rm -rf $(EQUIV_DIR)
-	mkdir -p $(EQUIV_DIR)/in
+	rm -rf $(2)
+	mkdir -p $(2)/in
 	$(SYNTHESIS_EXE) ref --top $(LEVEL) -I rtl \
 	  $(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),--lib $(lib)) \
 	  $(foreach box,$(BLACKBOXES),--blackbox $(box)) \
-	  --remove-port scan_out --findings $(EQUIV_DIR)/in/ref.findings \
-	  -o $(EQUIV_DIR)/in/ref.v $(RTL) 2>&1 | tee $(EQUIV_DIR)/ref.log
-	cp -r $(SYNTH_DIR)/hints $(EQUIV_DIR)/in/hints
-	$(call layout_script,tools/equiv_netlist.tcl,$(B)/placed.odb,$(EQUIV_DIR)/netlist.log)
+	  --remove-port scan_out --findings $(2)/in/ref.findings \
+	  -o $(2)/in/ref.v $(RTL) 2>&1 | tee $(2)/ref.log
+	cp -r $(SYNTH_DIR)/hints $(2)/in/hints
+	EQUIV_NETLIST=$(abspath $(2))/in/net.v \
+	  $(call layout_script,tools/equiv_netlist.tcl,$(1),$(2)/netlist.log)
 	LEVEL=$(LEVEL) \
 	EQUIV_LIBS='$(SLOW_LIBS) $(MACRO_LIBS)' \
 	EQUIV_THREADS=$(NUM_CORES) \
-	  tclsh tools/equiv_job.tcl > $(EQUIV_DIR)/job.yaml
-	cd "$$(realpath $(EQUIV_DIR))" && $(EQUIVALENCE_EXE) --config job.yaml 2>&1 | tee eqcheck.log
+	  tclsh tools/equiv_job.tcl > $(2)/job.yaml
+	cd "$$(realpath $(2))" && $(EQUIVALENCE_EXE) --config job.yaml 2>&1 | tee eqcheck.log
 endef
