@@ -15,7 +15,7 @@ STAMPS := $(B)/stamps
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: FORCE synth floorplan place equiv cts route gds abstract clean
+.PHONY: FORCE synth floorplan place equiv equiv-routed cts route gds abstract image clean
 
 # RTL of each level
 TILE_RTL := rtl/sfg_pkg.sv rtl/sfg_clock_gate.sv rtl/sfg_engine_ctrl.sv \
@@ -123,14 +123,24 @@ $(STAMPS)/placed_report: $(B)/placed.odb FORCE
 $(B)/placed.def: $(STAMPS)/placed_report
 	$(call layout_script,flow/common/report_stage.tcl,$(B)/placed.odb,$(B)/placed.rpt)
 
-# Equivalence of the placed netlist with the RTL
+# Equivalence of the placed and of the routed netlist with the RTL
+EQUIV_DIR := $(B)/equiv
+ROUTED_EQUIV_DIR := $(B)/equiv_routed
 equiv: $(EQUIV_DIR)/pass
+equiv-routed: $(ROUTED_EQUIV_DIR)/pass
 
 $(STAMPS)/equiv: $(B)/placed.odb FORCE
 	$(call stamp,$(B)/placed.odb $(RTL) $(wildcard tools/equiv_*.tcl),)
 
 $(EQUIV_DIR)/pass: $(STAMPS)/equiv
-	$(prove_equivalence)
+	$(call prove_equivalence,$(B)/placed.odb,$(EQUIV_DIR))
+	touch $@
+
+$(STAMPS)/equiv_routed: $(B)/final.gds FORCE
+	$(call stamp,$(B)/final.odb $(RTL) $(wildcard tools/equiv_*.tcl),)
+
+$(ROUTED_EQUIV_DIR)/pass: $(STAMPS)/equiv_routed
+	$(call prove_equivalence,$(B)/final.odb,$(ROUTED_EQUIV_DIR))
 	touch $@
 
 # Clock tree
@@ -183,6 +193,21 @@ $(STAMPS)/abstract: $(B)/final.gds FORCE
 $(B)/abstract/$(LEVEL)_%.lib: $(STAMPS)/abstract
 	mkdir -p $(@D)
 	$(call layout_script,flow/common/abstract.tcl,$(B)/final.odb,$(B)/abstract/$*.log)
+
+# Layout picture of the routed level
+IMAGE := doc/images/$(LEVEL).png
+IMAGE_MACRO_LEFS ?= $(if $(filter sfg_top,$(LEVEL)),$(BUILD)/sfg_tile/abstract/sfg_tile.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef)
+image: $(IMAGE)
+
+$(IMAGE): $(B)/final.gds
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen \
+	PLATFORM_DIR=$(PLATFORM_DIR) \
+	IMAGE_DEF=$(B)/final.def \
+	IMAGE_MACRO_LEFS='$(IMAGE_MACRO_LEFS)' \
+	IMAGE_PNG=$@ \
+	IMAGE_WIDTH=600 \
+	  openroad -gui -no_init -exit flow/common/image.tcl
 
 clean:
 	rm -rf $(B)
