@@ -57,5 +57,16 @@ what = "unread_input"
 names = ["test_mode"]
 reason = "the interface gives the tile test_mode, but the banks that it masks stand at the top with their wrappers"
 
+[[allow]]
+what = "unread_input"
+names = [
+  "frame0_rdata[12]", "frame0_rdata[13]", "frame0_rdata[14]", "frame0_rdata[15]", "frame0_rdata[28]", "frame0_rdata[29]", "frame0_rdata[30]", "frame0_rdata[31]", "frame0_rdata[44]", "frame0_rdata[45]", "frame0_rdata[46]", "frame0_rdata[47]", "frame0_rdata[60]", "frame0_rdata[61]", "frame0_rdata[62]", "frame0_rdata[63]",
+  "frame1_rdata[12]", "frame1_rdata[13]", "frame1_rdata[14]", "frame1_rdata[15]", "frame1_rdata[28]", "frame1_rdata[29]", "frame1_rdata[30]", "frame1_rdata[31]", "frame1_rdata[44]", "frame1_rdata[45]", "frame1_rdata[46]", "frame1_rdata[47]", "frame1_rdata[60]", "frame1_rdata[61]", "frame1_rdata[62]", "frame1_rdata[63]",
+  "sub0_rdata[12]", "sub0_rdata[13]", "sub0_rdata[14]", "sub0_rdata[15]", "sub0_rdata[28]", "sub0_rdata[29]", "sub0_rdata[30]", "sub0_rdata[31]", "sub0_rdata[44]", "sub0_rdata[45]", "sub0_rdata[46]", "sub0_rdata[47]", "sub0_rdata[60]", "sub0_rdata[61]", "sub0_rdata[62]", "sub0_rdata[63]",
+  "sub1_rdata[12]", "sub1_rdata[13]", "sub1_rdata[14]", "sub1_rdata[15]", "sub1_rdata[28]", "sub1_rdata[29]", "sub1_rdata[30]", "sub1_rdata[31]", "sub1_rdata[44]", "sub1_rdata[45]", "sub1_rdata[46]", "sub1_rdata[47]", "sub1_rdata[60]", "sub1_rdata[61]", "sub1_rdata[62]", "sub1_rdata[63]",
+  "resid_rdata[14]", "resid_rdata[15]", "resid_rdata[30]", "resid_rdata[31]", "resid_rdata[46]", "resid_rdata[47]", "resid_rdata[62]", "resid_rdata[63]"
+]
+reason = "a bank lane holds a 12-bit pixel or subframe value with zeros above it, or a 14-bit residual sign-extended to 16 bits, so the tile registers only the low 12 or 14 bits and rebuilds the rest"
+
 [power]
 workload = "test=workload,seed=1"
