@@ -1240,7 +1240,6 @@ module sfg_tb;
       fail("no framing error was seen");
   endtask
 
-  // Full scale, zero, clamps, contrast and every step
   // The specification fixes these results without the model
   function automatic void check_model_constant(input int step, input int clamp_lo, input int clamp_hi,
                                                input int value, input string what);
@@ -1255,6 +1254,7 @@ module sfg_tb;
     end
   endfunction
 
+  // Full scale, zero, clamps, contrast and every step
   task automatic run_extremes();
     // Check the model where the answer is known
     stimulus.flat(4095);
@@ -1264,6 +1264,7 @@ module sfg_tb;
     check_model_constant(2, 0, 4095, 0, "a zero window");
     stimulus.natural();
     check_model_constant(2, 3000, 1000, 250, "clamp_lo 3000 above clamp_hi 1000");
+    check_model_constant(5, 2048, 2048, 512, "equal clamp limits at 2048");
 
     start_up();
     note("full-scale and zero windows");
