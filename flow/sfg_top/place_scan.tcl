@@ -181,10 +181,39 @@ foreach link $links {
   incr index
 }
 
+# End each chain on the reset flop nearest to its scan output, so that the port leaves a top register and shows a known value in function mode.
+# Synthesis names a flop with a synchronous reset $_SDFF*, and only those hold a known state once the core reset has acted.
+set end_flops [dict create]
+set index 0
+foreach link $links {
+  lassign $link chain from to sink
+  if {[string match *dbBTerm* $sink]} {
+    set best ""
+    set best_distance 0
+    foreach flop $core_flops {
+      lassign $flop name x y
+      if {![string match {*$_SDFF*} $name] || [dict exists $first_flops $name] || [dict exists $end_flops $name]} {
+        continue
+      }
+      set distance [expr {abs($x - [lindex $to 0]) + abs($y - [lindex $to 1])}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $name
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      error "no reset flop left to end scan chain $chain"
+    }
+    dict set end_flops $best $index
+    dict incr chain_fill $chain
+  }
+  incr index
+}
+
 # Give every other core flop to the nearest link whose chain has room, so that no chain takes over a tenth more than an even share
 foreach flop $core_flops {
   lassign $flop name x y
-  if {[dict exists $first_flops $name]} {
+  if {[dict exists $first_flops $name] || [dict exists $end_flops $name]} {
     continue
   }
   set choices {}
@@ -247,6 +276,11 @@ foreach link $links {
       lappend names [lindex $entry 0]
     }
   }
+  dict for {name end_index} $end_flops {
+    if {$end_index == $index} {
+      lappend names $name
+    }
+  }
   stitch $block $names $sink $report $chain
   incr index
 }
@@ -281,6 +315,12 @@ close $report
 
 for {set chain 0} {$chain < $core_chains} {incr chain} {
   set count [expr {[dict exists $chain_fill $chain] ? [dict get $chain_fill $chain] : 0}]
-  puts "Scan chain $chain: $count top flops, [dict get $tile_links $chain] tile chains"
+  set last ""
+  dict for {name end_index} $end_flops {
+    if {[lindex $links $end_index 0] == $chain} {
+      set last $name
+    }
+  }
+  puts "Scan chain $chain: $count top flops, [dict get $tile_links $chain] tile chains, ends on $last"
 }
 puts "Scan chain $ring_chain: [llength $order] ring flops"
