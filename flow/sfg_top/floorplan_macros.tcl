@@ -49,8 +49,9 @@ proc snap {value pitch} {
   return [expr {round($value / $pitch) * $pitch}]
 }
 
-# Work out the slots, leaving two sites between back-to-back columns for the track snap of the tiles
-set slot_w [expr {2 * $bank_w + 2 * $pin_gap + $tile_w + 2 * $site_w}]
+# Work out the slots, leaving four sites between back-to-back columns.
+# The track snap of the tiles moves their banks too, and with two sites the M4 obstructions of neighbouring banks came 0.02 um apart, under the layer's spacing.
+set slot_w [expr {2 * $bank_w + 2 * $pin_gap + $tile_w + 4 * $site_w}]
 set row_span [expr {6 * $slot_w}]
 set core_w [expr {$core_urx - $core_llx}]
 if {$row_span > $core_w} {
