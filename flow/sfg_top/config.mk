@@ -49,3 +49,15 @@ export PLACE_DENSITY = 0.50
 export SCAN_CHAINS = 16
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/place_scan.tcl
 export POST_RESIZE_TCL = $(TOP_FLOW)/place_repair.tcl
+
+# Clock tree
+export PRE_CTS_TCL = $(TOP_FLOW)/cts_tree.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_FLOW)/cts_banks.tcl
+export LAYOUT_CONSTRAINTS = $(TOP_FLOW)/constraints.sdc
+export HOLD_SLACK_MARGIN = 10
+
+# Final database and GDS, with the routed tile merged and the banks left as their abstract
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_report.tcl
+export ADDITIONAL_GDS = $(PROJECT_ROOT)/build/sfg_tile/final.gds
+export GDS_ALLOW_EMPTY = fakeram_256x64

@@ -1,0 +1,18 @@
+# Clock tree set-up
+
+# Price clock wires on M5, where the tree is routed, rather than at the platform's average layer
+set_wire_rc -clock -layer M5
+
+# Take the banks off core_clk before the tree is built.
+# The tree builder would put them on one macro tree with the tiles, which balances them against the tiles' clock pins rather than the tiles' flops, so cts_banks.tcl hangs them on the register tree afterwards.
+set ::bank_clocks {}
+set banks [get_cells -filter "ref_name == fakeram_256x64" *]
+foreach pin [get_pins -of_objects $banks -filter "is_clock"] {
+  set net [get_nets -of_objects $pin]
+  lappend ::bank_clocks [list [get_full_name $pin] [get_full_name $net]]
+  disconnect_pin $net $pin
+}
+puts "Clock: [llength $::bank_clocks] bank clock pins taken off the tree"
+
+# Bound the skew among the registers and the tiles' flops, which the tree builder would otherwise spend on timing
+set ::env(CTS_ARGS) [list -max_skew 25 -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}]

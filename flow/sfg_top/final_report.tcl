@@ -1,0 +1,5 @@
+# Final report set-up
+
+# Give M8 and M9 the resistance of the extraction rules, because the platform leaves them at zero and the drop analysis stops on that
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
