@@ -33,6 +33,8 @@ export PLACE_DENSITY_LB_ADDON = 0.05
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_FLOW)/place_scan.tcl
 
 # Clock tree
+# Repair hold to 10 ps, because the top's flat timing reads hold inside a block a few picoseconds worse than the block alone.
+export HOLD_SLACK_MARGIN = 10
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(COMMON_FLOW)/cts_budgets.tcl
 export LAYOUT_CONSTRAINTS = $(TILE_FLOW)/constraints.sdc
