@@ -71,9 +71,9 @@ resets      core reset alone in mid-traffic at four phases of a    reset port ru
             settings transfer, four more core resets, and both
             resets together in either release order
 ring        step and clamp writes with windows in flight, two      ``settings_applied`` reads 0 just after an update that
-            updates in quick succession, an update with no         changes a setting and 1 two reads later, read-back of
-            change, an update held high while shifting, random     every field, no first beat while the mask is 0
-            values in every field, a mask of 0 written after
+            updates in quick succession, an update with no         changes a setting and 1 within two more reads,
+            change, an update held high while shifting, random     read-back of every field, no first beat while the mask
+            values in every field, a mask of 0 written after       is 0
             beats 0, 1, 19, 37, 64, 90, 126 and 127 of a
             stretched load, and masks of one or two engines
 framing     TLAST at beat 64, at beat 140 and missing, one beat    ``framing_error`` reads 1 after each case and 0 after a
