@@ -197,17 +197,18 @@ $(B)/abstract/$(LEVEL)_%.lib: $(STAMPS)/abstract
 # Layout picture of the routed level
 IMAGE := doc/images/$(LEVEL).png
 IMAGE_MACRO_LEFS ?= $(if $(filter sfg_top,$(LEVEL)),$(BUILD)/sfg_tile/abstract/sfg_tile.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef)
+IMAGE_WIDTH ?= $(if $(filter sfg_top,$(LEVEL)),800,600)
 image: $(IMAGE)
 
 $(IMAGE): $(B)/final.gds
 	mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen \
 	PLATFORM_DIR=$(PLATFORM_DIR) \
-	IMAGE_DEF=$(B)/final.def \
+	IMAGE_DEF=$(abspath $(B)/final.def) \
 	IMAGE_MACRO_LEFS='$(IMAGE_MACRO_LEFS)' \
-	IMAGE_PNG=$@ \
-	IMAGE_WIDTH=600 \
-	  openroad -gui -no_init -exit flow/common/image.tcl
+	IMAGE_PNG=$(abspath $@) \
+	IMAGE_WIDTH=$(IMAGE_WIDTH) \
+	  openroad -no_init -exit flow/common/image.tcl
 
 clean:
 	rm -rf $(B)
