@@ -12,14 +12,9 @@ foreach lef $::env(IMAGE_MACRO_LEFS) {
 }
 read_def $::env(IMAGE_DEF)
 
-# Show cells, wires and the grid, without fill cells
-gui::set_display_controls "*" visible false
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Nets/*" visible true
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Instances/Physical/Fill cell" visible false
-gui::set_display_controls "Shape Types/*" visible true
-gui::set_display_controls "Misc/Scale bar" visible true
-
+# Draw cells, wires and the grid, without fill cells
 puts "Writing $::env(IMAGE_PNG)"
-save_image -width $::env(IMAGE_WIDTH) $::env(IMAGE_PNG)
+save_image -width $::env(IMAGE_WIDTH) \
+  -display_option {{Instances/Physical/Fill cell} false} \
+  -display_option {{Misc/Scale bar} true} \
+  $::env(IMAGE_PNG)
