@@ -864,7 +864,7 @@ module sfg_tb;
     for (int p = 0; p < 4; p++) begin
       target = windows_sent + 5;
       fork
-        send_periodic(6, 205, MIXED);
+        send_periodic(8, 205, MIXED);
         begin
           if (beats[p] >= 0)
             wait_load(target, beats[p]);
@@ -947,7 +947,7 @@ module sfg_tb;
       ring_wait(1);
       wait_core(offset * 17 + 3);
       core_reset_pulse(0.2 * offset + 0.1);
-      send_window(NATURAL);
+      send_periodic(offset + 1, 205, NATURAL);
       drain();
     end
 
