@@ -1,0 +1,21 @@
+name,figure,value
+sfg_tile,bench_cycles,10213
+sfg_tile,bench_idle_end_ns,10679.4
+sfg_tile,bench_idle_start_ns,3151.4
+sfg_tile,bench_latency_cycles,1899
+sfg_tile,bench_latency_spread_cycles,0
+sfg_tile,bench_peak_window_cycles,160
+sfg_tile,bench_steady_end_ns,7688
+sfg_tile,bench_steady_start_ns,3058.2
+sfg_tile,cell_area_um2,3593.68
+sfg_tile,core_area_um2,5780.68
+sfg_tile,die_area_um2,6158.59
+sfg_tile,excepted_endpoints,0
+sfg_tile,exceptions,2
+sfg_tile,hold_slack_ns,0.009292
+sfg_tile,period_ns,0.941
+sfg_tile,power_mw,3.55786
+sfg_tile,setup_slack_ns,0.029876
+sfg_tile,synth_cells,18333
+sfg_tile,timed_endpoints,23936
+sfg_tile,wire_length_um,95022.8
