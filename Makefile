@@ -215,3 +215,6 @@ clean:
 
 # Own checks beside the sign-off command
 include mk/checks.mk
+
+# Model check and testbench in the simulator
+include mk/sim.mk
