@@ -23,4 +23,8 @@ scan shift, tile, pass   sfg_tile 02f4f8b route --    --  --     --       --  --
 scan shift, top, pass    sfg_top  02f4f8b place --    --  --     --       --  --      --     ``checks_placed_top.rst``
 four-state, top, fail    sfg_top  168295b place --    --  --     --       --  --      --     ``checks_placed_top.rst``
 flat timing, placed top  sfg_top  02f4f8b place -13 * -13 +41 *  --       --  --      --     ``checks_placed_top.rst``
+tile sign-off, first     sfg_tile 47ac100 route +22   0   +7     8        0   5,781   21,714 ``tile_signoff_first.rst``
+tile hold margin 10 ps   sfg_tile abb61a0 route +30   0   +9     1        0   5,781   21,802 ``tile_signoff_first.rst``
+tile sign-off, pass      sfg_tile f11cac0 route +30   0   +9     1        0   5,781   21,802 ``tile_signoff_first.rst``
+scan shift, routed tile  sfg_tile f11cac0 route --    --  --     --       --  --      --     ``tile_signoff_first.rst``
 ======================== ======== ======= ===== ===== === ====== ======== === ======= ====== ==============================
