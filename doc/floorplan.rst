@@ -269,3 +269,71 @@ other core flop goes to the nearest link between two tile chains (or between
 a chain end and its port) whose chain has room, and no chain takes more than a
 tenth above an even share. The flops of one link follow each other along it.
 The script checks that every tile chain sits on top chain ``(8t + c) mod 15``.
+
+Clock tree
+~~~~~~~~~~
+
+``core_clk`` enters at the middle of the north edge and drops to the
+channel, where the tree builder spreads it along the channel to the tile
+clock pins, the clock gates and the top's flops. Each tile's timing view
+gives the insertion delay from its clock pin to its flops (about 250 ps
+at the slow corner and 140 ps at the fast corner), and the tree builder
+balances the tile pins against the registers by that delay, so that a
+tile's port flops and the top's flops at the other end of each channel
+path see nearly the same edge. ``cts_tree.tcl`` and ``cts_banks.tcl``
+hold every step. They find the banks, tiles and tree buffers by query and
+contain no instance names.
+
+The steps are:
+
+#. The clock wires are priced on M5, where the tree is routed.
+#. The 60 bank clock pins are taken off ``core_clk`` before the tree is
+   built. The tree builder would otherwise put them on one macro tree with
+   the tiles and clock them about 250 ps ahead of the tile flops, which
+   breaks the hold of the read data into the tiles.
+#. The tree builder builds the register and tile tree with a skew bound of
+   25 ps.
+#. The tree builder balances a tile against the longest path of its
+   internal tree, which leaves the tile flops early by half the spread of
+   that path. Each tile pin whose flops come more than 16 ps early gets
+   one ``BUFx4`` in front of it.
+#. The banks get a tree of their own under one root buffer in the middle
+   of the channel. Its root is fed from the tree net that gives the banks
+   the best lead over the tile flops at both corners.
+
+The bank lead has a window. At the fast corner it must cover the bank's
+hold time (50 ps, 55 ps with the 10% derate of its typical-only view)
+against the tile's write data, less the tile's own clock-to-output, so it
+is held to 20 ps or more. At the slow corner the lead comes off the read
+data's way into the tile, whose hold failed with a lead of 144 ps, so it is
+held to 120 ps or less. The two corners scale differently because the
+bank tree and the tile's internal tree have different depths.
+
+============================ =============== ===============
+Arrival against top flops    Slow corner     Fast corner
+============================ =============== ===============
+top flops (mean)             521 ps          326 ps
+tile flops                   +11 ps          -16 ps
+bank clock pins              -84 ps          -53 ps
+lead of banks on tile flops  about 95 ps     about 37 ps
+============================ =============== ===============
+
+These figures come from the clock step's own report at placement
+estimates, with the tile's timing views, and are estimates. The clock step
+then sources the layout constraints again, so that port budgets count from
+the mean arrival at the registers, and repairs setup and hold against the
+built tree.
+
+The ring clock ``ring_clk`` has its own tree of about 50 buffers for the
+ring's 168 flops.
+
+Scan chain ends
+~~~~~~~~~~~~~~~
+
+Each of chains 0 to 14 ends on a top flop with a synchronous reset, the one
+nearest to the chain's scan output among those left (for example
+``u_scheduler.cmd_valid[5]``). The scan output therefore leaves a top
+register that is clocked at the mean arrival, rather than a tile flop, and
+it shows a known value in function mode once the core reset has acted.
+Synthesis names such flops ``$_SDFF*``, and the stitching picks them by
+that name.
