@@ -27,4 +27,6 @@ tile sign-off, first     sfg_tile 47ac100 route +22   0   +7     8        0   5,
 tile hold margin 10 ps   sfg_tile abb61a0 route +30   0   +9     1        0   5,781   21,802 ``tile_signoff_first.rst``
 tile sign-off, pass      sfg_tile f11cac0 route +30   0   +9     1        0   5,781   21,802 ``tile_signoff_first.rst``
 scan shift, routed tile  sfg_tile f11cac0 route --    --  --     --       --  --      --     ``tile_signoff_first.rst``
+top route, first tree    sfg_top  7d81c90 route --    --  -15 *  0        8   149,910 --     ``top_route_first.rst``
+top route, bank lead     sfg_top  7d81c90 gds   +39 * 0   -22 *  0        0   149,910 --     ``top_route_first.rst``
 ======================== ======== ======= ===== ===== === ====== ======== === ======= ====== ==============================
