@@ -100,5 +100,6 @@ unknown or wrong bit.
 Not checked
 -----------
 
-The deck ran on 36 of the die's 65 windows, as the command samples them.
+The deck ran on 36 of the die's 65 windows, as the command samples them. A
+second draw of 36 windows (``--only drc --seed 2``) also passed.
 The tile's timing views were not compared with its flat timing in the top.
