@@ -315,6 +315,14 @@ synchronizer (``sfg_reset_sync``). The tile is hardened once and placed
 twelve times. The package ``sfg_pkg`` holds the constants that both levels
 share, such as the pass codes and the pass lengths.
 
+The engine was estimated at about 26,000 cells and the top's own logic at
+about 15,000. Synthesis of the complete RTL gives 18,333 cells for the tile
+(5,395 flops) and 8,194 for the top's own logic (3,706 flops), and the
+routed tile holds 21,802 cells with its clock tree and repair buffers. These
+are now the planned sizes. The twelve tiles and the top then come to about
+270,000 placed cells rather than the 327,000 first estimated. Nothing was cut
+to reach this figure, and no logic was added to approach the estimate.
+
 Each unit generates its own bank addresses. A unit drives all of its bank
 request outputs low while it is idle, so the engine controller combines the
 units' requests with an OR and needs no select.
