@@ -68,5 +68,13 @@ names = [
 ]
 reason = "a bank lane holds a 12-bit pixel or subframe value with zeros above it, or a 14-bit residual sign-extended to 16 bits, so the tile registers only the low 12 or 14 bits and rebuilds the rest"
 
-[power]
+# Power run and its window, which -D sets for the half-rate and idle runs
+[vars]
 workload = "test=workload,seed=1"
+power_from = "steady_start_ns"
+power_to = "steady_end_ns"
+
+[power]
+workload = "$workload"
+from_ns = "$power_from"
+to_ns = "$power_to"

@@ -76,5 +76,13 @@ scheme = "static"
 from = ["test_mode"]
 reason = "test_mode is set before a test starts and held for all of it"
 
-[power]
+# Power run and its window, which -D sets for the half-rate and idle runs
+[vars]
 workload = "test=workload,seed=1"
+power_from = "steady_start_ns"
+power_to = "steady_end_ns"
+
+[power]
+workload = "$workload"
+from_ns = "$power_from"
+to_ns = "$power_to"
