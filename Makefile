@@ -218,3 +218,6 @@ include mk/checks.mk
 
 # Model check and testbench in the simulator
 include mk/sim.mk
+
+# Standard-cell power at each load
+include mk/power.mk
