@@ -221,3 +221,9 @@ include mk/sim.mk
 
 # Standard-cell power at each load
 include mk/power.mk
+
+# Hand-off views
+include mk/handoff.mk
+
+# Rebuild and sign-off of every level
+include mk/signoff.mk
