@@ -57,6 +57,9 @@ export POST_CTS_TCL = $(TOP_FLOW)/cts_banks.tcl
 export LAYOUT_CONSTRAINTS = $(TOP_FLOW)/constraints.sdc
 export HOLD_SLACK_MARGIN = 10
 
+# Routing
+export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW)/route_ports.tcl
+
 # Final database and GDS, with the routed tile merged and the banks left as their abstract
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_report.tcl
 export ADDITIONAL_GDS = $(PROJECT_ROOT)/build/sfg_tile/final.gds

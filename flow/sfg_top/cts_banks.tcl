@@ -240,4 +240,13 @@ report_clock_groups "with banks" $scenes $tile_clocks $tile_libs
 # Budgets and repair against the finished tree
 source [file join [file dirname [info script]] .. common cts_budgets.tcl]
 
+# Repair the hold misses that remain where the first pass stopped at its buffer cap.
+# The margin on the bank writes of the tiles takes most of that cap, which left the input stream short.
+# At a margin of zero the repair also pads ends that already meet, so the margin is set just under it.
+repair_timing -hold -hold_margin -1
+detailed_placement
+foreach scene $scenes {
+  puts [format "Clock: worst hold after repair, %s: %.1f ps" $scene [sta::worst_slack -min -scene $scene]]
+}
+
 report_clock_groups "after repair" $scenes $tile_clocks $tile_libs
