@@ -197,7 +197,7 @@ $(B)/abstract/$(LEVEL)_%.lib: $(STAMPS)/abstract
 # Layout picture of the routed level
 IMAGE := doc/images/$(LEVEL).png
 IMAGE_MACRO_LEFS ?= $(if $(filter sfg_top,$(LEVEL)),$(BUILD)/sfg_tile/abstract/sfg_tile.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef)
-IMAGE_WIDTH ?= $(if $(filter sfg_top,$(LEVEL)),800,600)
+IMAGE_WIDTH ?= $(if $(filter sfg_top,$(LEVEL)),480,600)
 image: $(IMAGE)
 
 $(IMAGE): $(B)/final.gds

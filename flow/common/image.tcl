@@ -12,9 +12,16 @@ foreach lef $::env(IMAGE_MACRO_LEFS) {
 }
 read_def $::env(IMAGE_DEF)
 
-# Draw cells, wires and the grid, without fill cells
+# Draw cells and signal wires, without fill cells
+# Leave out M7 to M9 and their vias, whose supply mesh would cover the tiles, banks and channel at this size.
 puts "Writing $::env(IMAGE_PNG)"
 save_image -width $::env(IMAGE_WIDTH) \
   -display_option {{Instances/Physical/Fill cell} false} \
+  -display_option {{Layers/V6} false} \
+  -display_option {{Layers/M7} false} \
+  -display_option {{Layers/V7} false} \
+  -display_option {{Layers/M8} false} \
+  -display_option {{Layers/V8} false} \
+  -display_option {{Layers/M9} false} \
   -display_option {{Misc/Scale bar} true} \
   $::env(IMAGE_PNG)
