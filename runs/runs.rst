@@ -29,4 +29,7 @@ tile sign-off, pass      sfg_tile f11cac0 route +30   0   +9     1        0   5,
 scan shift, routed tile  sfg_tile f11cac0 route --    --  --     --       --  --      --     ``tile_signoff_first.rst``
 top route, first tree    sfg_top  7d81c90 route --    --  -15 *  0        8   149,910 --     ``top_route_first.rst``
 top route, bank lead     sfg_top  7d81c90 gds   +39 * 0   -22 *  0        0   149,910 --     ``top_route_first.rst``
+power, tile, three loads sfg_tile abd6025 route --    --  --     --       --  --      --     ``power_first.rst``
+power, top, three loads  sfg_top  abd6025 route --    --  --     --       --  --      --     ``power_first.rst``
+IR drop, tile, steady    sfg_tile bba6b18 route --    --  --     --       --  --      --     ``power_first.rst``
 ======================== ======== ======= ===== ===== === ====== ======== === ======= ====== ==============================
