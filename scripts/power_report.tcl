@@ -35,6 +35,7 @@ proc read_power {level workload} {
         fail "$path has no power section"
         return {}
     }
+
     # Judge the measurement's own items, because a stale row in the pending
     # list fails the check without changing its figures
     set check [dict get $report checks power]
