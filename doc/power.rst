@@ -100,11 +100,16 @@ tile    0.23%          1%           whole sign-off run on ``f11cac0``, power of 
                                     workload run (3.56 mW)
 tile    0.24% on VSS   1%           ``--only ir`` on ``bba6b18``, power of the full-load
         (1.71 mV)                   window (4.91 mW)
-top     not measured   2%           --
+top     0.78% on VDD   2%           whole sign-off run on ``25ee450``, power of the
+        (5.48 mV)                   full-load window (277.9 mW), tiles at no power
 ======= ============== ============ ========================================================
 
-The routed top's IR drop has not been measured yet. The estimate on the
-placed top is 0.93% on VDD (see the floorplan guide, section Power grid).
+The top's figure is an estimate. Its run found no power figure in the tile's
+own report, so the twelve tiles drew no current in it, and the banks drew
+their model's power plus 1.5 mW each. The tiles' 59 mW at full load would
+add about a fifth to the top's current. Before the top's whole run, run the
+tile's whole sign-off into its default folder (``build/signoff/sfg_tile``),
+so that each tile counts with the power of its own run.
 
 Running the measurement
 -----------------------

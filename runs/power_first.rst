@@ -110,7 +110,11 @@ report put in place of its idle one, it failed on both::
 Not checked
 -----------
 
-The routed top's static IR drop was not measured here. Glitch power,
-corners other than the typical one, mode shift and window content other
-than seed 1 were not measured. Tile 11 was compared with tile 0 at full and
+The routed top's static IR drop was not measured here. The top's whole
+sign-off run on ``25ee450`` gave 0.78% on VDD (5.48 mV) and 0.56% on VSS.
+The tiles drew no current in it, because the tile's own report held no
+power figure, so the drop is low by the tiles' share of the current.
+
+Glitch power, corners other than the typical one, mode shift and window
+content other than seed 1 were not measured. Tile 11 was compared with tile 0 at full and
 half load only.
