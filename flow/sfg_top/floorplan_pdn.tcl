@@ -16,8 +16,9 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.0 -pitch 10.8 -offset 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
-# Space the V6 and V8 cuts wider than the generator's default, which breaks the rule deck's cut spacing
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+# Space the V6 and V8 cuts wider than the generator's default, which breaks the rule deck's cut spacing.
+# Hold the M5 to M8 stacks to six rows of cuts, because a stack as tall as the M8 strap leaves M6 pads 1.5 um tall, over the deck's 0.64 um.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 6
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Banks: M4 supply pins to the M5 straps that cross them

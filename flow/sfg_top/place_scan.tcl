@@ -263,6 +263,17 @@ proc stitch {block names sink report chain} {
     puts $report "$chain $name"
   }
   $sink connect $net
+
+  # Give a scan output's name back to the net of its port.
+  # The port's first net now links the chain inside, and a netlist writer would join the two nets that share the name.
+  if {[string match *dbBTerm* $sink]} {
+    set port_name [$sink getName]
+    set old_net [$block findNet $port_name]
+    if {$old_net ne "NULL" && $old_net ne $net} {
+      $old_net rename "scan_link_$chain"
+      $net rename $port_name
+    }
+  }
 }
 
 # Stitch each link in the order of its flops along it
