@@ -38,10 +38,30 @@ modes = ["shift"]
 output_ns = [0.0, 0.38]
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "u_tile_*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the layout flow swaps in scan flops and stitches the chains after the first global placement"
+reason = "the layout flow swaps in scan flops and stitches the chains after the first global placement, which puts top flops in front of the tiles' scan inputs; a tile reads those only while scan_en is 1"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "s_axis_tdata[12]", "s_axis_tdata[13]", "s_axis_tdata[14]", "s_axis_tdata[15]", "s_axis_tdata[28]", "s_axis_tdata[29]", "s_axis_tdata[30]", "s_axis_tdata[31]",
+  "s_axis_tdata[44]", "s_axis_tdata[45]", "s_axis_tdata[46]", "s_axis_tdata[47]", "s_axis_tdata[60]", "s_axis_tdata[61]", "s_axis_tdata[62]", "s_axis_tdata[63]",
+  "s_axis_tdata[76]", "s_axis_tdata[77]", "s_axis_tdata[78]", "s_axis_tdata[79]", "s_axis_tdata[92]", "s_axis_tdata[93]", "s_axis_tdata[94]", "s_axis_tdata[95]",
+  "s_axis_tdata[108]", "s_axis_tdata[109]", "s_axis_tdata[110]", "s_axis_tdata[111]", "s_axis_tdata[124]", "s_axis_tdata[125]", "s_axis_tdata[126]", "s_axis_tdata[127]"
+]
+reason = "each 16-bit lane of the input stream carries a 12-bit pixel, and the interface ignores its upper four bits"
+
+[[allow]]
+what = "constant_output"
+names = [
+  "out_data[10]", "out_data[11]", "out_data[12]", "out_data[13]", "out_data[14]", "out_data[15]",
+  "out_data[26]", "out_data[27]", "out_data[28]", "out_data[29]", "out_data[30]", "out_data[31]",
+  "out_data[42]", "out_data[43]", "out_data[44]", "out_data[45]", "out_data[46]", "out_data[47]",
+  "out_data[58]", "out_data[59]", "out_data[60]", "out_data[61]", "out_data[62]", "out_data[63]"
+]
+reason = "each 16-bit lane of the output stream carries a 10-bit value, and the interface drives its upper six bits low"
 
 # Settings handshake, ring to core
 [[crossing]]
