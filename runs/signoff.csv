@@ -19,3 +19,25 @@ sfg_tile,setup_slack_ns,0.029876
 sfg_tile,synth_cells,18333
 sfg_tile,timed_endpoints,23936
 sfg_tile,wire_length_um,95022.8
+sfg_top,bench_cycles,10213
+sfg_top,bench_idle_end_ns,10679.4
+sfg_top,bench_idle_start_ns,3151.4
+sfg_top,bench_latency_cycles,1899
+sfg_top,bench_latency_spread_cycles,0
+sfg_top,bench_peak_window_cycles,160
+sfg_top,bench_steady_end_ns,7688
+sfg_top,bench_steady_start_ns,3058.2
+sfg_top,cell_area_um2,4191.34
+sfg_top,core_area_um2,149910
+sfg_top,die_area_um2,151690
+sfg_top,excepted_endpoints,188
+sfg_top,exceptions,10
+sfg_top,hold_slack_ns,0.008799
+sfg_top,latency_spread_between_runs,0
+sfg_top,max_delays_ns,0.941
+sfg_top,period_ns,0.941
+sfg_top,power_mw,278.006
+sfg_top,setup_slack_ns,0.045979
+sfg_top,synth_cells,8134
+sfg_top,timed_endpoints,33310
+sfg_top,wire_length_um,625465
