@@ -14,7 +14,7 @@ sfg_tile,excepted_endpoints,0
 sfg_tile,exceptions,2
 sfg_tile,hold_slack_ns,0.009292
 sfg_tile,period_ns,0.941
-sfg_tile,power_mw,3.55786
+sfg_tile,power_mw,4.90956
 sfg_tile,setup_slack_ns,0.029876
 sfg_tile,synth_cells,18333
 sfg_tile,timed_endpoints,23936
