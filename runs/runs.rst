@@ -7,29 +7,37 @@ square micrometres. Cells are standard cells without taps and fill, and the
 synthesis rows count the macros too. Figures marked with an asterisk rest on
 an abstract or a stand-in and are estimates.
 
-======================== ======== ======= ===== ===== === ====== ======== === ======= ====== ==============================
-Run                      Level    Commit  Stage WNS   TNS Hold   Overflow DRC Area    Cells  Record
-======================== ======== ======= ===== ===== === ====== ======== === ======= ====== ==============================
-top placement, planned   sfg_top  760ac8e place +86 * 0 * +41 *  --       --  149,910 --     ``top_place_planned_tile.rst``
-top placement, placed    sfg_top  e7efef9 place +45 * 0 * +41 *  --       --  149,910 --     ``top_place_placed_tile.rst``
-top placement, routed    sfg_top  ddf28bd place +67 * 0 * +48 *  --       --  149,910 --     ``top_place_routed_tile.rst``
-tile first synthesis     sfg_tile b531f5e synth --    --  --     --       --  --      18,624 ``tile_synth_first.rst``
-top first synthesis      sfg_top  b531f5e synth --    --  --     --       --  --      8,794  ``tile_synth_first.rst``
-tile placement, 42.3 um  sfg_tile badef57 place +25   0   +16    0        --  5,120   20,248 ``tile_place_first.rst``
-tile placement, 47.5 um  sfg_tile 0c32571 place +15   0   +17    0        --  5,781   20,262 ``tile_place_first.rst``
-tile route, stock repair sfg_tile 0c32571 route -17   -54 3 ends 0        0   5,781   --     ``tile_route_budgets.rst``
-tile route, tree budgets sfg_tile 15304d8 route +11   0   +7     0        0   5,781   22,116 ``tile_route_budgets.rst``
-scan shift, tile, pass   sfg_tile 02f4f8b route --    --  --     --       --  --      --     ``checks_placed_top.rst``
-scan shift, top, pass    sfg_top  02f4f8b place --    --  --     --       --  --      --     ``checks_placed_top.rst``
-four-state, top, fail    sfg_top  168295b place --    --  --     --       --  --      --     ``checks_placed_top.rst``
-flat timing, placed top  sfg_top  02f4f8b place -13 * -13 +41 *  --       --  --      --     ``checks_placed_top.rst``
-tile sign-off, first     sfg_tile 47ac100 route +22   0   +7     8        0   5,781   21,714 ``tile_signoff_first.rst``
-tile hold margin 10 ps   sfg_tile abb61a0 route +30   0   +9     1        0   5,781   21,802 ``tile_signoff_first.rst``
-tile sign-off, pass      sfg_tile f11cac0 route +30   0   +9     1        0   5,781   21,802 ``tile_signoff_first.rst``
-scan shift, routed tile  sfg_tile f11cac0 route --    --  --     --       --  --      --     ``tile_signoff_first.rst``
-top route, first tree    sfg_top  7d81c90 route --    --  -15 *  0        8   149,910 --     ``top_route_first.rst``
-top route, bank lead     sfg_top  7d81c90 gds   +39 * 0   -22 *  0        0   149,910 --     ``top_route_first.rst``
-power, tile, three loads sfg_tile abd6025 route --    --  --     --       --  --      --     ``power_first.rst``
-power, top, three loads  sfg_top  abd6025 route --    --  --     --       --  --      --     ``power_first.rst``
-IR drop, tile, steady    sfg_tile bba6b18 route --    --  --     --       --  --      --     ``power_first.rst``
-======================== ======== ======= ===== ===== === ====== ======== === ======= ====== ==============================
+========================= ======== ======= ===== ====== === ====== ======== === ======= ====== ==============================
+Run                       Level    Commit  Stage WNS    TNS Hold   Overflow DRC Area    Cells  Record
+========================= ======== ======= ===== ====== === ====== ======== === ======= ====== ==============================
+top placement, planned    sfg_top  760ac8e place +86 *  0 * +41 *  --       --  149,910 --     ``top_place_planned_tile.rst``
+top placement, placed     sfg_top  e7efef9 place +45 *  0 * +41 *  --       --  149,910 --     ``top_place_placed_tile.rst``
+top placement, routed     sfg_top  ddf28bd place +67 *  0 * +48 *  --       --  149,910 --     ``top_place_routed_tile.rst``
+tile first synthesis      sfg_tile b531f5e synth --     --  --     --       --  --      18,624 ``tile_synth_first.rst``
+top first synthesis       sfg_top  b531f5e synth --     --  --     --       --  --      8,794  ``tile_synth_first.rst``
+tile placement, 42.3 um   sfg_tile badef57 place +25    0   +16    0        --  5,120   20,248 ``tile_place_first.rst``
+tile placement, 47.5 um   sfg_tile 0c32571 place +15    0   +17    0        --  5,781   20,262 ``tile_place_first.rst``
+tile route, stock repair  sfg_tile 0c32571 route -17    -54 3 ends 0        0   5,781   --     ``tile_route_budgets.rst``
+tile route, tree budgets  sfg_tile 15304d8 route +11    0   +7     0        0   5,781   22,116 ``tile_route_budgets.rst``
+scan shift, tile, pass    sfg_tile 02f4f8b route --     --  --     --       --  --      --     ``checks_placed_top.rst``
+scan shift, top, pass     sfg_top  02f4f8b place --     --  --     --       --  --      --     ``checks_placed_top.rst``
+four-state, top, fail     sfg_top  168295b place --     --  --     --       --  --      --     ``checks_placed_top.rst``
+flat timing, placed top   sfg_top  02f4f8b place -13 *  -13 +41 *  --       --  --      --     ``checks_placed_top.rst``
+tile sign-off, first      sfg_tile 47ac100 route +22    0   +7     8        0   5,781   21,714 ``tile_signoff_first.rst``
+tile hold margin 10 ps    sfg_tile abb61a0 route +30    0   +9     1        0   5,781   21,802 ``tile_signoff_first.rst``
+tile sign-off, pass       sfg_tile f11cac0 route +30    0   +9     1        0   5,781   21,802 ``tile_signoff_first.rst``
+scan shift, routed tile   sfg_tile f11cac0 route --     --  --     --       --  --      --     ``tile_signoff_first.rst``
+top route, first tree     sfg_top  7d81c90 route --     --  -15 *  0        8   149,910 --     ``top_route_first.rst``
+top route, bank lead      sfg_top  7d81c90 gds   +39 *  0   -22 *  0        0   149,910 --     ``top_route_first.rst``
+power, tile, three loads  sfg_tile abd6025 route --     --  --     --       --  --      --     ``power_first.rst``
+power, top, three loads   sfg_top  abd6025 route --     --  --     --       --  --      --     ``power_first.rst``
+IR drop, tile, steady     sfg_tile bba6b18 route --     --  --     --       --  --      --     ``power_first.rst``
+top route, hold at cap    sfg_top  trial   gds   +109 * 0   -25 *  0        0   149,910 --     ``top_hold_close.rst``
+top route, port hold      sfg_top  ad80e7f gds   +83 *  0   +0.5 * 0        0   149,910 --     ``top_hold_close.rst``
+top sign-off, first       sfg_top  ad80e7f gds   +83 *  0   +0.5 * 0        0   149,910 --     ``top_hold_close.rst``
+scan shift, routed top    sfg_top  ad80e7f gds   --     --  --     --       --  --      --     ``top_hold_close.rst``
+four-state, routed, fail  sfg_top  ad80e7f gds   --     --  --     --       --  --      --     ``top_hold_close.rst``
+flat timing, routed, fail sfg_top  ad80e7f gds   +22 *  --  -13 *  --       --  --      --     ``top_hold_close.rst``
+top route, grid and names sfg_top  a681eee gds   +46 *  0   +9 *   0        0   149,910 33,951 ``top_hold_close.rst``
+top sign-off, whole       sfg_top  a681eee gds   +46 *  0   +9 *   0        0   149,910 33,951 ``top_hold_close.rst``
+========================= ======== ======= ===== ====== === ====== ======== === ======= ====== ==============================
