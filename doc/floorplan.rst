@@ -232,7 +232,10 @@ Each bank's M4 supply pins join the M5 straps that cross it. Each tile's M6
 supply pins join M7 straps over the tile, which join the M8 mesh. The M7
 straps are needed because M6 and M8 both run horizontally. The V6 cuts of the
 M5 to M8 stacks use a pitch of 0.078 um and the V8 cuts a pitch of 0.114 um,
-because the generator's default spacing breaks the rule deck.
+because the generator's default spacing breaks the rule deck. Each M5 to M8
+stack has at most six rows of cuts. A stack as tall as the 1.6 um M8 strap
+leaves M6 pads 1.536 um tall, and the rule deck allows M6 to be 0.64 um wide
+at most.
 
 The static IR drop of the top is held to 2% of the supply. With 1.5 mW for
 each bank, 40 mW assumed for each tile and the placed cells at default
@@ -312,10 +315,10 @@ bank tree and the tile's internal tree have different depths.
 ============================ =============== ===============
 Arrival against top flops    Slow corner     Fast corner
 ============================ =============== ===============
-top flops (mean)             521 ps          326 ps
-tile flops                   +11 ps          -16 ps
-bank clock pins              -84 ps          -53 ps
-lead of banks on tile flops  about 95 ps     about 37 ps
+top flops (mean)             532 ps          331 ps
+tile flops                   +4 ps           -23 ps
+bank clock pins              -76 ps          -48 ps
+lead of banks on tile flops  about 79 ps     about 25 ps
 ============================ =============== ===============
 
 These figures come from the clock step's own report at placement
@@ -323,6 +326,37 @@ estimates, with the tile's timing views, and are estimates. The clock step
 then sources the layout constraints again, so that port budgets count from
 the mean arrival at the registers, and repairs setup and hold against the
 built tree.
+
+Hold repair
+~~~~~~~~~~~
+
+Hold is repaired three times, each time against the layout constraints,
+which time both modes at once:
+
+#. After the tree, with a margin of 10 ps (``HOLD_SLACK_MARGIN``). Most of
+   the ends under that margin are bank writes of the tiles. The repair
+   stops at a cap of 20% of the instances, which it reaches before it has
+   treated every end, so ``cts_banks.tcl`` runs a second pass with a margin
+   of -1 ps for the ends that still miss. At a margin of 0 ps the repair
+   also pads ends that already meet.
+#. At global routing, by the flow's own repair with the same margin.
+#. After detailed routing, on extracted wires, for the input ports alone
+   (``route_ports.tcl``).
+
+The input ports need the last step. Their budgets count from the mean
+clock arrival, which shares no clock path with the capture flop, so an
+input end carries the whole early and late spread of the tree, about 30 ps
+at the fast corner. The repair of long wires at global routing also
+buffers the scan inputs from the south edge after the last hold repair has
+seen them, which took up to 60 ps off their hold slack. ``route_ports.tcl``
+gives every input end under 5 ps of hold slack one ``BUFx2`` for each
+12 ps that it lacks and routes the touched nets again. On the current
+layout it added 43 buffers on 33 ends.
+
+Hold buffers are about 15,000 of the top's 34,000 placed cells, and most of
+them are on the bank writes. The bank lead that both corners accept (about
+25 ps at the fast corner on the current layout) leaves those writes within
+the 10 ps margin.
 
 The ring clock ``ring_clk`` has its own tree of about 50 buffers for the
 ring's 168 flops.
