@@ -40,4 +40,5 @@ four-state, routed, fail  sfg_top  ad80e7f gds   --     --  --     --       --  
 flat timing, routed, fail sfg_top  ad80e7f gds   +22 *  --  -13 *  --       --  --      --     ``top_hold_close.rst``
 top route, grid and names sfg_top  a681eee gds   +46 *  0   +9 *   0        0   149,910 33,951 ``top_hold_close.rst``
 top sign-off, whole       sfg_top  a681eee gds   +46 *  0   +9 *   0        0   149,910 33,951 ``top_hold_close.rst``
+top sign-off, pass        sfg_top  a681eee gds   +46 *  0   +9 *   0        0   149,910 33,951 ``top_hold_close.rst``
 ========================= ======== ======= ===== ====== === ====== ======== === ======= ====== ==============================

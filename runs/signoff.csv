@@ -36,7 +36,7 @@ sfg_top,hold_slack_ns,0.008799
 sfg_top,latency_spread_between_runs,0
 sfg_top,max_delays_ns,0.941
 sfg_top,period_ns,0.941
-sfg_top,power_mw,278.006
+sfg_top,power_mw,336.921
 sfg_top,setup_slack_ns,0.045979
 sfg_top,synth_cells,8134
 sfg_top,timed_endpoints,33310

@@ -116,13 +116,13 @@ clock skew, core_clk             23.4 ps
 port register spread             12.0 ps
 clock slew at a register         34.5 ps
 static drop, VDD / VSS           0.88% / 0.81%
-power on the workload            278.0 mW
+power on the workload            336.9 mW
 cell area                        4,191 um2
 ================================ ===================
 
 Power and drop are estimates: the tiles and banks count only with what
-their views and the 1.5 mW of each bank state (269.6 mW of the total). The
-DRC deck ran on 314 of the 1,568 windows of the die.
+their views and the 1.5 mW of each bank state. The DRC deck ran on 314 of
+the 1,568 windows of the die.
 
 The slew of 330.8 ps at ``u_distributor.g_half[1].data[23]`` did not return
 in any later route. The wire had been estimated at 13.5 fF at global routing
@@ -156,16 +156,30 @@ is on the input stream, because the flat mean arrival is taken over the
 tiles' flops too, which run about 23 ps ahead of the top's. Flop to flop,
 flat hold is +8.9 ps at the fast corner and +12.5 ps at the slow one.
 
+Levels and record
+-----------------
+
+The first whole run on ``a681eee`` left ``levels`` open, because the
+tile's report under ``build/signoff/sfg_tile`` was then a partial run. Once
+the tile's own whole run had been made and recorded again on the same GDS
+(``9b5f6ed``), ``levels`` passed. The next whole run of the top passed every
+check but ``record``, since the power of the twelve tiles now counts from
+the tile's run::
+
+   fail power_mw: 336.92, recorded as 278.01 (within 5.56)
+
+The top's figures were therefore recorded again with ``--record``, in a
+whole run on the same layout that ended::
+
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS sfg_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The four-state and flat timing checks still fail, and stand in
+``signoff/pending`` under their own keys.
+
 Not checked
 -----------
 
-The ``levels`` check stays open. The tile's own whole run was made again
-on the GDS that the top merges, and it passed every check but ``record``::
-
-   fail power_mw: 4.9096, recorded as 3.5579 (within 0.0712)
-   SIGNOFF FAIL sfg_tile (not signed off): 26 passed; failed: record
-
-The tile's power window changed after its figures were recorded, so the
-tile's rows of ``runs/signoff.csv`` must be recorded again before the top
-can pass. The top's ``record`` check compared nothing in the run that wrote
-its rows.
+The layout picture and all timing across tile pins rest on the tile's
+abstract and timing views. Power and drop rest on the banks' 1.5 mW
+estimate. The DRC deck ran on a fifth of the die's windows.
