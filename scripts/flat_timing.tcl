@@ -20,7 +20,6 @@ if {$view eq "flat"} {
   read_verilog $::env(FLAT_TILE_NETLIST)
 }
 link_design sfg_top
-read_sdc $::env(FLAT_SDC)
 
 # Read the top's parasitics, and each tile's at its own instance
 read_spef $::env(FLAT_TOP_SPEF)
@@ -29,6 +28,12 @@ if {$view eq "flat"} {
     read_spef -path u_tile_$tile $::env(FLAT_TILE_SPEF)
   }
 }
+
+# Read the constraints after the parasitics and, on a routed top, with the tree marked as built, so that the port budgets count from the mean arrival of the routed clock rather than its ideal edge
+if {$top_routed} {
+  set ::clock_tree_built 1
+}
+read_sdc $::env(FLAT_SDC)
 
 # Clocks
 # Before the top has its tree, every clock stays ideal at both levels, as the tile's timing view assumes that the top's tree will line the tile's registers up with its own.
