@@ -41,4 +41,5 @@ flat timing, routed, fail sfg_top  ad80e7f gds   +22 *  --  -13 *  --       --  
 top route, grid and names sfg_top  a681eee gds   +46 *  0   +9 *   0        0   149,910 33,951 ``top_hold_close.rst``
 top sign-off, whole       sfg_top  a681eee gds   +46 *  0   +9 *   0        0   149,910 33,951 ``top_hold_close.rst``
 top sign-off, pass        sfg_top  a681eee gds   +46 *  0   +9 *   0        0   149,910 33,951 ``top_hold_close.rst``
+flat timing, read fixed   sfg_top  1d515f9 gds   +22    --  -7     --       --  --      --     ``top_hold_close.rst``
 ========================= ======== ======= ===== ====== === ====== ======== === ======= ====== ==============================
