@@ -216,3 +216,22 @@ The merge FIFO is inside the design. Its overflow is caught by the RTL's own
 assertion and, at the ports, by a lost or misplaced position.
 
 Scan and test mode are not exercised here.
+
+Known misses
+------------
+
+The mutant check of the sign-off command passes its bars (28 of 30 mutants
+caught, and 16 of 20 in control logic), but these survivors have no better
+test yet:
+
+* the test enable of a clock gate stuck at 1, which only wastes power;
+* the back-projection unit's source chip enable stuck at 1, which adds
+  reads whose data no unit uses;
+* a term of the residual unit's frame 0 chip enable, and its ``busy`` term
+  in the odd-row write select stuck at 1;
+* the initializer's first-write count test stuck at 1, whose early writes
+  are overwritten before any unit reads them.
+
+None of them changes a port as far as the testbench and a reading of the
+RTL show, so each needs a check of activity or bank contents rather than of
+the output stream.
