@@ -21,3 +21,8 @@ name = "core_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# Outline at RTL freeze: the netlist with scan flops at 58% of the core
+[[goal]]
+figure = "die_area_um2"
+max = 6160

@@ -75,3 +75,8 @@ max = 0
 [[goal]]
 figure = "bench_peak_window_cycles"
 max = 166.7
+
+# Outline at RTL freeze: two rows of six tiles with their banks, twice as wide as tall
+[[goal]]
+figure = "die_area_um2"
+max = 151700
