@@ -185,7 +185,7 @@ Resets
 ======================= ===================== ===================================================
 Reset                   Minimum length        Effect
 ======================= ===================== ===================================================
-``core_rst_n`` low      4 ``core_clk`` cycles every core-domain register returns to its reset
+``core_rst_n`` low      7 ``core_clk`` cycles every core-domain register returns to its reset
                                               state: the window being loaded and all windows in
                                               the engines are lost, the output stream stops,
                                               ``framing_error`` is cleared and the core's copy of
@@ -196,6 +196,17 @@ Reset                   Minimum length        Effect
                                               continue, and the core takes the reset values with
                                               the next transfer
 ======================= ===================== ===================================================
+
+The minimum lengths follow from the reset paths. The core reset passes the
+two-stage synchronizer, whose output asserts at the second ``core_clk`` edge
+after ``core_rst_n`` falls (the third at the latest), then two register stages
+at the top and the tile's own reset port register. The register farthest down
+that path is cleared at the sixth edge, or the seventh at the latest, so seven
+cycles clear every core register before ``core_rst_n`` rises. The ring reset
+passes one synchronizer and clears the ring at the third ``ring_clk`` edge, or
+the fourth at the latest. Four ring cycles also span the three ``core_clk``
+edges that the core's own synchronizer of ``ring_rst_n`` needs, because
+``ring_clk`` is never faster than ``core_clk``.
 
 The two resets may be asserted and released in any order and at any phase of
 either clock. A reset asserted for its minimum length clears every pipeline
