@@ -6,7 +6,7 @@ SIGNOFF_STEPS := \
   "$(MAKE) gds handoff LEVEL=sfg_top" \
   "signoff run signoff/sfg_top.toml" \
   "$(MAKE) checks" \
-  "$(MAKE) power-report"
+  "$(MAKE) power"
 
 .PHONY: signoff
 
