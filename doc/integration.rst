@@ -1,0 +1,317 @@
+Integration
+===========
+
+``sfg_top`` is a hard block of 550.80 x 275.40 um on ASAP7. It holds twelve
+copies of the engine tile ``sfg_tile`` in two rows about a central channel,
+their 60 bank macros and the logic of the top level. The input stream enters
+on the west edge and the output stream leaves on the east edge. The clocks,
+the resets and the register ring enter on the north edge, and the test ports
+lie on the south edge.
+
+Both levels have passed the sign-off command, but the block is not signed
+off as a whole, because two of the project's checks still miss (see Open
+items). Unless a table names another run, figures of the top come from its
+whole sign-off run recorded at ``9af6970`` on the layout of ``a681eee``, and
+figures of the tile from its whole run recorded at ``9b5f6ed`` on the layout
+of ``abb61a0``.
+
+Clocks
+------
+
+The two clocks are asynchronous to each other. ``core_clk`` clocks
+everything but the register ring, and ``ring_clk`` clocks the ring alone.
+Settings and status cross between them through a request and acknowledge
+handshake, so you need no phase or frequency relation between them, except
+that ``ring_clk`` must not be faster than ``core_clk``. The minimum ring
+reset relies on that.
+
+The block is timed in two modes. In mode ``func`` you hold ``test_mode`` and
+``scan_en`` at 0. In mode ``shift`` both are 1 and both clocks run at
+100 MHz. Each mode is signed off at the slow corner (SS, 0.63 V, 100 C), the
+typical corner (TT, 0.7 V, 25 C) and the fast corner (FF, 0.77 V, 0 C), with
+extracted parasitics and a 5% derate on cells and nets.
+
+``core_clk`` enters at the middle of the north edge and drops to the channel.
+Its tree runs along the channel to the tile clock pins, the clock gates and
+the flops of the top, and balances each tile pin against the top registers
+by the insertion delay inside the tile. The 60 banks hang on a separate tree
+under one root buffer in the middle of the channel, which clocks each bank
+ahead of the tile flops that write it. ``ring_clk`` has a tree of about 50
+buffers for the 168 flops of the ring.
+
+The port budgets count from the mean clock arrival at the top registers, not
+from the clock pin. They hold as given when your neighbouring registers are
+clocked at that arrival, so your clock must reach the ``core_clk`` and
+``ring_clk`` pins earlier than those registers by the insertion delay in the
+table below.
+
+================================================ =============== ============== ===================================
+Figure                                           ``core_clk``    ``ring_clk``   Source
+================================================ =============== ============== ===================================
+period, mode func                                941 ps          10 ns          top constraints
+period, mode shift                               10 ns           10 ns          top constraints
+uncertainty, setup and hold                      28 ps, 8 ps     28 ps, 8 ps    top constraints
+insertion delay, pin to top registers, SS        525.1 ps        264.6 ps       top sign-off, ``9af6970``
+insertion delay, pin to top registers, TT        401.4 ps        196.8 ps       top sign-off, ``9af6970``
+insertion delay, pin to top registers, FF        330.4 ps        159.4 ps       top sign-off, ``9af6970``
+port registers off the mean arrival, SS          12.0 ps         9.0 ps         top sign-off, ``9af6970``
+port registers off the mean arrival, TT          8.1 ps          5.2 ps         top sign-off, ``9af6970``
+port registers off the mean arrival, FF          7.1 ps          5.9 ps         top sign-off, ``9af6970``
+skew at the top registers                        23.4 ps         --             top sign-off, ``9af6970``
+tile pin to tile registers, SS                   273.4 ps        --             tile sign-off, ``9b5f6ed``
+tile pin to tile registers, TT                   190.2 ps        --             tile sign-off, ``9b5f6ed``
+tile pin to tile registers, FF                   143.8 ps        --             tile sign-off, ``9b5f6ed``
+bank lead on the tile flops, SS                  87.9 ps         --             ``runs/top_hold_close.rst``
+bank lead on the tile flops, FF                  35.9 ps         --             ``runs/top_hold_close.rst``
+bank lead allowed, SS                            120 ps at most  --             Floorplan, section Clock tree
+bank lead allowed, FF                            20 ps at least  --             Floorplan, section Clock tree
+================================================ =============== ============== ===================================
+
+The clock figures of the top rest on the timing views of the tile and on the
+typical-only view of the bank, and are estimates.
+
+Resets
+------
+
+``core_rst_n`` and ``ring_rst_n`` are active low. Each enters a two-stage
+synchronizer in its clock domain, which synchronizes assertion as well as
+release, so you can assert and release the two resets in any order and at
+any phase of either clock. The constraints bound each reset pin to its first
+synchronizer stage at 941 ps and check no hold on it.
+
+=============== ===================== =================================================
+Reset           Minimum length        Effect
+=============== ===================== =================================================
+``core_rst_n``  7 ``core_clk`` cycles the core registers are cleared, and windows being
+                                      loaded or processed are lost. The ring keeps its
+                                      settings.
+``ring_rst_n``  4 ``ring_clk`` cycles the ring returns to its reset values and
+                                      ``ring_ready`` falls. Windows in flight go on.
+=============== ===================== =================================================
+
+After either reset, ``s_axis_tready`` stays low until the reset path to the
+tiles has released and the first settings transfer that the ring starts after
+both resets has completed. No beat is taken while the logic behind the port
+is in reset. The behaviour at each edge and the derivation of the minimum
+lengths are given in the interface specification, section Resets.
+
+Ports
+-----
+
+The block has 240 signal pins. The constraints drive each input with
+``BUFx4_ASAP7_75t_R`` and load each output with 5 fF, so check your drivers
+and loads against these. A budget below is the largest delay outside the
+block, counted from the mean clock arrival. The smallest delay is 0 ps on all
+ports, so hold is checked against a neighbour that changes its data right at
+the edge.
+
+================== ===================================== ============ ====================== ==================================
+Group              Ports                                 Edge, layer  Clock                  Budget
+================== ===================================== ============ ====================== ==================================
+input stream       ``s_axis_tdata[127:0]``,              west, M4     ``core_clk``           360 ps into the block, 360 ps
+                   ``s_axis_tvalid``, ``s_axis_tlast``,                                      out of it for ``s_axis_tready``
+                   ``s_axis_tready``
+output stream      ``out_valid``, ``out_data[63:0]``,    east, M4     ``core_clk``           380 ps
+                   ``out_last``
+core clock, reset  ``core_clk``, ``core_rst_n``          north, M5    --                     941 ps to the synchronizer
+register ring      ``ring_clk``, ``ring_rst_n``,         north, M5    ``ring_clk``           5 ns in and out, 941 ps for
+                   ``ring_shift``, ``ring_update``,                                          ``ring_rst_n``
+                   ``ring_in``, ``ring_out``,
+                   ``ring_ready``
+test               ``test_mode``, ``scan_en``,           south, M5    ``core_clk``, chain 15 half the period in and out,
+                   ``scan_in[15:0]``, ``scan_out[15:0]``              on ``ring_clk``        ``test_mode`` static
+================== ===================================== ============ ====================== ==================================
+
+The stream budgets also hold in mode shift, because the neighbours' delays
+do not follow the period. Half the period is 470.5 ps in mode func and 5 ns
+in mode shift. ``test_mode`` is held constant in each mode and has no
+budget.
+
+In the layout of ``a681eee`` the input stream pins lie between y = 131.15 and
+143.63 um on the west edge, and the output stream pins between y = 133.16 and
+140.17 um on the east edge, both centred on the channel. ``core_clk`` is at
+x = 275.39 um on the north edge, and ``core_rst_n`` and the ring pins lie
+between x = 91.12 and 91.79 um. The test pins are spread between x = 91.50
+and 489.23 um on the south edge.
+
+The input stream follows AXI4-Stream. A window is 128 beats of eight 12-bit
+pixels in 16-bit lanes, and the upper four bits of each lane are ignored.
+``s_axis_tready`` is high for each beat of a window after its first, but it
+holds a first beat back until an engine is free and 32 cycles have passed
+since the previous window, so your source must accept backpressure at the
+start of a window.
+
+The output stream has no backpressure, so your sink must take a beat in each
+cycle in which ``out_valid`` is high. A window leaves as 144 beats in raster
+order with ``out_last`` on the last. Its last beat leaves 1,899 cycles after
+the last input beat of the window, the same for all windows, and with the
+source always valid the block takes a window every 160 cycles (both from the
+top sign-off run, ``9af6970``). The interface specification gives both
+streams and the framing rules in full.
+
+Supply and power grid
+---------------------
+
+The block has one power net, ``VDD``, and one ground net, ``VSS``. Their pins
+are the M9 straps of the top grid, 51 for each net, 1.6 um wide at a pitch of
+10.8 um and running the height of the core. The ``VDD`` and ``VSS`` straps
+of a pair are 2.0 um apart. The M8 straps below them have the same width and
+pitch and run horizontally. Under the mesh, M7 straps over each tile join its
+M6 supply pins, and M5 straps join the M4 supply pins of the banks and the
+cell rails. Signals route on M2 to M7 and the supply on M8 and M9, so the
+block uses all layers up to M9.
+
+The static IR drop on each rail is held to 3% of the supply. The top takes 2%
+and the tile 1%, because their drops add. Each level is analysed with ideal
+supplies at its pins, the top at its M9 straps, so the drop in your grid up
+to the M9 straps is not part of this 3%.
+
+======= ======= ================== ================== ==========================
+Level   Limit   ``VDD``            ``VSS``            Run
+======= ======= ================== ================== ==========================
+top     2%      0.88% (6.13 mV)    0.81% (5.65 mV)    top sign-off, ``9af6970``
+tile    1%      0.22% (1.55 mV)    0.24% (1.71 mV)    tile sign-off, ``9b5f6ed``
+======= ======= ================== ================== ==========================
+
+The figures of the top are estimates. In that run each tile draws the
+4.91 mW of the tile run, and each bank draws the power of its view plus
+1.5 mW, the figure that the sign-off limits set for IR analysis. The run
+counts 336.9 mW for the block on the full-load workload at the typical
+corner, of which 328.5 mW is tile and bank power. The standard-cell power at
+each load is given in Power, section Results.
+
+Bank macro
+----------
+
+Each bank is an ASAP7 ``fakeram_256x64`` (16.72 x 42.0 um, pins on one 42 um
+edge on M4) inside the wrapper ``sfg_sram_256x64``, placed at the top as
+``u_<bank>_<t>.u_ram`` beside tile ``t``. It is a stand-in for a real memory.
+Its timing view is typical only, so the constraints derate it by 10%, and its
+50 ps setup and hold times count as 55 ps. The GDS of the top holds an empty
+cell for each bank, and DRC and LVS take the bank as its LEF pins. Paths
+through a bank, and the power and IR drop of the top, are therefore
+estimates.
+
+When a real memory replaces the stand-in, you change the wrapper and its
+simulation model, and then run these steps again:
+
+#. The testbench, the equivalence proofs and the scan shift check, on the new
+   wrapper.
+#. The floorplan, layout, abstract and sign-off of the tile. The tile height
+   follows from three banks in a column, and the bank pins of the tile take
+   their positions from the macro LEF.
+#. The bank budgets of the tile (Timing constraints, sections Bank requests
+   and Bank read data), from the real setup, hold and clock-to-output. The
+   10% derate can go once the memory has slow and fast views.
+#. The sizes, macro placement and bank supply connection of the top
+   (Floorplan, section Top level), its clock tree with the bank lead limits,
+   its hold repair and its routing. About 15,000 of the 34,000 placed cells of
+   the top are hold buffers, most of them on the bank writes, and their number
+   follows the hold time of the bank.
+#. The sign-off of both levels, with the memory GDS merged so that DRC and
+   LVS see it, and with its real power in the IR analysis.
+
+``make signoff`` rebuilds and signs off both levels from a clean checkout.
+
+Scan
+----
+
+Scan is full. All flops except the synchronizer stages are on a chain, and no
+chain mixes clocks. For a shift, you set ``test_mode`` and ``scan_en`` to 1
+and run both clocks at 100 MHz, because chain 15 shifts on ``ring_clk``.
+``scan_en`` drives the scan enable of each flop and the test enable of each
+clock gate. ``test_mode`` must stay constant for the whole test. It holds the
+chip enables of the banks low, so the chains neither write nor test the
+banks.
+
+========= ============ ================== ===========================================
+Chains    Clock        Flops on a chain   Contents
+========= ============ ================== ===========================================
+0 to 5    ``core_clk`` 4,979 or 4,980     seven tile chains each and top core flops
+6 to 14   ``core_clk`` 4,114 to 4,306     six tile chains each and top core flops
+15        ``ring_clk`` 164                the flops of the ring
+========= ============ ================== ===========================================
+
+Chain ``c`` of tile ``t`` has the index ``m = 8t + c`` and sits on top chain
+``m mod 15``, in increasing ``m``. Each tile has eight chains of 674 or 675
+flops. The lengths come from ``make scan-shift`` on the layout of
+``a681eee``, which shifted 128 bits through each chain at 100 MHz with no
+unknown or wrong bit. The scan flop (``SDFH``) has only an inverted output,
+so the data inverts at each flop, and your pattern tool must trace the sense
+of each chain from the netlist. Only the modes func and shift are
+constrained, so a capture cycle with ``test_mode`` at 1 has not been timed as
+a mode of its own.
+
+Register ring
+-------------
+
+The register ring is a 42-bit shift register on ``ring_clk``. It holds the
+back-projection step shift, the two clamp limits, the engine enable mask, a
+clear request for the framing error, and two status bits. The field layout
+and the rules for each field are in the interface specification, section
+Register ring.
+
+``ring_ready`` is a registered output that is low while the ring is held in
+reset. Shifts and updates are ignored while it is low, so your ring master
+must wait for it after each ring reset. To write the ring, you shift 42 bits
+in with ``ring_shift``, then give one edge with ``ring_update`` high and
+``ring_shift`` low. Shifting the ring round once reads it back on
+``ring_out``. The ring sends its settings to the core continuously, and bit
+41 (``settings_applied``) reads 1 once the core holds the current ones. The
+reset values enable all twelve engines, so the block runs without any write
+once the first transfer after reset has completed.
+
+Hand-off files
+--------------
+
+``make handoff LEVEL=sfg_tile`` and ``make handoff LEVEL=sfg_top`` copy the
+views of a routed level into ``build/<level>/handoff``:
+
+* ``<level>.gds``, the final layout. The GDS of the top has the routed tile
+  merged in and an empty cell for each bank.
+* ``<level>.v``, the final netlist. The netlist of the top instantiates
+  ``sfg_tile`` and ``fakeram_256x64`` as cells.
+* ``<level>.spef``, the parasitics, extracted with the platform's rules,
+  which hold one set for all corners.
+* the SDC files of the level from ``constraints/`` (``func``, ``shift`` and
+  ``common``, and for the tile also ``abstract``).
+* for the tile only, ``sfg_tile.lef`` and the timing views
+  ``sfg_tile_slow.lib``, ``sfg_tile_typical.lib`` and
+  ``sfg_tile_fast.lib``.
+
+No LEF or timing view of ``sfg_top`` is written. The common SDC files source
+the procedure ``at_mean_arrival`` from ``/opt/signoff/sdc.tcl``, so you need
+that file, or a procedure of the same name, to read them.
+
+Open items
+----------
+
+The first two items stand in ``signoff/pending``.
+
+================== ===================================== ================================ ==========================
+Item               Figure                                Cause                            Run
+================== ===================================== ================================ ==========================
+four-state check   ``scan_out`` of chains 0 to 3, 6, 7   the chains end on scheduler      ``make xcheck``, layout of
+                   and 14 unknown for one core cycle     flops that ``tile_reset``        ``a681eee``
+                   after a core reset of four cycles,    clears one edge later, and the
+                   ``scan_out[15]`` for six ring cycles  ring chain ends on
+                                                         ``u_ring.applied[26]``, which
+                                                         has no reset
+flat timing        hold -6.8 ps at FF in both modes,     the flat mean arrival includes   ``make flat-timing`` at
+                   ``s_axis_tdata`` into the             the tile flops, about 23 ps      ``1d515f9``, layout of
+                   distributor. Flop to flop +8.9 ps,    ahead of those of the top        ``a681eee``
+                   on the tile views +8.9 ps
+core reset length  the testbench and the four-state      the runs predate the minimum of  --
+                   check hold ``core_rst_n`` for four    seven cycles
+                   cycles, so no run has used seven
+================== ===================================== ================================ ==========================
+
+These checks were not run, or ran only in part:
+
+* Timing across the tile pins rests on the timing views of the tile, apart
+  from the flat timing check.
+* The DRC deck ran on 314 of the 1,568 windows of the die.
+* ASAP7 has no LVS deck, so the metal of the GDS was traced to the cell pins
+  and no device was extracted. The kit has no antenna rules.
+* Power was measured at the typical corner in mode func only, and without
+  glitch power. Power, section Not measured, lists the rest.
