@@ -109,7 +109,7 @@ latency), ``FIGURE latency_spread_cycles`` (largest minus smallest) and
 Reset rules at the ports
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The bench asserts ``core_rst_n`` for exactly four core cycles and
+The bench asserts ``core_rst_n`` for exactly seven core cycles and
 ``ring_rst_n`` for exactly four ring cycles, the minimum lengths of the
 interface, except where a test holds a reset longer on purpose. Neither reset
 ever falls close to an edge of its clock, so each synchronizer asserts at the

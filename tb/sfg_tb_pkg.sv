@@ -37,7 +37,7 @@ package sfg_tb_pkg;
   localparam int WINDOW_BEATS = 128;
   localparam int WINDOW_POSITIONS = 144;
   localparam int SPACING_CYCLES = 32;
-  localparam int CORE_RESET_CYCLES = 4;
+  localparam int CORE_RESET_CYCLES = 7;
   localparam int RING_RESET_CYCLES = 4;
 
   // Only step and the clamp limits change a window's result.

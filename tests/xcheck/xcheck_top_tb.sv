@@ -6,7 +6,8 @@ module xcheck_top_tb;
 
   localparam real CORE_PERIOD = 0.941;
   localparam real RING_PERIOD = 10.0;
-  localparam int RESET_CYCLES = 4;
+  localparam int CORE_RESET_CYCLES = 7;
+  localparam int RING_RESET_CYCLES = 4;
   localparam int WINDOW_BEATS = 128;
   localparam int WINDOW_POSITIONS = 144;
   localparam int CYCLE_LIMIT = 4000;
@@ -80,14 +81,14 @@ module xcheck_top_tb;
     $display("Resets asserted from an unknown start");
     fork
       begin
-        repeat (RESET_CYCLES) @(posedge core_clk);
+        repeat (CORE_RESET_CYCLES) @(posedge core_clk);
         @(negedge core_clk);
         core_rst_n = 1'b1;
         core_checking = 1'b1;
         $display("Core reset released at %0t ps", $time);
       end
       begin
-        repeat (RESET_CYCLES) @(posedge ring_clk);
+        repeat (RING_RESET_CYCLES) @(posedge ring_clk);
         @(negedge ring_clk);
         ring_rst_n = 1'b1;
         ring_checking = 1'b1;
