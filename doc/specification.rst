@@ -192,6 +192,130 @@ time even at full load. Their registers sit behind clock gates that close
 when the unit is idle, so their adder trees see no toggling operands and no
 isolation gates are needed on their paths.
 
+Bank enables and clock gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every bank request of an engine leaves a register in ``sfg_engine_ctrl`` and
+reaches the bank macro ``u_BANK_t.u_ram`` of the top through its wrapper,
+where BANK is ``frame0``, ``frame1``, ``sub0``, ``sub1`` or ``resid`` and
+``t`` is the tile. The rules below are stated at the macro's ``ce_in`` and
+``we_in`` pins and hold in mode func (``test_mode`` and ``scan_en`` at 0), in
+which the wrapper passes both unchanged. A chip enable that is high in a cycle
+makes the bank read or write at the rising edge that ends the cycle.
+
+You count the cycles of a pass from its command. Cycle 0 is the cycle in
+which the tile's ``cmd_valid`` pin is high with the pass code on
+``cmd_pass``, and the unit's start pulse follows in cycle 1. The scheduler
+sends the next command of a window one pass length later, in cycle 266 of
+the init pass, 272 of a residual pass and 281 of back-projections 1 and 2.
+
+The load is timed from the beats rather than from a command. For every cycle
+``L`` in which the tile's ``ld_valid`` pin is high, both frame banks are
+written in cycle ``L + 2``. A window's last beat reaches the ``ld`` pins in
+cycle 0 of its init pass, so its write falls in cycle 2 of that pass. The
+passes enable the banks as follows.
+
+====================== ================ ====== ===== ===== ======
+Pass (code)            Bank             Access First Last  Cycles
+====================== ================ ====== ===== ===== ======
+init (0)               frame 0, frame 1 read   3     256   248
+init (0)               sub 0            write  12    267   256
+residual 1 and 3 (1)   sub 0            read   3     258   256
+residual 2 (2)         sub 1            read   3     258   256
+every residual (1, 2)  frame 0          read   7     268   128
+every residual (1, 2)  frame 1          read   9     269   128
+every residual (1, 2)  resid            write  11    273   256
+back-projection 1 (3)  resid            read   3     258   256
+back-projection 1 (3)  sub 0            read   23    278   256
+back-projection 1 (3)  sub 1            write  27    282   256
+back-projection 2 (4)  resid            read   3     258   256
+back-projection 2 (4)  sub 1            read   23    278   256
+back-projection 2 (4)  sub 0            write  27    282   256
+back-projection 3 (5)  resid            read   3     242   240
+back-projection 3 (5)  sub 0            read   23    246   224
+back-projection 3 (5)  sub 1            write  27    250   224
+====================== ================ ====== ===== ===== ======
+
+Each enable is high in every cycle from its first to its last, except the
+four below.
+
+====================== ================================================================
+Enable                 Cycles high from first to last
+====================== ================================================================
+init, frame 0 and 1    all but 245, 246, 249, 250, 253 and 254, which would read frame
+                       rows 32 and 33
+residual, resid        all but the even cycles 12 to 24, which would write row -1
+residual, frame 0      7, 11, 15 and 19, then each cycle from 22 to 259 that leaves 2 or 3
+                       when divided by 4, then 262, 264, 266 and 268
+residual, frame 1      9, 13, 17 and 21, then each cycle from 24 to 261 that leaves 0 or 1
+                       when divided by 4, then 263, 265, 267 and 269
+====================== ================================================================
+
+The residual unit reads each frame word four cycles before it writes the
+residual word of the same pixels, from frame 0 for an even word ``c`` and from
+frame 1 for an odd one.
+
+An engine's chip enables are the union of these rows over its load and its
+passes, and every enable that no row covers is low. ``we_in`` is high in the
+cycles of the write rows and the load and low in all others. No two rows
+enable one bank in the same cycle. Every pass but back-projection 3 is
+followed at once by the next, so its last writes fall in cycles 0 and 1 of the
+next pass, before that pass enables a bank.
+
+An engine holds a window from its first beat at the ``ld`` pins to cycle 250
+of the window's back-projection 3. While it holds none, all five of its chip
+enables are low, with one exception. A part that ends early with
+``s_axis_tlast`` is discarded by the distributor (see the interface
+specification), but its beats still reach the tile chosen for it and are
+written to both frame banks, although no pass follows.
+
+Two patterns follow from the units' order of reads and writes. The
+initializer reads frame rows 2 to 31 twice, once for each DMD row that needs
+them. Back-projection 3 still writes its 224 positions of DMD rows 0 to 13 to
+sub 1, which no later pass reads, and it reads the 80 source positions outside
+the core only for those writes.
+
+Each engine has three clock gates of its own in the tile and one at the top.
+A gate is open in a cycle when its enable is high in that cycle. Its gated
+clock, the ``gated_clk`` port of the instance, then passes the rising edge
+that ends the cycle, and it stays low at every other edge.
+
+==================================== ========================= ==================================
+Gate                                 Enable                    Open in
+==================================== ========================= ==================================
+``u_tile_t.u_init.u_clock_gate``     the initializer's start   cycles 1 to 266 of the init pass
+                                     pulse or ``busy``
+``u_tile_t.u_resid.u_clock_gate``    the residual unit's start cycles 1 to 272 of each residual
+                                     pulse or ``busy``         pass
+``u_tile_t.u_back.u_clock_gate``     the back-projection       cycles 1 to 281 of
+                                     unit's start pulse or     back-projections 1 and 2, and 1 to
+                                     ``busy``                  249 of back-projection 3
+``u_merge.g_tile[t].u_result_gate``  the tile's ``res_valid``  cycle ``16i + j + 27`` of
+                                     pin                       back-projection 3 for ``i`` and
+                                                               ``j`` from 2 to 13 (144 cycles,
+                                                               61 to 248)
+==================================== ========================= ==================================
+
+The unit gates are open for the pass length from the start pulse, so
+no two of them are open in the same cycle. All four gates stay closed while
+the engine holds no window, and none of them opens for a load alone.
+
+A core reset drops the window in flight. Its rows still apply in the first two
+cycles in which the tile's ``core_rst`` pin is high, and from the third cycle
+the chip enables and the result gate are low. The three unit gates are open
+from the second cycle of ``core_rst`` to the first cycle after it falls,
+because their registers reset synchronously. From the second cycle after
+``core_rst`` falls the rules above hold again.
+
+The top's other gates serve several engines. The load gates
+``u_distributor.g_column[c].u_column_gate`` open in the cycle before each beat
+reaches the ``ld`` pins of tile ``c`` or ``c + 6``. The settings gates
+``u_scheduler.g_column[c].u_cfg_gate`` open once for every settings transfer
+from the ring, which repeats without pause, so they open about every six ring
+cycles even with no input and unchanged settings. Synthesis adds gates of its
+own for registers with a load enable. These have no instance in the RTL and
+are not part of these rules.
+
 Memories
 --------
 
