@@ -94,11 +94,24 @@ module sfg_tb;
   longint cycle = 0;
   longint ring_cycle = 0;
 
-  always @(posedge core_clk)
-    cycle <= cycle + 1;
+  realtime core_edge_time = 0.0;
+  realtime ring_edge_time = 0.0;
 
-  always @(posedge ring_clk)
+  always @(posedge core_clk) begin
+    cycle <= cycle + 1;
+    core_edge_time = $realtime;
+  end
+
+  always @(posedge ring_clk) begin
     ring_cycle <= ring_cycle + 1;
+    ring_edge_time = $realtime;
+  end
+
+  // Step off a coming edge of either clock, so that a reset edge never races a clock edge
+  task automatic clear_of_edges();
+    if (core_edge_time + core_period_ns - $realtime < 0.05 || ring_edge_time + ring_period_ns - $realtime < 0.05)
+      #0.1;
+  endtask
 
   // Reporting
   int errors = 0;
@@ -160,10 +173,16 @@ module sfg_tb;
   int core_resets = 0;
   int ring_resets = 0;
 
+  // Core cycle of the first ring edge at which a transfer could start after the resets
+  bit transfer_awaited = 1'b0;
+  longint transfer_edge = -1;
+
   // Record the index of the first edge after each reset edge
   always @(negedge core_rst_n) begin
     core_fall_edge = cycle;
     core_reset_flushed = 1'b0;
+    transfer_awaited = 1'b1;
+    transfer_edge = -1;
   end
 
   // The core takes the ring's current settings before it accepts a beat.
@@ -175,8 +194,18 @@ module sfg_tb;
 
   always @(negedge ring_rst_n) begin
     ring_fall_edge = ring_cycle;
+    if (transfer_awaited)
+      transfer_edge = -1;
     if (monitor_on)
       settings_begin(RESET_SETTINGS);
+  end
+
+  // A request can rise only at a ring edge with both resets over, and the core
+  // synchronizes it over two of its own edges before it can take it.
+  always @(posedge ring_clk) begin
+    if (transfer_awaited && transfer_edge < 0 && core_rst_n === 1'b1 && ring_rst_n === 1'b1
+        && ring_ready === 1'b1)
+      transfer_edge = cycle;
   end
 
   always @(posedge ring_rst_n)
@@ -380,6 +409,12 @@ module sfg_tb;
         fail($sformatf("s_axis_tready high %0d edges after core_rst_n rose", since_rise));
       if (settings_awaited && s_axis_tready === 1'b1)
         fail("s_axis_tready high after a core reset before the ring left its own reset");
+      if (transfer_awaited && !in_core_reset && s_axis_tready === 1'b1) begin
+        if (transfer_edge < 0 || cycle - transfer_edge < 2)
+          fail($sformatf("s_axis_tready high %0d edges after core_rst_n rose, before a settings transfer that started after the resets could complete",
+                         since_rise));
+        transfer_awaited = 1'b0;
+      end
 
       check_output(in_core_reset);
       check_input(in_core_reset, since_fall);
@@ -402,11 +437,13 @@ module sfg_tb;
   end
 
   // Ring reset and ready at the ports
+  bit ring_monitor_on = 1'b0;
+
   always @(posedge ring_clk) begin
     longint since_fall;
     longint since_rise;
 
-    if (monitor_on) begin
+    if (monitor_on || ring_monitor_on) begin
       since_fall = ring_cycle - ring_fall_edge + 1;
       since_rise = ring_cycle - ring_rise_edge + 1;
       if (ring_rst_n !== 1'b1 && since_fall > 3 && ring_ready !== 1'b0)
@@ -1349,6 +1386,199 @@ module sfg_tb;
     drain();
   endtask
 
+  // Resets at their minimum lengths from a random register state
+  task automatic run_start();
+    int start_seed;
+    int fall_cycle;
+    int target;
+
+    // Name the start state that the simulator was asked for
+    if ($value$plusargs("start_seed=%d", start_seed))
+      note($sformatf("registers start from random values, simulator seed %0d", start_seed));
+    else if ($test$plusargs("verilator+rand+reset+2")) begin
+      start_seed = 0;
+      void'($value$plusargs("verilator+seed+%d", start_seed));
+      note($sformatf("registers start from random values, Verilator seed %0d as first given", start_seed));
+    end
+    else begin
+      fail("no random start state was asked for (+start_seed=N or +verilator+rand+reset+2), so the run cannot check one");
+      return;
+    end
+
+    // Place the core reset against the ring reset, which is low from time zero
+    case (seed % 4)
+      0: fall_cycle = 0;
+      1: fall_cycle = stimulus.range(5, 30);
+      2: fall_cycle = stimulus.range(36, 41);
+      default: fall_cycle = stimulus.range(60, 200);
+    endcase
+    ring_rst_n = 1'b0;
+    ring_monitor_on = 1'b1;
+    transfer_awaited = 1'b1;
+    if (fall_cycle != 0)
+      core_rst_n = 1'b1;
+    note($sformatf("ring_rst_n low for %0d ring cycles, core_rst_n low for %0d cycles from cycle %0d",
+                   RING_RESET_CYCLES, CORE_RESET_CYCLES, fall_cycle));
+    fork
+      begin
+        #(RING_RESET_CYCLES * ring_period_ns);
+        ring_rst_n = 1'b1;
+      end
+      begin
+        if (fall_cycle != 0) begin
+          #((fall_cycle + 0.3) * core_period_ns);
+          core_rst_n = 1'b0;
+        end
+        core_resets++;
+        fork
+          begin
+            #(CORE_RESET_CYCLES * core_period_ns);
+            core_rst_n = 1'b1;
+          end
+          begin
+            // Judge the core only once its reset can have acted
+            repeat (4) @(posedge core_clk);
+            monitor_on = 1'b1;
+          end
+        join
+      end
+    join
+    note("resets released");
+
+    // One window to every engine, first beats as early as the block allows
+    send_periodic(13, 205, MIXED);
+
+    // New settings, then a core reset alone in mid-traffic
+    configure(5, 100, 3900);
+    send_periodic(3, 205, NATURAL);
+    target = windows_sent + 2;
+    fork
+      send_periodic(4, 205, NATURAL);
+      begin
+        wait_load(target, stimulus.range(0, WINDOW_BEATS - 1));
+        core_reset_pulse(0.1 * stimulus.range(1, 9));
+      end
+    join
+    send_periodic(2, 205, MIXED);
+    drain();
+    ring_expect(0, 1);
+  endtask
+
+  // Round of the settings transfer in core cycles (six ring cycles) and the
+  // ring cycles from an anchoring ring reset to the base edge of the sweep
+  localparam int SWEEP_OFFSETS = 64;
+  localparam int SWEEP_BASE = 192;
+  localparam int SWEEP_LEAD = 40;
+  localparam int SWEEP_RING_FIRST = 38;
+
+  // One core reset at a cycle of the transfer, alone or with a ring reset
+  task automatic sweep_reset(input bit with_ring, input int offset);
+    longint anchor;
+    int core_periods;
+    int ring_periods;
+    settings_t next;
+
+    // Anchor the handshake with a ring reset once the last window has started
+    ring_reset_pulse(0.37, RING_RESET_CYCLES, 1'b0);
+    anchor = ring_cycle;
+
+    // Settings unlike the reset values and the last offset's, so a stale copy shows
+    next = RESET_SETTINGS;
+    next.step = 3'(3 + offset % 5);
+    next.clamp_lo = 12'(offset * 3);
+    next.clamp_hi = 12'(4095 - offset * 5);
+    ring_write(next);
+
+    drain();
+    if (expected.size() != 0) begin
+      fail("sweep: a window was still out when the next reset was due");
+      return;
+    end
+    if (ring_cycle >= anchor + SWEEP_BASE - 6) begin
+      fail($sformatf("sweep: ring cycle %0d already past the start of the window at %0d", ring_cycle, anchor + SWEEP_BASE - 6));
+      return;
+    end
+
+    // Start a window six ring cycles ahead, so that the reset takes it in its
+    // load or its first passes
+    while (ring_cycle < anchor + SWEEP_BASE - 6)
+      @(posedge ring_clk);
+    core_periods = offset + (with_ring ? SWEEP_LEAD : 0);
+    ring_periods = core_periods - (offset % 2 != 0 ? SWEEP_RING_FIRST : 0);
+    fork
+      send_window(MIXED);
+      begin
+        while (ring_cycle < anchor + SWEEP_BASE)
+          @(posedge ring_clk);
+
+        // Time each reset from the base ring edge in whole core periods, so that
+        // the offsets step through the round exactly, whatever the core clock's phase
+        fork
+          begin
+            #(core_periods * core_period_ns + 0.2);
+            clear_of_edges();
+            core_rst_n = 1'b0;
+            core_resets++;
+            fork
+              begin
+                #(CORE_RESET_CYCLES * core_period_ns);
+                core_rst_n = 1'b1;
+              end
+              begin
+                repeat (3) @(posedge core_clk);
+                abort_load = 1'b1;
+              end
+            join
+          end
+          begin
+            if (with_ring) begin
+              #(ring_periods * core_period_ns + 0.2);
+              clear_of_edges();
+              ring_rst_n = 1'b0;
+              ring_resets++;
+              #(RING_RESET_CYCLES * ring_period_ns);
+              ring_rst_n = 1'b1;
+              ring_contents = RESET_SETTINGS;
+              ring_settings = RESET_SETTINGS;
+            end
+          end
+        join
+      end
+    join
+
+    // The first beat after the resets starts a window with the ring's settings
+    send_window(NATURAL);
+    wait_core(INIT_MARGIN + 8);
+  endtask
+
+  // Core resets stepped through every core cycle of one round of the transfer
+  task automatic run_sweep();
+    start_up();
+    send_window(NATURAL);
+    wait_core(INIT_MARGIN + 8);
+
+    note($sformatf("core reset alone at %0d offsets in the transfer", SWEEP_OFFSETS));
+    for (int offset = 0; offset < SWEEP_OFFSETS; offset++) begin
+      sweep_reset(1'b0, offset);
+      if (offset % 8 == 7)
+        note($sformatf("%0d core resets alone done", offset + 1));
+    end
+
+    note($sformatf("core reset with a ring reset at %0d offsets in the transfer", SWEEP_OFFSETS));
+    for (int offset = 0; offset < SWEEP_OFFSETS; offset++) begin
+      sweep_reset(1'b1, offset);
+      if (offset % 8 == 7)
+        note($sformatf("%0d core resets with a ring reset done", offset + 1));
+    end
+
+    drain();
+    ring_expect(0, 1);
+    if (windows_out != 2 * SWEEP_OFFSETS + 1)
+      fail($sformatf("%0d windows out, expected one after each of %0d resets and one before", windows_out, 2 * SWEEP_OFFSETS));
+    if (windows_lost == 0)
+      fail("no window was in flight at any core reset");
+  endtask
+
   // ---------------------------------------------------------------------
   // Main
   // ---------------------------------------------------------------------
@@ -1364,7 +1594,8 @@ module sfg_tb;
     // Allow each run about twice its length
     case (test_name)
       "workload", "half", "peak", "idle": watchdog_cycles = 30000;
-      "stalls": watchdog_cycles = 40000;
+      "stalls", "start": watchdog_cycles = 40000;
+      "sweep": watchdog_cycles = 700000;
       default: watchdog_cycles = 100000;
     endcase
 
@@ -1378,6 +1609,8 @@ module sfg_tb;
       "framing": run_framing();
       "extremes": run_extremes();
       "stalls": run_stalls();
+      "start": run_start();
+      "sweep": run_sweep();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
