@@ -41,7 +41,9 @@
       "+test=ring +seed=1",
       "+test=framing +seed=1",
       "+test=extremes +seed=1",
-      "+test=stalls +seed=1"
+      "+test=stalls +seed=1",
+      "+test=sweep +seed=1",
+      "+test=start +seed=1 +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/specification.rst",
