@@ -32,9 +32,16 @@ RTL ?= $(TOP_RTL)
 RESETS := core_rst_n ring_rst_n
 BLACKBOXES := sfg_tile
 MACRO_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
+MACRO_VIEWS = $(SFG_TILE_LEF) $(SFG_TILE_SLOW_LIB) $(SFG_TILE_FAST_LIB)
 else
 $(error LEVEL must be sfg_tile or sfg_top)
 endif
+
+# Tile abstract and GDS that the top reads, from the same build folder
+export SFG_TILE_LEF := $(abspath $(BUILD)/sfg_tile/abstract/sfg_tile.lef)
+export SFG_TILE_SLOW_LIB := $(abspath $(BUILD)/sfg_tile/abstract/sfg_tile_slow.lib)
+export SFG_TILE_FAST_LIB := $(abspath $(BUILD)/sfg_tile/abstract/sfg_tile_fast.lib)
+export SFG_TILE_GDS := $(abspath $(BUILD)/sfg_tile/final.gds)
 
 SDC ?= constraints/$(LEVEL).func.sdc
 LEVEL_SDCS := $(wildcard constraints/$(LEVEL).*.sdc)
@@ -96,7 +103,7 @@ $(B)/synth.v: $(STAMPS)/synth
 floorplan: $(B)/floorplan.odb
 
 $(STAMPS)/floorplan: $(B)/synth.v FORCE
-	$(call stamp,$(B)/synth.v $(LEVEL_SDCS) $(FLOW_SDC) $(FLOW_SETTINGS) $(call stage_hooks,floorplan),$(LAYOUT_DONT_USE))
+	$(call stamp,$(B)/synth.v $(LEVEL_SDCS) $(FLOW_SDC) $(FLOW_SETTINGS) $(MACRO_VIEWS) $(call stage_hooks,floorplan),$(LAYOUT_DONT_USE))
 
 $(B)/floorplan.odb: $(STAMPS)/floorplan
 	mkdir -p $(RESULTS)

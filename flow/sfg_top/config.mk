@@ -62,5 +62,6 @@ export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW)/route_ports.tcl
 
 # Final database and GDS, with the routed tile merged and the banks left as their abstract
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_report.tcl
-export ADDITIONAL_GDS = $(PROJECT_ROOT)/build/sfg_tile/final.gds
+export SFG_TILE_GDS ?= $(PROJECT_ROOT)/build/sfg_tile/final.gds
+export ADDITIONAL_GDS = $(SFG_TILE_GDS)
 export GDS_ALLOW_EMPTY = fakeram_256x64
