@@ -44,6 +44,27 @@ if {$top_routed} {
   set source "placed top, estimated parasitics, ideal clocks"
 }
 
+# Mean clock arrival of the tiles' registers and of the top's own, midway between early and late
+if {$top_routed && $view eq "flat"} {
+  set arrivals [dict create tile {} top {}]
+  foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_macro] || [string match ICG* [get_property $cell ref_name]]} {
+      continue
+    }
+    with_output_to_variable text {report_arrival -digits 3 $pin}
+    if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+      error "no core_clk arrival at [get_full_name $pin]"
+    }
+    set group [expr {[string match u_tile_* [get_full_name $pin]] ? "tile" : "top"}]
+    dict lappend arrivals $group [expr {($early + $late) / 2.0}]
+  }
+  dict for {group values} $arrivals {
+    puts [format "ARRIVAL %s %s %s registers %d mean %.1f" $corner $mode $group [llength $values] \
+      [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]]
+  }
+}
+
 # Report the worst paths and the slack
 puts "== $view timing, $corner corner, mode $mode ($source)"
 report_tns -digits 1

@@ -3,6 +3,7 @@
 set failures 0
 set slack [dict create]
 set sources [dict create]
+set arrivals [dict create]
 
 # Collect the slack line of every session log
 foreach log $argv {
@@ -14,6 +15,9 @@ foreach log $argv {
         dict set slack $corner $mode $view [list $setup $hold]
         dict set sources $view $source
         set found 1
+      }
+      if {[regexp {^ARRIVAL (\S+) (\S+) (\S+) registers (\d+) mean (\S+)$} $line -> corner mode group count mean]} {
+        dict set arrivals $corner $mode $group $mean
       }
     }
     close $stream
@@ -47,6 +51,18 @@ foreach corner {slow fast} {
     } elseif {$flat_setup < 0 || $flat_hold < 0} {
       puts "FAIL $corner $mode: negative flat slack"
       incr failures
+    }
+  }
+}
+
+# Print the mean clock arrival of the tile and top registers in the flat sessions
+if {[dict size $arrivals]} {
+  puts [format "%-6s %-6s %10s %10s %10s" corner mode "tile regs" "top regs" "tile-top"]
+  dict for {corner modes} $arrivals {
+    dict for {mode groups} $modes {
+      set tile [dict get $groups tile]
+      set top [dict get $groups top]
+      puts [format "%-6s %-6s %10.1f %10.1f %10.1f" $corner $mode $tile $top [expr {$tile - $top}]]
     }
   }
 }
