@@ -321,6 +321,28 @@ while {$current ne ""} {
     set left [lreplace $left $best $best]
   }
 }
+
+# Move the reset flop nearest to the walk's last flop to the end, so that the ring chain's scan output is known once ring_reset has acted.
+# The ring's plain data flops (applied, transfer_data) have no reset, and the synchronizers stay off the chains.
+set last_xy [lrange [lsearch -exact -inline -index 0 $ring_flops [lindex $order end]] 1 2]
+set ring_end ""
+set best_distance 0
+foreach flop $ring_flops {
+  lassign $flop name x y
+  if {![string match {*$_SDFF*} $name]} {
+    continue
+  }
+  set distance [expr {abs($x - [lindex $last_xy 0]) + abs($y - [lindex $last_xy 1])}]
+  if {$ring_end eq "" || $distance < $best_distance} {
+    set ring_end $name
+    set best_distance $distance
+  }
+}
+if {$ring_end eq ""} {
+  error "no reset flop to end scan chain $ring_chain"
+}
+set position [lsearch -exact $order $ring_end]
+set order [concat [lreplace $order $position $position] [list $ring_end]]
 stitch $block $order [$block findBTerm "scan_out\[$ring_chain\]"] $report $ring_chain
 close $report
 
@@ -334,4 +356,4 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
   }
   puts "Scan chain $chain: $count top flops, [dict get $tile_links $chain] tile chains, ends on $last"
 }
-puts "Scan chain $ring_chain: [llength $order] ring flops"
+puts "Scan chain $ring_chain: [llength $order] ring flops, ends on $ring_end"
