@@ -116,123 +116,93 @@ foreach pin $tile_clocks {
 }
 puts "Clock: $delayed tile clock pins delayed by one $delay_cell"
 
-# Find the buffers of the ungated register tree by walking down from the clock port through buffers and inverters
+# Give each tile's five banks a branch of their own, fed from the net at the tile's clock pin.
+# A bank then follows its own tile's edge, and its lead on the tile flops is the tile's insertion delay less the branch, both built of regular threshold buffers, so that the lead scales with the corner as the tile's tree does.
 set block [ord::get_db_block]
-set free_buffers {}
-set nets [list [[$block findBTerm core_clk] getNet]]
-while {[llength $nets]} {
-  set next {}
-  foreach net $nets {
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {![string match BUF* $master] && ![string match *INV* $master]} {
-        continue
-      }
-      set output [$inst findITerm Y]
-      if {$output eq "NULL" || [$output getNet] eq "NULL"} {
-        continue
-      }
-      if {[string match BUF* $master]} {
-        lappend free_buffers $inst
-      }
-      lappend next [$output getNet]
-    }
-  }
-  set nets $next
+set bank_nets {}
+set roots [dict create]
+foreach pin $tile_clocks {
+  set tile [[ord::get_db_block] findInst [get_name [get_cells -of_objects $pin]]]
+  regexp {^u_tile_([0-9]+)$} [$tile getName] -> t
+  set iterm [$tile findITerm core_clk]
+  set pin_box [$iterm getBBox]
+  set net [odb::dbNet_create $block bank_clock_$t]
+  $net setSigType CLOCK
+  set root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R] bank_clock_root_$t]
+  $root setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  $root setPlacementStatus PLACED
+  [$root findITerm Y] connect $net
+  [$root findITerm A] connect [$iterm getNet]
+  lappend bank_nets bank_clock_$t
+  dict set roots $t [list $root $pin]
 }
-
-# Arrival at the output of each buffer of the ungated tree, with its place
-set taps {}
-foreach inst $free_buffers {
-  if {[string match *_clock_delay* [$inst getName]]} {
-    continue
-  }
-  lassign [$inst getLocation] x y
-  set arrival [rise_arrival [get_pins [$inst getName]/Y] $slow]
-  lappend taps [list [[[$inst findITerm Y] getNet] getName] $x $y $arrival]
-}
-
-# Pick the tree net whose arrival lies nearest to the aim among those that start within 60 um of a point, or else 120 um.
-# A farther net would carry a long wire on a trunk of the register tree and delay every flop behind it.
-proc pick_tap {taps x y aim} {
-  foreach reach {60000 120000} {
-    set best ""
-    set best_error 0
-    foreach tap $taps {
-      lassign $tap net tap_x tap_y arrival
-      if {abs($tap_x - $x) + abs($tap_y - $y) > $reach} {
-        continue
-      }
-      set error [expr {abs($arrival - $aim)}]
-      if {$best eq "" || $error < $best_error} {
-        set best $net
-        set best_error $error
-      }
-    }
-    if {$best ne ""} {
-      return $best
-    }
-  }
-  error "no clock tree net within 120 um of [expr {$x / 1000.0}] [expr {$y / 1000.0}]"
-}
-
-# Put the banks on a tree of their own under one root buffer in the middle of the channel
-set core [$block getCoreArea]
-set root_x [expr {([$core xMin] + [$core xMax]) / 2}]
-set root_y [expr {([$core yMin] + [$core yMax]) / 2}]
-set bank_net [odb::dbNet_create $block bank_clock]
-$bank_net setSigType CLOCK
-set root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R] bank_clock_root]
-$root setLocation $root_x $root_y
-$root setPlacementStatus PLACED
-[$root findITerm Y] connect $bank_net
+set bank_pins [dict create]
 foreach pair $::bank_clocks {
-  connect_pin [get_nets bank_clock] [get_pins [lindex $pair 0]]
+  regexp {^u_(?:frame0|frame1|resid|sub0|sub1)_([0-9]+)[./]} [lindex $pair 0] -> t
+  connect_pin [get_nets bank_clock_$t] [get_pins [lindex $pair 0]]
+  dict lappend bank_pins $t [get_pins [lindex $pair 0]]
 }
-[$root findITerm A] connect [$block findNet [pick_tap $taps $root_x $root_y 0.0]]
-clock_tree_synthesis -clk_nets bank_clock -max_skew 20 -max_sink_slew 50
+foreach t [dict keys $roots] {
+  if {![dict exists $bank_pins $t] || [llength [dict get $bank_pins $t]] != 5} {
+    error "tile $t does not have exactly five bank clock pins"
+  }
+}
+clock_tree_synthesis -clk_nets $bank_nets -max_skew 10 -max_sink_slew 50 -buf_list $::bank_clock_buffers
 estimate_parasitics -placement
 
-# Feed the root from the tree net that clocks the banks ahead of the tile flops by a lead that both corners accept.
+# Lead of a tile's flops on its banks at one corner
+proc bank_lead {pin banks scene lib_file} {
+  return [expr {[tile_arrival $pin $scene $lib_file] - [mean [lmap bank $banks {rise_arrival $bank $scene}]]}]
+}
+
+# Delay each branch by buffers at its root until the lead suits both corners.
 # At the fast corner the lead must cover the bank's 55 ps hold against the tile's write data, less the tile's own clock-to-output, so it is held to 20 ps or more.
 # At the slow corner the lead comes off the read data's way into the tile, whose hold failed at 144 ps of lead, so it is held to 120 ps or less.
+# A buffer is kept only while it raises the smaller of the two margins.
 set least_fast_lead 20.0
 set most_slow_lead 120.0
-set bank_pins [lmap pair $::bank_clocks {get_pins [lindex $pair 0]}]
 set fast [lindex $scenes end]
-set reference [dict create]
-foreach scene [list $slow $fast] {
-  set tile_mean [mean [lmap pin $tile_clocks {tile_arrival $pin $scene [dict get $tile_libs $scene]}]]
-  set bank_latency [expr {[mean [lmap pin $bank_pins {rise_arrival $pin $scene}]] - [rise_arrival [get_pins bank_clock_root/A] $scene]}]
-  dict set reference $scene [expr {$tile_mean - $bank_latency}]
-}
-set best ""
-set best_margin 0
-foreach tap $taps {
-  lassign $tap net tap_x tap_y
-  if {abs($tap_x - $root_x) + abs($tap_y - $root_y) > 120000} {
-    continue
+set branch_cell BUFx4_ASAP7_75t_R
+foreach t [lsort -integer [dict keys $roots]] {
+  lassign [dict get $roots $t] root pin
+  set banks [dict get $bank_pins $t]
+  set root_input [$root findITerm A]
+  set leads [lmap scene [list $slow $fast] {bank_lead $pin $banks $scene [dict get $tile_libs $scene]}]
+  set margin [expr {min([lindex $leads 1] - $least_fast_lead, $most_slow_lead - [lindex $leads 0])}]
+  set count 0
+  while {$count < 12} {
+    lassign [$root getLocation] x y
+    set name bank_clock_delay_${t}_$count
+    set feed [$root_input getNet]
+    insert_buffer -buffer_cell $branch_cell -load_pins [get_pins [$root getName]/A] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $name -net_name $name
+    estimate_parasitics -placement
+    set trial [lmap scene [list $slow $fast] {bank_lead $pin $banks $scene [dict get $tile_libs $scene]}]
+    set trial_margin [expr {min([lindex $trial 1] - $least_fast_lead, $most_slow_lead - [lindex $trial 0])}]
+
+    # Take the buffer out again where it lowers the margin
+    set buffer_net [$root_input getNet]
+    foreach iterm [$buffer_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set buffer [$iterm getInst]
+      }
+    }
+    if {$trial_margin <= $margin} {
+      $root_input disconnect
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $buffer_net
+      $root_input connect $feed
+      estimate_parasitics -placement
+      break
+    }
+    set_dont_touch [get_cells [$buffer getName]]
+    set leads $trial
+    set margin $trial_margin
+    incr count
   }
-  set source [get_pins -of_objects [get_nets $net] -filter "direction == output"]
-  set leads [lmap scene [list $slow $fast] {expr {[dict get $reference $scene] - [rise_arrival $source $scene]}}]
-  lassign $leads slow_lead fast_lead
-  set margin [expr {min($fast_lead - $least_fast_lead, $most_slow_lead - $slow_lead)}]
-  if {$best eq "" || $margin > $best_margin} {
-    set best $net
-    set best_margin $margin
-    set best_leads $leads
-  }
+  set_dont_touch [get_cells [$root getName]]
+  puts [format "Clock: banks of tile %d behind %d %s, for a lead of %.1f ps slow and %.1f ps fast" $t $count $branch_cell {*}$leads]
 }
-set tap $best
-set root_input [$root findITerm A]
-$root_input disconnect
-$root_input connect [$block findNet $tap]
-set_dont_touch [get_cells bank_clock_root]
-puts [format "Clock: banks fed from %s, for a lead of %.1f ps slow and %.1f ps fast" $tap {*}$best_leads]
 
 estimate_parasitics -placement
 report_clock_groups "with banks" $scenes $tile_clocks $tile_libs

@@ -4,7 +4,7 @@
 set_wire_rc -clock -layer M5
 
 # Take the banks off core_clk before the tree is built.
-# The tree builder would put them on one macro tree with the tiles, which balances them against the tiles' clock pins rather than the tiles' flops, so cts_banks.tcl hangs them on the register tree afterwards.
+# The tree builder would put them on one macro tree with the tiles, which balances them against the tiles' clock pins rather than the tiles' flops, so cts_banks.tcl gives each tile's banks a branch of their own afterwards.
 set ::bank_clocks {}
 set banks [get_cells -filter "ref_name == fakeram_256x64" *]
 foreach pin [get_pins -of_objects $banks -filter "is_clock"] {
@@ -13,6 +13,9 @@ foreach pin [get_pins -of_objects $banks -filter "is_clock"] {
   disconnect_pin $net $pin
 }
 puts "Clock: [llength $::bank_clocks] bank clock pins taken off the tree"
+
+# Build the banks' branches from the regular threshold buffers of the tile's own tree, so that their delay scales with the corner as the tile's insertion delay does
+set ::bank_clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
 
 # Bound the skew among the registers and the tiles' flops, which the tree builder would otherwise spend on timing
 set ::env(CTS_ARGS) [list -max_skew 25 -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}]
