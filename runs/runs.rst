@@ -42,4 +42,7 @@ top route, grid and names sfg_top  a681eee gds   +46 *  0   +9 *   0        0   
 top sign-off, whole       sfg_top  a681eee gds   +46 *  0   +9 *   0        0   149,910 33,951 ``top_hold_close.rst``
 top sign-off, pass        sfg_top  a681eee gds   +46 *  0   +9 *   0        0   149,910 33,951 ``top_hold_close.rst``
 flat timing, read fixed   sfg_top  1d515f9 gds   +22    --  -7     --       --  --      --     ``top_hold_close.rst``
+top route, regular tree   sfg_top  trial   route --     --  --     --       12  149,910 --     ``top_clock_plan.rst``
+top route, bank branches  sfg_top  cdb2c04 gds   +98 *  0   +4 *   0        0   149,910 18,382 ``top_clock_plan.rst``
+flat timing, branches     sfg_top  cdb2c04 gds   +22    --  -14    --       --  --      --     ``top_clock_plan.rst``
 ========================= ======== ======= ===== ====== === ====== ======== === ======= ====== ==============================
