@@ -105,8 +105,11 @@ the fast corner (FF) is named:
   after the early derate), setup 35 ps and hold 9 ps,
 * ``BUFx4_ASAP7_75t_R`` with 100 um of M4 or M5 wire behind it, about 135 ps,
 * the bank's setup, hold and clock-to-output with the 10% derate, as above,
-* the clock of a bank, which the top's tree places about 60 ps ahead of the
-  tile flops that drive its inputs (taken as 45 to 75 ps here),
+* the clock of a bank, which a branch fed at its own tile's clock pin
+  places ahead of the tile flops that drive its inputs (taken as 45 to
+  75 ps here; on the layout of ``cdb2c04`` it is 70 to 106 ps at the slow
+  corner and 32 to 52 ps at the fast corner, and the top times the real
+  lead),
 * the top's channel registers, which stand within 100 um of the tile pin and
   are clocked within 30 ps of the tile flops.
 

@@ -300,32 +300,53 @@ The steps are:
    internal tree, which leaves the tile flops early by half the spread of
    that path. Each tile pin whose flops come more than 16 ps early gets
    one ``BUFx4`` in front of it.
-#. The banks get a tree of their own under one root buffer in the middle
-   of the channel. Its root is fed from the tree net that gives the banks
-   the best lead over the tile flops at both corners.
+#. Each tile's five banks get a branch of their own. Its root buffer
+   stands at the tile's clock pin and is fed from the net of that pin, and
+   the tree builder builds the rest of the branch from the regular
+   threshold buffers that the tile's own tree uses. A branch gets one
+   ``BUFx4`` after another at its root for as long as that raises the
+   smaller of its two lead margins (below).
 
 The bank lead has a window. At the fast corner it must cover the bank's
 hold time (50 ps, 55 ps with the 10% derate of its typical-only view)
 against the tile's write data, less the tile's own clock-to-output, so it
 is held to 20 ps or more. At the slow corner the lead comes off the read
 data's way into the tile, whose hold failed with a lead of 144 ps, so it is
-held to 120 ps or less. The two corners scale differently because the
-bank tree and the tile's internal tree have different depths.
+held to 120 ps or less.
+
+Because a branch starts at its own tile's clock pin, the lead is the tile's
+insertion delay less the branch, and the two are built of the same cells.
+The lead therefore shrinks from the slow to the fast corner by about the
+same share as the tile's tree does, and one tile's banks no longer depend
+on where the top's tree reaches another tile. A branch that took the lead
+from the shared register tree lost more than half of its slow-corner lead
+at the fast corner, because the tile's tree and the low threshold top
+tree scale differently.
 
 ============================ =============== ===============
 Arrival against top flops    Slow corner     Fast corner
 ============================ =============== ===============
-top flops (mean)             532 ps          331 ps
-tile flops                   +4 ps           -23 ps
-bank clock pins              -76 ps          -48 ps
-lead of banks on tile flops  about 79 ps     about 25 ps
+top flops (mean)             488 ps          299 ps
+tile flops                   +5 ps           -17 ps
+bank clock pins              -91 ps          -61 ps
+lead of banks on tile flops  70 to 106 ps    32 to 52 ps
 ============================ =============== ===============
 
 These figures come from the clock step's own report at placement
-estimates, with the tile's timing views, and are estimates. The clock step
-then sources the layout constraints again, so that port budgets count from
-the mean arrival at the registers, and repairs setup and hold against the
-built tree.
+estimates, with the tile's timing views, and are estimates. Ten of the
+twelve branches need no delay buffer. The clock step then sources the
+layout constraints again, so that port budgets count from the mean arrival
+at the registers, and repairs setup and hold against the built tree.
+
+The tile flops still run ahead of the top's flops at the fast corner. The
+top's tree is built of low threshold buffers and the tile's of regular
+ones, and the tree builder balances a tile pin at the slow corner only.
+On the routed layout the flat mean arrival of the tile registers is 6 ps
+after the top's at the slow corner and 19 ps before it at the fast corner.
+A top tree of regular threshold buffers brought the two within 12 ps at
+both corners at placement, but its hold repair at global routing left a
+cluster of shorts in the channel that detailed routing did not clear
+(``runs/top_clock_plan.rst``).
 
 Hold repair
 ~~~~~~~~~~~
@@ -335,10 +356,10 @@ which time both modes at once:
 
 #. After the tree, with a margin of 10 ps (``HOLD_SLACK_MARGIN``). Most of
    the ends under that margin are bank writes of the tiles. The repair
-   stops at a cap of 20% of the instances, which it reaches before it has
-   treated every end, so ``cts_banks.tcl`` runs a second pass with a margin
-   of -1 ps for the ends that still miss. At a margin of 0 ps the repair
-   also pads ends that already meet.
+   stops at a cap of 20% of the instances, so ``cts_banks.tcl`` runs a
+   second pass with a margin of -1 ps for any ends that still miss. At a
+   margin of 0 ps the repair also pads ends that already meet. With the
+   banks on their tiles' branches the first pass no longer reaches the cap.
 #. At global routing, by the flow's own repair with the same margin.
 #. After detailed routing, on extracted wires, for the input ports alone
    (``route_ports.tcl``).
@@ -353,10 +374,9 @@ gives every input end under 5 ps of hold slack one ``BUFx2`` for each
 12 ps that it lacks and routes the touched nets again. On the current
 layout it added 43 buffers on 33 ends.
 
-Hold buffers are about 15,000 of the top's 34,000 placed cells, and most of
-them are on the bank writes. The bank lead that both corners accept (about
-25 ps at the fast corner on the current layout) leaves those writes within
-the 10 ps margin.
+Hold buffers are 3,479 of the top's 18,382 placed cells. The repair after
+the tree adds about 1,000 and stops well short of its cap, and the repair at
+global routing adds about 2,400, mostly on the bank writes.
 
 The ring clock ``ring_clk`` has its own tree of about 50 buffers for the
 ring's 168 flops.
