@@ -197,3 +197,42 @@ at the ports: how the 32 idle cycles are counted around discarded beats,
 values of the read-only ring fields, the exact edges of ``s_axis_tready`` and
 ``out_valid`` around a core reset, and the figures a tile bench needs. The
 interface specification now gives one outcome for each.
+
+Review of the bank clock plan
+-----------------------------
+
+The plan clocks each bank about 60 ps ahead of the tile flops that drive
+it, from the top's tree. On the routed top that lead was 88 ps at the slow
+corner and 36 ps at the fast one, and the top carried about 15,200 hold
+buffers, almost twice its own logic. The bank's hold is 55 ps at every
+corner because its view is typical only, while the tile's clock-to-output
+shrinks to about 57 ps at the fast corner, so a write needs about 26 ps of
+lead there. The read data bounds the lead at 120 ps at the slow corner.
+A lead taken from the top's low threshold tree keeps 0.41 of itself at the
+fast corner, because the tile's own tree keeps 0.55 and the branch 0.62,
+and 60 banks on one root spread over 32 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A bank clocked from the top's shared tree leads its tile's flops by
+       36 ps on average at the fast corner, and by under 10 ps for many
+       pairs, so the writes need about 15,200 hold buffers, which crowd
+       global routing.
+     - medium
+     - Each tile's banks hang on a branch of regular threshold buffers fed
+       at that tile's clock pin, delayed by whole buffers until the lead
+       suits both corners. A bank clock taken from the tile's own tree (a
+       new tile output) and a second launch of the write data (negative
+       edge or one more cycle in each of seven passes) need RTL changes
+       after the freeze and were not built.
+     - ``runs/top_clock_plan.rst``: leads of 70 to 106 ps slow and 32 to
+       52 ps fast, 3,479 hold buffers, sign-off slack, clocks and
+       electrical checks on the routed top
+
+This case has not yet been read by a reviewer who had no part in the plan.
