@@ -229,6 +229,9 @@ include mk/sim.mk
 # Standard-cell power at each load
 include mk/power.mk
 
+# Clock gating and threshold census
+include mk/census.mk
+
 # Hand-off views
 include mk/handoff.mk
 
