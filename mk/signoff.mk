@@ -1,12 +1,15 @@
-# Full rebuild and sign-off of both levels, then the own checks
+# Full rebuild and sign-off of both levels, the own checks, and then the hand-off views of both levels
 
 SIGNOFF_STEPS := \
-  "$(MAKE) abstract handoff LEVEL=sfg_tile" \
+  "$(MAKE) abstract LEVEL=sfg_tile" \
   "signoff run signoff/sfg_tile.toml" \
-  "$(MAKE) gds handoff LEVEL=sfg_top" \
+  "$(MAKE) gds LEVEL=sfg_top" \
   "signoff run signoff/sfg_top.toml" \
   "$(MAKE) checks" \
-  "$(MAKE) power"
+  "$(MAKE) census" \
+  "$(MAKE) power" \
+  "$(MAKE) handoff handoff-check view-check LEVEL=sfg_tile" \
+  "$(MAKE) handoff handoff-check view-check LEVEL=sfg_top"
 
 .PHONY: signoff
 
