@@ -138,5 +138,24 @@ the top's at the fast corner, because the top's tree is built of low
 threshold buffers and the tile's of regular ones, and the tree builder
 balances a tile pin at the slow corner only. The layout was routed again
 with fewer hold buffers, and the mean arrivals moved. Hold on the tile's
-views meets by 5.5 ps. The whole sign-off run of the top was not made, and
-the power runs are recorded below.
+views meets by 5.5 ps. The whole sign-off run of the top was not made.
+
+Power
+-----
+
+The three power checks of the top ran on the layout of ``cdb2c04`` with a
+copy of the top's sign-off configuration, from a clean export of that
+commit, and the tile's three runs of ``abd6025`` were taken over, because
+the tile is unchanged. ``scripts/power_report.tcl`` on those six reports
+ended with ``POWER PASS``.
+
+========= ================= ================= ================
+Load      ``a681eee``       ``cdb2c04``       Target
+========= ================= ================= ================
+full      67.18 mW          65.30 mW          --
+half      37.94 mW, 56.5%   36.90 mW, 56.5%   60%
+idle      9.56 mW, 14.2%    9.31 mW, 14.3%    15%
+========= ================= ================= ================
+
+The top's own standard cells drew 6.39, 4.88 and 3.43 mW (8.27, 5.91 and
+3.68 before), of which the clock drew 3.50, 3.37 and 3.24 mW.
