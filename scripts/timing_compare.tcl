@@ -63,14 +63,17 @@ if {$kind eq "sdc"} {
   set constrained {max 0 min 0}
   set largest 0.0
   set largest_key none
-  foreach key [lsort [dict keys $reference]] {
-    if {![dict exists $candidate $key]} {
-      fault "$key is missing from the hand-off session"
-      continue
-    }
+  # A key that only one session lists counts as unconstrained in the other
+  foreach key [lsort -unique [concat [dict keys $reference] [dict keys $candidate]]] {
     foreach side {max min} index {0 1} {
-      set signed [lindex [dict get $reference $key] $index]
-      set handoff [lindex [dict get $candidate $key] $index]
+      set signed INF
+      set handoff INF
+      if {[dict exists $reference $key]} {
+        set signed [lindex [dict get $reference $key] $index]
+      }
+      if {[dict exists $candidate $key]} {
+        set handoff [lindex [dict get $candidate $key] $index]
+      }
       if {($signed eq "INF") != ($handoff eq "INF")} {
         fault "$key $side: slack $signed signed off, $handoff with the hand-off constraints"
         continue
@@ -91,15 +94,9 @@ if {$kind eq "sdc"} {
       }
     }
   }
-  foreach key [dict keys $candidate] {
-    if {![dict exists $reference $key]} {
-      fault "$key is only in the hand-off session"
-    }
-  }
   lassign [dict get $reference worst] signed_setup signed_hold
   lassign [dict get $candidate worst] handoff_setup handoff_hold
-  puts [format "  ports and endpoints: %d, constrained for setup %d, for hold %d" \
-    [expr {[dict size $reference] - 1}] [dict get $constrained max] [dict get $constrained min]]
+  puts [format "  constrained ports and endpoints: %d for setup, %d for hold" [dict get $constrained max] [dict get $constrained min]]
   puts "  worst setup: $signed_setup signed off, $handoff_setup hand-off"
   puts "  worst hold:  $signed_hold signed off, $handoff_hold hand-off"
   puts [format "  largest difference: %.4f ps (%s), tolerance %.4f ps or 2^-22 of the slack" $largest $largest_key $tolerance]
