@@ -5,7 +5,7 @@ include tools/sim.mk
 SIM_LOGS := $(BUILD)/sim
 SIM_MODELS := sim/ICGx1_ASAP7_75t_R.sv sim/fakeram_256x64.sv
 SIM_RTL := rtl/sfg_pkg.sv $(filter-out rtl/sfg_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-BENCH_FILES := $(SIM_MODELS) $(SIM_RTL) model/sfg_model_pkg.sv tb/sfg_tb_pkg.sv tb/sfg_tb.sv
+BENCH_FILES := $(SIM_MODELS) $(SIM_RTL) model/sfg_model_pkg.sv tb/sfg_tb_pkg.sv tb/sfg_tb_probes.sv tb/sfg_tb.sv
 BENCH_TESTS := workload half idle peak resets ring framing extremes stalls sweep
 BENCH_START_SEEDS := 1 2 3 4
 BENCH_PERIOD_NS := 0.941

@@ -458,6 +458,257 @@ module sfg_tb;
   end
 
   // ---------------------------------------------------------------------
+  // Bank enables and gated clocks of each engine
+  // ---------------------------------------------------------------------
+
+  // Row of the specification's table that enables bank in cycle offset of a pass
+  function automatic bit pass_row(input int code, input int bank, input int offset, output bit write);
+    write = 1'b0;
+    case (code)
+      0: begin
+        if ((bank == FRAME0 || bank == FRAME1) && offset >= 3 && offset <= 256
+            && !(offset inside {245, 246, 249, 250, 253, 254}))
+          return 1'b1;
+        if (bank == SUB0 && offset >= 12 && offset <= 267) begin
+          write = 1'b1;
+          return 1'b1;
+        end
+      end
+      1, 2: begin
+        if (bank == (code == 1 ? SUB0 : SUB1) && offset >= 3 && offset <= 258)
+          return 1'b1;
+        if (bank == FRAME0 && (offset inside {7, 11, 15, 19, 262, 264, 266, 268}
+                               || (offset >= 22 && offset <= 259 && offset % 4 >= 2)))
+          return 1'b1;
+        if (bank == FRAME1 && (offset inside {9, 13, 17, 21, 263, 265, 267, 269}
+                               || (offset >= 24 && offset <= 261 && offset % 4 <= 1)))
+          return 1'b1;
+        if (bank == RESID && offset >= 11 && offset <= 273 && !(offset <= 24 && offset % 2 == 0)) begin
+          write = 1'b1;
+          return 1'b1;
+        end
+      end
+      3, 4: begin
+        if (bank == RESID && offset >= 3 && offset <= 258)
+          return 1'b1;
+        if (bank == (code == 3 ? SUB0 : SUB1) && offset >= 23 && offset <= 278)
+          return 1'b1;
+        if (bank == (code == 3 ? SUB1 : SUB0) && offset >= 27 && offset <= 282) begin
+          write = 1'b1;
+          return 1'b1;
+        end
+      end
+      5: begin
+        if (bank == RESID && offset >= 3 && offset <= 242)
+          return 1'b1;
+        if (bank == SUB0 && offset >= 23 && offset <= 246)
+          return 1'b1;
+        if (bank == SUB1 && offset >= 27 && offset <= 250) begin
+          write = 1'b1;
+          return 1'b1;
+        end
+      end
+      default: ;
+    endcase
+    return 1'b0;
+  endfunction
+
+  // Gate open in cycle offset of a pass
+  function automatic bit pass_gate(input int code, input int gate, input int offset);
+    case (gate)
+      INIT_GATE: return code == 0 && offset >= 1 && offset <= 266;
+      RESID_GATE: return (code == 1 || code == 2) && offset >= 1 && offset <= 272;
+      BACK_GATE: return ((code == 3 || code == 4) && offset >= 1 && offset <= 281) || (code == 5 && offset >= 1 && offset <= 249);
+      default: return code == 5 && offset >= 61 && offset <= 248 && (offset - 27) % 16 >= 2 && (offset - 27) % 16 <= 13;
+    endcase
+  endfunction
+
+  // Two passes at most are in flight on an engine, the new one and the tail of the last
+  int pass_code [2 * ENGINES] = '{default: -1};
+  longint pass_start [2 * ENGINES] = '{default: -1};
+  bit load_delay [2 * ENGINES] = '{default: 1'b0};
+  int reset_run [ENGINES] = '{default: 0};
+  bit activity_armed [ENGINES] = '{default: 1'b0};
+  bit gate_expected [GATES * ENGINES] = '{default: 1'b0};
+  bit gate_judged [GATES * ENGINES] = '{default: 1'b0};
+  longint activity_cycle = 0;
+  longint bank_cycles_checked = 0;
+  longint gate_cycles_checked = 0;
+  longint gate_edges = 0;
+  int gates_missing = 0;
+  bit probes_counted = 1'b0;
+  bit activity_off = 1'b0;
+
+  // Every bank and tile has exactly one probe; a gate without one goes unchecked
+  function automatic void count_probes();
+    int probes;
+
+    probes = 0;
+    for (int e = 0; e < ENGINES; e++) begin
+      probes += tile_probes[e];
+      for (int b = 0; b < BANKS; b++)
+        probes += bank_probes[BANKS * e + b];
+      for (int g = 0; g < GATES; g++)
+        probes += gate_probes[GATES * e + g];
+    end
+    if (probes == 0) begin
+      activity_off = 1'b1;
+      note("no pin probes in this build (tb/sfg_tb_probes.sv left out), so bank enables and gated clocks are not checked");
+      return;
+    end
+
+    for (int e = 0; e < ENGINES; e++) begin
+      if (tile_probes[e] != 1)
+        fail($sformatf("tile %0d has %0d pin probes, so its banks cannot be checked", e, tile_probes[e]));
+      for (int b = 0; b < BANKS; b++) begin
+        if (bank_probes[BANKS * e + b] != 1)
+          fail($sformatf("bank u_%s_%0d has %0d pin probes", BANK_NAMES[b], e, bank_probes[BANKS * e + b]));
+      end
+      for (int g = 0; g < GATES; g++) begin
+        if (gate_probes[GATES * e + g] != 1)
+          gates_missing++;
+      end
+    end
+    if (gates_missing != 0)
+      note($sformatf("%0d of %0d engine clock gates not found by name, so their gated clocks are not checked in this run",
+                     gates_missing, ENGINES * GATES));
+  endfunction
+
+  function automatic void check_engine(input int e);
+    bit in_reset;
+    bit first_after;
+    bit rows_apply;
+    int rows [BANKS];
+    bit ce_expected [BANKS];
+    bit we_expected [BANKS];
+    bit write;
+    bit gate_now [GATES];
+    bit gate_open;
+    bit loaded;
+    int offset;
+    int slot;
+
+    // Track the tile's reset: its rows hold for two cycles, and the rules hold again
+    // from the second cycle after it falls
+    in_reset = tile_core_rst[e] === 1'b1;
+    first_after = !in_reset && reset_run[e] > 0;
+    reset_run[e] = in_reset ? reset_run[e] + 1 : 0;
+    if (reset_run[e] >= 3)
+      activity_armed[e] = 1'b1;
+    if (!activity_armed[e])
+      return;
+    rows_apply = !in_reset || reset_run[e] <= 2;
+    if (!rows_apply) begin
+      pass_code[2 * e] = -1;
+      pass_code[2 * e + 1] = -1;
+      load_delay[2 * e] = 1'b0;
+      load_delay[2 * e + 1] = 1'b0;
+    end
+
+    // Take a pass command in its cycle 0
+    if (rows_apply && tile_cmd_valid[e] === 1'b1) begin
+      slot = pass_start[2 * e + 0] <= pass_start[2 * e + 1] ? 0 : 1;
+      if (pass_code[2 * e + slot] >= 0 && activity_cycle - pass_start[2 * e + slot] <= 283)
+        fail($sformatf("engine %0d: pass %0d commanded while passes %0d and %0d are still in flight",
+                       e, tile_cmd_pass[e], pass_code[2 * e + 0], pass_code[2 * e + 1]));
+      pass_code[2 * e + slot] = int'(tile_cmd_pass[e]);
+      pass_start[2 * e + slot] = activity_cycle;
+    end
+
+    // Expected enables from the passes in flight and the load
+    for (int b = 0; b < BANKS; b++) begin
+      rows[b] = 0;
+      ce_expected[b] = 1'b0;
+      we_expected[b] = 1'b0;
+    end
+    for (int g = 0; g < GATES; g++)
+      gate_now[g] = 1'b0;
+    for (int p = 0; p < 2; p++) begin
+      if (pass_code[2 * e + p] < 0)
+        continue;
+      offset = int'(activity_cycle - pass_start[2 * e + p]);
+      if (offset > 283) begin
+        pass_code[2 * e + p] = -1;
+        continue;
+      end
+      for (int b = 0; b < BANKS; b++) begin
+        if (pass_row(pass_code[2 * e + p], b, offset, write)) begin
+          rows[b]++;
+          ce_expected[b] = 1'b1;
+          we_expected[b] |= write;
+        end
+      end
+      for (int g = 0; g < GATES; g++)
+        gate_now[g] |= pass_gate(pass_code[2 * e + p], g, offset);
+    end
+    loaded = load_delay[2 * e + 1];
+    if (loaded) begin
+      rows[FRAME0]++;
+      rows[FRAME1]++;
+      ce_expected[FRAME0] = 1'b1;
+      ce_expected[FRAME1] = 1'b1;
+      we_expected[FRAME0] = 1'b1;
+      we_expected[FRAME1] = 1'b1;
+    end
+    load_delay[2 * e + 1] = load_delay[2 * e + 0];
+    load_delay[2 * e + 0] = rows_apply && tile_ld_valid[e] === 1'b1;
+
+    // Compare the bank pins, all of them low from the third reset cycle
+    if (!first_after) begin
+      bank_cycles_checked++;
+      for (int b = 0; b < BANKS; b++) begin
+        if (!rows_apply) begin
+          if (bank_ce[BANKS * e + b] !== 1'b0)
+            fail($sformatf("u_%s_%0d: ce_in %b in reset cycle %0d of the tile, expected 0",
+                           BANK_NAMES[b], e, bank_ce[BANKS * e + b], reset_run[e]));
+          continue;
+        end
+        if (rows[b] > 1)
+          fail($sformatf("u_%s_%0d: %0d rows of the pass tables enable it in one cycle", BANK_NAMES[b], e, rows[b]));
+        if (bank_ce[BANKS * e + b] !== ce_expected[b] || bank_we[BANKS * e + b] !== we_expected[b])
+          fail($sformatf("u_%s_%0d: ce_in %b we_in %b, expected %b %b (passes %0d at cycle %0d, %0d at cycle %0d, load %b)",
+                         BANK_NAMES[b], e, bank_ce[BANKS * e + b], bank_we[BANKS * e + b], ce_expected[b], we_expected[b],
+                         pass_code[2 * e + 0], activity_cycle - pass_start[2 * e + 0], pass_code[2 * e + 1],
+                         activity_cycle - pass_start[2 * e + 1], loaded && b <= FRAME1));
+      end
+    end
+
+    // Judge the edge that ended the last cycle, then set up this cycle's
+    for (int g = 0; g < GATES; g++) begin
+      gate_open = gate_pulse[GATES * e + g];
+      gate_pulse[GATES * e + g] = 1'b0;
+      if (gate_probes[GATES * e + g] != 1)
+        continue;
+      if (gate_open)
+        gate_edges++;
+      if (gate_judged[GATES * e + g]) begin
+        gate_cycles_checked++;
+        if (gate_open != gate_expected[GATES * e + g])
+          fail($sformatf("engine %0d: gate %s %s in cycle %0d, expected %s", e, GATE_NAMES[g],
+                         gate_open ? "open" : "closed", activity_cycle - 1, gate_expected[GATES * e + g] ? "open" : "closed"));
+      end
+      if (g != RESULT_GATE && (reset_run[e] >= 2 || first_after)) begin
+        gate_expected[GATES * e + g] = 1'b1;
+        gate_judged[GATES * e + g] = 1'b1;
+      end
+      else begin
+        gate_expected[GATES * e + g] = rows_apply && gate_now[g];
+        gate_judged[GATES * e + g] = !first_after;
+      end
+    end
+  endfunction
+
+  always @(negedge core_clk) begin
+    activity_cycle++;
+    if (!probes_counted) begin
+      probes_counted = 1'b1;
+      count_probes();
+    end
+    for (int e = 0; e < ENGINES && !activity_off; e++)
+      check_engine(e);
+  end
+
+  // ---------------------------------------------------------------------
   // Input stream driver
   // ---------------------------------------------------------------------
 
@@ -850,14 +1101,27 @@ module sfg_tb;
   // Blanking: configured, no input
   task automatic run_idle();
     realtime idle_start;
+    longint edges_before;
 
     start_up(3, 16, 4000);
     write_mask(12'hfff);
     note("no input for 8,000 cycles");
     wait_core(200);
     idle_start = $realtime;
+    edges_before = gate_edges;
     wait_core(8000);
     print_power_window("idle", idle_start, $realtime);
+
+    // No engine holds a window, so none of its gated clocks may run
+    if (activity_off)
+      note("idle gated clocks not checked: no pin probes in this build");
+    else if (gates_missing != 0)
+      note($sformatf("idle gated clocks not checked: %0d engine clock gates not found by name", gates_missing));
+    else begin
+      $display("FIGURE idle_gated_clock_edges %0d", gate_edges - edges_before);
+      if (gate_edges != edges_before)
+        fail($sformatf("%0d gated clock edges in the engines' gates during the idle stretch", gate_edges - edges_before));
+    end
     if (windows_out != 0 || expected.size() != 0)
       fail("output during the idle stretch");
     note("one window after the idle stretch");
@@ -1631,6 +1895,14 @@ module sfg_tb;
       fail("no window came out");
     end
     $display("FIGURE cycles %0d", cycle);
+    if (activity_off)
+      $display("sfg_tb: bank pins and gated clocks not checked, no pin probes in this build");
+    else begin
+      $display("sfg_tb: bank pins checked in %0d engine cycles, gated clocks in %0d gate cycles (%0d gates unchecked)",
+               bank_cycles_checked, gate_cycles_checked, gates_missing);
+      if (bank_cycles_checked == 0)
+        fail("no engine cycle had its bank pins checked");
+    end
     if (errors == 0)
       $display("BENCH PASS");
     else

@@ -40,6 +40,68 @@ package sfg_tb_pkg;
   localparam int CORE_RESET_CYCLES = 7;
   localparam int RING_RESET_CYCLES = 4;
 
+  // Banks and clock gates of each engine
+  localparam int ENGINES = 12;
+  localparam int BANKS = 5;
+  localparam int FRAME0 = 0;
+  localparam int FRAME1 = 1;
+  localparam int SUB0 = 2;
+  localparam int SUB1 = 3;
+  localparam int RESID = 4;
+  localparam int GATES = 4;
+  localparam int INIT_GATE = 0;
+  localparam int RESID_GATE = 1;
+  localparam int BACK_GATE = 2;
+  localparam int RESULT_GATE = 3;
+  localparam string BANK_NAMES [BANKS] = '{"frame0", "frame1", "sub0", "sub1", "resid"};
+  localparam string GATE_NAMES [GATES] = '{"u_init.u_clock_gate", "u_resid.u_clock_gate", "u_back.u_clock_gate",
+                                            "u_result_gate"};
+
+  // Pins as the probes bound into the bank macro, the tile and the clock gate
+  // cell last saw them; each probe counts itself so that a missing or doubled
+  // one shows. Bank b of engine e is entry BANKS * e + b, gate g is GATES * e + g.
+  int bank_probes [ENGINES * BANKS] = '{default: 0};
+  logic bank_ce [ENGINES * BANKS] = '{default: 1'bx};
+  logic bank_we [ENGINES * BANKS] = '{default: 1'bx};
+  int tile_probes [ENGINES] = '{default: 0};
+  logic tile_core_rst [ENGINES] = '{default: 1'bx};
+  logic tile_ld_valid [ENGINES] = '{default: 1'bx};
+  logic tile_cmd_valid [ENGINES] = '{default: 1'bx};
+  logic [2:0] tile_cmd_pass [ENGINES] = '{default: 3'bx};
+  int gate_probes [ENGINES * GATES] = '{default: 0};
+  bit gate_pulse [ENGINES * GATES] = '{default: 1'b0};
+
+  // Position of pattern in text at or after from, or -1
+  function automatic int find_text(input string text, input string pattern, input int from = 0);
+    for (int i = from; i + pattern.len() <= text.len(); i++) begin
+      if (text.substr(i, i + pattern.len() - 1) == pattern)
+        return i;
+    end
+    return -1;
+  endfunction
+
+  // Decimal number that starts at position, or -1
+  function automatic int number_at(input string text, input int position);
+    int value;
+
+    value = -1;
+    for (int i = position; i < text.len() && text[i] >= "0" && text[i] <= "9"; i++)
+      value = (value < 0 ? 0 : value * 10) + int'(text[i] - "0");
+    return value;
+  endfunction
+
+  // Engine named by "prefix<number>" in an instance path, or -1
+  function automatic int engine_in_path(input string path, input string prefix);
+    int at;
+    int engine;
+
+    at = find_text(path, prefix);
+    if (at < 0)
+      return -1;
+    engine = number_at(path, at + prefix.len());
+    return engine < ENGINES ? engine : -1;
+  endfunction
+
   // Only step and the clamp limits change a window's result.
   function automatic bit same_arithmetic(input settings_t a, input settings_t b);
     return a.step == b.step && a.clamp_lo == b.clamp_lo && a.clamp_hi == b.clamp_hi;
