@@ -14,6 +14,17 @@ sdc = ["constraints/sfg_tile.func.sdc"]
 name = "shift"
 sdc = ["constraints/sfg_tile.shift.sdc"]
 
+# The top's bench again with its pin probes, which bind into the bank macros,
+# the tiles and the clock gate cells and check bank enables and gated clocks
+[[extra_bench]]
+top = "sfg_tb"
+files = [
+  "rtl/sfg_sync.sv", "rtl/sfg_reset_sync.sv", "rtl/sfg_sram_256x64.sv", "rtl/sfg_distributor.sv",
+  "rtl/sfg_scheduler.sv", "rtl/sfg_merge.sv", "rtl/sfg_ring.sv", "rtl/sfg_ring_core.sv", "rtl/sfg_top.sv",
+  "model/sfg_model_pkg.sv", "tb/sfg_tb_pkg.sv", "tb/sfg_tb_probes.sv", "tb/sfg_tb.sv"
+]
+plusargs = ["+test=workload +seed=1", "+test=idle +seed=1", "+test=resets +seed=1"]
+
 # Banks stand beside the tile at the top, and the top's bench needs their model
 [[macro]]
 name = "fakeram_256x64"

@@ -15,6 +15,13 @@ sdc = ["constraints/sfg_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/sfg_top.shift.sdc"]
 
+# The bench again with its pin probes, which bind into the bank macros, the
+# tiles and the clock gate cells and check bank enables and gated clocks
+[[extra_bench]]
+top = "sfg_tb"
+files = ["model/sfg_model_pkg.sv", "tb/sfg_tb_pkg.sv", "tb/sfg_tb_probes.sv", "tb/sfg_tb.sv"]
+plusargs = ["+test=workload +seed=1", "+test=idle +seed=1", "+test=resets +seed=1"]
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.sv"]
