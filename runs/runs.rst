@@ -45,4 +45,7 @@ flat timing, read fixed   sfg_top  1d515f9 gds   +22    --  -7     --       --  
 top route, regular tree   sfg_top  trial   route --     --  --     --       12  149,910 --     ``top_clock_plan.rst``
 top route, bank branches  sfg_top  cdb2c04 gds   +98 *  0   +4 *   0        0   149,910 18,382 ``top_clock_plan.rst``
 flat timing, branches     sfg_top  cdb2c04 gds   +22    --  -14    --       --  --      --     ``top_clock_plan.rst``
+hand-off views, tile      sfg_tile d441452 gds   +22    0   +9     --       --  --      21,802 ``handoff_views.rst``
+hand-off views, top       sfg_top  d441452 gds   +88 *  0   +5 *   --       --  --      18,382 ``handoff_views.rst``
+census, both levels       both     d441452 gds   --     --  --     --       --  --      --     ``handoff_views.rst``
 ========================= ======== ======= ===== ====== === ====== ======== === ======= ====== ==============================
