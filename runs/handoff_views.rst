@@ -4,7 +4,9 @@ Hand-off views and census
 Every figure below comes from one clean export of commit ``d441452``, built
 in a folder of its own with ``make gds abstract LEVEL=sfg_tile``, ``make gds
 LEVEL=sfg_top``, ``make handoff handoff-check view-check`` at each level,
-``make census`` and ``make flat-timing``. The hand-off SDC comparison was
+``make census`` and ``make flat-timing``. At the top, ``make handoff-check``
+failed as described below and stopped that make call, so ``make view-check
+LEVEL=sfg_top`` ran on its own afterwards. The hand-off SDC comparison was
 read again with the comparison script of ``cf38ecd``, which differs from
 ``d441452`` only in how it counts an endpoint that one session does not list.
 This top is not the layout that the README's sign-off figures come from
