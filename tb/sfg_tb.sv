@@ -97,9 +97,15 @@ module sfg_tb;
   realtime core_edge_time = 0.0;
   realtime ring_edge_time = 0.0;
 
+  // core_rst_n as the last four edges took it, newest first
+  bit port_reset_history [4] = '{1'b0, 1'b0, 1'b0, 1'b0};
+
   always @(posedge core_clk) begin
     cycle <= cycle + 1;
     core_edge_time = $realtime;
+    for (int i = 3; i > 0; i--)
+      port_reset_history[i] = port_reset_history[i - 1];
+    port_reset_history[0] = core_rst_n !== 1'b1;
   end
 
   always @(posedge ring_clk) begin
@@ -210,6 +216,89 @@ module sfg_tb;
 
   always @(posedge ring_rst_n)
     ring_rise_edge = ring_cycle;
+
+  // ---------------------------------------------------------------------
+  // Tile pins as the ports predict them
+  // ---------------------------------------------------------------------
+
+  // The interface fixes when a beat and a command reach a tile and which tile
+  // takes a window. Where a netlist has no tile pins left (a flattened one),
+  // the activity checker runs on this prediction, and elsewhere it compares
+  // the prediction with the pins.
+  localparam int PIN_DELAY = 3;
+  localparam int TIMELINE = 2048;
+  localparam int PASS_CODES [7] = '{0, 1, 3, 2, 4, 1, 5};
+  localparam int PASS_STARTS [7] = '{0, 266, 538, 819, 1091, 1372, 1644};
+
+  longint activity_cycle = 0;
+  bit predicted_load [ENGINES * TIMELINE];
+  int predicted_command [ENGINES * TIMELINE];
+  bit pins_uncertain [ENGINES] = '{default: 1'b0};
+  int round_robin_last = -1;
+  int load_engine = -1;
+  bit prediction_lost = 1'b0;
+
+  initial begin
+    for (int i = 0; i < ENGINES * TIMELINE; i++) begin
+      predicted_load[i] = 1'b0;
+      predicted_command[i] = -1;
+    end
+  end
+
+  function automatic void lose_prediction(input string why);
+    if (!prediction_lost)
+      note($sformatf("tile pins no longer predicted from the ports: %s", why));
+    prediction_lost = 1'b1;
+  endfunction
+
+  // Next enabled engine after the last one, with the mask that the core holds
+  function automatic int next_engine();
+    logic [11:0] mask;
+
+    mask = core_settings.engine_mask;
+    if (settings_pending && pending_settings.engine_mask != mask)
+      lose_prediction("an engine_mask change was in flight at a first beat");
+    for (int step = 1; step <= ENGINES; step++) begin
+      if (mask[(round_robin_last + step + ENGINES) % ENGINES])
+        return (round_robin_last + step + ENGINES) % ENGINES;
+    end
+    return -1;
+  endfunction
+
+  // A beat taken at this edge reaches its tile's ld pins PIN_DELAY cycles on,
+  // and a window's last beat does so in cycle 0 of its init pass. A beat taken
+  // as the core reset falls may or may not get there before the reset, so its
+  // tile's pins are not judged until that tile is held in reset.
+  function automatic void predict_beat(input bit first, input bit last, input bit in_core_reset);
+    longint due;
+
+    if (first) begin
+      load_engine = next_engine();
+      round_robin_last = load_engine;
+    end
+    if (load_engine < 0)
+      return;
+    if (in_core_reset) begin
+      pins_uncertain[load_engine] = 1'b1;
+      return;
+    end
+    due = activity_cycle + PIN_DELAY;
+    predicted_load[TIMELINE * load_engine + int'(due % TIMELINE)] = 1'b1;
+    if (last) begin
+      for (int p = 0; p < 7; p++)
+        predicted_command[TIMELINE * load_engine + int'((due + PASS_STARTS[p]) % TIMELINE)] = PASS_CODES[p];
+    end
+  endfunction
+
+  // A core reset drops every window in flight and starts the order at engine 0
+  function automatic void predict_reset(input int e);
+    for (int i = 0; i < TIMELINE; i++) begin
+      predicted_load[TIMELINE * e + i] = 1'b0;
+      predicted_command[TIMELINE * e + i] = -1;
+    end
+    round_robin_last = -1;
+    load_engine = -1;
+  endfunction
 
   // ---------------------------------------------------------------------
   // Scoreboard
@@ -338,10 +427,13 @@ module sfg_tb;
 
     // Beats after a long window, up to the next TLAST
     if (in_discard) begin
+      lose_prediction("beats discarded after a long window");
       if (s_axis_tlast === 1'b1)
         in_discard = 1'b0;
       return;
     end
+
+    predict_beat(in_count == 0, in_count == WINDOW_BEATS - 1, in_core_reset);
 
     // First beat rules
     if (in_count == 0) begin
@@ -363,6 +455,7 @@ module sfg_tb;
       in_count = 0;
     end
     else if (s_axis_tlast === 1'b1) begin
+      lose_prediction("a part ended early with s_axis_tlast");
       in_count = 0;
       discarded_parts++;
       framing_errors++;
@@ -531,13 +624,13 @@ module sfg_tb;
   bit activity_armed [ENGINES] = '{default: 1'b0};
   bit gate_expected [GATES * ENGINES] = '{default: 1'b0};
   bit gate_judged [GATES * ENGINES] = '{default: 1'b0};
-  longint activity_cycle = 0;
   longint bank_cycles_checked = 0;
   longint gate_cycles_checked = 0;
   longint gate_edges = 0;
   int gates_missing = 0;
   bit probes_counted = 1'b0;
   bit activity_off = 1'b0;
+  bit tile_pins_probed = 1'b0;
 
   // Every bank and tile has exactly one probe; a gate without one goes unchecked
   function automatic void count_probes();
@@ -557,9 +650,16 @@ module sfg_tb;
       return;
     end
 
+    tile_pins_probed = 1'b1;
     for (int e = 0; e < ENGINES; e++) begin
       if (tile_probes[e] != 1)
-        fail($sformatf("tile %0d has %0d pin probes, so its banks cannot be checked", e, tile_probes[e]));
+        tile_pins_probed = 1'b0;
+      if (tile_probes[e] > 1)
+        fail($sformatf("tile %0d has %0d pin probes", e, tile_probes[e]));
+    end
+    if (!tile_pins_probed)
+      note("tile pins not found (a flattened netlist), so they are predicted from the ports");
+    for (int e = 0; e < ENGINES; e++) begin
       for (int b = 0; b < BANKS; b++) begin
         if (bank_probes[BANKS * e + b] != 1)
           fail($sformatf("bank u_%s_%0d has %0d pin probes", BANK_NAMES[b], e, bank_probes[BANKS * e + b]));
@@ -585,12 +685,49 @@ module sfg_tb;
     bit gate_now [GATES];
     bit gate_open;
     bit loaded;
+    bit pin_ld;
+    int pin_cmd;
+    bit predicted_ld;
+    int predicted_cmd;
     int offset;
     int slot;
+    int moment;
+
+    // Take this cycle's tile pins from the probe, or else from the prediction
+    moment = TIMELINE * e + int'(activity_cycle % TIMELINE);
+    predicted_ld = predicted_load[moment];
+    predicted_cmd = predicted_command[moment];
+    predicted_load[moment] = 1'b0;
+    predicted_command[moment] = -1;
+    if (tile_pins_probed) begin
+      in_reset = tile_core_rst[e] === 1'b1;
+      pin_ld = tile_ld_valid[e] === 1'b1;
+      pin_cmd = tile_cmd_valid[e] === 1'b1 ? int'(tile_cmd_pass[e]) : -1;
+      if (activity_armed[e] && in_reset != port_reset_history[3])
+        fail($sformatf("tile %0d: core_rst %b, predicted %b from core_rst_n", e, in_reset, port_reset_history[3]));
+      if (activity_armed[e] && !prediction_lost && !pins_uncertain[e] && !in_reset
+          && (pin_ld != predicted_ld || pin_cmd != predicted_cmd))
+        fail($sformatf("tile %0d: ld_valid %b and command %0d, predicted %b and %0d from the ports",
+                       e, pin_ld, pin_cmd, predicted_ld, predicted_cmd));
+    end
+    else begin
+      in_reset = port_reset_history[3];
+      pin_ld = predicted_ld;
+      pin_cmd = predicted_cmd;
+    end
+    if (!tile_pins_probed && (prediction_lost || pins_uncertain[e])) begin
+      if (in_reset && reset_run[e] >= 2)
+        pins_uncertain[e] = 1'b0;
+      reset_run[e] = in_reset ? reset_run[e] + 1 : 0;
+      gate_judged[GATES * e + 0] = 1'b0;
+      gate_judged[GATES * e + 1] = 1'b0;
+      gate_judged[GATES * e + 2] = 1'b0;
+      gate_judged[GATES * e + 3] = 1'b0;
+      return;
+    end
 
     // Track the tile's reset: its rows hold for two cycles, and the rules hold again
     // from the second cycle after it falls
-    in_reset = tile_core_rst[e] === 1'b1;
     first_after = !in_reset && reset_run[e] > 0;
     reset_run[e] = in_reset ? reset_run[e] + 1 : 0;
     if (reset_run[e] >= 3)
@@ -603,15 +740,17 @@ module sfg_tb;
       pass_code[2 * e + 1] = -1;
       load_delay[2 * e] = 1'b0;
       load_delay[2 * e + 1] = 1'b0;
+      predict_reset(e);
+      pins_uncertain[e] = 1'b0;
     end
 
     // Take a pass command in its cycle 0
-    if (rows_apply && tile_cmd_valid[e] === 1'b1) begin
+    if (rows_apply && pin_cmd >= 0) begin
       slot = pass_start[2 * e + 0] <= pass_start[2 * e + 1] ? 0 : 1;
       if (pass_code[2 * e + slot] >= 0 && activity_cycle - pass_start[2 * e + slot] <= 283)
         fail($sformatf("engine %0d: pass %0d commanded while passes %0d and %0d are still in flight",
-                       e, tile_cmd_pass[e], pass_code[2 * e + 0], pass_code[2 * e + 1]));
-      pass_code[2 * e + slot] = int'(tile_cmd_pass[e]);
+                       e, pin_cmd, pass_code[2 * e + 0], pass_code[2 * e + 1]));
+      pass_code[2 * e + slot] = pin_cmd;
       pass_start[2 * e + slot] = activity_cycle;
     end
 
@@ -651,7 +790,7 @@ module sfg_tb;
       we_expected[FRAME1] = 1'b1;
     end
     load_delay[2 * e + 1] = load_delay[2 * e + 0];
-    load_delay[2 * e + 0] = rows_apply && tile_ld_valid[e] === 1'b1;
+    load_delay[2 * e + 0] = rows_apply && pin_ld;
 
     // Compare the bank pins, all of them low from the third reset cycle
     if (!first_after) begin
