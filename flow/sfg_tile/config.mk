@@ -31,10 +31,13 @@ export SCAN_CHAINS = 8
 # Placement
 export PLACE_DENSITY_LB_ADDON = 0.05
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_FLOW)/place_scan.tcl
+export POST_RESIZE_TCL = $(TILE_FLOW)/place_ports.tcl
 
 # Clock tree
 # Repair hold to 10 ps, because the top's flat timing reads hold inside a block a few picoseconds worse than the block alone.
 export HOLD_SLACK_MARGIN = 10
+# Build the tree of the low threshold buffers that the top's tree uses, so that the tile's insertion delay scales from corner to corner as the top's does
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(COMMON_FLOW)/cts_budgets.tcl
 export LAYOUT_CONSTRAINTS = $(TILE_FLOW)/constraints.sdc

@@ -96,7 +96,7 @@ report_clock_groups "after the tree" $scenes $tile_clocks $tile_libs
 # The tree builder balances a tile against its longest internal clock path, which leaves the tile's flops early by half the spread of that path.
 set slow [lindex $scenes 0]
 set registers [register_mean $slow]
-set delay_cell BUFx4_ASAP7_75t_R
+set delay_cell BUFx4_ASAP7_75t_L
 set delayed 0
 foreach pin $tile_clocks {
   set early [expr {$registers - [tile_arrival $pin $slow [dict get $tile_libs $slow]]}]
@@ -117,7 +117,7 @@ foreach pin $tile_clocks {
 puts "Clock: $delayed tile clock pins delayed by one $delay_cell"
 
 # Give each tile's five banks a branch of their own, fed from the net at the tile's clock pin.
-# A bank then follows its own tile's edge, and its lead on the tile flops is the tile's insertion delay less the branch, both built of regular threshold buffers, so that the lead scales with the corner as the tile's tree does.
+# A bank then follows its own tile's edge, and its lead on the tile flops is the tile's insertion delay less the branch, both built of the same low threshold buffers, so that the lead scales with the corner as the tile's tree does.
 set block [ord::get_db_block]
 set bank_nets {}
 set roots [dict create]
@@ -128,7 +128,7 @@ foreach pin $tile_clocks {
   set pin_box [$iterm getBBox]
   set net [odb::dbNet_create $block bank_clock_$t]
   $net setSigType CLOCK
-  set root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R] bank_clock_root_$t]
+  set root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] bank_clock_root_$t]
   $root setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
   $root setPlacementStatus PLACED
   [$root findITerm Y] connect $net
@@ -162,7 +162,7 @@ proc bank_lead {pin banks scene lib_file} {
 set least_fast_lead 20.0
 set most_slow_lead 120.0
 set fast [lindex $scenes end]
-set branch_cell BUFx4_ASAP7_75t_R
+set branch_cell BUFx4_ASAP7_75t_L
 foreach t [lsort -integer [dict keys $roots]] {
   lassign [dict get $roots $t] root pin
   set banks [dict get $bank_pins $t]
