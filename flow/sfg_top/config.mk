@@ -46,6 +46,9 @@ export IO_PLACER_V = M5
 
 # Placement
 export PLACE_DENSITY = 0.50
+# Pad every cell by two sites in global placement and one in legalization, because the channel's pin fields of the tiles and banks take tracks that the placer does not see, and unpadded logic there left hotspots that detailed routing could not clear
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 2
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export SCAN_CHAINS = 16
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/place_scan.tcl
 export POST_RESIZE_TCL = $(TOP_FLOW)/place_repair.tcl
