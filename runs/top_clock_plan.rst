@@ -159,3 +159,60 @@ idle      9.56 mW, 14.2%    9.31 mW, 14.3%    15%
 
 The top's own standard cells drew 6.39, 4.88 and 3.43 mW (8.27, 5.91 and
 3.68 before), of which the clock drew 3.50, 3.37 and 3.24 mW.
+
+Low threshold tile tree
+-----------------------
+
+The tile's tree was built of regular threshold buffers and the top's of low
+threshold ones, and the two scale differently from the slow to the fast
+corner. Before the tile pins were delayed, the tile flops of ``cdb2c04``
+stood at a fixed offset of the top's at the slow corner only. With the
+tile's tree built of the top's buffer list (``CTS_BUF_LIST`` in
+``flow/sfg_tile/config.mk``) and the bank branches of the same cells, the
+tile flops ran 22.9 ps and 22.0 ps early at the two corners before the pin
+delays, and one ``BUFx4`` at each tile pin split that offset::
+
+   Clock after the tree, slow: top flops 532.2 ps, tile flops -22.9 ps (-29.7 to -16.7)
+   Clock after the tree, fast: top flops 327.0 ps, tile flops -22.0 ps (-34.0 to -15.1)
+   Clock with banks, slow: top flops 463.5 ps, tile flops -0.3 ps (-9.8 to +14.5), banks -88.9 ps (-107.0 to -71.4)
+   Clock with banks, fast: top flops 282.4 ps, tile flops -1.7 ps (-6.0 to +5.4), banks -46.5 ps (-64.3 to -28.8)
+
+The first route of that layout left 20 shorts in one channel gcell beside
+the pin field of tiles 1 and 7 (x 168 to 169 um, y 131 to 135 um), where 56
+slew buffers and 55 distributor and merge flops stood within 5 um. Padding
+every top cell by two sites in global placement and one in legalization
+(``flow/sfg_top/config.mk``) brought the tightest gcell from 124% to 118% of
+what detailed routing can fill, and the route ended with no violation.
+
+The same build also places each tile port buffer beside its pin
+(``flow/sfg_tile/place_ports.tcl``), for the timing views, which is
+described in ``runs/handoff_views.rst``. The tile then met setup by
++32.3 ps and hold by +10.2 ps at sign-off (``--only slack,electrical,clocks``).
+
+============================================ ================ ================
+Figure                                       ``cdb2c04``      ``6b52ed4``
+============================================ ================ ================
+tile registers, mean arrival, slow / fast    470.6 / 266.5 ps 444.6 / 266.7 ps
+top registers, mean arrival, slow / fast     464.2 / 285.1 ps 437.9 / 266.8 ps
+tile less top, slow / fast                   +6.4 / -18.6 ps  +6.7 / -0.1 ps
+flat setup, slow func / shift                +21.8 / +582.9   +28.2 / +743.4
+flat setup, fast func / shift                +238.9 / +767.1  +272.2 / +845.1
+flat hold, slow func / shift                 +19.2 / +19.2    +22.9 / +22.9
+flat hold, fast func / shift                 -13.9 / -13.9    +6.2 / +6.2
+hold buffers at the top                      3,426            3,271
+top's placed cells                           18,382           17,198
+setup, sign-off, slow                        +97.9 ps         +49.6 ps
+hold, sign-off, worst corner                 +3.9 ps          +6.7 ps
+============================================ ================ ================
+
+The ``6b52ed4`` column is the build in ``build/tilebuf`` with the flow of
+that commit: ``make abstract LEVEL=sfg_tile``, ``make gds LEVEL=sfg_top``,
+``make flat-timing``, ``make scan-shift xcheck`` (all three passed) and the
+sign-off command with ``--only slack,electrical,clocks`` on a copy of each
+level's configuration pointed at that folder. Hold buffers count the cells
+named ``hold*`` in the final DEF, which gives 3,426 for ``cdb2c04`` against
+the 3,479 above that also count the input port repair. The flat setup of
++28.2 ps is a path inside a tile. Top setup fell from +97.9 to +49.6 ps
+because the low threshold tile tree is about 30 ps shorter at the slow
+corner, which moves the bank reads; it still meets. The three power loads of
+this layout are measured in the closing sign-off run.
