@@ -212,7 +212,8 @@ sign-off command with ``--only slack,electrical,clocks`` on a copy of each
 level's configuration pointed at that folder. Hold buffers count the cells
 named ``hold*`` in the final DEF, which gives 3,426 for ``cdb2c04`` against
 the 3,479 above that also count the input port repair. The flat setup of
-+28.2 ps is a path inside a tile. Top setup fell from +97.9 to +49.6 ps
-because the low threshold tile tree is about 30 ps shorter at the slow
-corner, which moves the bank reads; it still meets. The three power loads of
-this layout are measured in the closing sign-off run.
++28.2 ps is a path inside a tile. The top's worst setup path is now the
+input stream into a clock gate enable (``s_axis_tvalid`` to
+``clockgate$_13/ENA``, +49.6 ps), whose budget counts from the top registers'
+mean arrival; why it lost 48 ps against ``cdb2c04`` was not traced. The
+three power loads of this layout are measured in the closing sign-off run.
