@@ -225,14 +225,17 @@ and 60 banks on one root spread over 32 ps.
        pairs, so the writes need about 15,200 hold buffers, which crowd
        global routing.
      - medium
-     - Each tile's banks hang on a branch of regular threshold buffers fed
-       at that tile's clock pin, delayed by whole buffers until the lead
-       suits both corners. A bank clock taken from the tile's own tree (a
+     - Each tile's banks hang on a branch of buffers fed at that tile's
+       clock pin, delayed by whole buffers until the lead suits both
+       corners. The branch, the tile's own tree and the top's tree are all
+       built of the same low threshold buffers, so the lead and the tile's
+       insertion delay scale alike from corner to corner. A bank clock taken from the tile's own tree (a
        new tile output) and a second launch of the write data (negative
        edge or one more cycle in each of seven passes) need RTL changes
        after the freeze and were not built.
-     - ``runs/top_clock_plan.rst``: leads of 70 to 106 ps slow and 32 to
-       52 ps fast, 3,479 hold buffers, sign-off slack, clocks and
-       electrical checks on the routed top
+     - ``runs/top_clock_plan.rst``: bank leads of 71 to 107 ps slow and 29
+       to 64 ps fast, 3,271 hold buffers, tile and top registers within
+       0.1 ps at the fast corner, flat hold +6.2 ps, sign-off slack, clocks
+       and electrical checks on the routed top
 
 This case has not yet been read by a reviewer who had no part in the plan.
