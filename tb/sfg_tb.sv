@@ -232,6 +232,7 @@ module sfg_tb;
 
   longint activity_cycle = 0;
   bit predicted_load [ENGINES * TIMELINE];
+  int predicted_beat [ENGINES * TIMELINE];
   int predicted_command [ENGINES * TIMELINE];
   bit pins_uncertain [ENGINES] = '{default: 1'b0};
   int round_robin_last = -1;
@@ -241,6 +242,7 @@ module sfg_tb;
   initial begin
     for (int i = 0; i < ENGINES * TIMELINE; i++) begin
       predicted_load[i] = 1'b0;
+      predicted_beat[i] = -1;
       predicted_command[i] = -1;
     end
   end
@@ -269,10 +271,10 @@ module sfg_tb;
   // and a window's last beat does so in cycle 0 of its init pass. A beat taken
   // as the core reset falls may or may not get there before the reset, so its
   // tile's pins are not judged until that tile is held in reset.
-  function automatic void predict_beat(input bit first, input bit last, input bit in_core_reset);
+  function automatic void predict_beat(input int beat, input bit in_core_reset);
     longint due;
 
-    if (first) begin
+    if (beat == 0) begin
       load_engine = next_engine();
       round_robin_last = load_engine;
     end
@@ -284,7 +286,8 @@ module sfg_tb;
     end
     due = activity_cycle + PIN_DELAY;
     predicted_load[TIMELINE * load_engine + int'(due % TIMELINE)] = 1'b1;
-    if (last) begin
+    predicted_beat[TIMELINE * load_engine + int'(due % TIMELINE)] = beat;
+    if (beat == WINDOW_BEATS - 1) begin
       for (int p = 0; p < 7; p++)
         predicted_command[TIMELINE * load_engine + int'((due + PASS_STARTS[p]) % TIMELINE)] = PASS_CODES[p];
     end
@@ -294,6 +297,7 @@ module sfg_tb;
   function automatic void predict_reset(input int e);
     for (int i = 0; i < TIMELINE; i++) begin
       predicted_load[TIMELINE * e + i] = 1'b0;
+      predicted_beat[TIMELINE * e + i] = -1;
       predicted_command[TIMELINE * e + i] = -1;
     end
     round_robin_last = -1;
@@ -433,7 +437,7 @@ module sfg_tb;
       return;
     end
 
-    predict_beat(in_count == 0, in_count == WINDOW_BEATS - 1, in_core_reset);
+    predict_beat(in_count, in_core_reset);
 
     // First beat rules
     if (in_count == 0) begin
@@ -620,6 +624,7 @@ module sfg_tb;
   int pass_code [2 * ENGINES] = '{default: -1};
   longint pass_start [2 * ENGINES] = '{default: -1};
   bit load_delay [2 * ENGINES] = '{default: 1'b0};
+  int load_beat [2 * ENGINES] = '{default: -1};
   int reset_run [ENGINES] = '{default: 0};
   bit activity_armed [ENGINES] = '{default: 1'b0};
   bit gate_expected [GATES * ENGINES] = '{default: 1'b0};
@@ -689,6 +694,8 @@ module sfg_tb;
     int pin_cmd;
     bit predicted_ld;
     int predicted_cmd;
+    int pin_beat;
+    int load_address;
     int offset;
     int slot;
     int moment;
@@ -697,7 +704,9 @@ module sfg_tb;
     moment = TIMELINE * e + int'(activity_cycle % TIMELINE);
     predicted_ld = predicted_load[moment];
     predicted_cmd = predicted_command[moment];
+    pin_beat = prediction_lost ? -1 : predicted_beat[moment];
     predicted_load[moment] = 1'b0;
+    predicted_beat[moment] = -1;
     predicted_command[moment] = -1;
     if (tile_pins_probed) begin
       in_reset = tile_core_rst[e] === 1'b1;
@@ -781,6 +790,7 @@ module sfg_tb;
         gate_now[g] |= pass_gate(pass_code[2 * e + p], g, offset);
     end
     loaded = load_delay[2 * e + 1];
+    load_address = load_beat[2 * e + 1];
     if (loaded) begin
       rows[FRAME0]++;
       rows[FRAME1]++;
@@ -791,6 +801,8 @@ module sfg_tb;
     end
     load_delay[2 * e + 1] = load_delay[2 * e + 0];
     load_delay[2 * e + 0] = rows_apply && pin_ld;
+    load_beat[2 * e + 1] = load_beat[2 * e + 0];
+    load_beat[2 * e + 0] = rows_apply && pin_ld ? pin_beat : -1;
 
     // Compare the bank pins, all of them low from the third reset cycle
     if (!first_after) begin
@@ -804,6 +816,9 @@ module sfg_tb;
         end
         if (rows[b] > 1)
           fail($sformatf("u_%s_%0d: %0d rows of the pass tables enable it in one cycle", BANK_NAMES[b], e, rows[b]));
+        if (b <= FRAME1 && loaded && load_address >= 0 && rows[b] == 1 && bank_addr[BANKS * e + b] !== 8'(load_address))
+          fail($sformatf("u_%s_%0d: beat %0d of a window written to address %0d", BANK_NAMES[b], e, load_address,
+                         bank_addr[BANKS * e + b]));
         if (bank_ce[BANKS * e + b] !== ce_expected[b] || bank_we[BANKS * e + b] !== we_expected[b])
           fail($sformatf("u_%s_%0d: ce_in %b we_in %b, expected %b %b (passes %0d at cycle %0d, %0d at cycle %0d, load %b)",
                          BANK_NAMES[b], e, bank_ce[BANKS * e + b], bank_we[BANKS * e + b], ce_expected[b], we_expected[b],

@@ -63,6 +63,7 @@ package sfg_tb_pkg;
   int bank_probes [ENGINES * BANKS] = '{default: 0};
   logic bank_ce [ENGINES * BANKS] = '{default: 1'bx};
   logic bank_we [ENGINES * BANKS] = '{default: 1'bx};
+  logic [7:0] bank_addr [ENGINES * BANKS] = '{default: 8'bx};
   int tile_probes [ENGINES] = '{default: 0};
   logic tile_core_rst [ENGINES] = '{default: 1'bx};
   logic tile_ld_valid [ENGINES] = '{default: 1'bx};

@@ -5,7 +5,8 @@ module sfg_tb_bank_probe
   import sfg_tb_pkg::*;
 (
   input logic ce_in,
-  input logic we_in
+  input logic we_in,
+  input logic [7:0] addr_in
 );
 
   int engine = -1;
@@ -25,13 +26,15 @@ module sfg_tb_bank_probe
       bank_probes[BANKS * engine + bank]++;
       bank_ce[BANKS * engine + bank] = ce_in;
       bank_we[BANKS * engine + bank] = we_in;
+      bank_addr[BANKS * engine + bank] = addr_in;
     end
   end
 
-  always @(ce_in or we_in) begin
+  always @(ce_in or we_in or addr_in) begin
     if (engine >= 0) begin
       bank_ce[BANKS * engine + bank] = ce_in;
       bank_we[BANKS * engine + bank] = we_in;
+      bank_addr[BANKS * engine + bank] = addr_in;
     end
   end
 
@@ -109,7 +112,7 @@ endmodule
 
 // Bind the probes wherever the macro, the tile and the cell stand. These keep
 // their names in the RTL and in the netlists, where the wrappers are flattened.
-bind fakeram_256x64 sfg_tb_bank_probe u_tb_bank_probe (.ce_in(ce_in), .we_in(we_in));
+bind fakeram_256x64 sfg_tb_bank_probe u_tb_bank_probe (.ce_in(ce_in), .we_in(we_in), .addr_in(addr_in));
 
 bind sfg_tile sfg_tb_tile_probe u_tb_tile_probe (
   .core_rst(core_rst),
