@@ -238,4 +238,131 @@ and 60 banks on one root spread over 32 ps.
        0.1 ps at the fast corner, flat hold +6.2 ps, sign-off slack, clocks
        and electrical checks on the routed top
 
-This case has not yet been read by a reviewer who had no part in the plan.
+Reading of the bank clock plan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The case was read against the run record, the clock scripts, both levels'
+constraints and the routed top of ``6b52ed4``, on which timing queries were
+run with the parasitics that its sign-off extracted. Leads below are the
+tile flops' arrival (tile pin plus the midpoint of the view's clock tree
+paths) less the bank clock pin's, as ``cts_banks.tcl`` takes them. The
+figures of the case follow from the run record, except where the table says
+otherwise.
+
+The plan holds at both corners. Every bank write meets hold at FF by
+39.2 ps or more and setup at SS by 326.2 ps or more. Every read meets hold
+at SS by 57.9 ps or more (``frame0`` of tile 0) and at FF by 107.5 ps or
+more, and setup at SS by 551.2 ps or more. Mode shift adds no case. The
+bank chip enables are held by ``test_mode``, the other bank inputs are timed
+as in mode func, and the hold figures of both modes are equal. The
+derates are removed above the tile pin, where the branch and the tile's tree
+part (18.9 ps of reconvergence credit on the ``sub0`` write of tile 8 at FF),
+so the write's 26 ps need is the right order. A bank whose tile pin is
+delayed follows the delay, because its root is fed after the delay buffer,
+and the routed leads of the delayed tiles 1 and 7 (103.8 and 102.6 ps at SS)
+equal those of tiles 2 and 3 (104.1 and 104.6 ps).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 8 42
+
+   * - Finding
+     - Severity
+     - Asks for
+   * - The lead window is applied once, at placement estimates, to the mean
+       of a tile's five banks. On the routed top the tile means are 97.2 to
+       113.6 ps at SS and 50.5 to 64.1 ps at FF, against 81.0 to 100.5 ps
+       and 38.7 to 54.2 ps in the clock step's report. Per bank they reach
+       128.8 and 128.3 ps (``sub1`` of tiles 0 and 6), above the 120 ps
+       limit. Read hold still meets there by 105.7 and 106.2 ps.
+     - medium
+     - A report of every bank's lead at both corners on the routed layout,
+       held to the window, or a window whose limits take in the shift of
+       about 15 ps from placement to route and the spread of a tile's
+       banks.
+   * - Neither limit is derived. The 120 ps rests on one hold failure at
+       144 ps on an earlier tile layout. On ``6b52ed4`` the read hold of
+       ``frame0`` of tile 0 would fail near 171 ps (113.5 + 57.9) and that
+       of ``sub1`` near 234 ps. The 20 ps lies below the 26 ps that the
+       case says a write needs, and the script's own reason (55 ps hold
+       less a 57 ps clock-to-output) gives no positive figure.
+     - medium
+     - Both limits derived once in the floorplan guide from the bank's
+       derated figures, the tile's views, the hold uncertainty, the 10 ps
+       repair margin and the 5% derate over the tile's tree and the
+       branch, or read from the tile's views by ``cts_banks.tcl``.
+   * - The tile is closed against leads of 45 to 75 ps. Its read data
+       minimum of 120 ps holds only for a lead up to 76 ps (196 - 120), and
+       its request maximum of 140 ps only up to 80 ps (140 - 55 - 5). The
+       top passes on the margin of the present tile alone. The run record's
+       "a lead of -35 ps would still fit" is reversed, because the 210 ps
+       read budget needs at least 35 ps of lead at SS (240 + 5 - 210).
+     - medium
+     - The tile's bank budgets restated from the window (requests 180 ps
+       maximum and -35 ps minimum, read data 75 ps minimum) and the tile's
+       timing run again.
+   * - The branch bound of 10 ps is met at placement only. On the routed
+       top a tile's five banks spread by up to 22.7 ps at SS (tile 0,
+       ``resid`` 106.1 to ``sub1`` 128.8 ps) and 13.8 ps at FF.
+     - low
+     - The spread reported with the leads, and the limits applied to a
+       tile's earliest and latest bank rather than the mean.
+   * - Low threshold trees brought the tile and top registers together
+       (+6.7 and -0.1 ps, from +6.4 and -18.6 ps), but the lead does not
+       scale with the tile's insertion. The view's insertion keeps 0.58 of
+       itself (215.4 to 125.1 ps) and the branch of tile 0 about 0.60, so
+       the lead, their difference, keeps 0.52 to 0.56 routed and 0.48 to
+       0.54 in the clock report. The record's "took 52 ps off the lead" is
+       also too much. At 0.55 for both, the old 88 ps lead would still fall
+       to 48 ps, so the flavour cost about 12 ps.
+     - low
+     - The measured ratio in the case and the floorplan guide in place of
+       "scale alike", and the attribution corrected in the run record.
+   * - A pin's delay buffer is chosen before the branch root is put on its
+       net, and then drives the root as well. It delays by 38.4 to 44.1 ps
+       at SS routed, and the delayed tiles end up to 14.5 ps after the
+       top's flops where the rule expects half a buffer at most.
+     - low
+     - The delay chosen with the root's load on the pin net, or the root
+       attached first.
+   * - Of the 3,274 cells named ``hold`` in the final DEF, 741 drive bank
+       inputs (503 ``sub0`` pins). At sign-off the unbuffered bank inputs
+       meet FF hold by 39.2 ps or more and the buffered ones by 49.4 ps or
+       more, so at the ends with one buffer the flow and sign-off differ by
+       some 20 ps or more. The largest other groups are the tile results into the merge
+       (538) and the merge's scan inputs (479), while the floorplan guide
+       says the repair at global routing works mostly on bank writes.
+     - low
+     - One buffered ``sub0`` input traced through the three repairs to the
+       timing that put it under the 10 ps margin, and the record's count
+       split by the ends that the buffers serve.
+   * - Every bank figure (55 ps hold, 196 and 240 ps clock-to-output, the
+       26 ps need and both limits) rests on the typical view with a 10%
+       derate and is an estimate, which the case does not say. A memory
+       with corner views would move the read bound to FF, where an early
+       clock-to-output under about 89 ps fails read hold at today's leads,
+       while SS setup has over 300 ps to spare.
+     - low
+     - The figures marked as estimates, and the window written per corner
+       as inequalities on the memory's hold, setup and clock-to-output, so
+       that it can be computed again from real views.
+   * - The documents are not on one build. The record's "after the tree"
+       lines (532.2 and 327.0 ps, 12 pins delayed) come from a build other
+       than ``6b52ed4``, whose report gives 465.1 and 283.2 ps and 4 pins
+       (tiles 0, 1, 6 and 7). The case's "leads of 71 to 107 ps and 29 to
+       64 ps" are bank arrivals on the top's registers. The floorplan and
+       constraints guides still give the regular threshold branches and the
+       leads of ``cdb2c04``, and the integration guide the single bank
+       root with leads of 87.9 and 35.9 ps.
+     - low
+     - The record, the case and the three guides brought to the build of
+       ``6b52ed4``.
+   * - The three power loads and the full sign-off of both levels were not
+       run on ``6b52ed4``. Its low threshold tile tree adds leakage and
+       clock power at every load, and idle has 0.7 points of margin (14.3%
+       against 15%).
+     - medium
+     - The power loads and the whole sign-off of both levels run on this
+       layout before the case is closed.
+
+The bank clock plan is accepted with findings.
