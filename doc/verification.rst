@@ -2,11 +2,14 @@ Verification
 ============
 
 The top-level testbench ``sfg_tb`` (``tb/sfg_tb.sv`` with its package
-``tb/sfg_tb_pkg.sv``) drives one instance of ``sfg_top``, named ``dut``,
-through its ports only. It was written from the specification and the
-interface specification, and it predicts every output beat with the reference
-model ``sfg_model_pkg``. Each run is selected with ``+test=NAME``, prints its
-progress as it goes, and ends with ``BENCH PASS`` or ``BENCH FAIL``.
+``tb/sfg_tb_pkg.sv`` and its pin probes ``tb/sfg_tb_probes.sv``) drives one
+instance of ``sfg_top``, named ``dut``, through its ports. It was written
+from the specification and the interface specification, and it predicts
+every output beat with the reference model ``sfg_model_pkg``. Besides the
+ports it watches the bank macros, the tile pins and the clock gate cells
+through probes, as described under Bank enables and gated clocks. Each run
+is selected with ``+test=NAME``, prints its progress as it goes, and ends
+with ``BENCH PASS`` or ``BENCH FAIL``.
 
 How the bench works
 -------------------
@@ -15,7 +18,7 @@ The core clock runs at ``+period_ns`` (0.941 ns by default) and the ring clock
 at 10 ns, started 3.377 ns late so that the two edges drift against each
 other. ``test_mode`` and ``scan_en`` are 0 in every run.
 
-The bench has four parts.
+The bench has five parts.
 
 * The stream driver presents beats from falling edges of ``core_clk``. It
   can insert random gaps, a single long stall inside a window, or send
@@ -36,6 +39,10 @@ The bench has four parts.
   and compares every output beat with the model, all 64 bits, so the six
   upper bits of each lane must be zero. It also checks ``out_last``, the
   order of windows and the latency of each window.
+* The activity checker predicts every engine's bank chip and write enables
+  and its gated clocks, cycle by cycle, from the pass commands and beats at
+  the tile's pins (or, where those are gone, from the ports), and compares
+  them with the bank macros' pins and the clock gates' outputs.
 
 A window takes the settings that the core holds when its initial pass
 starts. The bench only knows when a ring update was made and when
@@ -88,6 +95,14 @@ stalls      random gaps within and between windows, an 80-cycle    equal latency
             stall inside a window followed by a window back to
             back, an idle gap and then the source always valid,
             long random stalls
+sweep       a core reset at each of the 64 core cycles of one      reset port rules below after every reset, the window
+            round of the settings transfer, alone and again with   taken in the load or first passes gives no output, the
+            a ring reset, each with a window in flight and one     window after it uses the ring's settings, 129 windows
+            window after it                                        out, ``settings_applied`` reads 1 at the end
+start       both resets at their minimum lengths from a random     reset port rules below, a window on every engine
+            register state, the core reset placed by the seed,     matches the model with the reset settings and then with
+            then a window to every engine, new settings and a      new ones, ``settings_applied`` reads 1 at the end
+            core reset in mid-traffic
 =========== ====================================================== ==========================================================
 
 The framing and stalls runs fill bits 15:12 of every lane with noise, which
@@ -101,6 +116,8 @@ the block must ignore. Every run checks the rules that follow at all times.
   of 0.
 * ``s_axis_tready``, ``out_valid`` and ``ring_out`` are never unknown out of
   reset.
+* Every bank enable and every engine's gated clock follows the
+  specification's tables, as described below.
 
 Every run that carries windows prints ``FIGURE latency_cycles`` (its largest
 latency), ``FIGURE latency_spread_cycles`` (largest minus smallest) and
@@ -122,22 +139,129 @@ Rule                                          Check
 ``s_axis_tready`` after ``core_rst_n`` falls  low from the third edge, no beat taken after the
                                               second edge
 ``out_valid`` after ``core_rst_n`` falls      low from the fourth edge
-``s_axis_tready`` after ``core_rst_n`` rises  low for three edges, and low while the ring is
-                                              still in reset
+``s_axis_tready`` after ``core_rst_n`` rises  low for three edges, low while the ring is still
+                                              in reset, and low until two edges after the first
+                                              ring edge at which both resets are over and
+                                              ``ring_ready`` is high, the earliest that a
+                                              transfer started after the resets can complete
 ``ring_ready`` after ``ring_rst_n`` falls     low from the fourth ring edge
 ``ring_ready`` after ``ring_rst_n`` rises     low for two ring edges, high from the fourth
 shifts and updates during a ring reset        ignored, the ring reads back its reset values
 ============================================= ===============================================
 
+Resets across the settings transfer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The handshake restarts at a fixed ring edge after ``ring_rst_n`` rises and
+then repeats without pause, one round every six ring cycles (63.8 core
+cycles) in the RTL. The sweep run uses that. Before each core reset it
+applies a ring reset, which fixes the handshake's phase, writes settings that
+differ from the reset values and from the previous reset's, and waits for
+the ring edge 192 ring cycles after the ring reset's release. It then asserts
+``core_rst_n`` after a whole number of core periods counted in time from that
+edge, so the 64 offsets hit every core cycle of one round exactly once,
+whatever the phase of the core clock. A temporary probe of the handshake's
+request, which the bench does not keep, showed the six-cycle round and the
+64 offsets in 64 different cycles of it, on the bench of ``90edd59`` with
+``+seed=1``. If the round grows, the number of offsets must grow with it.
+
+In the first 64 resets the core reset is alone. In the next 64 a ring reset
+falls together with it at even offsets, so that the core is released first,
+and 38 core cycles ahead of it at odd offsets, so that the ring is released
+first. The core reset then falls 40 core cycles later in the round than in
+the first half, which still covers 64 consecutive cycles. A window is started
+six ring cycles before the round, so with ``+seed=1`` 84 of the resets cut
+its load and 44 find it in its first passes. After a core reset alone the next window must
+use the settings just written, and after both resets it must use the reset
+values, which a stale transfer would not carry.
+
+Random start state
+~~~~~~~~~~~~~~~~~~
+
+The start run needs a simulator that starts the top from random register
+and memory values. ``make bench-start-N`` asks the simulator for that with
+seed N and passes ``+start_seed=N``, and the sign-off entry passes
+``+verilator+rand+reset+2`` to Verilator. The run prints the seed in its
+first lines and fails if neither was given. ``ring_rst_n`` is low from time
+zero for four ring cycles. The seed places the seven-cycle core reset:
+
+=========== =============================================================
+Seed mod 4  Core reset
+=========== =============================================================
+0           from time zero, released long before the ring
+1           falls 5 to 30 cycles in, inside the ring reset
+2           falls 36 to 41 cycles in, so the ring is released first
+3           falls 60 to 200 cycles in, alone, with the ring running
+=========== =============================================================
+
+Until the core reset can have acted the core is not judged, since its
+outputs have no meaning before then.
+
+Bank enables and gated clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The probes in ``tb/sfg_tb_probes.sv`` bind into every instance of the bank
+macro ``fakeram_256x64`` (``ce_in`` and ``we_in``), of the tile ``sfg_tile``
+(``core_rst``, ``ld_valid``, ``cmd_valid`` and ``cmd_pass``) and of the clock
+gate cell ``ICGx1_ASAP7_75t_R`` (its gated clock). Each probe finds its
+engine in its own instance path (``u_frame0_3``, ``u_tile_3``,
+``u_init.u_clock_gate``, ``u_merge.g_tile[3].u_result_gate``). These names
+hold in the RTL and in both levels' routed netlists, where the wrappers are
+flattened. A bank without exactly one probe fails the run.
+
+In every cycle the checker takes each pass command at a tile's pins as cycle
+0 of that pass and each beat there as a load, applies the specification's
+tables (section Bank enables and clock gates), and compares ``ce_in`` and
+``we_in`` of all five banks of every engine, with the rules for the cycles
+around a tile reset. It fails when two rows of the tables enable one bank in
+the same cycle. For each of the four clock gates of an engine it compares
+the rising edges of the gated clock with the cycles in which the tables say
+that the gate is open. The idle run prints ``FIGURE idle_gated_clock_edges``,
+the edges of these 48 gates over its 8,000 idle cycles, and fails unless it
+is 0.
+
+The tile's pins are also predicted from the ports. The interface fixes the
+round-robin order from engine 0 after a reset, and the specification fixes
+the command intervals (266, 272 and 281 cycles) and the pass order. In the
+RTL a beat taken at ``s_axis`` reaches the ``ld`` pins three cycles later,
+and the tile's ``core_rst`` follows ``core_rst_n`` three edges behind the
+first edge that samples it. Where the tile pins exist, the checker fails
+when they differ from this prediction. Where they do not, as in the flattened
+design of the mutant check, it runs on the prediction. A part that ends
+early with ``s_axis_tlast``, beats discarded after a long window, or an
+``engine_mask`` change in flight at a first beat make the prediction
+uncertain, so it stops there for the rest of the run and says so. A beat
+taken as the core reset falls may or may not reach its tile, and that tile
+is not judged until it is held in reset.
+
+In a netlist the engine's gates are found only if their instance names
+survive, and synthesis adds gates of its own that match none of them. A gate
+that is not found is not checked. The run then says so in its log (``N of
+48 engine clock gates not found by name``), the idle run prints no figure,
+and the summary at the end gives the number of unchecked gates. All 48 are
+found in the RTL, in the routed tile netlist inside the top's RTL, and in
+the routed top netlist with the tiles' RTL. With renamed gates in the tile
+netlist the run reported 12 unchecked gates and printed no idle figure.
+
+The sign-off design check refuses a bench that binds inside the design, so
+``designs/sfg_top.json`` lists the bench without its probes. That bench says
+once that bank enables and gated clocks are not checked, and it runs on the
+netlists in the gate-level check. Both sign-off configurations add the bench
+with its probes as an extra bench (runs workload, idle and resets), which
+serves coverage and the mutant check. ``make bench`` always compiles the
+probes in.
+
 Running the bench
 -----------------
 
 The sign-off command builds the bench from ``designs/sfg_top.json`` and runs
-every entry of its ``plusargs`` list with ``+period_ns`` added:
+every entry of its ``plusargs`` list with ``+period_ns`` added. The mutant
+check also runs the extra bench with the probes:
 
 .. code-block:: sh
 
    signoff run signoff/sfg_top.toml --only design,bench
+   signoff run signoff/sfg_top.toml --only mutants --out build/YOURDIR/mutants
 
 To build and run it by hand with Verilator from the project root, list the
 simulation models, the RTL files in the order of ``designs/sfg_top.json`` and
@@ -146,14 +270,16 @@ then the bench files:
 .. code-block:: sh
 
    verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-       -j 4 --top-module sfg_tb -Mdir build/bench/obj \
+       --x-initial unique -j 4 --top-module sfg_tb -Mdir build/bench/obj \
        sim/fakeram_256x64.sv sim/ICGx1_ASAP7_75t_R.sv RTL_FILES \
-       model/sfg_model_pkg.sv tb/sfg_tb_pkg.sv tb/sfg_tb.sv
+       model/sfg_model_pkg.sv tb/sfg_tb_pkg.sv tb/sfg_tb_probes.sv tb/sfg_tb.sv
    build/bench/obj/Vsfg_tb +test=workload +seed=1 +period_ns=0.941
+   build/bench/obj/Vsfg_tb +test=start +seed=1 +period_ns=0.941 +verilator+rand+reset+2
 
 The bench also runs unchanged in the team's four-state simulator, which
-starts every register unknown. Its command line is kept with the other tool
-commands under ``tools/``.
+starts every register unknown. ``make bench`` runs every run there with seed
+1, and the start run with seeds 1 to 4 (``make bench-start-N``). Its command
+lines are kept with the other tool commands under ``tools/``.
 
 ``+seed=N`` changes the window content, the gaps and the random field values.
 A run that fails prints each error with its time in nanoseconds and stops
@@ -199,14 +325,22 @@ Two ring updates in quick succession             ring        windows after them 
 ``framing_error`` and a core reset               framing     the flag reads 0 after the reset
 Upper four bits of each lane                     framing,    results unchanged by noise in bits 15:12
                                                  stalls
+Resets at minimum length in each cycle of the    sweep       64 core cycles of one round, core reset alone and
+settings transfer                                            with a ring reset in either release order
+Resets at minimum length from a random state     start       core reset before, inside, across or after the
+                                                             ring reset, a window on every engine afterwards
+Bank chip and write enables by pass and cycle    every run   all 60 banks in every cycle, with the rows around
+                                                 with probes a tile reset
+Gated clocks of the engines                      every run   the 48 gates open exactly in their cycles, none
+                                                 with probes in the idle stretch
 ================================================ =========== ==================================================
 
 Limits of the bench
 -------------------
 
-The round-robin order of the engines is not visible at the ports, so the
-bench cannot tell which engine takes a window. It checks only that the
-results, their order and their latency are right.
+The round-robin order of the engines is not visible at the ports. The bench
+predicts it and compares the prediction with the tile pins through the
+probes, which the sign-off bench of ``designs/sfg_top.json`` leaves out.
 
 A framing error can be made to meet a clear only while a one-beat part is
 taken in every cycle. The framing run fails if the block takes fewer, because
@@ -217,21 +351,85 @@ assertion and, at the ports, by a lost or misplaced position.
 
 Scan and test mode are not exercised here.
 
+The sweep covers every core cycle of one round only while a round lasts six
+ring cycles. The sign-off bench runs the start run once, from Verilator's
+random reset with seed 1, and does not run it on the tile's netlist, so
+``make bench`` adds four seeds in the four-state simulator. The gate-level
+check of the sign-off command runs the bench without its probes.
+
 Known misses
 ------------
 
-The mutant check of the sign-off command passes its bars (28 of 30 mutants
-caught, and 16 of 20 in control logic), but these survivors have no better
-test yet:
+Mutants
+~~~~~~~
 
-* the test enable of a clock gate stuck at 1, which only wastes power;
-* the back-projection unit's source chip enable stuck at 1, which adds
-  reads whose data no unit uses;
-* a term of the residual unit's frame 0 chip enable, and its ``busy`` term
-  in the odd-row write select stuck at 1;
-* the initializer's first-write count test stuck at 1, whose early writes
-  are overwritten before any unit reads them.
+The mutant check was run at two commits with the same draw, which the
+frozen RTL fixes. Before the pin checks the bench was port-only; after them
+the extra bench with the probes counts too. The sign-off command notes that
+only the design's own bench binds at a release, where the figures stay at
+93.3% and 80.0% for both levels.
 
-None of them changes a port as far as the testbench and a reading of the
-RTL show, so each needs a check of activity or bank contents rather than of
-the output stream.
+================ ======================= ======================= ============================
+Level            Before (``3453bfb``)    After (``7f99724``)     Survivors after
+================ ======================= ======================= ============================
+``sfg_top``      28 of 30, 16 of 20      29 of 30, 18 of 20      5, 99, 104
+``sfg_tile``     28 of 30, 16 of 20      30 of 30, 18 of 20      90, 110
+================ ======================= ======================= ============================
+
+Each figure comes from ``signoff run signoff/LEVEL.toml --only mutants``,
+the first of each level run on an export of ``3453bfb``. The checks of bank
+enables and gated clocks caught the clock gate's test pin stuck at 1 (top 4,
+and the back-projection gate's enable stuck open, tile 100), the
+back-projection source chip enable stuck at 1 (top 94), the residual unit's
+frame 0 chip enable term (top 96), ``sub1_ce`` stuck at 1 (tile 112) and a
+constant bit of the bank enable decode (tile 24). The load address check
+caught the frame 0 address bit 3 inverted at every access (tile 11). These
+survive, and no test at a port or bank pin can catch them:
+
+* Top 5, the initializer's ``next_count >= DATA_FIRST`` stuck at 1. It lets
+  the partial sums and the line buffer load in the three slots before the
+  data phase, and the data phase overwrites all of them before use. The bank
+  pins of tile 0 were the same, cycle for cycle, as without it over the
+  workload run, with the change made in all twelve tiles.
+* Top 99, the residual unit's ``busy`` stuck at 1 in the odd-row write
+  select. While ``busy`` is 0 the slot counter holds 0 after a reset or the
+  slot after the last, neither of which the select matches.
+* Top 104, the residual unit's even-column shift pipeline left out of its
+  reset. The pipeline holds during the reset, and its stale bits can reach
+  only the first cycles of the next pass, which the masking at a pass start
+  hides. No run showed a change with it in all twelve tiles, the sweep and
+  four random starts included.
+* Tile 90, the back-projection unit loading its clamp limit in every cycle
+  but the start pulse. The tile holds the window's limits from the init
+  command on, so the register has the right value from the second cycle of
+  the pass, long before the update stage reads it.
+* Tile 110, a read data register that also loads after a write. For every
+  bank but sub 1 the value is replaced by the next read before a unit uses
+  it (the same change on sub 1 fails the workload run at once).
+
+Other misses
+~~~~~~~~~~~~
+
+Assertions of the RTL fire in the start run before the core reset has
+acted, because they are disabled only while the merge or the scheduler is in
+reset, not before the first reset. The design's own behaviour after the
+reset passes every check in these runs.
+
+======================================== ======================================================
+Run                                      Result
+======================================== ======================================================
+``make bench-start-1`` (core reset at    ``a_one_tile`` in ``sfg_merge`` at 1.4 ns, before the
+cycle 27)                                core reset falls
+``make bench-start-2`` (core reset at    ``a_no_overflow`` in ``sfg_merge`` at 37.2 ns, one edge
+cycle 39)                                after the core reset falls
+Verilator, ``+verilator+seed+3`` and     ``a_one_tile`` at 59 ns and 62 ns, before the core
+``+8``, ``+test=start +seed=3``          reset falls (2 of 32 seed pairs)
+four-state simulator, core reset from    ``a_start_when_ready`` in ``sfg_scheduler`` at the
+time zero, 40 start seeds                first edge, with start seeds 16 and 27
+======================================== ======================================================
+
+The last case can arise in any run that starts from random values with the
+top's RTL, such as the tile's gate-level runs in the sign-off command, but it
+was not seen there. The sign-off entry of the start run uses Verilator seed 1
+and passes. The fix belongs in the RTL, which should keep these assertions
+off until the first core reset has reached them.
