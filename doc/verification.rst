@@ -195,7 +195,9 @@ Seed mod 4  Core reset
 =========== =============================================================
 
 Until the core reset can have acted the core is not judged, since its
-outputs have no meaning before then.
+outputs have no meaning before then. For the same reason the run holds the
+design's own assertions off (``$assertoff``) from time zero until both
+resets have been released.
 
 Bank enables and gated clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -410,13 +412,13 @@ survive, and no test at a port or bank pin can catch them:
 Other misses
 ~~~~~~~~~~~~
 
-Assertions of the RTL fire in the start run before the core reset has
+Assertions of the RTL fired in the start run before the core reset had
 acted, because they are disabled only while the merge or the scheduler is in
-reset, not before the first reset. The design's own behaviour after the
-reset passes every check in these runs.
+reset, and a random start state need not meet their invariants before the
+first reset:
 
 ======================================== ======================================================
-Run                                      Result
+Run                                      Result before the assertions were held off
 ======================================== ======================================================
 ``make bench-start-1`` (core reset at    ``a_one_tile`` in ``sfg_merge`` at 1.4 ns, before the
 cycle 27)                                core reset falls
@@ -428,8 +430,9 @@ four-state simulator, core reset from    ``a_start_when_ready`` in ``sfg_schedul
 time zero, 40 start seeds                first edge, with start seeds 16 and 27
 ======================================== ======================================================
 
-The last case can arise in any run that starts from random values with the
-top's RTL, such as the tile's gate-level runs in the sign-off command, but it
-was not seen there. The sign-off entry of the start run uses Verilator seed 1
-and passes. The fix belongs in the RTL, which should keep these assertions
-off until the first core reset has reached them.
+The start run now holds the assertions off until both resets have been
+released. ``make bench-start-1`` to ``bench-start-4`` then passed. The two
+Verilator seed pairs and the 40 four-state seeds were not run again. Other
+runs that start from random values, such as the tile's gate-level runs in
+the sign-off command, do not hold the assertions off, and the last case could
+arise there, though it was not seen.

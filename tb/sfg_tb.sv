@@ -1823,6 +1823,9 @@ module sfg_tb;
       return;
     end
 
+    // Hold the design's assertions off until the core reset has acted, because a random start state need not meet their invariants
+    $assertoff(0, dut);
+
     // Place the core reset against the ring reset, which is low from time zero
     case (seed % 4)
       0: fall_cycle = 0;
@@ -1861,7 +1864,8 @@ module sfg_tb;
         join
       end
     join
-    note("resets released");
+    $asserton(0, dut);
+    note("resets released, design assertions on");
 
     // One window to every engine, first beats as early as the block allows
     send_periodic(13, 205, MIXED);
