@@ -25,13 +25,13 @@ set_output_delay {*}$core_edge -min -40 $channel_outputs
 
 # Bank requests
 set bank_requests [get_ports {*_ce *_we *_addr[*] *_wdata[*]}]
-set_output_delay {*}$core_edge -max 140 $bank_requests
-set_output_delay {*}$core_edge -min -10 $bank_requests
+set_output_delay {*}$core_edge -max 190 $bank_requests
+set_output_delay {*}$core_edge -min -35 $bank_requests
 
 # Bank read data
 set bank_data [get_ports {*_rdata[*]}]
 set_input_delay {*}$core_edge -max 210 $bank_data
-set_input_delay {*}$core_edge -min 120 $bank_data
+set_input_delay {*}$core_edge -min 60 $bank_data
 
 # Scan chains
 set_input_delay {*}$core_edge -max [expr {$core_period / 2}] [get_ports {scan_in[*] scan_en}]

@@ -106,10 +106,11 @@ the fast corner (FF) is named:
 * ``BUFx4_ASAP7_75t_R`` with 100 um of M4 or M5 wire behind it, about 135 ps,
 * the bank's setup, hold and clock-to-output with the 10% derate, as above,
 * the clock of a bank, which a branch fed at its own tile's clock pin
-  places ahead of the tile flops that drive its inputs (taken as 45 to
-  75 ps here; on the layout of ``cdb2c04`` it is 70 to 106 ps at the slow
-  corner and 32 to 52 ps at the fast corner, and the top times the real
-  lead),
+  places ahead of the tile flops that drive its inputs. The top holds the
+  mean lead of a tile's five banks to at least 20 ps at the fast corner and
+  at most 120 ps at the slow corner (Floorplan, Clock tree). Single banks
+  lie up to 10 ps beyond that window on the routed layout, so the budgets
+  take a lead of 20 to 130 ps, and the top times the real lead,
 * the top's channel registers, which stand within 100 um of the tile pin and
   are clocked within 30 ps of the tile flops.
 
@@ -167,28 +168,31 @@ so it captures early and holds early.
 ==================================================== ========= =========
 Item                                                 Setup     Hold
 ==================================================== ========= =========
-bank clock ahead of the tile flops                   75 ps     45 ps
+bank clock ahead of the tile flops                   130 ps    20 ps
 bank setup or hold time, derated                     55 ps     55 ps
 wire between the pins                                5 ps      0 ps
-budget (``set_output_delay``)                        140 ps    -10 ps
+budget (``set_output_delay``)                        190 ps    -35 ps
 ==================================================== ========= =========
 
-The hold budget of -10 ps means that the data must not change within 10 ps
-after the tile's clock edge, which any register meets without delay cells.
+The hold budget of -35 ps means that the data must not change within 35 ps
+after the tile's clock edge, which a pin register meets with its own
+clock-to-output at the fast corner.
 
 Bank read data
 ~~~~~~~~~~~~~~
 
-``BANK_rdata`` comes from the bank's output.
+``BANK_rdata`` comes from the bank's output. The late budget holds for a
+lead of 35 ps or more at the slow corner, which the window's 120 ps at most
+and the clock step's leads of 81 ps or more at the slow corner leave with room.
 
 ==================================================== ========= =========
 Item                                                 Late      Early
 ==================================================== ========= =========
-bank clock ahead of the tile flops                   -45 ps    -75 ps
+bank clock ahead of the tile flops                   -35 ps    -130 ps
 bank clock-to-output, derated                        240 ps    196 ps
 wire between the pins                                5 ps      0 ps
-arrival at the tile pin                              200 ps    121 ps
-budget (``set_input_delay``)                         210 ps    120 ps
+arrival at the tile pin                              210 ps    66 ps
+budget (``set_input_delay``)                         210 ps    60 ps
 ==================================================== ========= =========
 
 Scan ports
