@@ -165,17 +165,25 @@ Low threshold tile tree
 
 The tile's tree was built of regular threshold buffers and the top's of low
 threshold ones, and the two scale differently from the slow to the fast
-corner. Before the tile pins were delayed, the tile flops of ``cdb2c04``
-stood at a fixed offset of the top's at the slow corner only. With the
-tile's tree built of the top's buffer list (``CTS_BUF_LIST`` in
-``flow/sfg_tile/config.mk``) and the bank branches of the same cells, the
-tile flops ran 22.9 ps and 22.0 ps early at the two corners before the pin
-delays, and one ``BUFx4`` at each tile pin split that offset::
+corner. With the tile's tree built of the top's buffer list
+(``CTS_BUF_LIST`` in ``flow/sfg_tile/config.mk``) and the bank branches of
+the same cells, the tile flops of the final build came 14.7 ps and 9.6 ps
+early at the two corners before the pin delays, and the four tile pins
+whose flops came more than 16 ps early at the slow corner got one
+``BUFx4`` each::
 
-   Clock after the tree, slow: top flops 532.2 ps, tile flops -22.9 ps (-29.7 to -16.7)
-   Clock after the tree, fast: top flops 327.0 ps, tile flops -22.0 ps (-34.0 to -15.1)
+   Clock after the tree, slow: top flops 465.1 ps, tile flops -14.7 ps (-24.5 to -7.8)
+   Clock after the tree, fast: top flops 283.2 ps, tile flops -9.6 ps (-18.1 to -3.5)
+   Clock: 4 tile clock pins delayed by one BUFx4_ASAP7_75t_L
    Clock with banks, slow: top flops 463.5 ps, tile flops -0.3 ps (-9.8 to +14.5), banks -88.9 ps (-107.0 to -71.4)
    Clock with banks, fast: top flops 282.4 ps, tile flops -1.7 ps (-6.0 to +5.4), banks -46.5 ps (-64.3 to -28.8)
+
+These lines are the clock step's estimates at placement. The bank figures
+are the banks' clock arrival against the top flops, not their lead on the
+tile flops, which the step gives per tile as 81.0 to 100.5 ps slow and
+38.7 to 54.2 ps fast. The lead keeps 0.48 to 0.54 of itself at the fast
+corner, less than the tile's insertion delay does, because the lead is the
+difference of two delays that each keep about 0.6.
 
 The first route of that layout left 20 shorts in one channel gcell beside
 the pin field of tiles 1 and 7 (x 168 to 169 um, y 131 to 135 um), where 56
