@@ -275,7 +275,7 @@ them. Back-projection 3 still writes its 224 positions of DMD rows 0 to 13 to
 sub 1, which no later pass reads, and it reads the 80 source positions outside
 the core only for those writes.
 
-Each engine has three clock gates of its own in the tile and one at the top.
+Each engine has three clock gates of its own in the tile and two at the top.
 A gate is open in a cycle when its enable is high in that cycle. Its gated
 clock, the ``gated_clk`` port of the instance, then passes the rising edge
 that ends the cycle, and it stays low at every other edge.
@@ -306,6 +306,17 @@ the chip enables and the result gate are low. The three unit gates are open
 from the second cycle of ``core_rst`` to the first cycle after it falls,
 because their registers reset synchronously. From the second cycle after
 ``core_rst`` falls the rules above hold again.
+
+The clock of each engine's tile and of its five banks passes one more gate at
+the top, ``g_tile_clock[t].u_tile_gate``. It is open in every cycle in which
+``tile_reset[t]``, the tile's ``ld_valid`` or ``cmd_valid``, the scheduler's
+busy state of the engine or the tile's ``res_valid`` is high, and for 16
+cycles after the last of them. The 16 cycles cover the frame writes that
+follow the last load beat and the end of back-projection 3, which runs on
+after the engine has reported ready. Every row above therefore falls in
+cycles where this gate is open, and the tile and its banks see no clock edge
+once an engine has been idle for 16 cycles. In mode shift the gate is held
+open by ``scan_en``.
 
 The top's other gates serve several engines. The load gates
 ``u_distributor.g_column[c].u_column_gate`` open in the cycle before each beat

@@ -109,6 +109,9 @@ module sfg_top
   logic [63:0] resid_wdata [ENGINES];
   logic [63:0] resid_rdata [ENGINES];
 
+  // Engine clocks
+  logic [ENGINES-1:0] tile_clk;
+
   // Scan links, indexed by tile chain 8t + c
   logic [LINKS-1:0] chain_in;
   logic [LINKS-1:0] chain_out;
@@ -146,6 +149,35 @@ module sfg_top
   // Copy the last reset stage beside the distributor, which holds the input until it releases
   always_ff @(posedge core_clk) begin
     reset_replica <= reset_central;
+  end
+
+  // Gate each engine's tile and banks while the engine holds no window.
+  // The hold keeps the clock for the frame writes that follow the last load beat, and for the end of
+  // back-projection 3, which runs on after the engine reports ready and while its last results leave.
+  localparam int TILE_CLOCK_HOLD = 16;
+
+  for (genvar e = 0; e < ENGINES; e++) begin : g_tile_clock
+    logic [$clog2(TILE_CLOCK_HOLD + 1)-1:0] hold;
+    logic active;
+    logic enable;
+
+    assign active = tile_reset[e] || ld_valid[e] || cmd_valid[e] || !engine_ready[e] || res_valid[e];
+
+    always_ff @(posedge core_clk) begin
+      if (active)
+        hold <= $bits(hold)'(TILE_CLOCK_HOLD);
+      else if (hold != '0)
+        hold <= hold - 1'b1;
+    end
+
+    assign enable = active || (hold != '0);
+
+    sfg_clock_gate u_tile_gate (
+      .clk      (core_clk),
+      .enable   (enable),
+      .test_en  (scan_en),
+      .gated_clk(tile_clk[e])
+    );
   end
 
   // Register ring and its crossing
@@ -256,7 +288,7 @@ module sfg_top
 
   // Tile 0 and its banks
   sfg_tile u_tile_0 (
-    .core_clk    (core_clk),
+    .core_clk    (tile_clk[0]),
     .core_rst    (tile_reset[0]),
     .test_mode   (test_mode),
     .scan_en     (scan_en),
@@ -301,7 +333,7 @@ module sfg_top
   );
 
   sfg_sram_256x64 u_frame0_0 (
-    .clk      (core_clk),
+    .clk      (tile_clk[0]),
     .test_mode(test_mode),
     .ce       (frame0_ce[0]),
     .we       (frame0_we[0]),
@@ -311,7 +343,7 @@ module sfg_top
   );
 
   sfg_sram_256x64 u_frame1_0 (
-    .clk      (core_clk),
+    .clk      (tile_clk[0]),
     .test_mode(test_mode),
     .ce       (frame1_ce[0]),
     .we       (frame1_we[0]),
@@ -321,7 +353,7 @@ module sfg_top
   );
 
   sfg_sram_256x64 u_sub0_0 (
-    .clk      (core_clk),
+    .clk      (tile_clk[0]),
     .test_mode(test_mode),
     .ce       (sub0_ce[0]),
     .we       (sub0_we[0]),
@@ -331,7 +363,7 @@ module sfg_top
   );
 
   sfg_sram_256x64 u_sub1_0 (
-    .clk      (core_clk),
+    .clk      (tile_clk[0]),
     .test_mode(test_mode),
     .ce       (sub1_ce[0]),
     .we       (sub1_we[0]),
@@ -341,7 +373,7 @@ module sfg_top
   );
 
   sfg_sram_256x64 u_resid_0 (
-    .clk      (core_clk),
+    .clk      (tile_clk[0]),
     .test_mode(test_mode),
     .ce       (resid_ce[0]),
     .we       (resid_we[0]),
@@ -352,7 +384,7 @@ module sfg_top
 
   // Tile 1 and its banks
   sfg_tile u_tile_1 (
-    .core_clk    (core_clk),
+    .core_clk    (tile_clk[1]),
     .core_rst    (tile_reset[1]),
     .test_mode   (test_mode),
     .scan_en     (scan_en),
@@ -397,7 +429,7 @@ module sfg_top
   );
 
   sfg_sram_256x64 u_frame0_1 (
-    .clk      (core_clk),
+    .clk      (tile_clk[1]),
     .test_mode(test_mode),
     .ce       (frame0_ce[1]),
     .we       (frame0_we[1]),
@@ -407,7 +439,7 @@ module sfg_top
   );
 
   sfg_sram_256x64 u_frame1_1 (
-    .clk      (core_clk),
+    .clk      (tile_clk[1]),
     .test_mode(test_mode),
     .ce       (frame1_ce[1]),
     .we       (frame1_we[1]),
@@ -417,7 +449,7 @@ module sfg_top
   );
 
   sfg_sram_256x64 u_sub0_1 (
-    .clk      (core_clk),
+    .clk      (tile_clk[1]),
     .test_mode(test_mode),
     .ce       (sub0_ce[1]),
     .we       (sub0_we[1]),
@@ -427,7 +459,7 @@ module sfg_top
   );
 
   sfg_sram_256x64 u_sub1_1 (
-    .clk      (core_clk),
+    .clk      (tile_clk[1]),
     .test_mode(test_mode),
     .ce       (sub1_ce[1]),
     .we       (sub1_we[1]),
@@ -437,7 +469,7 @@ module sfg_top
   );
 
   sfg_sram_256x64 u_resid_1 (
-    .clk      (core_clk),
+    .clk      (tile_clk[1]),
     .test_mode(test_mode),
     .ce       (resid_ce[1]),
     .we       (resid_we[1]),
@@ -448,7 +480,7 @@ module sfg_top
 
   // Tile 2 and its banks
   sfg_tile u_tile_2 (
-    .core_clk    (core_clk),
+    .core_clk    (tile_clk[2]),
     .core_rst    (tile_reset[2]),
     .test_mode   (test_mode),
     .scan_en     (scan_en),
@@ -493,7 +525,7 @@ module sfg_top
   );
 
   sfg_sram_256x64 u_frame0_2 (
-    .clk      (core_clk),
+    .clk      (tile_clk[2]),
     .test_mode(test_mode),
     .ce       (frame0_ce[2]),
     .we       (frame0_we[2]),
@@ -503,7 +535,7 @@ module sfg_top
   );
 
   sfg_sram_256x64 u_frame1_2 (
-    .clk      (core_clk),
+    .clk      (tile_clk[2]),
     .test_mode(test_mode),
     .ce       (frame1_ce[2]),
     .we       (frame1_we[2]),
@@ -513,7 +545,7 @@ module sfg_top
   );
 
   sfg_sram_256x64 u_sub0_2 (
-    .clk      (core_clk),
+    .clk      (tile_clk[2]),
     .test_mode(test_mode),
     .ce       (sub0_ce[2]),
     .we       (sub0_we[2]),
@@ -523,7 +555,7 @@ module sfg_top
   );
 
   sfg_sram_256x64 u_sub1_2 (
-    .clk      (core_clk),
+    .clk      (tile_clk[2]),
     .test_mode(test_mode),
     .ce       (sub1_ce[2]),
     .we       (sub1_we[2]),
@@ -533,7 +565,7 @@ module sfg_top
   );
 
   sfg_sram_256x64 u_resid_2 (
-    .clk      (core_clk),
+    .clk      (tile_clk[2]),
     .test_mode(test_mode),
     .ce       (resid_ce[2]),
     .we       (resid_we[2]),
@@ -544,7 +576,7 @@ module sfg_top
 
   // Tile 3 and its banks
   sfg_tile u_tile_3 (
-    .core_clk    (core_clk),
+    .core_clk    (tile_clk[3]),
     .core_rst    (tile_reset[3]),
     .test_mode   (test_mode),
     .scan_en     (scan_en),
@@ -589,7 +621,7 @@ module sfg_top
   );
 
   sfg_sram_256x64 u_frame0_3 (
-    .clk      (core_clk),
+    .clk      (tile_clk[3]),
     .test_mode(test_mode),
     .ce       (frame0_ce[3]),
     .we       (frame0_we[3]),
@@ -599,7 +631,7 @@ module sfg_top
   );
 
   sfg_sram_256x64 u_frame1_3 (
-    .clk      (core_clk),
+    .clk      (tile_clk[3]),
     .test_mode(test_mode),
     .ce       (frame1_ce[3]),
     .we       (frame1_we[3]),
@@ -609,7 +641,7 @@ module sfg_top
   );
 
   sfg_sram_256x64 u_sub0_3 (
-    .clk      (core_clk),
+    .clk      (tile_clk[3]),
     .test_mode(test_mode),
     .ce       (sub0_ce[3]),
     .we       (sub0_we[3]),
@@ -619,7 +651,7 @@ module sfg_top
   );
 
   sfg_sram_256x64 u_sub1_3 (
-    .clk      (core_clk),
+    .clk      (tile_clk[3]),
     .test_mode(test_mode),
     .ce       (sub1_ce[3]),
     .we       (sub1_we[3]),
@@ -629,7 +661,7 @@ module sfg_top
   );
 
   sfg_sram_256x64 u_resid_3 (
-    .clk      (core_clk),
+    .clk      (tile_clk[3]),
     .test_mode(test_mode),
     .ce       (resid_ce[3]),
     .we       (resid_we[3]),
@@ -640,7 +672,7 @@ module sfg_top
 
   // Tile 4 and its banks
   sfg_tile u_tile_4 (
-    .core_clk    (core_clk),
+    .core_clk    (tile_clk[4]),
     .core_rst    (tile_reset[4]),
     .test_mode   (test_mode),
     .scan_en     (scan_en),
@@ -685,7 +717,7 @@ module sfg_top
   );
 
   sfg_sram_256x64 u_frame0_4 (
-    .clk      (core_clk),
+    .clk      (tile_clk[4]),
     .test_mode(test_mode),
     .ce       (frame0_ce[4]),
     .we       (frame0_we[4]),
@@ -695,7 +727,7 @@ module sfg_top
   );
 
   sfg_sram_256x64 u_frame1_4 (
-    .clk      (core_clk),
+    .clk      (tile_clk[4]),
     .test_mode(test_mode),
     .ce       (frame1_ce[4]),
     .we       (frame1_we[4]),
@@ -705,7 +737,7 @@ module sfg_top
   );
 
   sfg_sram_256x64 u_sub0_4 (
-    .clk      (core_clk),
+    .clk      (tile_clk[4]),
     .test_mode(test_mode),
     .ce       (sub0_ce[4]),
     .we       (sub0_we[4]),
@@ -715,7 +747,7 @@ module sfg_top
   );
 
   sfg_sram_256x64 u_sub1_4 (
-    .clk      (core_clk),
+    .clk      (tile_clk[4]),
     .test_mode(test_mode),
     .ce       (sub1_ce[4]),
     .we       (sub1_we[4]),
@@ -725,7 +757,7 @@ module sfg_top
   );
 
   sfg_sram_256x64 u_resid_4 (
-    .clk      (core_clk),
+    .clk      (tile_clk[4]),
     .test_mode(test_mode),
     .ce       (resid_ce[4]),
     .we       (resid_we[4]),
@@ -736,7 +768,7 @@ module sfg_top
 
   // Tile 5 and its banks
   sfg_tile u_tile_5 (
-    .core_clk    (core_clk),
+    .core_clk    (tile_clk[5]),
     .core_rst    (tile_reset[5]),
     .test_mode   (test_mode),
     .scan_en     (scan_en),
@@ -781,7 +813,7 @@ module sfg_top
   );
 
   sfg_sram_256x64 u_frame0_5 (
-    .clk      (core_clk),
+    .clk      (tile_clk[5]),
     .test_mode(test_mode),
     .ce       (frame0_ce[5]),
     .we       (frame0_we[5]),
@@ -791,7 +823,7 @@ module sfg_top
   );
 
   sfg_sram_256x64 u_frame1_5 (
-    .clk      (core_clk),
+    .clk      (tile_clk[5]),
     .test_mode(test_mode),
     .ce       (frame1_ce[5]),
     .we       (frame1_we[5]),
@@ -801,7 +833,7 @@ module sfg_top
   );
 
   sfg_sram_256x64 u_sub0_5 (
-    .clk      (core_clk),
+    .clk      (tile_clk[5]),
     .test_mode(test_mode),
     .ce       (sub0_ce[5]),
     .we       (sub0_we[5]),
@@ -811,7 +843,7 @@ module sfg_top
   );
 
   sfg_sram_256x64 u_sub1_5 (
-    .clk      (core_clk),
+    .clk      (tile_clk[5]),
     .test_mode(test_mode),
     .ce       (sub1_ce[5]),
     .we       (sub1_we[5]),
@@ -821,7 +853,7 @@ module sfg_top
   );
 
   sfg_sram_256x64 u_resid_5 (
-    .clk      (core_clk),
+    .clk      (tile_clk[5]),
     .test_mode(test_mode),
     .ce       (resid_ce[5]),
     .we       (resid_we[5]),
@@ -832,7 +864,7 @@ module sfg_top
 
   // Tile 6 and its banks
   sfg_tile u_tile_6 (
-    .core_clk    (core_clk),
+    .core_clk    (tile_clk[6]),
     .core_rst    (tile_reset[6]),
     .test_mode   (test_mode),
     .scan_en     (scan_en),
@@ -877,7 +909,7 @@ module sfg_top
   );
 
   sfg_sram_256x64 u_frame0_6 (
-    .clk      (core_clk),
+    .clk      (tile_clk[6]),
     .test_mode(test_mode),
     .ce       (frame0_ce[6]),
     .we       (frame0_we[6]),
@@ -887,7 +919,7 @@ module sfg_top
   );
 
   sfg_sram_256x64 u_frame1_6 (
-    .clk      (core_clk),
+    .clk      (tile_clk[6]),
     .test_mode(test_mode),
     .ce       (frame1_ce[6]),
     .we       (frame1_we[6]),
@@ -897,7 +929,7 @@ module sfg_top
   );
 
   sfg_sram_256x64 u_sub0_6 (
-    .clk      (core_clk),
+    .clk      (tile_clk[6]),
     .test_mode(test_mode),
     .ce       (sub0_ce[6]),
     .we       (sub0_we[6]),
@@ -907,7 +939,7 @@ module sfg_top
   );
 
   sfg_sram_256x64 u_sub1_6 (
-    .clk      (core_clk),
+    .clk      (tile_clk[6]),
     .test_mode(test_mode),
     .ce       (sub1_ce[6]),
     .we       (sub1_we[6]),
@@ -917,7 +949,7 @@ module sfg_top
   );
 
   sfg_sram_256x64 u_resid_6 (
-    .clk      (core_clk),
+    .clk      (tile_clk[6]),
     .test_mode(test_mode),
     .ce       (resid_ce[6]),
     .we       (resid_we[6]),
@@ -928,7 +960,7 @@ module sfg_top
 
   // Tile 7 and its banks
   sfg_tile u_tile_7 (
-    .core_clk    (core_clk),
+    .core_clk    (tile_clk[7]),
     .core_rst    (tile_reset[7]),
     .test_mode   (test_mode),
     .scan_en     (scan_en),
@@ -973,7 +1005,7 @@ module sfg_top
   );
 
   sfg_sram_256x64 u_frame0_7 (
-    .clk      (core_clk),
+    .clk      (tile_clk[7]),
     .test_mode(test_mode),
     .ce       (frame0_ce[7]),
     .we       (frame0_we[7]),
@@ -983,7 +1015,7 @@ module sfg_top
   );
 
   sfg_sram_256x64 u_frame1_7 (
-    .clk      (core_clk),
+    .clk      (tile_clk[7]),
     .test_mode(test_mode),
     .ce       (frame1_ce[7]),
     .we       (frame1_we[7]),
@@ -993,7 +1025,7 @@ module sfg_top
   );
 
   sfg_sram_256x64 u_sub0_7 (
-    .clk      (core_clk),
+    .clk      (tile_clk[7]),
     .test_mode(test_mode),
     .ce       (sub0_ce[7]),
     .we       (sub0_we[7]),
@@ -1003,7 +1035,7 @@ module sfg_top
   );
 
   sfg_sram_256x64 u_sub1_7 (
-    .clk      (core_clk),
+    .clk      (tile_clk[7]),
     .test_mode(test_mode),
     .ce       (sub1_ce[7]),
     .we       (sub1_we[7]),
@@ -1013,7 +1045,7 @@ module sfg_top
   );
 
   sfg_sram_256x64 u_resid_7 (
-    .clk      (core_clk),
+    .clk      (tile_clk[7]),
     .test_mode(test_mode),
     .ce       (resid_ce[7]),
     .we       (resid_we[7]),
@@ -1024,7 +1056,7 @@ module sfg_top
 
   // Tile 8 and its banks
   sfg_tile u_tile_8 (
-    .core_clk    (core_clk),
+    .core_clk    (tile_clk[8]),
     .core_rst    (tile_reset[8]),
     .test_mode   (test_mode),
     .scan_en     (scan_en),
@@ -1069,7 +1101,7 @@ module sfg_top
   );
 
   sfg_sram_256x64 u_frame0_8 (
-    .clk      (core_clk),
+    .clk      (tile_clk[8]),
     .test_mode(test_mode),
     .ce       (frame0_ce[8]),
     .we       (frame0_we[8]),
@@ -1079,7 +1111,7 @@ module sfg_top
   );
 
   sfg_sram_256x64 u_frame1_8 (
-    .clk      (core_clk),
+    .clk      (tile_clk[8]),
     .test_mode(test_mode),
     .ce       (frame1_ce[8]),
     .we       (frame1_we[8]),
@@ -1089,7 +1121,7 @@ module sfg_top
   );
 
   sfg_sram_256x64 u_sub0_8 (
-    .clk      (core_clk),
+    .clk      (tile_clk[8]),
     .test_mode(test_mode),
     .ce       (sub0_ce[8]),
     .we       (sub0_we[8]),
@@ -1099,7 +1131,7 @@ module sfg_top
   );
 
   sfg_sram_256x64 u_sub1_8 (
-    .clk      (core_clk),
+    .clk      (tile_clk[8]),
     .test_mode(test_mode),
     .ce       (sub1_ce[8]),
     .we       (sub1_we[8]),
@@ -1109,7 +1141,7 @@ module sfg_top
   );
 
   sfg_sram_256x64 u_resid_8 (
-    .clk      (core_clk),
+    .clk      (tile_clk[8]),
     .test_mode(test_mode),
     .ce       (resid_ce[8]),
     .we       (resid_we[8]),
@@ -1120,7 +1152,7 @@ module sfg_top
 
   // Tile 9 and its banks
   sfg_tile u_tile_9 (
-    .core_clk    (core_clk),
+    .core_clk    (tile_clk[9]),
     .core_rst    (tile_reset[9]),
     .test_mode   (test_mode),
     .scan_en     (scan_en),
@@ -1165,7 +1197,7 @@ module sfg_top
   );
 
   sfg_sram_256x64 u_frame0_9 (
-    .clk      (core_clk),
+    .clk      (tile_clk[9]),
     .test_mode(test_mode),
     .ce       (frame0_ce[9]),
     .we       (frame0_we[9]),
@@ -1175,7 +1207,7 @@ module sfg_top
   );
 
   sfg_sram_256x64 u_frame1_9 (
-    .clk      (core_clk),
+    .clk      (tile_clk[9]),
     .test_mode(test_mode),
     .ce       (frame1_ce[9]),
     .we       (frame1_we[9]),
@@ -1185,7 +1217,7 @@ module sfg_top
   );
 
   sfg_sram_256x64 u_sub0_9 (
-    .clk      (core_clk),
+    .clk      (tile_clk[9]),
     .test_mode(test_mode),
     .ce       (sub0_ce[9]),
     .we       (sub0_we[9]),
@@ -1195,7 +1227,7 @@ module sfg_top
   );
 
   sfg_sram_256x64 u_sub1_9 (
-    .clk      (core_clk),
+    .clk      (tile_clk[9]),
     .test_mode(test_mode),
     .ce       (sub1_ce[9]),
     .we       (sub1_we[9]),
@@ -1205,7 +1237,7 @@ module sfg_top
   );
 
   sfg_sram_256x64 u_resid_9 (
-    .clk      (core_clk),
+    .clk      (tile_clk[9]),
     .test_mode(test_mode),
     .ce       (resid_ce[9]),
     .we       (resid_we[9]),
@@ -1216,7 +1248,7 @@ module sfg_top
 
   // Tile 10 and its banks
   sfg_tile u_tile_10 (
-    .core_clk    (core_clk),
+    .core_clk    (tile_clk[10]),
     .core_rst    (tile_reset[10]),
     .test_mode   (test_mode),
     .scan_en     (scan_en),
@@ -1261,7 +1293,7 @@ module sfg_top
   );
 
   sfg_sram_256x64 u_frame0_10 (
-    .clk      (core_clk),
+    .clk      (tile_clk[10]),
     .test_mode(test_mode),
     .ce       (frame0_ce[10]),
     .we       (frame0_we[10]),
@@ -1271,7 +1303,7 @@ module sfg_top
   );
 
   sfg_sram_256x64 u_frame1_10 (
-    .clk      (core_clk),
+    .clk      (tile_clk[10]),
     .test_mode(test_mode),
     .ce       (frame1_ce[10]),
     .we       (frame1_we[10]),
@@ -1281,7 +1313,7 @@ module sfg_top
   );
 
   sfg_sram_256x64 u_sub0_10 (
-    .clk      (core_clk),
+    .clk      (tile_clk[10]),
     .test_mode(test_mode),
     .ce       (sub0_ce[10]),
     .we       (sub0_we[10]),
@@ -1291,7 +1323,7 @@ module sfg_top
   );
 
   sfg_sram_256x64 u_sub1_10 (
-    .clk      (core_clk),
+    .clk      (tile_clk[10]),
     .test_mode(test_mode),
     .ce       (sub1_ce[10]),
     .we       (sub1_we[10]),
@@ -1301,7 +1333,7 @@ module sfg_top
   );
 
   sfg_sram_256x64 u_resid_10 (
-    .clk      (core_clk),
+    .clk      (tile_clk[10]),
     .test_mode(test_mode),
     .ce       (resid_ce[10]),
     .we       (resid_we[10]),
@@ -1312,7 +1344,7 @@ module sfg_top
 
   // Tile 11 and its banks
   sfg_tile u_tile_11 (
-    .core_clk    (core_clk),
+    .core_clk    (tile_clk[11]),
     .core_rst    (tile_reset[11]),
     .test_mode   (test_mode),
     .scan_en     (scan_en),
@@ -1357,7 +1389,7 @@ module sfg_top
   );
 
   sfg_sram_256x64 u_frame0_11 (
-    .clk      (core_clk),
+    .clk      (tile_clk[11]),
     .test_mode(test_mode),
     .ce       (frame0_ce[11]),
     .we       (frame0_we[11]),
@@ -1367,7 +1399,7 @@ module sfg_top
   );
 
   sfg_sram_256x64 u_frame1_11 (
-    .clk      (core_clk),
+    .clk      (tile_clk[11]),
     .test_mode(test_mode),
     .ce       (frame1_ce[11]),
     .we       (frame1_we[11]),
@@ -1377,7 +1409,7 @@ module sfg_top
   );
 
   sfg_sram_256x64 u_sub0_11 (
-    .clk      (core_clk),
+    .clk      (tile_clk[11]),
     .test_mode(test_mode),
     .ce       (sub0_ce[11]),
     .we       (sub0_we[11]),
@@ -1387,7 +1419,7 @@ module sfg_top
   );
 
   sfg_sram_256x64 u_sub1_11 (
-    .clk      (core_clk),
+    .clk      (tile_clk[11]),
     .test_mode(test_mode),
     .ce       (sub1_ce[11]),
     .we       (sub1_we[11]),
@@ -1397,7 +1429,7 @@ module sfg_top
   );
 
   sfg_sram_256x64 u_resid_11 (
-    .clk      (core_clk),
+    .clk      (tile_clk[11]),
     .test_mode(test_mode),
     .ce       (resid_ce[11]),
     .we       (resid_we[11]),
