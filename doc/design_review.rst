@@ -366,3 +366,47 @@ equal those of tiles 2 and 3 (104.1 and 104.6 ps).
        layout before the case is closed.
 
 The bank clock plan is accepted with findings.
+
+Answers to the reading
+~~~~~~~~~~~~~~~~~~~~~~
+
+The tile's bank budgets (third finding) are now derived from a lead of 20 to
+130 ps (Constraints, Tile port budgets), and the tile and the top were timed
+again with them. The power loads (last finding) were measured on the low
+threshold trees: idle rose to 15.5% of full load, which led to the engine
+clock gate below. The case's lead figures (ninth finding) were corrected in
+the record. The first, second, fourth, sixth, seventh and eighth findings
+are open.
+
+Review of the engine clock gate
+-------------------------------
+
+With the tile's tree built of low threshold buffers, the closing sign-off
+run measured idle power at 15.5% of full load (10.52 of 67.77 mW), against
+15%. Twelve tiles drew 0.57 mW each with no window, of which 0.53 mW was
+their clock tree, which runs at every edge up to the tiles' own gates. A
+tree of regular threshold buffers in both levels gave 15.5% as well, so the
+threshold of the tree is not the cause.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - An engine with no window keeps its tile's whole clock tree and its
+       five banks' clock running, so idle power misses its target.
+     - medium
+     - One clock gate at the top for each engine (``g_tile_clock[t]``),
+       between the top's tree and the tile's clock pin, drives the tile and
+       the branch of its banks. It opens with the engine's reset, load,
+       commands, busy state or results, and holds 16 cycles after them. Its
+       test enable is ``scan_en``.
+     - Specification, Bank enables and clock gates; every bench run with
+       its bank enable and gated clock checks; ``make power``: idle 2.3%,
+       half rate 50.5%, full load 65.92 mW (build of the gate, before the
+       closing run)
+
+This case has not yet been read by a reviewer who had no part in it.
