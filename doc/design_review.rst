@@ -409,4 +409,156 @@ threshold of the tree is not the cause.
        half rate 50.5%, full load 65.92 mW (build of the gate, before the
        closing run)
 
-This case has not yet been read by a reviewer who had no part in it.
+Reading of the engine clock gate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The case was read against the RTL of ``58ea978`` (the gate, the scheduler,
+the distributor, the merge, the engine controller and the units), the pass and
+bank enable tables of the specification, and the routed top of that commit
+with its clock step report, flat timing, sign-off slack and power runs. The
+testbench runs were repeated on a copy of the repository, and the four-state
+and scan shift checks on the exported netlists of the routed top and tile.
+
+The enable is complete. Every tile register that can change at an edge is
+covered by one of its terms:
+
+* a core reset, because ``tile_reset`` is itself a term. The tile sees every
+  edge of the reset (seven cycles at the minimum length), and the hold keeps
+  the clock for the release of ``rst`` one cycle later and for the unit gates,
+  which stay open to the first cycle after ``core_rst`` falls.
+* the load, discarded parts included, through ``ld_valid``. The frame writes
+  fall two cycles after each beat.
+* the passes, through ``cmd_valid`` and the scheduler's ``busy``, which is
+  high from the window's last beat to cycle 119 of back-projection 3.
+* the rest of back-projection 3, through ``res_valid``, which is high in
+  cycles 61 to 248 with gaps of 4 cycles between rows, and through the hold,
+  which covers the last write to sub 1 in cycle 250.
+* the settings, which the tile loads only with the init command, in a cycle
+  that ``cmd_valid`` holds open. The copies at the top stand behind their own
+  gate, and a change made while a tile is stopped is taken at its next init.
+
+A probe was bound into a copy of the testbench that flags every cycle in
+which a tile would change state (its reset pin and ``rst``, load and command
+pins, start pulses, unit gate enables, bank chip enables, pending reads or
+results) while its gate is closed. All 14 bench runs, the four random starts
+included, passed with no such cycle. The gates closed 2,427 times, never
+sooner than 14 cycles after the last cycle that needed an edge. After the
+first reset, the longest stretch in which a tile needed its clock with no
+term high was 4 cycles, the row gaps of back-projection 3. The hold of 16
+cycles is therefore enough, with 12 to spare.
+
+The four-state check passed on the netlists (2,126 core and 197 ring cycles,
+no unknown output). The hold counter has no reset, and until ``tile_reset``
+is known the gate passes unknown edges to every tile. This does no harm,
+because the counter is loaded in every cycle of the reset and the tile is
+then reset through the open gate. A random start can leave the gate closed
+before the first reset, which is harmless for the same reason. In mode shift
+``scan_en`` holds the gate open, and the scan shift check passed on all 16
+chains.
+
+On the routed top the tile registers arrive 18.7 ps before the top's at the
+fast corner and 0.6 ps after them at the slow one, against -0.1 and +6.7 ps
+on ``6b52ed4``. The clock step's report shows where the corners part. After
+the tree the tile flops were early by 29.6 ps at SS and 31.3 ps at FF, nearly
+alike, so the regular threshold of the gate is not what parts the corners.
+One ``BUFx4`` was then put at each of the 12 tile pins (4 on ``6b52ed4``).
+It adds about 31 ps at SS and 17 ps at FF, which leaves the tile flops
+14.6 ps early at the fast corner in the step's own figures. A second route
+of the same RTL with other repair settings delayed 8 pins and gave +2.9 and
+-7.8 ps.
+
+The power figures of the case are those of the runs on this layout. Idle is
+1.533 of 65.924 mW, of which an idle tile draws 0.011 mW, almost all leakage,
+and the top's own cells 1.399 mW, of which 1.126 mW is clock. No equivalence
+result exists for the change. Sign-off of this layout ran slack, electrical
+checks and clocks only. Slack passed with +7.2 ps of setup and +8.5 ps of
+hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 8 42
+
+   * - Finding
+     - Severity
+     - Asks for
+   * - From cycle 120 of back-projection 3 to its last write in cycle 250,
+       the only term that holds the gate open is ``res_valid``, a register of
+       the tile behind the same gate, and the hold bridges its 4-cycle row
+       gaps. If a gap ever outlasted the hold, the tile would stop in
+       mid-pass with no term left to restart it, while the scheduler already
+       reports the engine ready and can steer a window onto it. This holds
+       today by 12 cycles, and nothing checks it.
+     - medium
+     - The gate held by a count at the top that runs to cycle 250 of
+       back-projection 3, where the specification ends the window, so that
+       no term depends on the tile's own outputs. Otherwise an assertion
+       that an engine's gate is open whenever one of its unit gates, bank
+       chip enables or results is active.
+   * - The 16 cycles are not derived. The specification gives the frame
+       writes and the end of back-projection 3 as the reason, which need 2
+       cycles, and not the row gaps of the results, which need 4 and bind.
+     - low
+     - The hold derived in the specification from the pass tables, with the
+       4 cycles needed and the margin.
+   * - Tile registers arrive 18.7 ps before the top's at FF and 0.6 ps after
+       them at SS. The clock step balances tile pins at the slow corner with
+       whole buffers, and the gate made all 12 pins need one. The tile's
+       channel budgets take the top's channel registers to be clocked within
+       30 ps of the tile flops, which leaves 11.3 ps for the spread between
+       tiles, and no report gives that spread. Flat hold at FF fell from
+       +6.2 to +5.1 ps.
+     - medium
+     - Tile pins balanced at both corners, for example with a gate that
+       needs no pin delay or a delay chosen on both corners, and each tile's
+       offset at both corners reported and held to the 30 ps of the channel
+       budgets.
+   * - The gate's own delay differs from tile to tile, 29.9 to 53.1 ps at SS
+       on the paths that the flat reports show, and paths between tiles see
+       it as skew. The flat check's worst setup at SS (+18.1 ps) runs from
+       tile 5 to a scan input of tile 7, launched through a gate of 53.1 ps
+       and captured through one of 29.9 ps, and sign-off reports +7.2 ps on a
+       scan link between the same tiles, against +49.6 ps for the worst path
+       of ``6b52ed4``. The second route gave +73.4 ps.
+     - low
+     - The spread of the gate delays and tile pin arrivals reported by the
+       clock step and bounded, or the gates placed and sized so that their
+       loads and input slews are alike.
+   * - The gate takes ``res_valid`` at its clock pin, which the top's tree
+       reaches about 300 ps before the top's registers (162.5 to 200.3 ps
+       against a mean of 495.2 ps at SS). The tile's output budget of 380 ps
+       (Timing constraints, Channel outputs) assumes a merge register clocked with
+       the tile flops. At that budget ``res_valid`` may reach the tile pin
+       about 1,057 ps after the edge at SS, while the gate needs its enable
+       before about 1,075 ps less its own setup. The routed top meets this
+       only because the tile's real path is short.
+     - low
+     - The enable path named in the constraints guide with a budget that
+       holds for it, or ``res_valid`` taken out of the enable as in the
+       first finding.
+   * - In capture (``test_mode`` 1, ``scan_en`` 0) the gate follows its
+       functional enable. A tile then receives a capture edge only if the
+       top's chains load a non-zero hold or an active term. The
+       specification states the gate's behaviour in mode shift only.
+     - low
+     - The capture behaviour stated in the specification, or the gate's test
+       enable driven by ``test_mode`` as well, so that every tile captures in
+       test mode.
+   * - The testbench checks four gates of each engine by name, and the new
+       gate is none of them, so its "0 gates unchecked" does not cover it.
+       Its rule and the claim that an idle tile sees no edge after 16 cycles
+       are checked by nothing, and the specification's gate table leaves it
+       out.
+     - low
+     - The gate in the specification's table and in the bench's gate checks,
+       predicted from the tile's pins and the scheduler's busy state, with a
+       check that no tile sees an edge from the 17th idle cycle on.
+   * - No equivalence result exists for the top with the gate, which now
+       drives the clock pins of the black-boxed tiles and of the 60 banks.
+       The sign-off of this layout covered slack, electrical checks and
+       clocks only, and failed the electrical check on the slew of three pins
+       (362.5 ps against 320 ps at SS), which was not traced to the gate.
+     - medium
+     - Equivalence of the placed and routed top, the whole sign-off of both
+       levels on one layout, and the slew failures traced.
+
+The engine clock gate is accepted with findings.
