@@ -311,12 +311,16 @@ The clock of each engine's tile and of its five banks passes one more gate at
 the top, ``g_tile_clock[t].u_tile_gate``. It is open in every cycle in which
 ``tile_reset[t]``, the tile's ``ld_valid`` or ``cmd_valid``, the scheduler's
 busy state of the engine or the tile's ``res_valid`` is high, and for 16
-cycles after the last of them. The 16 cycles cover the frame writes that
-follow the last load beat and the end of back-projection 3, which runs on
-after the engine has reported ready. Every row above therefore falls in
-cycles where this gate is open, and the tile and its banks see no clock edge
-once an engine has been idle for 16 cycles. In mode shift the gate is held
-open by ``scan_en``.
+cycles after the last of them. The hold must bridge the frame writes two
+cycles after the last load beat, and the gaps of up to four cycles between
+the rows of results in back-projection 3, which runs on after the engine has
+reported ready and is then kept open by ``res_valid`` alone. The 16 cycles
+leave 12 cycles of margin on the longer of the two. Every row above
+therefore falls in cycles where this gate is open, and the tile and its
+banks see no clock edge once an engine has been idle for 16 cycles. In mode
+shift the gate is held open by ``scan_en``. In a capture cycle
+(``test_mode`` 1, ``scan_en`` 0) it follows its enable, so a tile captures
+only where the loaded state of the top opens it.
 
 The top's other gates serve several engines. The load gates
 ``u_distributor.g_column[c].u_column_gate`` open in the cycle before each beat
