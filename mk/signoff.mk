@@ -1,10 +1,13 @@
 # Full rebuild and sign-off of both levels, the own checks, and then the hand-off views of both levels
 
+# Give SIGNOFF_ARGS=--record to write the figures of a changed layout into runs/signoff.csv
+SIGNOFF_ARGS ?=
+
 SIGNOFF_STEPS := \
   "$(MAKE) abstract LEVEL=sfg_tile" \
-  "signoff run signoff/sfg_tile.toml" \
+  "signoff run signoff/sfg_tile.toml $(SIGNOFF_ARGS)" \
   "$(MAKE) gds LEVEL=sfg_top" \
-  "signoff run signoff/sfg_top.toml" \
+  "signoff run signoff/sfg_top.toml $(SIGNOFF_ARGS)" \
   "$(MAKE) checks" \
   "$(MAKE) census" \
   "$(MAKE) power" \
