@@ -13,3 +13,8 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 source [file join [file dirname [info script]] sfg_top.common.sdc]
+
+# Scan links into the tiles
+# Drop the setup check of every path into a tile's scan input. Each tile flop's scan enable is tied to scan_en, which this mode holds at 0, so the scan input is never captured here, while the tile's timing view keeps the scan arc without that condition. Mode shift times these paths, and hold stays checked in both modes.
+set_false_path -setup -to [get_pins u_tile_*/scan_in*]
+

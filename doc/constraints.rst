@@ -210,7 +210,9 @@ Exceptions
 
 Every exception has its reason in a comment right above it in the SDC. None is
 a full false path or a clock group, because those would leave a crossing with
-no bound at all.
+no bound at all. The one false path inside ``core_clk`` (setup into the tile
+scan inputs in mode func) rests on the tie of every tile flop's scan enable
+to ``scan_en``, which the floorplan makes for every flop that it swaps (Floorplan, Scan).
 
 ====================================================== ============================================
 Exception                                              Reason
@@ -228,6 +230,13 @@ Exception                                              Reason
                                                        first stage is bounded
 ``set_false_path -hold`` from the reset ports          the synchronizer takes assertion and release
                                                        at any phase
+``set_false_path -setup`` to every tile ``scan_in``    in mode func only: each tile flop's scan
+pin                                                    enable is tied to ``scan_en``, which the mode
+                                                       holds at 0, so no tile register captures its
+                                                       scan input, while the tile's view keeps the
+                                                       scan arc without that condition. Mode shift
+                                                       times these paths at 100 MHz, and hold stays
+                                                       checked in both modes
 ====================================================== ============================================
 
 The bound of 941 ps is one functional core period in both modes, so that the
