@@ -277,76 +277,56 @@ Clock tree
 ~~~~~~~~~~
 
 ``core_clk`` enters at the middle of the north edge and drops to the
-channel, where the tree builder spreads it along the channel to the tile
-clock pins, the clock gates and the top's flops. Each tile's timing view
-gives the insertion delay from its clock pin to its flops (about 250 ps
-at the slow corner and 140 ps at the fast corner), and the tree builder
-balances the tile pins against the registers by that delay, so that a
-tile's port flops and the top's flops at the other end of each channel
-path see nearly the same edge. ``cts_tree.tcl`` and ``cts_banks.tcl``
+channel, where the tree builder spreads it along the channel to the twelve
+engine clock gates, the other clock gates and the top's flops. Each engine
+gate (``g_tile_clock[t].u_tile_gate``) drives its tile's clock pin and the
+branch of that tile's five banks, so an idle engine stops its whole tile
+and its banks. Each tile's timing view gives the insertion delay from its
+clock pin to its flops, and the tree builder balances the tile pins against
+the registers by that delay, so that a tile's port flops and the top's flops
+at the other end of each channel path see nearly the same edge. Both levels
+build their trees from the same low threshold buffers (``BUFx4`` to
+``BUFx24``), so the tile's insertion delay and the top's tree scale alike
+from the slow to the fast corner. ``cts_tree.tcl`` and ``cts_banks.tcl``
 hold every step. They find the banks, tiles and tree buffers by query and
 contain no instance names.
 
 The steps are:
 
 #. The clock wires are priced on M5, where the tree is routed.
-#. The 60 bank clock pins are taken off ``core_clk`` before the tree is
-   built. The tree builder would otherwise put them on one macro tree with
-   the tiles and clock them about 250 ps ahead of the tile flops, which
-   breaks the hold of the read data into the tiles.
+#. The 60 bank clock pins are taken off their engine's clock before the
+   tree is built. The tree builder would otherwise put them on one macro
+   tree with the tiles and clock them about 250 ps ahead of the tile flops,
+   which breaks the hold of the read data into the tiles.
 #. The tree builder builds the register and tile tree with a skew bound of
    25 ps.
 #. The tree builder balances a tile against the longest path of its
    internal tree, which leaves the tile flops early by half the spread of
-   that path. Each tile pin whose flops come more than 16 ps early gets
-   one ``BUFx4`` in front of it.
+   that path. Each tile pin whose flops come more than 16 ps early at the
+   slow corner gets one ``BUFx4`` in front of it.
 #. Each tile's five banks get a branch of their own. Its root buffer
-   stands at the tile's clock pin and is fed from the net of that pin, and
-   the tree builder builds the rest of the branch from the regular
-   threshold buffers that the tile's own tree uses. A branch gets one
-   ``BUFx4`` after another at its root for as long as that raises the
-   smaller of its two lead margins (below).
+   stands at the tile's clock pin and is fed from the net of that pin,
+   behind the engine gate, and the tree builder builds the rest of the
+   branch from the same buffers. A branch gets one ``BUFx4`` after another
+   at its root for as long as that raises the smaller of its two lead
+   margins (below).
 
 The bank lead has a window. At the fast corner it must cover the bank's
 hold time (50 ps, 55 ps with the 10% derate of its typical-only view)
 against the tile's write data, less the tile's own clock-to-output, so it
 is held to 20 ps or more. At the slow corner the lead comes off the read
-data's way into the tile, whose hold failed with a lead of 144 ps, so it is
-held to 120 ps or less.
+data's way into the tile, whose hold failed with a lead of 144 ps on an
+earlier layout, so it is held to 120 ps or less. The window is applied to
+the mean lead of a tile's five banks at placement estimates, and single
+banks on the routed layout lie up to about 10 ps beyond it, which the
+tile's bank budgets allow for (Constraints, Tile port budgets). All these
+figures rest on the bank's typical view and are estimates.
 
 Because a branch starts at its own tile's clock pin, the lead is the tile's
-insertion delay less the branch, and the two are built of the same cells.
-The lead therefore shrinks from the slow to the fast corner by about the
-same share as the tile's tree does, and one tile's banks no longer depend
-on where the top's tree reaches another tile. A branch that took the lead
-from the shared register tree lost more than half of its slow-corner lead
-at the fast corner, because the tile's tree and the low threshold top
-tree scale differently.
-
-============================ =============== ===============
-Arrival against top flops    Slow corner     Fast corner
-============================ =============== ===============
-top flops (mean)             488 ps          299 ps
-tile flops                   +5 ps           -17 ps
-bank clock pins              -91 ps          -61 ps
-lead of banks on tile flops  70 to 106 ps    32 to 52 ps
-============================ =============== ===============
-
-These figures come from the clock step's own report at placement
-estimates, with the tile's timing views, and are estimates. Ten of the
-twelve branches need no delay buffer. The clock step then sources the
-layout constraints again, so that port budgets count from the mean arrival
-at the registers, and repairs setup and hold against the built tree.
-
-The tile flops still run ahead of the top's flops at the fast corner. The
-top's tree is built of low threshold buffers and the tile's of regular
-ones, and the tree builder balances a tile pin at the slow corner only.
-On the routed layout the flat mean arrival of the tile registers is 6 ps
-after the top's at the slow corner and 19 ps before it at the fast corner.
-A top tree of regular threshold buffers brought the two within 12 ps at
-both corners at placement, but its hold repair at global routing left a
-cluster of shorts in the channel that detailed routing did not clear
-(``runs/top_clock_plan.rst``).
+insertion delay less the branch, and both are built of the same cells, so
+one tile's banks do not depend on where the top's tree reaches another
+tile. The clock step reports each group against the top flops, and
+``make flat-timing`` gives the routed arrivals (``runs/closing.rst``).
 
 Hold repair
 ~~~~~~~~~~~

@@ -61,6 +61,7 @@ export LAYOUT_CONSTRAINTS = $(TOP_FLOW)/constraints.sdc
 export HOLD_SLACK_MARGIN = 10
 
 # Routing
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route_repair.tcl
 export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW)/route_ports.tcl
 
 # Final database and GDS, with the routed tile merged and the banks left as their abstract

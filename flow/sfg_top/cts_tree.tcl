@@ -17,5 +17,6 @@ puts "Clock: [llength $::bank_clocks] bank clock pins taken off the tree"
 # Build the banks' branches from the low threshold buffers of the tile's own tree and of the top's, so that their delay scales with the corner as the tile's insertion delay does
 set ::bank_clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 
-# Bound the skew among the registers and the tiles' flops, which the tree builder would otherwise spend on timing
-set ::env(CTS_ARGS) [list -max_skew 25 -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}]
+# Bound the skew among the registers and the tiles' flops, which the tree builder would otherwise spend on timing.
+# Put a buffer at least every 60 um of clock wire, because the twelve engine gates along the channel otherwise shared two leaf nets of 120 and 240 um whose slew broke the limit once routed.
+set ::env(CTS_ARGS) [list -max_skew 25 -distance_between_buffers 60 -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}]
