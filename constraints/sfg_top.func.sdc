@@ -15,6 +15,6 @@ set_case_analysis 0 [get_ports scan_en]
 source [file join [file dirname [info script]] sfg_top.common.sdc]
 
 # Scan links into the tiles
-# Drop the setup check of every path into a tile's scan input. Each tile flop's scan enable is tied to scan_en, which this mode holds at 0, so the scan input is never captured here, while the tile's timing view keeps the scan arc without that condition. Mode shift times these paths, and hold stays checked in both modes.
-set_false_path -setup -to [get_pins u_tile_*/scan_in*]
+# Drop the setup check of every path into a tile's scan input. Each tile flop's scan enable is tied to scan_en, which this mode holds at 0, so the scan input is never captured here, while the tile's timing view keeps the scan arc without that condition. Mode shift times these paths, and hold stays checked in both modes. The pins are named as points on the way, so that the exception holds on the tile's view and on the flat netlist alike.
+set_false_path -setup -through [get_pins u_tile_*/scan_in*]
 
