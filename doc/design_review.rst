@@ -562,3 +562,20 @@ hold.
        levels on one layout, and the slew failures traced.
 
 The engine clock gate is accepted with findings.
+
+Answers to the reading
+~~~~~~~~~~~~~~~~~~~~~~
+
+The closing rebuild of ``e680f74`` ran the whole sign-off of both levels on
+one layout with the gate, equivalence included, and both passed
+(``runs/closing.rst``), which answers the last finding. The slew failures
+came from two leaf nets of 120 and 240 um that the engine gates along the
+channel shared, and from hold buffers on long channel nets. The tree now
+puts a buffer at least every 60 um, and slew is repaired once more after the
+timing repair of global routing. On that layout the tile registers stand
+0.8 ps before the top's at the slow corner and 2.0 ps before them at the
+fast one at the clock step, and 0.3 ps after and 4.4 ps before them in flat
+timing, which answers the third finding. The specification now derives the
+hold from the result rows and the frame writes and states the gate's
+behaviour in a capture cycle (second and sixth findings). The first, fourth,
+fifth and seventh findings are open.

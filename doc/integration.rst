@@ -8,12 +8,10 @@ on the west edge and the output stream leaves on the east edge. The clocks,
 the resets and the register ring enter on the north edge, and the test ports
 lie on the south edge.
 
-Both levels have passed the sign-off command, but the block is not signed
-off as a whole, because two of the project's checks still miss (see Open
-items). Unless a table names another run, figures of the top come from its
-whole sign-off run recorded at ``9af6970`` on the layout of ``a681eee``, and
-figures of the tile from its whole run recorded at ``9b5f6ed`` on the layout
-of ``abb61a0``.
+Both levels pass the sign-off command in the closing rebuild of
+``e680f74`` (``runs/closing.rst``), and the project's own checks pass apart
+from one item under Open items. Unless a table names another run, every
+figure here comes from that rebuild.
 
 Clocks
 ------
@@ -32,12 +30,15 @@ typical corner (TT, 0.7 V, 25 C) and the fast corner (FF, 0.77 V, 0 C), with
 extracted parasitics and a 5% derate on cells and nets.
 
 ``core_clk`` enters at the middle of the north edge and drops to the channel.
-Its tree runs along the channel to the tile clock pins, the clock gates and
-the flops of the top, and balances each tile pin against the top registers
-by the insertion delay inside the tile. The 60 banks hang on a separate tree
-under one root buffer in the middle of the channel, which clocks each bank
-ahead of the tile flops that write it. ``ring_clk`` has a tree of about 50
-buffers for the 168 flops of the ring.
+Its tree runs along the channel to the top's flops, its clock gates and one
+gate for each engine, which drives that engine's tile clock pin and a branch
+of its five banks. An engine gate stops the tile and its banks once the
+engine has been idle for 16 cycles. The tree balances each tile pin against
+the top registers by the insertion delay inside the tile, and both levels
+build their trees from the same low threshold buffers, so the two stay
+aligned at every corner. Each bank is clocked ahead of the tile flops that
+write it, by the lead in the table. ``ring_clk`` has a tree of its own for
+the ring's flops.
 
 The port budgets count from the mean clock arrival at the top registers, not
 from the clock pin. They hold as given when your neighbouring registers are
@@ -51,18 +52,17 @@ Figure                                           ``core_clk``    ``ring_clk``   
 period, mode func                                941 ps          10 ns          top constraints
 period, mode shift                               10 ns           10 ns          top constraints
 uncertainty, setup and hold                      28 ps, 8 ps     28 ps, 8 ps    top constraints
-insertion delay, pin to top registers, SS        525.1 ps        264.6 ps       top sign-off, ``9af6970``
-insertion delay, pin to top registers, TT        401.4 ps        196.8 ps       top sign-off, ``9af6970``
-insertion delay, pin to top registers, FF        330.4 ps        159.4 ps       top sign-off, ``9af6970``
-port registers off the mean arrival, SS          12.0 ps         9.0 ps         top sign-off, ``9af6970``
-port registers off the mean arrival, TT          8.1 ps          5.2 ps         top sign-off, ``9af6970``
-port registers off the mean arrival, FF          7.1 ps          5.9 ps         top sign-off, ``9af6970``
-skew at the top registers                        23.4 ps         --             top sign-off, ``9af6970``
-tile pin to tile registers, SS                   273.4 ps        --             tile sign-off, ``9b5f6ed``
-tile pin to tile registers, TT                   190.2 ps        --             tile sign-off, ``9b5f6ed``
-tile pin to tile registers, FF                   143.8 ps        --             tile sign-off, ``9b5f6ed``
-bank lead on the tile flops, SS                  87.9 ps         --             ``runs/top_hold_close.rst``
-bank lead on the tile flops, FF                  35.9 ps         --             ``runs/top_hold_close.rst``
+insertion delay, pin to top registers, SS        591.1 ps        372.6 ps       top sign-off
+insertion delay, pin to top registers, TT        434.2 ps        277.3 ps       top sign-off
+insertion delay, pin to top registers, FF        344.0 ps        223.4 ps       top sign-off
+port registers off the mean arrival, SS          25.6 ps         22.4 ps        top sign-off
+port registers off the mean arrival, TT          18.4 ps         23.4 ps        top sign-off
+port registers off the mean arrival, FF          15.8 ps         25.3 ps        top sign-off
+tile pin to tile registers, SS                   233.7 ps        --             tile sign-off
+tile pin to tile registers, TT                   168.9 ps        --             tile sign-off
+tile pin to tile registers, FF                   132.7 ps        --             tile sign-off
+bank lead on the tile flops, SS                  73.7 to 91.2 ps --             top clock step
+bank lead on the tile flops, FF                  38.0 to 46.6 ps --             top clock step
 bank lead allowed, SS                            120 ps at most  --             Floorplan, section Clock tree
 bank lead allowed, FF                            20 ps at least  --             Floorplan, section Clock tree
 ================================================ =============== ============== ===================================
@@ -127,12 +127,10 @@ do not follow the period. Half the period is 470.5 ps in mode func and 5 ns
 in mode shift. ``test_mode`` is held constant in each mode and has no
 budget.
 
-In the layout of ``a681eee`` the input stream pins lie between y = 131.15 and
-143.63 um on the west edge, and the output stream pins between y = 133.16 and
-140.17 um on the east edge, both centred on the channel. ``core_clk`` is at
-x = 275.39 um on the north edge, and ``core_rst_n`` and the ring pins lie
-between x = 91.12 and 91.79 um. The test pins are spread between x = 91.50
-and 489.23 um on the south edge.
+The input stream pins lie on the west edge and the output stream pins on
+the east edge, both centred on the channel, and ``core_clk`` lies at the
+middle of the north edge. The placer sets each pin within its edge, so take
+the exact positions from the LEF of the hand-off or the top's DEF.
 
 The input stream follows AXI4-Stream. A window is 128 beats of eight 12-bit
 pixels in 16-bit lanes, and the upper four bits of each lane are ignored.
@@ -146,7 +144,7 @@ cycle in which ``out_valid`` is high. A window leaves as 144 beats in raster
 order with ``out_last`` on the last. Its last beat leaves 1,899 cycles after
 the last input beat of the window, the same for all windows, and with the
 source always valid the block takes a window every 160 cycles (both from the
-top sign-off run, ``9af6970``). The interface specification gives both
+top sign-off run). The interface specification gives both
 streams and the framing rules in full.
 
 Supply and power grid
@@ -169,16 +167,16 @@ to the M9 straps is not part of this 3%.
 ======= ======= ================== ================== ==========================
 Level   Limit   ``VDD``            ``VSS``            Run
 ======= ======= ================== ================== ==========================
-top     2%      0.88% (6.13 mV)    0.81% (5.65 mV)    top sign-off, ``9af6970``
-tile    1%      0.22% (1.55 mV)    0.24% (1.71 mV)    tile sign-off, ``9b5f6ed``
+top     2%      0.96% (6.72 mV)    0.75% (5.22 mV)    top sign-off
+tile    1%      0.18% (1.23 mV)    0.18% (1.28 mV)    tile sign-off
 ======= ======= ================== ================== ==========================
 
 The figures of the top are estimates. In that run each tile draws the
-4.91 mW of the tile run, and each bank draws the power of its view plus
+5.005 mW of the tile's run, and each bank draws the power of its view plus
 1.5 mW, the figure that the sign-off limits set for IR analysis. The run
-counts 336.9 mW for the block on the full-load workload at the typical
-corner, of which 328.5 mW is tile and bank power. The standard-cell power at
-each load is given in Power, section Results.
+counts 305.8 mW for the block on the full-load workload at the typical
+corner. The standard-cell power at each load is given in Power, section
+Results.
 
 Bank macro
 ----------
@@ -227,15 +225,15 @@ banks.
 ========= ============ ================== ===========================================
 Chains    Clock        Flops on a chain   Contents
 ========= ============ ================== ===========================================
-0 to 5    ``core_clk`` 4,979 or 4,980     seven tile chains each and top core flops
-6 to 14   ``core_clk`` 4,114 to 4,306     six tile chains each and top core flops
+0 to 5    ``core_clk`` 4,984 or 4,985     seven tile chains each and top core flops
+6 to 14   ``core_clk`` 4,103 to 4,311     six tile chains each and top core flops
 15        ``ring_clk`` 164                the flops of the ring
 ========= ============ ================== ===========================================
 
 Chain ``c`` of tile ``t`` has the index ``m = 8t + c`` and sits on top chain
 ``m mod 15``, in increasing ``m``. Each tile has eight chains of 674 or 675
-flops. The lengths come from ``make scan-shift`` on the layout of
-``a681eee``, which shifted 128 bits through each chain at 100 MHz with no
+flops. The lengths come from ``make scan-shift`` in the closing rebuild,
+which shifted 128 bits through each chain at 100 MHz with no
 unknown or wrong bit. The scan flop (``SDFH``) has only an inverted output,
 so the data inverts at each flop, and your pattern tool must trace the sense
 of each chain from the netlist. Only the modes func and shift are
@@ -264,47 +262,69 @@ once the first transfer after reset has completed.
 Hand-off files
 --------------
 
-``make handoff LEVEL=sfg_tile`` and ``make handoff LEVEL=sfg_top`` copy the
-views of a routed level into ``build/<level>/handoff``:
+``make handoff LEVEL=NAME`` writes the views of a routed level into
+``build/NAME/handoff/``, and ``make signoff`` ends with both levels. The
+views are built, never committed.
 
-* ``<level>.gds``, the final layout. The GDS of the top has the routed tile
-  merged in and an empty cell for each bank.
-* ``<level>.v``, the final netlist. The netlist of the top instantiates
-  ``sfg_tile`` and ``fakeram_256x64`` as cells.
-* ``<level>.spef``, the parasitics, extracted with the platform's rules,
-  which hold one set for all corners.
-* the SDC files of the level from ``constraints/`` (``func``, ``shift`` and
-  ``common``, and for the tile also ``abstract``).
-* for the tile only, ``sfg_tile.lef`` and the timing views
-  ``sfg_tile_slow.lib``, ``sfg_tile_typical.lib`` and
-  ``sfg_tile_fast.lib``.
+============================ ============================================== =========== =========== =========================
+File                         Purpose                                        Corner      Mode        Target
+============================ ============================================== =========== =========== =========================
+``sfg_tile.gds``             routed tile layout, for the chip's GDS merge   all         all         ``make handoff``
+``sfg_tile.lef``             abstract for placement and routing above it    all         all         ``make abstract``
+``sfg_tile_slow.lib``        timing model, written in its own session       slow        both        ``make abstract``
+``sfg_tile_typical.lib``     timing model, written in its own session       typical     both        ``make abstract``
+``sfg_tile_fast.lib``        timing model, written in its own session       fast        both        ``make abstract``
+``sfg_tile.v``               routed netlist, for simulation and LVS         all         all         ``make handoff``
+``sfg_tile.spef``            routed parasitics                              every       all         ``make handoff``
+``sfg_tile.MODE.CORNER.sdc`` constraints in plain SDC, six files            one each    one each    ``make handoff``
+``sfg_top.gds``              top layout with the twelve tiles merged        all         all         ``make gds``
+``sfg_top.v``                routed netlist of the top, tiles as instances  all         all         ``make handoff``
+``sfg_top.spef``             routed parasitics of the top's own nets        every       all         ``make handoff``
+``sfg_top.MODE.CORNER.sdc``  constraints in plain SDC, six files            one each    one each    ``make handoff``
+============================ ============================================== =========== =========== =========================
 
-No LEF or timing view of ``sfg_top`` is written. The common SDC files source
-the procedure ``at_mean_arrival`` from ``/opt/signoff/sdc.tcl``, so you need
-that file, or a procedure of the same name, to read them.
+The SPEF of each level is one extraction with the platform's rules, which
+hold a single set of RC values for every corner, so the same file serves
+slow, typical and fast. The top's SPEF covers its own nets only. Read the
+tile's SPEF at each tile instance for flat timing. The timing models are
+written from ``constraints/sfg_tile.abstract.sdc``, which leaves
+``scan_en`` free, so each model holds the arcs of both modes.
+
+The plain SDC files need no helper of the sign-off installation. Each
+holds one mode at one corner, with every port budget written against the
+ideal clock edge from the routed clock arrivals of that corner, and says at
+its head that it is generated and by which script
+(``scripts/handoff_sdc.tcl``). The SDC files in ``constraints/`` source the
+sign-off helper ``at_mean_arrival`` and are not meant for your tools.
+
+The tile's timing models agree with the tile's own timing on its routed
+wires within 0.64 ps at every corner, and the top timed on the models agrees
+with flat timing within 3 ps at every boundary pin but one net
+(``runs/handoff_views.rst``, and Open items below).
+
+The banks are ``fakeram_256x64``, whose Liberty is a typical-only stand-in
+used at every corner with twice the derate of the cells, and whose GDS cell
+is empty. Every figure that rests on the bank model is an estimate, and the
+top's GDS has no bank layout.
 
 Open items
 ----------
 
-The first two items stand in ``signoff/pending``.
+The first item stands in ``signoff/pending``.
 
-================== ===================================== ================================ ==========================
-Item               Figure                                Cause                            Run
-================== ===================================== ================================ ==========================
-four-state check   ``scan_out`` of chains 0 to 3, 6, 7   the chains end on scheduler      ``make xcheck``, layout of
-                   and 14 unknown for one core cycle     flops that ``tile_reset``        ``a681eee``
-                   after a core reset of four cycles,    clears one edge later, and the
-                   ``scan_out[15]`` for six ring cycles  ring chain ends on
-                                                         ``u_ring.applied[26]``, which
-                                                         has no reset
-flat timing        hold -6.8 ps at FF in both modes,     the flat mean arrival includes   ``make flat-timing`` at
-                   ``s_axis_tdata`` into the             the tile flops, about 23 ps      ``1d515f9``, layout of
-                   distributor. Flop to flop +8.9 ps,    ahead of those of the top        ``a681eee``
-                   on the tile views +8.9 ps
-core reset length  the testbench and the four-state      the runs predate the minimum of  --
-                   check hold ``core_rst_n`` for four    seven cycles
-                   cycles, so no run has used seven
-================== ===================================== ================================ ==========================
+================== ===================================== ==========================================
+Item               Figure                                Run
+================== ===================================== ==========================================
+tile views against at the slow corner one boundary net   ``make view-check LEVEL=sfg_top``,
+flat timing        reads 8.4 ps better for setup and     closing rebuild
+                   20.9 ps better for hold on the views
+                   than flat, against a 3 ps bound
+bank lead window   applied to each tile's mean lead at   ``doc/design_review.rst``, reading of
+                   placement estimates, single banks     the bank clock plan
+                   lie up to about 10 ps outside it
+engine gate hold   the 16-cycle hold is covered by the   ``doc/design_review.rst``, reading of
+                   bench's checks but not asserted       the engine clock gate
+================== ===================================== ==========================================
 
 These checks were not run, or ran only in part:
 
