@@ -334,29 +334,29 @@ Hold repair
 Hold is repaired three times, each time against the layout constraints,
 which time both modes at once:
 
-#. After the tree, with a margin of 10 ps (``HOLD_SLACK_MARGIN``). Most of
-   the ends under that margin are bank writes of the tiles. The repair
-   stops at a cap of 20% of the instances, so ``cts_banks.tcl`` runs a
-   second pass with a margin of -1 ps for any ends that still miss. At a
+#. After the tree, with a margin of 10 ps (``HOLD_SLACK_MARGIN``). The
+   repair stops at a cap of 20% of the instances, so ``cts_banks.tcl`` runs
+   a second pass with a margin of -1 ps for any ends that still miss. At a
    margin of 0 ps the repair also pads ends that already meet. With the
-   banks on their tiles' branches the first pass no longer reaches the cap.
+   banks on their tiles' branches the first pass stays well short of the
+   cap.
 #. At global routing, by the flow's own repair with the same margin.
+   ``route_repair.tcl`` then repairs slew once more, because hold buffers
+   on long channel nets came out over the slew limit once extracted.
 #. After detailed routing, on extracted wires, for the input ports alone
    (``route_ports.tcl``).
 
 The input ports need the last step. Their budgets count from the mean
 clock arrival, which shares no clock path with the capture flop, so an
-input end carries the whole early and late spread of the tree, about 30 ps
-at the fast corner. The repair of long wires at global routing also
-buffers the scan inputs from the south edge after the last hold repair has
-seen them, which took up to 60 ps off their hold slack. ``route_ports.tcl``
-gives every input end under 5 ps of hold slack one ``BUFx2`` for each
-12 ps that it lacks and routes the touched nets again. On the current
-layout it added 43 buffers on 33 ends.
+input end carries the whole early and late spread of the tree. The repair
+of long wires at global routing also buffers the scan inputs from the south
+edge after the last hold repair has seen them. ``route_ports.tcl`` gives
+every input end under 5 ps of hold slack one ``BUFx2`` for each 12 ps that
+it lacks and routes the touched nets again.
 
-Hold buffers are 3,479 of the top's 18,382 placed cells. The repair after
-the tree adds about 1,000 and stops well short of its cap, and the repair at
-global routing adds about 2,400, mostly on the bank writes.
+In the closing rebuild (``runs/closing.rst``) the repair after the tree
+added 1,265 hold buffers, the repair at global routing 2,135 and the input
+port repair 61, so hold buffers are 3,461 of the top's 17,739 placed cells.
 
 The ring clock ``ring_clk`` has its own tree of about 50 buffers for the
 ring's 168 flops.

@@ -48,4 +48,9 @@ flat timing, branches     sfg_top  cdb2c04 gds   +22    --  -14    --       --  
 hand-off views, tile      sfg_tile d441452 gds   +22    0   +9     --       --  --      21,802 ``handoff_views.rst``
 hand-off views, top       sfg_top  d441452 gds   +88 *  0   +5 *   --       --  --      18,382 ``handoff_views.rst``
 census, both levels       both     d441452 gds   --     --  --     --       --  --      --     ``handoff_views.rst``
+top route, low thr. trees sfg_top  6b52ed4 gds   +50 *  0   +7 *   0        0   149,910 17,198 ``top_clock_plan.rst``
+flat timing, low thr.     sfg_top  6b52ed4 gds   +28    --  +6     --       --  --      --     ``top_clock_plan.rst``
+closing rebuild, tile     sfg_tile e680f74 gds   +28    0   +5     0        0   5,781   22,400 ``closing.rst``
+closing rebuild, top      sfg_top  e680f74 gds   +44 *  0   +8 *   0        0   149,910 17,739 ``closing.rst``
+flat timing, closing      sfg_top  57dc455 gds   +20    --  +5     --       --  --      --     ``closing.rst``
 ========================= ======== ======= ===== ====== === ====== ======== === ======= ====== ==============================
