@@ -299,7 +299,7 @@ sign-off helper ``at_mean_arrival`` and are not meant for your tools.
 
 The tile's timing models agree with the tile's own timing on its routed
 wires within 0.64 ps at every corner, and the top timed on the models agrees
-with flat timing within 3 ps at every boundary pin but one net
+with flat timing within 3 ps at all but a few boundary nets
 (``runs/handoff_views.rst``, and Open items below).
 
 The banks are ``fakeram_256x64``, whose Liberty is a typical-only stand-in
@@ -315,10 +315,11 @@ The first item stands in ``signoff/pending``.
 ================== ===================================== ==========================================
 Item               Figure                                Run
 ================== ===================================== ==========================================
-tile views against at the slow corner one boundary net   ``make view-check LEVEL=sfg_top``,
-flat timing        reads 8.4 ps better for setup and     closing rebuild
-                   20.9 ps better for hold on the views
-                   than flat, against a 3 ps bound
+tile views against at the slow corner a few boundary    ``make view-check LEVEL=sfg_top``,
+flat timing        nets differ by up to 7.7 ps for input closing rebuild
+                   setup and 4.8 ps for clock-to-output
+                   between the views and flat timing,
+                   against a 3 ps bound
 bank lead window   applied to each tile's mean lead at   ``doc/design_review.rst``, reading of
                    placement estimates, single banks     the bank clock plan
                    lie up to about 10 ps outside it

@@ -8,8 +8,9 @@ input) it must be at most 15% of full load, and at half input rate at most
 60%. Full load is one window every 205 cycles, which carries three color
 fields at 4K and 120 Hz.
 
-Both targets are met on the routed layouts. The block draws 67.2 mW at full
-load, 56.5% of that at half rate and 14.2% idle.
+Both targets are met on the routed layouts of the closing rebuild
+(``runs/closing.rst``). The block draws 65.94 mW at full load, 50.5% of that
+at half rate and 2.4% idle.
 
 Loads and windows
 -----------------
@@ -59,8 +60,9 @@ the same work once a round, shifted by its place in the round. Over a window
 of whole rounds every tile therefore does the same amount of work, and only
 the content of its windows differs. With no input no tile has work. To
 confirm this, the tile's run was repeated with ``u_tile_11`` as the measured
-copy. It drew 4.84 mW at full load and 2.63 mW at half rate, 1.5% and 1.6%
-below tile 0, and the same share of full load within 0.1 points.
+copy on the layout of ``abd6025``. It drew 4.84 mW at full load and 2.63 mW
+at half rate, 1.5% and 1.6% below tile 0, and the same share of full load
+within 0.1 points. That check was not repeated on the closing layout.
 
 Results
 -------
@@ -69,23 +71,20 @@ All figures are in mW. The ratio is the block's power against its power at
 full load.
 
 ========= ======= =========== ======= ======= ======= ========================================
-Load      Tile    Top's own   Block   Ratio   Target  Run, commit
+Load      Tile    Top's own   Block   Ratio   Target  Run
 ========= ======= =========== ======= ======= ======= ========================================
-full      4.910   8.267       67.18   100%    --      ``make power``, ``abd6025``
-half      2.669   5.909       37.94   56.5%   60%     ``make power``, ``abd6025``
-idle      0.490   3.679       9.56    14.2%   15%     ``make power``, ``abd6025``
+full      5.005   5.878       65.94   100%    --      ``make power``, closing rebuild
+half      2.475   3.625       33.32   50.5%   60%     ``make power``, closing rebuild
+idle      0.011   1.441       1.574   2.4%    15%     ``make power``, closing rebuild
 ========= ======= =========== ======= ======= ======= ========================================
 
-The tile's layout is that of ``abb61a0``, and the top's was routed with the
-hold repair of ``ad80e7f``. The run record is ``runs/power_first.rst``.
-
-Idle power is almost all clock. The tile's clock tree draws 0.449 mW of its
-0.490 mW idle, and the top's 3.48 mW of its 3.68 mW, because the trunks, the
-spine along the channel and the bank clock branches keep toggling while the
-clock gates at the registers are closed. The idle margin is small. Another
-0.5 mW of idle power anywhere in the block raises the idle ratio by about
-0.75 points, so recheck it after any change to the top's clock tree or to
-the tile's clock gating.
+An idle engine stops its tile's and its banks' clock at the engine gate of
+the top, so an idle tile draws only leakage (0.011 mW, of which 0.003 mW is
+clock). Idle power is then almost all the top's clock spine, which drew
+1.12 mW of the top's own 1.44 mW. Before the engine gates, with the same low
+threshold trees, idle was 15.5% of full load, because each idle tile's tree
+drew 0.53 mW up to the tile's own gates (``doc/design_review.rst``, Review
+of the engine clock gate).
 
 Static IR drop
 --------------
@@ -93,23 +92,20 @@ Static IR drop
 Of the 3% static IR drop allowed on each rail, the tile takes 1% and the top
 2%.
 
-======= ============== ============ ========================================================
-Level   Drop, worst    Limit        Run
-======= ============== ============ ========================================================
-tile    0.23%          1%           whole sign-off run on ``f11cac0``, power of the whole
-                                    workload run (3.56 mW)
-tile    0.24% on VSS   1%           ``--only ir`` on ``bba6b18``, power of the full-load
-        (1.71 mV)                   window (4.91 mW)
-top     0.78% on VDD   2%           whole sign-off run on ``25ee450``, power of the
-        (5.48 mV)                   full-load window (277.9 mW), tiles at no power
-======= ============== ============ ========================================================
+======= ================= ============ ========================================================
+Level   Drop, worst       Limit        Run
+======= ================= ============ ========================================================
+tile    0.18% on VSS      1%           tile sign-off, closing rebuild, power of the full-load
+        (1.28 mV)                      window (5.005 mW)
+top     0.96% on VDD      2%           top sign-off, closing rebuild, power of the full-load
+        (6.72 mV)                      window (305.8 mW with tiles and banks)
+======= ================= ============ ========================================================
 
-The top's figure is an estimate. Its run found no power figure in the tile's
-own report, so the twelve tiles drew no current in it, and the banks drew
-their model's power plus 1.5 mW each. The tiles' 59 mW at full load would
-add about a fifth to the top's current. Before the top's whole run, run the
-tile's whole sign-off into its default folder (``build/signoff/sfg_tile``),
-so that each tile counts with the power of its own run.
+The top's figure is an estimate, because every bank draws the power of its
+stand-in view plus the 1.5 mW that the top's sign-off limits add for IR
+analysis. Run the tile's whole sign-off into its default folder
+(``build/signoff/sfg_tile``) before the top's, so that each tile counts with
+the power of its own run, as ``make signoff`` does.
 
 Running the measurement
 -----------------------
@@ -120,7 +116,8 @@ Running the measurement
 table above, and ends with ``POWER PASS`` or ``POWER FAIL``. It fails when a
 ratio is above its target, or when a report, its power section, its window
 or a figure is missing. ``make power-report`` runs the script alone on the
-reports in place. The six checks take about 15 minutes with 4 cores.
+reports in place. The six checks took about 20 minutes with 4 cores in the
+closing rebuild.
 
 The power run and its window are set in ``[vars]`` of each level's sign-off
 configuration. A whole sign-off run measures the full-load window. To measure
