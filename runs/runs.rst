@@ -53,4 +53,6 @@ flat timing, low thr.     sfg_top  6b52ed4 gds   +28    --  +6     --       --  
 closing rebuild, tile     sfg_tile e680f74 gds   +28    0   +5     0        0   5,781   22,400 ``closing.rst``
 closing rebuild, top      sfg_top  e680f74 gds   +44 *  0   +8 *   0        0   149,910 17,739 ``closing.rst``
 flat timing, closing      sfg_top  57dc455 gds   +20    --  +5     --       --  --      --     ``closing.rst``
+release run, tile         sfg_tile 477b2f5 gds   +28    0   +5     0        0   5,781   22,400 ``release.rst``
+release run, top          sfg_top  477b2f5 gds   +44 *  0   +8 *   0        0   149,910 17,739 ``release.rst``
 ========================= ======== ======= ===== ====== === ====== ======== === ======= ====== ==============================
