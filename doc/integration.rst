@@ -315,12 +315,11 @@ The first item stands in ``signoff/pending``.
 ================== ===================================== ==========================================
 Item               Figure                                Run
 ================== ===================================== ==========================================
-tile views against at the slow corner a few boundary    ``make view-check LEVEL=sfg_top``,
-flat timing        nets differ by up to 7.7 ps for input release run
-                   setup and 4.8 ps for clock-to-output
-                   between the views and flat timing,
-                   against a 3 ps bound, always on the
-                   pessimistic side
+tile views against at a few boundary nets the views and  ``make view-check LEVEL=sfg_top``,
+flat timing        flat timing differ by up to 7.7 ps    release run
+                   for input setup and 4.8 ps for
+                   clock-to-output, against a 3 ps
+                   bound, always on the pessimistic side
 bank lead window   applied to each tile's mean lead at   ``doc/design_review.rst``, reading of
                    placement estimates, single banks     the bank clock plan
                    lie up to about 10 ps outside it
