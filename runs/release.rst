@@ -68,4 +68,7 @@ hold agrees within 1.7 ps at both corners::
      output, late clock-to-output     4993     -4.10     +0.31  rebuffer568/A
    sfg_top: views off in 3 of 4 comparisons
 
-The cause was not traced. The item stands in ``signoff/pending``.
+The flagged pins lie on paths with ample setup slack: ``hold7347/A`` has
+381.9 ps flat and 377.2 ps on the views in mode func, and the two shift-mode
+pins over 9.5 ns. The cause of the differences was not traced. The item
+stands in ``signoff/pending``.
