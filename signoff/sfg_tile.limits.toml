@@ -22,6 +22,14 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
 
+# Scan capture at the shift clock, binding once a capture mode is timed
+[[timing.clock]]
+name = "core_clk"
+modes = ["capture"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.028]
+optional = true
+
 # Outline at RTL freeze: the netlist with scan flops at 58% of the core
 [[goal]]
 figure = "die_area_um2"

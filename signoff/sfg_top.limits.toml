@@ -31,6 +31,21 @@ modes = ["func", "shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
 
+# Scan capture at the shift clock, binding once a capture mode is timed
+[[timing.clock]]
+name = "core_clk"
+modes = ["capture"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.028]
+optional = true
+
+[[timing.clock]]
+name = "ring_clk"
+modes = ["capture"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.028]
+optional = true
+
 [[timing.port]]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
@@ -58,6 +73,20 @@ name = ["scan_in*", "scan_out*"]
 modes = ["func", "shift"]
 input_pct = [0, 50]
 output_pct = [0, 50]
+
+[[timing.port]]
+name = ["ring_*"]
+modes = ["capture"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+optional = true
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["capture"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+optional = true
 
 [[goal]]
 figure = "bench_max_latency_cycles"
