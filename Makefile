@@ -44,7 +44,9 @@ export SFG_TILE_FAST_LIB := $(abspath $(BUILD)/sfg_tile/abstract/sfg_tile_fast.l
 export SFG_TILE_GDS := $(abspath $(BUILD)/sfg_tile/final.gds)
 
 SDC ?= constraints/$(LEVEL).func.sdc
-LEVEL_SDCS := $(wildcard constraints/$(LEVEL).*.sdc)
+# The layout reads the modes func and shift; capture is timed on the finished layout only
+LEVEL_SDCS := $(filter-out %.capture.sdc,$(wildcard constraints/$(LEVEL).*.sdc))
+MODE_SDCS := $(wildcard constraints/$(LEVEL).*.sdc)
 FLOW_SDC ?= $(firstword $(wildcard flow/$(LEVEL)/constraints.sdc) $(SDC))
 SDC_HELPER_DIR := /opt/signoff
 
