@@ -237,5 +237,8 @@ include mk/census.mk
 # Hand-off views
 include mk/handoff.mk
 
+# Release 1.1 ECO
+include mk/eco.mk
+
 # Rebuild and sign-off of every level
 include mk/signoff.mk

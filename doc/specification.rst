@@ -308,19 +308,69 @@ because their registers reset synchronously. From the second cycle after
 ``core_rst`` falls the rules above hold again.
 
 The clock of each engine's tile and of its five banks passes one more gate at
-the top, ``g_tile_clock[t].u_tile_gate``. It is open in every cycle in which
-``tile_reset[t]``, the tile's ``ld_valid`` or ``cmd_valid``, the scheduler's
-busy state of the engine or the tile's ``res_valid`` is high, and for 16
-cycles after the last of them. The hold must bridge the frame writes two
-cycles after the last load beat, and the gaps of up to four cycles between
-the rows of results in back-projection 3, which runs on after the engine has
-reported ready and is then kept open by ``res_valid`` alone. The 16 cycles
-leave 12 cycles of margin on the longer of the two. Every row above
-therefore falls in cycles where this gate is open, and the tile and its
-banks see no clock edge once an engine has been idle for 16 cycles. In mode
-shift the gate is held open by ``scan_en``. In a capture cycle
-(``test_mode`` 1, ``scan_en`` 0) it follows its enable, so a tile captures
-only where the loaded state of the top opens it.
+the top, ``g_tile_clock[t].u_tile_gate``. From release 1.1 its enable is
+taken from the top's own registers alone, so that no tile output can close
+it. It is open in every cycle in which one of the following is high, and in
+no other cycle of mode func.
+
+* ``tile_reset[t]``, which drives the tile's ``core_rst`` pin, or the tile's
+  ``ld_valid`` pin, and the 16 cycles after the last such cycle. A five-bit
+  counter per engine, ``g_tile_clock[t].hold``, is loaded with 16 in each of
+  these cycles and counts down to zero.
+* The scheduler's ``engine_active[t]``: its ``busy`` state, or its
+  ``countdown`` register not zero.
+
+The scheduler's timeline already counted each pass in ``countdown``. Its
+``busy`` state rises in the cycle in which a window's last beat reaches the
+``ld`` pins, cycle 0 of its init pass, and falls in cycle 118 of back-projection 3 (the wait after the
+command is 117 cycles, from the distributor's first-beat rule in Window
+schedule and latency), when the engine reports ready. In release 1.0 the
+countdown then stood still. From release 1.1 it is loaded in that cycle with
+``TAIL_WAIT`` = 250 + 16 - 117 = 149 and counts down while it is not zero, so
+it is non-zero in cycles 118 to 266 of back-projection 3, and zero from cycle
+267. The countdown is cleared by ``tile_reset[t]``, so that the tail never
+outlives a core reset and starts from a known value. No register is added:
+the countdown's nine bits and the hold's five bits were there in release
+1.0.
+
+The rule covers every row of the tables above, with these margins, counted
+in cycles of back-projection 3 unless stated otherwise.
+
+============================== ======================== ================ ==========
+Need                           Last cycle that needs    Gate open to     Margin
+                               the tile clock
+============================== ======================== ================ ==========
+sub 1 write of back-proj. 3    250 (table above)        266              16
+back-projection unit gate      249                      266              17
+result gate, ``res_valid``     248                      266              18
+frame writes of a load beat    ``L + 2``                ``L + 16``       14
+unit gates after a core reset  first cycle after         16 cycles after 15
+                               ``core_rst`` falls       it falls
+passes 1 to 6 and their writes inside ``busy``          ``busy``         whole pass
+============================== ======================== ================ ==========
+
+Within a window the gate is open without a break from the last beat to cycle
+266 of back-projection 3: ``busy`` starts with the last beat, and the
+countdown takes over in the cycle in which ``busy`` falls. Before the last beat only the hold keeps it open, so a gap of more than
+16 cycles in the input stream closes it between beats, when the tile has only
+the frame writes of earlier beats to finish. A new window that starts during
+the tail sets ``busy`` again, which covers the rest. The tile and its banks
+therefore see no clock edge once ``tile_reset[t]`` and ``ld_valid`` have been
+low for 16 cycles and ``engine_active[t]`` has been low for one. In release
+1.0 the enable held ``res_valid``, a tile output behind this same gate, as
+its only term from cycle 134 to cycle 248 of back-projection 3, with 12
+cycles of margin on the longest gap between result rows; release 1.1 removes
+that dependence and with it the enable path from the tile's ``res_valid``
+pin.
+
+In mode shift the gate is held open by ``scan_en`` on its test enable, so
+every tile and bank register shifts. In a capture cycle (``test_mode`` 1,
+``scan_en`` 0) the gate follows its enable, which is then a function of the
+top registers that the shift has loaded (``tile_reset``, ``ld_valid``'s
+register, the hold, ``busy`` and the countdown): tile ``t`` and its banks
+take the capture edge only where that loaded state opens gate ``t``, and
+hold their shifted values otherwise. No tile register reaches the enable, so
+the tiles' loaded state cannot change which tiles capture.
 
 The top's other gates serve several engines. The load gates
 ``u_distributor.g_column[c].u_column_gate`` open in the cycle before each beat
