@@ -234,6 +234,9 @@ include mk/power.mk
 # Clock gating and threshold census
 include mk/census.mk
 
+# Bank leads and engine clock gates
+include mk/clocks.mk
+
 # Hand-off views
 include mk/handoff.mk
 

@@ -311,22 +311,129 @@ The steps are:
    at its root for as long as that raises the smaller of its two lead
    margins (below).
 
-The bank lead has a window. At the fast corner it must cover the bank's
-hold time (50 ps, 55 ps with the 10% derate of its typical-only view)
-against the tile's write data, less the tile's own clock-to-output, so it
-is held to 20 ps or more. At the slow corner the lead comes off the read
-data's way into the tile, whose hold failed with a lead of 144 ps on an
-earlier layout, so it is held to 120 ps or less. The window is applied to
-the mean lead of a tile's five banks at placement estimates, and single
-banks on the routed layout lie up to about 10 ps beyond it, which the
-tile's bank budgets allow for (Constraints, Tile port budgets). All these
-figures rest on the bank's typical view and are estimates.
+The clock step steers each branch by the mean lead of its five banks at
+placement estimates, to 20 ps or more at the fast corner and 120 ps or less
+at the slow corner. Both targets lie inside the lead window below, to which
+the routed layout is held bank by bank.
 
 Because a branch starts at its own tile's clock pin, the lead is the tile's
 insertion delay less the branch, and both are built of the same cells, so
 one tile's banks do not depend on where the top's tree reaches another
 tile. The clock step reports each group against the top flops, and
 ``make flat-timing`` gives the routed arrivals (``runs/closing.rst``).
+
+Bank lead window
+~~~~~~~~~~~~~~~~
+
+A bank's lead ``L`` is the arrival at its tile's flops less the arrival at
+the bank's clock pin. The tile flops' arrival is the tile clock pin's plus
+the insertion delay ``I`` of the tile's timing view, midway between the
+view's shortest and longest clock path at the pin's slew, as the clock step
+takes it. The branch delay from the tile pin to the bank is then
+``b = I - L``. The branch hangs on the tile pin's net, where the paths to the
+tile and to its banks part, so only the branch and the view's arcs carry the
+5% derate and reconvergence removes the rest. A hold check must keep the
+repair margin ``m``, so that a lead inside the window needs no hold buffer on
+a bank path. Each of the four bank paths then gives one limit:
+
+::
+
+   write hold    c_min - 1.05 b >= h_bank + u_hold + m     L >= I - (c_min - h_bank - u_hold - m) / 1.05
+   read hold     0.95 b + q_early >= h_read + u_hold + m   L <= I - (h_read + u_hold + m - q_early) / 0.95
+   write setup   c_max + s_bank + u_setup <= T + 0.95 b    L <= I - (c_max + s_bank + u_setup - T) / 0.95
+   read setup    1.05 b + q_late + s_read + u_setup <= T   L >= I - (T - q_late - s_read - u_setup) / 1.05
+
+The tile's figures depend on the clock pin's slew and the pins' loads, so
+they are read with the timer on the routed top of release 1.0, at the
+extremes over all twelve tiles and all five banks. ``c_min`` is taken at the
+tile's output pin, ahead of any hold buffer of the top, and ``c_max`` at the
+bank pin, with the top's chip enable gate and wires. Both carry the view's
+5% derate. All times are in picoseconds.
+
+============ ============================================================ =============== ===============
+Symbol       Figure                                                       Slow (SS)       Fast (FF)
+============ ============================================================ =============== ===============
+``T``        clock period                                                 941             941
+``h_bank``   bank hold time with the 10% derate                           55              55
+``s_bank``   bank setup time with the 10% derate                          55              55
+``q_early``  bank clock-to-output with the early derate                   196.2           196.2
+``q_late``   bank clock-to-output with the late derate                    239.8           239.8
+``u_hold``   hold uncertainty                                             8               8
+``u_setup``  setup uncertainty                                            28              28
+``m``        hold repair margin (``HOLD_SLACK_MARGIN``)                   10              10
+``I``        view insertion at the routed pin slews (29 to 43 ps SS,      215.8 to 218.0  126.5 to 127.2
+             16 to 23 ps FF)
+``c_min``    shortest view clock-to-output at a bank request pin          358.6           194.5
+``c_max``    latest request arrival at a bank pin after the tile pin      566.3           300.0
+``h_read``   largest hold check of the view at a read data pin            223.0           132.1
+``s_read``   largest setup check of the view at a read data pin           145.5           90.4
+============ ============================================================ =============== ===============
+
+Each limit takes the end of the range of ``I`` that makes it tighter, and
+the window is rounded inward to whole picoseconds.
+
+============== ============== ============== ==============
+Path           Limit          Slow (ps)      Fast (ps)
+============== ============== ============== ==============
+write hold     least lead     -54.0          11.5
+read hold      most lead      168.7          175.0
+write setup    most lead      522.9          713.9
+read setup     least lead     -284.6         -427.8
+window                        -54 to 168     12 to 175
+============== ============== ============== ==============
+
+The writes bound the lead from below at the fast corner and the reads bound
+it from above at the slow corner, while both setup limits lie hundreds of
+picoseconds away. The read limit takes the largest hold check of any bank,
+which is that of ``frame0``. The ``sub1`` pins check 171.2 ps at most at SS,
+which would allow about 55 ps more lead for those banks alone. On the write
+of ``u_resid_0`` (without the top's hold buffer on it) and the read of
+``u_frame0_9`` at FF, the inequalities give the timer's slack within 2 ps.
+
+The bank figures rest on the macro's typical view with the 10% derate, so
+both limits are estimates. When the memory has slow and fast views, or the
+tile has new views, you read the figures again and compute the window anew.
+Note that the tile's bank budgets assume a lead of 20 to 130 ps (Timing
+constraints, Tile port budgets). The window reaches beyond that range
+because it reads the present tile's own arcs, so a lead outside 20 to
+130 ps but inside the window rests on this tile's margins.
+
+``make bank-leads`` times the routed top at both corners with the layout's
+parasitics, prints every bank's lead and each tile's earliest and latest
+bank, and names each bank outside the window with its lead. It fails on a
+bank outside the window, on a driver that the parasitics leave unannotated,
+and on a missing input. The window stands in ``mk/clocks.mk``
+(``BANK_LEAD_WINDOW_slow`` and ``BANK_LEAD_WINDOW_fast``). By default the check
+reads ``build/sfg_top/final.odb`` and the SPEF of the flow's results beside
+it. For another layout you give the database, and the SPEF where it lies
+elsewhere::
+
+   make bank-leads CLOCK_DB=build/sfg_top_eco/final.odb
+
+Tile clock pins
+~~~~~~~~~~~~~~~
+
+The tile's channel budgets take every top register at the other end of a
+channel path to be clocked within 30 ps of the tile's flops (Timing
+constraints, Tile port budgets). The engine clock gates and the tile clock
+pins are held to this bound. At both corners, every register that launches
+a tile's ``core_rst``, ``ld_``, ``cmd_`` or ``cfg_`` inputs or captures its
+``res_`` outputs must see the edge within 30 ps of that tile's flops. A spread of the twelve pins does no harm as long as each tile meets
+its own registers, and a gate's delay is part of its pin's arrival, so this
+bound takes the place of a bound on either spread. Clock gates are left out
+of the registers, because a gate's enable is timed against the gate's own
+clock pin.
+
+``make engine-gates`` reports, for each engine and corner, the delay of
+``g_tile_clock[t].u_tile_gate.u_icg`` from its clock input to its gated
+clock, the tile pin's arrival, the tile flops' arrival and the earliest and
+latest of the tile's registers, with the spread of the gate delays and of
+the pins. It finds each gate by walking up from the tile pin through
+buffers, and fails on an offset beyond the bound (``CHANNEL_OFFSET`` in
+``mk/clocks.mk``), on a tile that is not clocked through its own gate, and
+on a missing input. Both checks run together as ``make clocks``. Their
+results on the routed top of release 1.0 are in the run record Clock leads
+of release 1.0.
 
 Hold repair
 ~~~~~~~~~~~
