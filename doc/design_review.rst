@@ -579,3 +579,300 @@ timing, which answers the third finding. The specification now derives the
 hold from the result rows and the frame writes and states the gate's
 behaviour in a capture cycle (second and sixth findings). The first, fourth,
 fifth and seventh findings are open.
+
+Reading of the engine gate enable, release 1.1
+----------------------------------------------
+
+The change was read against the specification (Engine passes, Bank enables
+and clock gates, Window schedule and latency), the release 1.1 patch of
+``35fbb81`` to ``sfg_scheduler`` and ``sfg_top``, the constants of
+``sfg_pkg``, and the release 1.0 figures of the README, Release run and
+Power. It answers the first and fifth findings of the
+reading of the engine clock gate, because no tile output reaches the gate's
+enable any more.
+
+The patch was applied to a copy of the project with ``make eco-src``, and
+``make eco-bench`` passed all 14 runs on it. A probe was then bound into a
+copy of the testbench for each release. In every cycle it compares each
+engine gate's enable with what its tile needs: the tile's ``core_rst`` pin and
+internal ``rst``, its ``ld_valid``, ``cmd_valid`` and ``res_valid`` pins, the
+enables of its three unit gates and the chip enables of its five banks. It
+also records the tail of every back-projection 3. In the 14 runs of release
+1.1 the engine gates closed 2,385 times, and no tile needed its clock in a
+cycle in which its gate was closed. Cycles below count from the
+back-projection 3 command, as in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Item
+     - Specification
+     - Release 1.1
+     - Release 1.0
+   * - last cycle of ``busy``
+     - 117
+     - 117
+     - 117
+   * - countdown in cycle 118
+     - 149
+     - 149
+     - 117, held
+   * - last cycle of ``engine_active``
+     - 266
+     - 266
+     - not present
+   * - last open cycle of the engine gate
+     - 266
+     - 266
+     - 264
+   * - last bank chip enable, unit gate enable and ``res_valid``
+     - 250, 249, 248
+     - 250, 249, 248
+     - 250, 249, 248
+   * - smallest margin after a load beat
+     - 14
+     - 14
+     - no such closure in the runs read
+   * - smallest margin after a core reset
+     - 15
+     - 15
+     - 15
+   * - engine cycles with the gate open, full, half rate and idle runs
+     - not given
+     - 74,352, 41,744, 3,022
+     - 74,280, 41,704, 3,020
+
+Release 1.0 was probed in its full, half rate, idle, ring and resets runs.
+Both tops were also synthesized on copies with the project's synthesis
+script and constraints, to compare the registers and the enable path.
+Synthesis times the path with ideal clocks and estimated wires at the slow
+corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Synthesis of the top's own logic
+     - Release 1.0
+     - Release 1.1
+   * - cells
+     - 8,520
+     - 8,565
+   * - registers
+     - 3,763
+     - 3,763
+   * - bits behind synthesis's own clock gates
+     - 374, behind 78 gates
+     - 266, behind 54 gates
+   * - latest input of an engine gate's enable
+     - ``hold``, 294.7 ps through 5 cells
+     - ``countdown``, 538.5 ps through 10 cells
+   * - slack of that path, ideal clocks
+     - +558.8 ps
+     - +321.1 to +388.5 ps
+
+No netlist of release 1.1 was placed, changed by an ECO or routed. The
+equivalence check, timing with the real clock tree, the power loads, the
+census, scan shift, the four-state check and sign-off were not run on it.
+
+Findings
+~~~~~~~~
+
+#. **Length of the tail.** The constants give ``READY_WAIT`` = 121 - 1 - 3 =
+   117. The first-beat distance of 121 is set by the last result
+   (1 + 246 + 1 + 1 - 128), one cycle more than that of the end of the pass.
+   ``BACK_LAST_END`` is 1 + 249 = 250, and ``TAIL_WAIT`` = 250 + 16 - 117 =
+   149, which fits the 9-bit countdown and lies inside the bounds of the
+   elaboration check. The probe found the values of the table in every window
+   of every run. The reading of the engine clock gate put the fall of
+   ``busy`` at cycle 119 and the start of the stretch held by ``res_valid``
+   alone at cycle 120. Both are two cycles late. ``busy`` is last high in
+   cycle 117 and the hold that it loads lasts to cycle 133, so the
+   specification's cycle 134 is right.
+
+   :Severity: none
+   :Asks for: nothing
+   :Covered by:
+
+#. **Margins.** Every margin of the specification's table was measured as
+   stated: 16 cycles on the last sub 1 write, 17 on the back-projection unit
+   gate and 18 on ``res_valid``. After a load beat the margin is 14 cycles
+   (framing and stalls runs, where the stream pauses for more than 16 cycles
+   inside a window), and after a core reset it is 15. In the full-load and
+   half rate runs each gate closed once after the first reset and once after
+   each window, never between a window's last beat and cycle 266.
+
+   :Severity: none
+   :Asks for: nothing
+   :Covered by:
+
+#. **What the 250 is made of.** ``START_DELAY + PASS_CYCLES_BACK_LAST``
+   counts to the cycle after the unit's last bank request. It equals the last
+   chip enable at the macro only because the request passes one register in
+   ``sfg_engine_ctrl``, and no constant of ``sfg_pkg`` names that stage. The
+   RTL comment calls the sum the cycle of the last bank enable. If the bank
+   port gained or lost a stage, the tail would not follow, and the 16 cycles
+   would absorb the error with no check to notice it (finding 12).
+
+   :Severity: low
+   :Asks for: the bank port stage named in ``sfg_pkg`` and in
+      ``BACK_LAST_END``, or the comment and the specification giving the 250
+      as the unit's last request plus that stage.
+   :Covered by:
+
+#. **Reset behaviour.** ``tile_reset`` clears the countdown and loads the
+   hold, so after a reset the gate closes 16 cycles after ``tile_reset``
+   falls, and the unit gates, which stay open to the first cycle after
+   ``core_rst`` falls, have 15 cycles to spare. The four runs from random
+   register values passed. Until the first reset the countdown and the
+   enable can be unknown, and the gate can pass unknown edges, which does no
+   harm because every tile is then reset through the open gate, as in
+   release 1.0.
+
+   :Severity: none
+   :Asks for: nothing
+   :Covered by:
+
+#. **A new window during the tail.** In the ring run, with a mask of one
+   engine, three windows had their init command in cycle 250 of the previous
+   back-projection 3, the earliest that the first-beat rule allows. Their
+   beats reload the hold from the first one on, and ``busy`` rises with the
+   last one, where the init pass's wait replaces the tail's count. The gate
+   stayed open throughout, and no cycle went without a needed edge.
+
+   :Severity: none
+   :Asks for: nothing
+   :Covered by:
+
+#. **A core reset during the tail.** No bench run has a core reset in cycles
+   118 to 266 of a back-projection 3. The probe counted none in all 14 runs,
+   the sweep's 44 windows lost to resets included, so the countdown's clear
+   is exercised only by resets that fall in the passes or between windows.
+   A copy of the testbench with a directed case put four core resets into
+   the tail of engine 0, reaching the tile in cycles 124, 172, 252 and 264.
+   Every bench check passed, no cycle went without a needed edge, and each
+   time the gate closed 16 cycles after the last cycle of ``tile_reset``,
+   with the countdown at 0.
+
+   :Severity: low
+   :Asks for: such a case in the resets run, with a reset in the tail before
+      and after the last bank write.
+   :Covered by:
+
+#. **Mode shift and capture.** The enable now depends on ``tile_reset``, the
+   distributor's ``ld_valid`` register, the hold, ``busy`` and the
+   countdown, all registers of the top, and the tiles' loaded state no longer
+   reaches it. The test enable is still ``scan_en``, so every tile and bank
+   shifts. The specification states the capture behaviour correctly. Capture
+   stays untimed, as the release notes record, and the new path from the
+   countdown is part of that mode as well.
+
+   :Severity: none
+   :Asks for: nothing
+   :Covered by:
+
+#. **Timing of the new enable path.** In synthesis the zero test of the
+   countdown became a chain of 10 cells, which the slack at ideal clocks
+   allows. The latest input of the enable is then ``countdown[0]``, 538.5 ps
+   after the edge at the slow corner, where
+   release 1.0 had the hold at 294.7 ps. On the gate's first layout the
+   top's tree reached the gates' clock pins at 162.5 to 200.3 ps against a
+   mean of 495.2 ps at the top's registers, at the slow corner (Reading of
+   the engine clock gate). That advance would leave between about -10 and
+   +25 ps of the ideal slack, before the wire from the scheduler to the
+   farthest gate along the channel. In release 1.0 the scheduler's term was
+   ``busy``, a single flop. The path is named nowhere in Timing constraints
+   and was not timed with a clock tree.
+
+   :Severity: medium
+   :Asks for: the enable path of every engine gate timed at both corners on
+      the changed layout, with each gate's real clock arrival, and the
+      worst of them reported. Otherwise ``engine_active`` registered (one
+      flop per engine loaded with the next cycle's value), which brings the
+      path back to a flop and an OR at the cost of 12 registers, or the zero
+      test built as an OR tree of its own.
+   :Covered by:
+
+#. **Power of the longer tail.** The gate now stays open to cycle 266
+   instead of 264, 2 cycles more per window. The probe counted 72 more
+   open engine cycles over the 36 windows of the full-load run, 40 over the
+   20 of the half rate run, and none in the idle stretch. At the 0.53 mW that
+   a running tile's tree draws with its units stopped (Review of the engine
+   clock gate), this adds about 0.005 mW at full load and 0.003 mW at half
+   rate.
+
+   :Severity: none
+   :Asks for: nothing
+   :Covered by:
+
+#. **The countdown leaves its clock gates.** In both releases synthesis
+   leaves the registers with a synchronous reset (``hold``, ``busy``) off
+   its own clock gates, and it does the same with the countdown once the
+   patch gives it one. Its 9 bits in every engine, 108 in all, move from 24
+   of synthesis's gates to the free-running clock, where they take an edge in
+   every cycle, idle included. From the typical library a ``DFFHQNx1``
+   dissipates about 0.56 fJ inside and loads its clock with 0.47 fF, which
+   with its leaf wire comes to about 1.2 fJ a cycle. The estimate is then
+   about 0.13 mW more at idle, 0.09 mW at half rate and 0.04 mW at full load,
+   which moves idle from 2.4% to about 2.6% of full load and half rate from
+   50.5% to about 50.6%. The census would fall from 99.6% to about 99.5%.
+   Every target still holds, and none of these figures was measured.
+
+   :Severity: low
+   :Asks for: the three power loads and the census run on the layout of
+      release 1.1, with the cost stated in Power.
+   :Covered by:
+
+#. **Register count.** Synthesis of both releases gives 3,763 registers, and
+   the countdown and hold keep their 9 and 5 bits. The specification's
+   statement that no register is added holds.
+
+   :Severity: none
+   :Asks for: nothing
+   :Covered by:
+
+#. **The testbench and the gate.** The testbench still checks the unit and
+   result gates only, as the seventh finding of the reading of the engine
+   clock gate recorded. The rule that the specification now gives (open in
+   these cycles "and in no other cycle of mode func") is checked by nothing.
+   On copies with other values of ``TAIL_MARGIN``, all 14 runs passed at 0
+   and at 300, and all 14 failed at -1, -2 and -16, where the chip enable of
+   sub 1 stays high from cycle 251 on. The testbench therefore sees the last
+   needed edge but none of the margin, and nothing of when the gate closes.
+   With the enable taken from top registers alone, the gate can now be
+   predicted exactly from the tile pins and the scheduler.
+
+   :Severity: low
+   :Asks for: the engine gate in the testbench's gate checks, predicted from
+      ``tile_reset``, ``ld_valid``, the back-projection 3 command and the 16
+      cycles, so that a gate that closes late fails as well as one that
+      closes early.
+   :Covered by:
+
+#. **Equivalence, ECO and sign-off.** Release 1.1 exists only as a patch to
+   a copy of the project. The make include of ``35fbb81`` describes a
+   synthesis of the patched top and an ECO script that it does not contain.
+   The synthesized change touches the next state of the countdown and hold of
+   every engine and the enable of every engine gate, and it moves the 108
+   countdown bits off 24 clock gates (finding 10), which is a change to the
+   clock tree as well as to logic. It also renames the synthesized
+   countdown registers, which an ECO that keeps the placed flops must map for
+   the equivalence check and the sign-off's register check. The committed
+   RTL, the default build, CI and the README still give release 1.0, while
+   the specification states the release 1.1 rule.
+
+   :Severity: medium
+   :Asks for: the ECO of the routed top (or a rebuild), proved equal to the
+      patched RTL, and the whole sign-off of both levels with scan shift, the
+      four-state check, flat timing, the power loads and the census on that
+      layout. Until the patch is merged, the README and the release notes
+      saying which release the build produces.
+   :Covered by:
+
+The engine gate enable of release 1.1 is accepted with findings. The
+derivation is right, every cycle count and margin of the specification was
+found in simulation, and no tile output reaches the enable any more. Release
+1.1 should not be recorded as signed off until the enable path is timed on a
+layout (finding 8) and that layout is proved equal to the RTL and signed off
+(finding 13).
