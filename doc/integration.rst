@@ -298,9 +298,21 @@ its head that it is generated and by which script
 sign-off helper ``at_mean_arrival`` and are not meant for your tools.
 
 The tile's timing models agree with the tile's own timing on its routed
-wires within 0.64 ps at every corner, and the top timed on the models agrees
-with flat timing within 3 ps at all but a few boundary nets
-(``runs/handoff_views.rst``, and Open items below).
+wires within 0.64 ps at every corner. The top timed on the models agrees
+with flat timing within 3 ps at all but a few boundary nets, where the
+models are pessimistic for setup for two reasons that they cannot express. A
+model cannot carry a constant at one pin to the flops behind it, so the scan
+input setup of the tile flops whose data input the top ties low (the unread
+upper lane bits) counts as if that input were free, up to 9.5 ps more than
+flat timing in mode shift. A model also has no wire behind its pins, so the
+timer reduces the boundary nets differently from flat timing. Where a tile
+output hold buffer drives a long top wire, and where the top's clock buffer
+drives the tile's clock pin, the driver delays differ from flat timing by up
+to 3.2 ps and 2.0 ps. The same effect makes hold at the top's registers up
+to 2.8 ps optimistic, against at least 58 ps of flat hold slack at every
+boundary pin. When you time the tile from its models, expect these
+differences on paths of those kinds (View check of the top, section Cause,
+and Open items below).
 
 The banks are ``fakeram_256x64``, whose Liberty is a typical-only stand-in
 used at every corner with twice the derate of the cells, and whose GDS cell
