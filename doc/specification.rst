@@ -328,7 +328,10 @@ schedule and latency), when the engine reports ready. In release 1.0 the
 countdown then stood still. From release 1.1 it is loaded in that cycle with
 ``TAIL_WAIT`` = 250 + 16 - 117 = 149 and counts down while it is not zero, so
 it is non-zero in cycles 118 to 266 of back-projection 3, and zero from cycle
-267. The countdown is cleared by ``tile_reset[t]``, so that the tail never
+267. The 250 is the unit's last bank request, in cycle 249 (its start pulse
+plus the pass length less one), plus the bank port register of
+``sfg_engine_ctrl``, so a change to that stage must change ``BACK_LAST_END``
+in the scheduler as well. The countdown is cleared by ``tile_reset[t]``, so that the tail never
 outlives a core reset and starts from a known value. No register is added:
 the countdown's nine bits and the hold's five bits were there in release
 1.0.

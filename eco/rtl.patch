@@ -1,8 +1,7 @@
-diff --git a/rtl/sfg_scheduler.sv b/rtl/sfg_scheduler.sv
-index cf40d8e..670aecc 100644
+diff -ru a/rtl/sfg_scheduler.sv b/rtl/sfg_scheduler.sv
 --- a/rtl/sfg_scheduler.sv
 +++ b/rtl/sfg_scheduler.sv
-@@ -11,6 +11,7 @@ module sfg_scheduler
+@@ -11,6 +11,7 @@
    input  logic [ENGINES-1:0] window_slot,
  
    output logic [ENGINES-1:0] engine_ready,
@@ -10,12 +9,14 @@ index cf40d8e..670aecc 100644
    output logic [ENGINES-1:0] engine_slot,
    output logic [ENGINES-1:0] cmd_valid,
    output logic [2:0]         cmd_pass [ENGINES],
-@@ -50,6 +51,15 @@ module sfg_scheduler
+@@ -50,6 +51,17 @@
    localparam int LONGEST_WAIT = (LONGEST_PASS > READY_WAIT + 1) ? LONGEST_PASS : READY_WAIT + 1;
    localparam int COUNT_BITS = $clog2(LONGEST_WAIT);
  
-+  // Back-projection 3 runs on after the engine reports ready. Its last bank enable falls in this
-+  // cycle, counted from its command, and the engine's clock stays on for TAIL_MARGIN cycles more
++  // Back-projection 3 runs on after the engine reports ready. Its unit makes its last bank request
++  // in the cycle before this one, counted from its command, and the bank port register of
++  // sfg_engine_ctrl puts the last chip enable in this cycle. The engine's clock stays on for
++  // TAIL_MARGIN cycles more.
 +  localparam int BACK_LAST_END = START_DELAY + PASS_CYCLES_BACK_LAST;
 +  localparam int TAIL_MARGIN = 16;
 +
@@ -26,7 +27,7 @@ index cf40d8e..670aecc 100644
    localparam logic [2:0] LAST_INDEX = 3'd6;
    localparam logic [2:0] WAIT_INDEX = 3'd7;
  
-@@ -74,10 +84,15 @@ module sfg_scheduler
+@@ -74,10 +86,15 @@
        3'd3: return COUNT_BITS'(PASS_CYCLES_RESID - 1);
        3'd4: return COUNT_BITS'(PASS_CYCLES_BACK - 1);
        3'd5: return COUNT_BITS'(PASS_CYCLES_RESID - 1);
@@ -43,7 +44,7 @@ index cf40d8e..670aecc 100644
    if (LOAD_TO_INIT_CYCLES < 0) begin : g_init_check
      $error("sfg_scheduler needs LOAD_TO_INIT_CYCLES of 0 or more, not %0d", LOAD_TO_INIT_CYCLES);
    end
-@@ -120,23 +135,23 @@ module sfg_scheduler
+@@ -120,23 +137,23 @@
  
      // Step through the passes
      always_ff @(posedge core_clk) begin
@@ -81,7 +82,7 @@ index cf40d8e..670aecc 100644
      end
  
      always_ff @(posedge core_clk) begin
-@@ -151,6 +166,7 @@ module sfg_scheduler
+@@ -151,6 +168,7 @@
      end
  
      assign engine_ready[e] = !busy;
@@ -89,11 +90,10 @@ index cf40d8e..670aecc 100644
  
      a_start_when_ready: assert property (@(posedge core_clk) disable iff (tile_reset[e] !== 1'b0) start |-> !busy)
        else $error("engine %0d got a window before it was ready", e);
-diff --git a/rtl/sfg_top.sv b/rtl/sfg_top.sv
-index 8dddd07..3b244bf 100644
+diff -ru a/rtl/sfg_top.sv b/rtl/sfg_top.sv
 --- a/rtl/sfg_top.sv
 +++ b/rtl/sfg_top.sv
-@@ -70,6 +70,7 @@ module sfg_top
+@@ -70,6 +70,7 @@
  
    // Pass commands and settings to the tiles
    logic [ENGINES-1:0] engine_ready;
@@ -101,7 +101,7 @@ index 8dddd07..3b244bf 100644
    logic [ENGINES-1:0] engine_slot;
    logic [ENGINES-1:0] cmd_valid;
    logic [2:0] cmd_pass [ENGINES];
-@@ -151,26 +152,27 @@ module sfg_top
+@@ -151,26 +152,27 @@
      reset_replica <= reset_central;
    end
  
@@ -136,7 +136,7 @@ index 8dddd07..3b244bf 100644
  
      sfg_clock_gate u_tile_gate (
        .clk      (core_clk),
-@@ -241,6 +243,7 @@ module sfg_top
+@@ -241,6 +243,7 @@
      .window_end      (window_end),
      .window_slot     (window_slot),
      .engine_ready    (engine_ready),

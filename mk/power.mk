@@ -3,6 +3,7 @@
 POWER_DIR := $(BUILD)/power
 POWER_LOADS := workload half idle
 POWER_CORES ?= 4
+POWER_TOP_CONFIG ?= signoff/sfg_top.toml
 
 # Window of each run, named by the figures that the testbench prints
 POWER_WINDOW_workload := -D power_from=steady_start_ns -D power_to=steady_end_ns
@@ -33,5 +34,5 @@ $(addprefix power-tile-,$(POWER_LOADS)): power-tile-%:
 	  -D workload=test=$*,seed=1 $(POWER_WINDOW_$*) --out $(POWER_DIR)/tile_$*
 
 $(addprefix power-top-,$(POWER_LOADS)): power-top-%:
-	-signoff run signoff/sfg_top.toml --only power -j $(POWER_CORES) \
+	-signoff run $(POWER_TOP_CONFIG) --only power -j $(POWER_CORES) \
 	  -D workload=test=$*,seed=1 $(POWER_WINDOW_$*) --out $(POWER_DIR)/top_$*
