@@ -41,14 +41,30 @@ set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]
 
-# Refuse parasitics that leave a driver unannotated, as another layout's SPEF would.
-with_output_to_variable text {report_parasitic_annotation}
+# Refuse parasitics that leave a loaded driver unannotated, as another layout's SPEF would.
+# An ECO leaves the gates of replaced logic in place with no load, and those have no wires.
+with_output_to_variable text {report_parasitic_annotation -report_unannotated}
 if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]
     || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
   fail "no parasitic annotation summary"
 }
-if {$unannotated + $partial > 0} {
-  fail "$unannotated drivers without parasitics and $partial partly without"
+set loaded_unannotated 0
+set unannotated_list [lindex [split [string map {"partially unannotated" "\x01"} $text] "\x01"] 0]
+foreach line [split $unannotated_list "\n"] {
+  if {[regexp {^ (\S+/\S+)$} $line -> name]} {
+    set pin [get_pins -quiet $name]
+    if {$pin eq {}} {
+      fail "unannotated driver $name not found"
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne {} && [llength [get_pins -quiet -of_objects $net -filter "direction==input"]] + [llength [get_ports -quiet -of_objects $net -filter "direction==output"]] > 0} {
+      incr loaded_unannotated
+    }
+  }
+}
+puts "Parasitics: $unannotated unannotated drivers, $loaded_unannotated of them with a load, $partial partly annotated"
+if {$loaded_unannotated + $partial > 0} {
+  fail "$loaded_unannotated loaded drivers without parasitics and $partial partly without"
 }
 
 # Arrival of a rising core_clk edge at a pin, midway between early and late

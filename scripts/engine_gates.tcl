@@ -36,14 +36,30 @@ set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]
 
-# Refuse parasitics that leave a driver unannotated, as another layout's SPEF would.
-with_output_to_variable text {report_parasitic_annotation}
+# Refuse parasitics that leave a loaded driver unannotated, as another layout's SPEF would.
+# An ECO leaves the gates of replaced logic in place with no load, and those have no wires.
+with_output_to_variable text {report_parasitic_annotation -report_unannotated}
 if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]
     || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
   fail "no parasitic annotation summary"
 }
-if {$unannotated + $partial > 0} {
-  fail "$unannotated drivers without parasitics and $partial partly without"
+set loaded_unannotated 0
+set unannotated_list [lindex [split [string map {"partially unannotated" "\x01"} $text] "\x01"] 0]
+foreach line [split $unannotated_list "\n"] {
+  if {[regexp {^ (\S+/\S+)$} $line -> name]} {
+    set pin [get_pins -quiet $name]
+    if {$pin eq {}} {
+      fail "unannotated driver $name not found"
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne {} && [llength [get_pins -quiet -of_objects $net -filter "direction==input"]] + [llength [get_ports -quiet -of_objects $net -filter "direction==output"]] > 0} {
+      incr loaded_unannotated
+    }
+  }
+}
+puts "Parasitics: $unannotated unannotated drivers, $loaded_unannotated of them with a load, $partial partly annotated"
+if {$loaded_unannotated + $partial > 0} {
+  fail "$loaded_unannotated loaded drivers without parasitics and $partial partly without"
 }
 
 # Arrival of a rising core_clk edge at a pin, midway between early and late
@@ -185,6 +201,25 @@ foreach t [lsort -integer [dict keys $engines]] {
     }
   }
 }
+
+# Time each gate's enable against the gate's own clock pin
+puts [format "%6s %10s %10s  %s" engine "setup" "hold" "latest enable input"]
+set enable_setup {}
+foreach t [lsort -integer [dict keys $engines]] {
+  set enable [get_pins -quiet "g_tile_clock\\\[$t\\\].u_tile_gate.u_icg/ENA"]
+  if {$enable eq {}} {
+    fail "no enable pin on the gate of engine $t"
+  }
+  set late [find_timing_paths -to $enable -path_delay max]
+  set early [find_timing_paths -to $enable -path_delay min]
+  if {$late eq {} || $early eq {}} {
+    fail "the enable of engine $t is not timed"
+  }
+  set start [get_full_name [get_cells -of_objects [get_property $late startpoint]]]
+  lappend enable_setup [get_property $late slack]
+  puts [format "%6d %+10.1f %+10.1f  %s" $t [get_property $late slack] [get_property $early slack] $start]
+}
+puts [format "Enable setup slack: %.1f to %.1f ps" [tcl::mathfunc::min {*}$enable_setup] [tcl::mathfunc::max {*}$enable_setup]]
 
 # Report the spread and hold each tile to its registers
 proc spread {values} {
