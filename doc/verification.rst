@@ -118,6 +118,8 @@ the block must ignore. Every run checks the rules that follow at all times.
   reset.
 * Every bank enable and every engine's gated clock follows the
   specification's tables, as described below.
+* Each engine's tile clock gate opens whenever its tile or banks need a clock,
+  and no tile or bank clock runs while the engine is idle.
 
 Every run that carries windows prints ``FIGURE latency_cycles`` (its largest
 latency), ``FIGURE latency_spread_cycles`` (largest minus smallest) and
@@ -203,24 +205,78 @@ Bank enables and gated clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The probes in ``tb/sfg_tb_probes.sv`` bind into every instance of the bank
-macro ``fakeram_256x64`` (``ce_in`` and ``we_in``), of the tile ``sfg_tile``
-(``core_rst``, ``ld_valid``, ``cmd_valid`` and ``cmd_pass``) and of the clock
-gate cell ``ICGx1_ASAP7_75t_R`` (its gated clock). Each probe finds its
-engine in its own instance path (``u_frame0_3``, ``u_tile_3``,
-``u_init.u_clock_gate``, ``u_merge.g_tile[3].u_result_gate``). These names
-hold in the RTL and in both levels' routed netlists, where the wrappers are
-flattened. A bank without exactly one probe fails the run.
+macro ``fakeram_256x64`` (``clk``, ``ce_in`` and ``we_in``), of the tile
+``sfg_tile`` (``core_clk``, ``core_rst``, ``ld_valid``, ``cmd_valid`` and
+``cmd_pass``) and of the clock gate cell ``ICGx1_ASAP7_75t_R`` (``ENA`` and
+its gated clock). Each probe finds its engine in its own instance path
+(``u_frame0_3``, ``u_tile_3``, ``u_init.u_clock_gate``,
+``u_merge.g_tile[3].u_result_gate``, ``g_tile_clock[3].u_tile_gate``). These
+names hold in the RTL and in both levels' routed netlists, where the wrappers
+are flattened. A bank without exactly one probe fails the run.
 
 In every cycle the checker takes each pass command at a tile's pins as cycle
 0 of that pass and each beat there as a load, applies the specification's
 tables (section Bank enables and clock gates), and compares ``ce_in`` and
 ``we_in`` of all five banks of every engine, with the rules for the cycles
 around a tile reset. It fails when two rows of the tables enable one bank in
-the same cycle. For each of the four clock gates of an engine it compares
+the same cycle. For each of the four gates of an engine in the tables (the
+three unit gates and the result gate) it compares
 the rising edges of the gated clock with the cycles in which the tables say
 that the gate is open. The idle run prints ``FIGURE idle_gated_clock_edges``,
 the edges of these 48 gates over its 8,000 idle cycles, and fails unless it
 is 0.
+
+Engine clock gate
+^^^^^^^^^^^^^^^^^
+
+From release 1.1 the checker also follows the gate
+``g_tile_clock[t].u_tile_gate`` in front of each tile and its five banks. The
+bench does not read the scheduler's registers. It rebuilds the three terms of
+the gate's enable from the tile's pins, or from their prediction where the
+pins are gone, with the timing that the specification gives:
+
+======================= ============================================================
+Term                    High in the cycles
+======================= ============================================================
+hold                    in which ``core_rst`` or ``ld_valid`` is high at the tile,
+                        and the 16 after each of them
+``busy``                from the init command (cycle 0 of the init pass) to cycle
+                        117 of back-projection 3
+countdown tail          118 to 266 of back-projection 3
+======================= ============================================================
+
+A cycle with ``core_rst`` high clears ``busy`` and the tail from the next
+cycle on, as the tile reset does in the scheduler. The gate must pass the
+edge that ends a cycle exactly when one of the three terms is high in it. A
+mismatch names the engine, the cycle, the terms and the cycle of
+back-projection 3.
+
+Two more checks do not rest on this prediction. Both are immediate assertions
+in the checker.
+
+=================================== ===============================================================
+Check                               Rule
+=================================== ===============================================================
+cover (``a_tile_clock_covers``)     The gate passes the edge that ends every cycle in which one of
+                                    the engine's five ``ce_in`` pins, the ``ENA`` pin of one of its
+                                    three unit gates, or its ``res_valid`` is high. ``res_valid`` is
+                                    read at the ``ENA`` pin of the result gate, which the top wires
+                                    to the tile's ``res_valid`` pin, so the check needs no tile pin.
+idle (``a_idle_tile_quiet``)        In a cycle that is the 17th or later in a row with ``core_rst``
+                                    and ``ld_valid`` low at the tile, and in which no window of the
+                                    engine is busy or in its tail, no rising edge reaches the tile's
+                                    ``core_clk`` pin, the ``clk`` pin of any of its five banks, or
+                                    the gate's output.
+=================================== ===============================================================
+
+The tile's ``core_clk`` pin is seen only where the tile stands as an
+instance, and the idle check then watches the banks and the gate alone. The
+idle run prints ``FIGURE idle_tile_clock_edges``, the edges of the 12 engine
+gates over its 8,000 idle cycles, and fails unless it is 0. Every run ends
+with the number of engine cycles in which the cover and idle checks were
+judged. It fails if the idle check was never judged, or the cover check never
+was while the engine gates were found. The engine gate's behaviour in mode
+shift and in a capture cycle is not checked, because no run leaves mode func.
 
 The tile's pins are also predicted from the ports. The interface fixes the
 round-robin order from engine 0 after a reset, and the specification fixes
@@ -242,7 +298,10 @@ that is not found is not checked. The run then says so in its log (``N of
 48 engine clock gates not found by name``), the idle run prints no figure,
 and the summary at the end gives the number of unchecked gates. All 48 are
 found in the RTL, in the routed tile netlist inside the top's RTL, and in
-the routed top netlist with the tiles' RTL. With renamed gates in the tile
+the routed top netlist with the tiles' RTL. The engine gates are counted
+apart (``N of 12 tile clock gates not found by name``), and a gate that is
+missing there loses its prediction and the cover check, while the idle check
+still watches its tile and banks. With renamed gates in the tile
 netlist the run reported 12 unchecked gates and printed no idle figure.
 
 The sign-off design check refuses a bench that binds inside the design, so
@@ -335,7 +394,79 @@ Bank chip and write enables by pass and cycle    every run   all 60 banks in eve
                                                  with probes a tile reset
 Gated clocks of the engines                      every run   the 48 gates open exactly in their cycles, none
                                                  with probes in the idle stretch
+Engine clock gate of release 1.1                 every run   open exactly in the predicted cycles, open for
+                                                 with probes every chip enable, unit gate enable and
+                                                             ``res_valid``, no tile or bank clock edge when
+                                                             idle, none in the idle stretch
 ================================================ =========== ==================================================
+
+Engine clock gate on releases 1.1 and 1.0
+-----------------------------------------
+
+``make eco-bench`` applies both patches in ``eco/`` (the RTL change and the
+bench change) to a copy of ``18ba651`` and runs every bench run on it in the
+four-state simulator. All 14 runs passed, and the idle run printed
+``FIGURE idle_tile_clock_edges 0``. In Verilator the workload, idle, resets
+and start runs passed by hand, and the mutant check below passed every run of
+both benches with no mutant on.
+
+The same bench on the release 1.0 RTL (the bench patch alone on
+``18ba651``, ``make bench``) fails all 14 runs, and only on the prediction.
+In every window whose tail no load beat covers, the engine gate of 1.0 is
+closed in cycles 265 and 266 of back-projection 3, where the 1.1 rule holds
+it open. Release 1.0 takes the tail from ``res_valid``, last high in cycle
+248, and the 16-cycle hold, so its gate closes after cycle 264. The first
+error of the workload run reads:
+
+::
+
+   2664.0 ns  ERROR engine 0: gate u_tile_gate closed in cycle 2830, expected open
+   (1909 cycles without core_rst or ld_valid, busy 0, tail 1, cycle 265 of back-projection 3)
+
+Each run stops at 20 errors, except the idle run, whose one window gives two.
+To see the rest of each run, the 14 runs were repeated on a scratch copy of
+the bench that prints the prediction's mismatches without counting them as
+errors. Every run then passed, so release 1.0 meets the cover and idle checks,
+and the mismatches were exactly cycles 265 and 266 of these windows:
+
+=========== =========== ==============================
+Run         Windows out Windows closed at 265 and 266
+=========== =========== ==============================
+workload    36          36
+half        20          20
+idle        1           1
+peak        32          12
+resets      54          54
+ring        58          51
+framing     67          57
+extremes    32          32
+stalls      36          32
+sweep       129         129
+start 1-4   17 each     17 each
+=========== =========== ==============================
+
+In the other windows the next window's load on the same engine keeps the
+gate open through both cycles. The idle run on release 1.0 printed ``FIGURE
+idle_tile_clock_edges 0``.
+
+Each new check was seen to fail on a changed copy of the 1.1 RTL. The first
+two changes were run in the workload run alone, the others in all 14 runs,
+each of which failed.
+
+================================================= ==========================================
+Change to the 1.1 RTL                             Checks that failed
+================================================= ==========================================
+tail ends in cycle 238 of back-projection 3       cover (sub 0, sub 1 and resid chip enables,
+(``TAIL_MARGIN`` of -12)                          back-projection gate enable, ``res_valid``),
+                                                  prediction, bank and unit gate checks,
+                                                  scoreboard
+hold of 24 cycles                                 idle, prediction
+enable without ``engine_active``                  cover, prediction, unit gate checks
+enable without the hold                           cover, prediction, unit gate checks
+countdown not cleared by ``tile_reset``           idle, prediction
+tail one cycle longer (``TAIL_MARGIN`` of 17)     idle, prediction
+hold reloaded by ``ld_valid`` alone               idle, prediction, unit gate checks
+================================================= ==========================================
 
 Limits of the bench
 -------------------
@@ -351,7 +482,8 @@ the case would then go untested.
 The merge FIFO is inside the design. Its overflow is caught by the RTL's own
 assertion and, at the ports, by a lost or misplaced position.
 
-Scan and test mode are not exercised here.
+Scan and test mode are not exercised here, so neither is the engine gate's
+test enable nor its enable in a capture cycle.
 
 The sweep covers every core cycle of one round only while a round lasts six
 ring cycles. The sign-off bench runs the start run once, from Verilator's
@@ -408,6 +540,33 @@ survive, and no test at a port or bank pin can catch them:
 * Tile 110, a read data register that also loads after a write. For every
   bank but sub 1 the value is replaced by the next read before a unit uses
   it (the same change on sub 1 fails the workload run at once).
+
+On the 1.1 RTL the mutant check ran with ``signoff/sfg_top_eco.toml`` from a
+copy of ``18ba651`` in which ``make eco-src`` had applied both patches
+(``signoff run signoff/sfg_top_eco.toml --only mutants``). An earlier run,
+with a scratch configuration that differed only in its paths and with the RTL
+patch of ``35fbb81``, which differs only in comments, drew the same mutants
+and gave the same verdict for each.
+
+================ ======================= ======================= ============================
+Level            Over all modules        Control logic           Survivors
+================ ======================= ======================= ============================
+``sfg_top`` 1.1  29 of 30                18 of 20                5, 99, 104
+================ ======================= ======================= ============================
+
+The design's own bench alone catches 90.0% and 80.0%. One mutant was set
+aside without proof and redrawn, the residual unit's ``busy`` stuck at 1 in
+its slot counter. Two mutants fall in the changed logic. Mutant 9 inverts bit
+0 of the hold's load value in ``g_tile_clock[6]``, so the hold lasts 17
+cycles. The extra bench catches it in the idle run, where the idle check and
+the prediction fail in cycle 86, the 17th cycle after the core reset. Mutant
+106 loads the tail countdown with the wait before the engine reports ready
+rather than with ``TAIL_WAIT``, so the gate closes before back-projection 3
+ends, and the design's own bench catches the lost positions.
+
+The three survivors are the same mutants as in release 1.0 and survive for
+the reasons given above. No check of either bench fired on them, the engine
+gate checks included. They stay listed as misses.
 
 Other misses
 ~~~~~~~~~~~~
