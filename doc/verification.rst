@@ -74,9 +74,10 @@ peak        32 windows from idle with the source always valid      ``peak_window
 resets      core reset alone in mid-traffic at four phases of a    reset port rules below, windows after each reset use the
             cycle, two ring updates during a core reset, ring      ring's current settings, no output of a lost window,
             reset in mid-traffic with shifts while it is low,      ring reads back reset values and ``settings_applied``
-            twelve ring resets at successive cycles of the         at 0 in the first read after a ring reset
-            settings transfer, four more core resets, and both
-            resets together in either release order
+            twelve ring resets at successive cycles of the         at 0 in the first read after a ring reset, core
+            settings transfer, four more core resets, both         resets in the tail of back-projection 3 before and
+            resets together in either release order, and five      after cycle 250 (release 1.1)
+            core resets in the tail of back-projection 3
 ring        step and clamp writes with windows in flight, two      ``settings_applied`` reads 0 just after an update that
             updates in quick succession, an update with no         changes a setting and 1 within two more reads,
             change, an update held high while shifting, random     read-back of every field, no first beat while the mask
@@ -278,6 +279,21 @@ judged. It fails if the idle check was never judged, or the cover check never
 was while the engine gates were found. The engine gate's behaviour in mode
 shift and in a capture cycle is not checked, because no run leaves mode func.
 
+The resets run ends with five core resets that reach a tile in the tail of
+back-projection 3, in cycles 118, 184, 249, 251 and 266, each on a window
+sent alone. The bench takes the back-projection 3 command at the tile's pins
+(or their prediction where the pins are gone) and asserts ``core_rst_n`` so
+that the tile's ``core_rst`` rises in the chosen cycle. The stream then stays
+quiet for 40 cycles, because a load beat would reload the hold and could hide
+a countdown that the reset left running. Only the resets at 118 and 184 leave
+the countdown with more cycles than the hold, so these two show its clear.
+The checker counts every core reset that reaches a tile in cycles 118 to 266
+of its back-projection 3, before and after the last sub 1 write in cycle 250.
+The run prints the two counts as ``FIGURE tail_resets_before_write`` and
+``FIGURE tail_resets_after_write``, and fails if either is 0. Without the
+probes the resets are timed from the ports, and the run says that they are
+not counted.
+
 The tile's pins are also predicted from the ports. The interface fixes the
 round-robin order from engine 0 after a reset, and the specification fixes
 the command intervals (266, 272 and 281 cycles) and the pass order. In the
@@ -398,6 +414,9 @@ Engine clock gate of release 1.1                 every run   open exactly in the
                                                  with probes every chip enable, unit gate enable and
                                                              ``res_valid``, no tile or bank clock edge when
                                                              idle, none in the idle stretch
+Core reset in the tail of back-projection 3      resets      the engine gate open to 16 cycles after the tile
+                                                             reset falls, at cycles 118, 184, 249, 251 and
+                                                             266, bank pins and unit gates as in a reset
 ================================================ =========== ==================================================
 
 Engine clock gate on releases 1.1 and 1.0
@@ -467,6 +486,51 @@ countdown not cleared by ``tile_reset``           idle, prediction
 tail one cycle longer (``TAIL_MARGIN`` of 17)     idle, prediction
 hold reloaded by ``ld_valid`` alone               idle, prediction, unit gate checks
 ================================================= ==========================================
+
+Core resets in the tail
+~~~~~~~~~~~~~~~~~~~~~~~
+
+No run of the bench above had a core reset in cycles 118 to 266 of a
+back-projection 3, so the countdown's clear by ``tile_reset`` was exercised
+only by resets in the passes or between windows. The resets run then gained
+the five tail resets described under Engine clock gate. With ``make
+eco-bench`` all 14 runs passed, and every run but resets printed the same log
+as before, byte for byte. The resets run printed the same lines up to the new
+phase, and its counter found no tail reset among them. The sign-off bench
+(``signoff run signoff/sfg_top_eco.toml --only bench``, without the probes)
+passed all 11 runs. The probed bench passed the resets, workload and idle runs
+in Verilator by hand. Each reset reached its tile in the planned cycle, in
+both simulators:
+
+::
+
+   51034.2 ns  engine 2: core_rst in cycle 118 of back-projection 3, in the tail
+   54886.6 ns  engine 0: core_rst in cycle 249 of back-projection 3, in the tail
+   56833.6 ns  engine 0: core_rst in cycle 251 of back-projection 3, in the tail
+
+======================================= =============== ===============
+Resets run, four-state simulator        Before          After
+======================================= =============== ===============
+core resets in a tail, before 250       0               3
+core resets in a tail, after 250        0               2
+windows in, out and lost to resets      79, 54, 25      86, 57, 29
+cycles                                  51,137          64,977
+======================================= =============== ===============
+
+Two changed inputs were run to see the new case fail. A copy of the 1.1 RTL
+in which ``tile_reset`` clears the countdown except in the tail (``busy`` at
+0 and the countdown from 1 to ``TAIL_WAIT``) passed the resets run without
+the tail resets and failed it with them, at the first one: the idle check
+and the prediction found the gate of engine 2 open in the 17th cycle after
+its tile reset fell. A copy of the bench with the last two offsets moved to
+cycles 230 and 240 failed on the count:
+
+::
+
+   60910.9 ns  ERROR core resets in a back-projection 3 tail: 5 before cycle 250 and 0 after it, expected some of each
+
+The release 1.0 runs, the coverage and the mutant check above were not
+repeated with the tail resets.
 
 Limits of the bench
 -------------------

@@ -1,8 +1,8 @@
 diff --git a/tb/sfg_tb.sv b/tb/sfg_tb.sv
-index 5a1c60e..98679dc 100644
+index 5a1c60e..659065d 100644
 --- a/tb/sfg_tb.sv
 +++ b/tb/sfg_tb.sv
-@@ -633,6 +633,29 @@ module sfg_tb;
+@@ -633,6 +633,32 @@ module sfg_tb;
    longint gate_cycles_checked = 0;
    longint gate_edges = 0;
    int gates_missing = 0;
@@ -15,6 +15,7 @@ index 5a1c60e..98679dc 100644
 +  localparam int BUSY_LAST = 117;
 +  localparam int TAIL_LAST = 266;
 +  localparam int BACK_LAST_CODE = 5;
++  localparam int BACK_LAST_WRITE = 250;
 +  int reload_quiet [ENGINES] = '{default: 0};
 +  bit window_busy [ENGINES] = '{default: 1'b0};
 +  longint busy_last [ENGINES] = '{default: -1};
@@ -29,10 +30,12 @@ index 5a1c60e..98679dc 100644
 +  int tile_gates_missing = 0;
 +  longint cover_cycles_checked = 0;
 +  longint quiet_cycles_checked = 0;
++  int tail_resets_before = 0;
++  int tail_resets_after = 0;
    bit probes_counted = 1'b0;
    bit activity_off = 1'b0;
    bit tile_pins_probed = 1'b0;
-@@ -669,14 +692,109 @@ module sfg_tb;
+@@ -669,14 +695,120 @@ module sfg_tb;
          if (bank_probes[BANKS * e + b] != 1)
            fail($sformatf("bank u_%s_%0d has %0d pin probes", BANK_NAMES[b], e, bank_probes[BANKS * e + b]));
        end
@@ -114,6 +117,7 @@ index 5a1c60e..98679dc 100644
 +    bit busy;
 +    bit tail;
 +    bit open;
++    longint offset;
 +
 +    reload_quiet[e] = (in_reset || pin_ld) ? 0 : reload_quiet[e] + 1;
 +    if (pin_cmd == PASS_CODES[0]) begin
@@ -133,6 +137,16 @@ index 5a1c60e..98679dc 100644
 +    tail_before[e] = tail;
 +    idle_before[e] = !open;
 +
++    // Count core resets that reach the tile in the tail, either side of the last sub 1 write
++    if (in_reset && tail) begin
++      offset = activity_cycle - back_last_start[e];
++      if (offset < BACK_LAST_WRITE)
++        tail_resets_before++;
++      else if (offset > BACK_LAST_WRITE)
++        tail_resets_after++;
++      note($sformatf("engine %0d: core_rst in cycle %0d of back-projection 3, in the tail", e, offset));
++    end
++
 +    // A tile reset clears busy and the countdown at the edge that ends the cycle
 +    if (in_reset) begin
 +      window_busy[e] = 1'b0;
@@ -144,7 +158,7 @@ index 5a1c60e..98679dc 100644
    endfunction
  
    function automatic void check_engine(input int e);
-@@ -699,6 +817,29 @@ module sfg_tb;
+@@ -699,6 +831,29 @@ module sfg_tb;
      int offset;
      int slot;
      int moment;
@@ -174,7 +188,7 @@ index 5a1c60e..98679dc 100644
  
      // Take this cycle's tile pins from the probe, or else from the prediction
      moment = TIMELINE * e + int'(activity_cycle % TIMELINE);
-@@ -728,10 +869,8 @@ module sfg_tb;
+@@ -728,10 +883,8 @@ module sfg_tb;
        if (in_reset && reset_run[e] >= 2)
          pins_uncertain[e] = 1'b0;
        reset_run[e] = in_reset ? reset_run[e] + 1 : 0;
@@ -187,7 +201,7 @@ index 5a1c60e..98679dc 100644
        return;
      end
  
-@@ -753,6 +892,8 @@ module sfg_tb;
+@@ -753,6 +906,8 @@ module sfg_tb;
        pins_uncertain[e] = 1'b0;
      end
  
@@ -196,7 +210,7 @@ index 5a1c60e..98679dc 100644
      // Take a pass command in its cycle 0
      if (rows_apply && pin_cmd >= 0) begin
        slot = pass_start[2 * e + 0] <= pass_start[2 * e + 1] ? 0 : 1;
-@@ -769,7 +910,7 @@ module sfg_tb;
+@@ -769,7 +924,7 @@ module sfg_tb;
        ce_expected[b] = 1'b0;
        we_expected[b] = 1'b0;
      end
@@ -205,7 +219,7 @@ index 5a1c60e..98679dc 100644
        gate_now[g] = 1'b0;
      for (int p = 0; p < 2; p++) begin
        if (pass_code[2 * e + p] < 0)
-@@ -786,7 +927,7 @@ module sfg_tb;
+@@ -786,7 +941,7 @@ module sfg_tb;
            we_expected[b] |= write;
          end
        end
@@ -214,7 +228,7 @@ index 5a1c60e..98679dc 100644
          gate_now[g] |= pass_gate(pass_code[2 * e + p], g, offset);
      end
      loaded = load_delay[2 * e + 1];
-@@ -829,12 +970,26 @@ module sfg_tb;
+@@ -829,12 +984,26 @@ module sfg_tb;
  
      // Judge the edge that ended the last cycle, then set up this cycle's
      for (int g = 0; g < GATES; g++) begin
@@ -244,7 +258,7 @@ index 5a1c60e..98679dc 100644
        if (gate_judged[GATES * e + g]) begin
          gate_cycles_checked++;
          if (gate_open != gate_expected[GATES * e + g])
-@@ -1256,6 +1411,7 @@ module sfg_tb;
+@@ -1256,6 +1425,7 @@ module sfg_tb;
    task automatic run_idle();
      realtime idle_start;
      longint edges_before;
@@ -252,7 +266,7 @@ index 5a1c60e..98679dc 100644
  
      start_up(3, 16, 4000);
      write_mask(12'hfff);
-@@ -1263,6 +1419,7 @@ module sfg_tb;
+@@ -1263,6 +1433,7 @@ module sfg_tb;
      wait_core(200);
      idle_start = $realtime;
      edges_before = gate_edges;
@@ -260,7 +274,7 @@ index 5a1c60e..98679dc 100644
      wait_core(8000);
      print_power_window("idle", idle_start, $realtime);
  
-@@ -1276,6 +1433,15 @@ module sfg_tb;
+@@ -1276,6 +1447,15 @@ module sfg_tb;
        if (gate_edges != edges_before)
          fail($sformatf("%0d gated clock edges in the engines' gates during the idle stretch", gate_edges - edges_before));
      end
@@ -276,7 +290,84 @@ index 5a1c60e..98679dc 100644
      if (windows_out != 0 || expected.size() != 0)
        fail("output during the idle stretch");
      note("one window after the idle stretch");
-@@ -2057,9 +2223,15 @@ module sfg_tb;
+@@ -1311,6 +1491,7 @@ module sfg_tb;
+   task automatic run_resets();
+     real phases [4] = '{0.13, 0.37, 0.61, 0.89};
+     int beats [4] = '{40, 77, -1, 126};
++    int tail_offsets [5] = '{118, 184, 249, 251, 266};
+     int target;
+ 
+     start_up(3, 0, 4095);
+@@ -1460,10 +1641,68 @@ module sfg_tb;
+       end
+     join
+     drain();
++
++    // Core resets in the tail of back-projection 3, before and after its last sub 1 write
++    note("core resets in the tail of back-projection 3");
++    configure(3, 0, 4095);
++    for (int r = 0; r < 5; r++)
++      tail_reset(tail_offsets[r], phases[r % 4]);
++    send_periodic(2, 205, NATURAL);
++    drain();
++    if (activity_off)
++      note("core resets in a back-projection 3 tail not counted: no pin probes in this build");
++    else begin
++      $display("FIGURE tail_resets_before_write %0d", tail_resets_before);
++      $display("FIGURE tail_resets_after_write %0d", tail_resets_after);
++      if (tail_resets_before == 0 || tail_resets_after == 0)
++        fail($sformatf("core resets in a back-projection 3 tail: %0d before cycle %0d and %0d after it, expected some of each",
++                       tail_resets_before, BACK_LAST_WRITE, tail_resets_after));
++    end
++
+     if (windows_lost == 0)
+       fail("no window was in flight at any core reset");
+   endtask
+ 
++  // Send one window and assert the core reset so that it reaches the window's
++  // tile in cycle offset of back-projection 3. The command is taken at the
++  // tile's pins, or from the ports where there are no probes.
++  task automatic tail_reset(input int offset, input real phase);
++    int count;
++    int engine;
++    longint command;
++
++    // Predict the command from the edge that takes the last beat
++    count = windows_in;
++    fork
++      send_window(MIXED);
++      begin
++        wait (windows_in != count);
++        engine = load_engine;
++        command = activity_cycle + PIN_DELAY + PASS_STARTS[6];
++      end
++    join
++
++    // Wait for the command at the tile
++    if (!activity_off) begin
++      while (back_last_start[engine] < command - 8 && activity_cycle < command + 8)
++        @(posedge core_clk);
++      if (back_last_start[engine] < command - 8) begin
++        fail($sformatf("engine %0d: no back-projection 3 command near cycle %0d", engine, command));
++        return;
++      end
++      command = back_last_start[engine];
++    end
++
++    // Assert core_rst_n after the next edge, so that the checker sees the tile's core_rst six cycles on
++    while (activity_cycle < command + offset - 6)
++      @(posedge core_clk);
++    core_reset_pulse(phase);
++
++    // Keep the stream quiet until the engine gate has closed. A load beat
++    // before then would reload the hold and hide a countdown left running.
++    idle_cycles(40);
++  endtask
++
+   task automatic configure_no_wait(input int step, input int clamp_lo, input int clamp_hi);
+     settings_t next;
+ 
+@@ -2057,9 +2296,15 @@ module sfg_tb;
        $display("sfg_tb: bank pins and gated clocks not checked, no pin probes in this build");
      else begin
        $display("sfg_tb: bank pins checked in %0d engine cycles, gated clocks in %0d gate cycles (%0d gates unchecked)",
