@@ -2,24 +2,28 @@ Timing constraints
 ==================
 
 Sackville-SFG is timed at two levels, the engine tile ``sfg_tile`` and the
-top level ``sfg_top``, each in two modes, ``func`` and ``shift``. Every level
-and mode has its own SDC file in ``constraints/``. The mode file creates the
-clocks and sets the case analysis of the mode, and then sources the common
-file of its level, which holds everything that both modes share.
+top level ``sfg_top``, each in three modes, ``func``, ``shift`` and
+``capture``. Every level and mode has its own SDC file in ``constraints/``.
+The mode file creates the clocks and sets the case analysis of the mode, and
+then sources the common file of its level, which holds everything that the
+modes share. The layout flow reads the modes func and shift. Mode capture is
+timed on the finished layout only, so its files never cause a rebuild.
 
 ====================================== ==========================================
 File                                   Contents
 ====================================== ==========================================
 ``constraints/sfg_top.func.sdc``       top clocks and case analysis, mode func
 ``constraints/sfg_top.shift.sdc``      top clocks and case analysis, mode shift
+``constraints/sfg_top.capture.sdc``    top clocks and case analysis, mode capture
 ``constraints/sfg_top.common.sdc``     top uncertainty, derates, ports, crossings
 ``constraints/sfg_tile.func.sdc``      tile clock and case analysis, mode func
 ``constraints/sfg_tile.shift.sdc``     tile clock and case analysis, mode shift
+``constraints/sfg_tile.capture.sdc``   tile clock and case analysis, mode capture
 ``constraints/sfg_tile.common.sdc``    tile uncertainty, derates, port budgets
 ``constraints/sfg_tile.abstract.sdc``  tile clock for its timing views
 ====================================== ==========================================
 
-A mode file finds its common file in its own folder, so you must keep the three
+A mode file finds its common file in its own folder, so you must keep the four
 files of a level together when you copy them into a run folder. All times are
 in picoseconds and all capacitances in femtofarads, the units of the ASAP7
 libraries. Synthesis, the layout flow and sign-off read the same files, and
@@ -37,12 +41,12 @@ the loads in every file.
 Clocks and modes
 ----------------
 
-============ =========== =========== =============================================
-Clock        func        shift       Uncertainty (setup, hold)
-============ =========== =========== =============================================
-``core_clk`` 941 ps      10,000 ps   28 ps, 8 ps
-``ring_clk`` 10,000 ps   10,000 ps   28 ps, 8 ps
-============ =========== =========== =============================================
+============ =========== =========== =========== ==========================
+Clock        func        shift       capture     Uncertainty (setup, hold)
+============ =========== =========== =========== ==========================
+``core_clk`` 941 ps      10,000 ps   10,000 ps   28 ps, 8 ps
+``ring_clk`` 10,000 ps   10,000 ps   10,000 ps   28 ps, 8 ps
+============ =========== =========== =========== ==========================
 
 The tile has ``core_clk`` only. Every cell and net is derated by 5% early and
 late. The bank macro ``fakeram_256x64`` has a typical view only, so its delays
@@ -50,17 +54,40 @@ and its setup and hold checks are derated by 10% instead. Its 50 ps setup and
 hold times then count as 55 ps, and its 218 ps clock-to-output as 196 ps early
 and 240 ps late.
 
-============== ====== ======= =========================================
-Input          func   shift   Reason
-============== ====== ======= =========================================
-``test_mode``  0      1       bank enables are masked only in test
-``scan_en``    0      1       the chains shift only in mode shift
-============== ====== ======= =========================================
+============== ====== ======= ======= =========================================
+Input          func   shift   capture Reason
+============== ====== ======= ======= =========================================
+``test_mode``  0      1       1       bank enables are masked only in test
+``scan_en``    0      1       0       the chains shift only in mode shift
+============== ====== ======= ======= =========================================
 
 Mode shift therefore times the scan paths at 100 MHz with the clock gates
 forced open, and mode func times the functional paths at 1.0625 GHz. The tile
 reads no ``test_mode``, because the banks that it masks stand at the top, so
 the tile's files hold ``scan_en`` alone.
+
+Mode capture times the capture cycle of a scan test, the one clock edge with
+``scan_en`` at 0 between two loads of the chains. ``test_mode`` stays at 1, so
+the banks are not enabled. Both clocks run at 100 MHz, as in a shift, and
+every clock gate follows its functional enable. The mode sees the same paths,
+clock tree and derates as mode func, apart from the bank chip enables that
+``test_mode`` holds low, so its hold checks are those of mode func. Its setup
+checks have a 10 ns period, except for the crossings and resets, which keep
+their 941 ps bound.
+
+A capture cycle also passes through the engine clock gates at the top
+(``g_tile_clock[t].u_tile_gate``), whose test enable is ``scan_en``. With
+``scan_en`` at 0 each gate follows its enable, which is a function of the
+state that the shift has loaded. Tile ``t`` and its banks take the capture
+edge only where that state opens gate ``t``, and keep their loaded values
+otherwise. In release 1.0 the enable reads the tile's own ``res_valid`` output
+besides the top's registers (``tile_reset``, ``ld_valid``, ``cmd_valid``, the
+engine's ``busy`` state and the 16-cycle hold counter), so the loaded state of
+a tile can open its own gate. From release 1.1 the enable reads only top
+registers (Specification, section Bank enables and clock gates). Timing
+treats the gate as any other clock gate in both releases. ``make scan-shift``
+shows the behaviour on the netlist, as described under Scan capture check
+below.
 
 Every input port is driven by ``BUFx4_ASAP7_75t_R`` and every output port is
 loaded with 5 fF, at both levels. The clock ports are included.
@@ -88,7 +115,9 @@ Ports                                           Clock       Direction  Maximum
 =============================================== =========== ========== ===========
 
 Chain 15 holds the ring's flops, so its scan ports are timed on ``ring_clk``.
-``test_mode`` is a static input and is held by case analysis in both modes.
+The stream budgets are the same in all three modes, because the delays of the
+neighbours do not follow the period.
+``test_mode`` is a static input and is held by case analysis in every mode.
 ``core_rst_n`` and ``ring_rst_n`` are asynchronous and have no port delay (see
 the exceptions below).
 
@@ -236,10 +265,15 @@ pin                                                    enable is tied to ``scan_
                                                        scan input, while the tile's view keeps the
                                                        scan arc without that condition. Mode shift
                                                        times these paths at 100 MHz, and hold stays
-                                                       checked in both modes
+                                                       checked in every mode
 ====================================================== ============================================
 
-The bound of 941 ps is one functional core period in both modes, so that the
+Mode capture has no exception of its own beyond its case analysis. It keeps
+the setup check into the tile scan inputs, which the tile's view times as a
+scan arc, because at 10 ns these paths meet it with several nanoseconds to
+spare and a false path would only hide them.
+
+The bound of 941 ps is one functional core period in every mode, so that the
 placement of the crossing does not depend on the mode. The crossings
 themselves are listed in ``signoff/sfg_top.toml`` with their schemes.
 
@@ -254,5 +288,33 @@ The tile's timing views are read by the top, and are written from
 functional clock, loads and budgets but no driving cells, because a timing view
 counts the clock port's driving cell into every arc (about 25 ps on ASAP7). It
 also has no case analysis, so the views keep the arcs of the scan paths for
-the top's mode shift. The tile's mode files set their drivers themselves for
-this reason, rather than in the common file.
+the top's modes shift and capture. The tile's mode files set their drivers
+themselves for this reason, rather than in the common file.
+
+Scan capture check
+------------------
+
+``make scan-shift`` ends with ``make scan-capture``, which simulates one
+capture cycle on the top's netlist with the tile netlist in every tile. It
+loads all 16 chains, drops ``scan_en`` for one edge of each clock with
+``test_mode`` at 1, and unloads the chains while it loads a second pattern,
+which it then shifts out and compares. Before the simulation the check traces
+the enable of each engine clock gate back to the flops and tile outputs that
+it reads, and sets those flops in the first load as the table shows.
+
+====== ======================== ======================= ========================= ===================
+Group  Tiles                    Top flops of the enable Tile ``res_valid`` output  Tile in release 1.0
+====== ======================== ======================= ========================= ===================
+active 0, 3, 6, 9               all 1                   0                         captures
+own    1, 4, 7, 10              all 0                   1                         captures
+idle   2, 5, 8, 11              all 0                   0                         holds
+====== ======================== ======================= ========================= ===================
+
+A tile holds when not one of its 5,395 chain bits changes in the capture, and
+it captures when some do. The check fails if the traced enable reads other
+tile outputs than expected, if a tile holds or captures against its group, or
+if the second load does not pass through unchanged. The expectation for the
+group own follows ``SCAN_GATE_READS_TILE``, which is 1 for release 1.0. For
+a top whose gates read top registers only, as in release 1.1, you give
+``SCAN_GATE_READS_TILE=0`` and the top's database as ``SCAN_TOP_DB``, and the
+tiles of the group own must then hold.

@@ -5,7 +5,7 @@ CHECK_MODELS := $(CHECKS)/models
 CHECK_BANK_LIB := $(LIB_DIR)/fakeram_256x64.lib
 CHECK_TILE_VIEW = $(BUILD)/sfg_tile/abstract/sfg_tile_$(1).lib
 
-.PHONY: checks scan-shift scan-shift-tile scan-shift-top xcheck flat-timing
+.PHONY: checks scan-shift scan-shift-tile scan-shift-top scan-capture xcheck flat-timing
 
 checks: scan-shift xcheck flat-timing
 
@@ -23,7 +23,17 @@ $(CHECKS)/sfg_top/netlist.v: $(call level_db,sfg_top) $(call CHECK_TILE_VIEW,slo
 	$(call check_export,$<,$(@D),$(call level_routed,sfg_top),$(SLOW_LIBS) $(CHECK_BANK_LIB) $(call CHECK_TILE_VIEW,slow))
 
 SCAN_TILE_NETLIST ?= $(CHECKS)/sfg_tile/netlist.v
+
+# Give SCAN_TOP_DB to check another top database than the level's own, such as the ECO's
+SCAN_TOP_DB ?= $(call level_db,sfg_top)
+ifeq ($(SCAN_TOP_DB),$(call level_db,sfg_top))
 SCAN_TOP_NETLIST ?= $(CHECKS)/sfg_top/netlist.v
+else
+SCAN_TOP_NETLIST ?= $(CHECKS)/scan_top_db/netlist.v
+
+$(CHECKS)/scan_top_db/netlist.v: $(SCAN_TOP_DB) $(call CHECK_TILE_VIEW,slow)
+	$(call check_export,$<,$(@D),$(if $(filter %final.odb,$<),1,0),$(SLOW_LIBS) $(CHECK_BANK_LIB) $(call CHECK_TILE_VIEW,slow))
+endif
 
 # Cell models
 # The kit models only its regular threshold cells, so the other thresholds get renamed copies, which have the same function.
@@ -44,7 +54,7 @@ $(CHECK_MODELS)/%_SL.v: $(PLATFORM_DIR)/verilog/stdcell/%.v
 # Shift through every tile chain
 SCAN_BENCH := tests/scan/scan_chain_check.sv
 
-scan-shift: scan-shift-tile scan-shift-top
+scan-shift: scan-shift-tile scan-shift-top scan-capture
 
 scan-shift-tile: $(SCAN_TILE_NETLIST) $(CHECK_CELL_MODELS)
 	mkdir -p $(CHECKS)/scan_tile
@@ -58,6 +68,20 @@ scan-shift-top: $(SCAN_TOP_NETLIST) $(SCAN_TILE_NETLIST) $(CHECK_CELL_MODELS)
 	tclsh scripts/scan_shift.tcl sfg_top $(SCAN_TOP_NETLIST) $(SCAN_TILE_NETLIST) $(CHECKS)/scan_top/chains.args
 	$(call check_sources,$(CHECK_OWN_MODELS) $(SCAN_TILE_NETLIST) $(SCAN_TOP_NETLIST) $(SCAN_BENCH) tests/scan/scan_top_tb.sv,$(CHECK_CELL_MODELS),$(CHECKS)/scan_top/chains.args,$(CHECKS)/scan_top/sources.f)
 	$(call check_simulate,scan_top_tb,$(CHECKS)/scan_top/sources.f,$(CHECKS)/scan_top/simulation.log)
+
+# One capture cycle on the top between two loads, with the tile netlist in each tile.
+# Give SCAN_GATE_READS_TILE=0 where the engine clock gates read top registers only, as from release 1.1.
+SCAN_CAPTURE := $(CHECKS)/scan_capture
+SCAN_CAPTURE_BENCH := tests/scan/scan_capture_chain.sv tests/scan/scan_capture_top_tb.sv
+SCAN_GATE_READS_TILE ?= 1
+
+scan-capture: $(SCAN_TOP_NETLIST) $(SCAN_TILE_NETLIST) $(CHECK_CELL_MODELS)
+	rm -rf $(SCAN_CAPTURE)
+	mkdir -p $(SCAN_CAPTURE)
+	tclsh tests/scan/scan_capture.tcl plan $(SCAN_TOP_NETLIST) $(SCAN_TILE_NETLIST) $(SCAN_GATE_READS_TILE) $(SCAN_CAPTURE) | tee $(SCAN_CAPTURE)/plan.log
+	$(call check_sources,$(CHECK_OWN_MODELS) $(SCAN_TILE_NETLIST) $(SCAN_TOP_NETLIST) $(SCAN_CAPTURE_BENCH),$(CHECK_CELL_MODELS),$(SCAN_CAPTURE)/capture.args,$(SCAN_CAPTURE)/sources.f)
+	$(call check_simulate,scan_capture_top_tb,$(SCAN_CAPTURE)/sources.f,$(SCAN_CAPTURE)/simulation.log)
+	tclsh tests/scan/scan_capture.tcl verdict $(SCAN_CAPTURE) | tee $(SCAN_CAPTURE)/verdict.log
 
 # Simulate the top from an unknown start
 XCHECK_TOP_NETLIST ?= $(SCAN_TOP_NETLIST)

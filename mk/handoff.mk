@@ -4,7 +4,10 @@ HANDOFF := $(B)/handoff
 HANDOFF_LOGS := $(B)/handoff_logs
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow typical fast
-HANDOFF_RUNS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode).$(corner)))
+
+# Write and compare the plain SDC of mode capture too, which the view check below leaves out
+HANDOFF_SDC_MODES := $(HANDOFF_MODES) capture
+HANDOFF_RUNS := $(foreach mode,$(HANDOFF_SDC_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode).$(corner)))
 HANDOFF_SDCS := $(HANDOFF_RUNS:%=$(HANDOFF)/$(LEVEL).%.sdc)
 HANDOFF_COMMIT := $(shell git rev-parse --short HEAD)
 
@@ -50,7 +53,7 @@ $(HANDOFF)/$(LEVEL).spef: $(B)/final.gds
 $(HANDOFF)/$(LEVEL).%.sdc: STAGE_NAME = $*
 $(HANDOFF)/$(LEVEL).%.sdc: STAGE_SDC = constraints/$(LEVEL).$(basename $*).sdc
 $(HANDOFF)/$(LEVEL).%.sdc: STAGE_LIBS = $(LIBS_$(subst .,,$(suffix $*))) $(call handoff_tile_view,$(subst .,,$(suffix $*)))
-$(HANDOFF)/$(LEVEL).%.sdc: $(B)/final.gds $(LEVEL_SDCS) scripts/handoff_sdc.tcl $(HANDOFF_TILE_VIEWS)
+$(HANDOFF)/$(LEVEL).%.sdc: $(B)/final.gds $(MODE_SDCS) scripts/handoff_sdc.tcl $(HANDOFF_TILE_VIEWS)
 	mkdir -p $(@D) $(HANDOFF_LOGS)
 	HANDOFF_COMMIT=$(HANDOFF_COMMIT) \
 	  $(call layout_script,scripts/handoff_sdc.tcl,$(B)/final.odb,$(HANDOFF_LOGS)/$*.sdc.log)
@@ -71,7 +74,7 @@ handoff-check: $(HANDOFF_RUNS:%=$(HANDOFF_CHECK)/%.signed) $(HANDOFF_RUNS:%=$(HA
 $(HANDOFF_CHECK)/%.signed: STAGE_NAME = routed.$(subst .,,$(suffix $*))
 $(HANDOFF_CHECK)/%.signed: STAGE_SDC = constraints/$(LEVEL).$(basename $*).sdc
 $(HANDOFF_CHECK)/%.signed: STAGE_LIBS = $(LIBS_$(subst .,,$(suffix $*))) $(call handoff_tile_view,$(subst .,,$(suffix $*)))
-$(HANDOFF_CHECK)/%.signed: $(B)/final.gds $(LEVEL_SDCS) scripts/timing_dump.tcl $(HANDOFF_TILE_VIEWS)
+$(HANDOFF_CHECK)/%.signed: $(B)/final.gds $(MODE_SDCS) scripts/timing_dump.tcl $(HANDOFF_TILE_VIEWS)
 	mkdir -p $(@D)
 	TIMING_DUMP=$(abspath $@) \
 	  $(call layout_script,scripts/timing_dump.tcl,$(B)/final.odb,$@.log)

@@ -14,6 +14,10 @@ sdc = ["constraints/sfg_tile.func.sdc"]
 name = "shift"
 sdc = ["constraints/sfg_tile.shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/sfg_tile.capture.sdc"]
+
 # The top's bench again with its pin probes, which bind into the bank macros,
 # the tiles and the clock gate cells and check bank enables and gated clocks
 [[extra_bench]]

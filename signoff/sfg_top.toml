@@ -15,6 +15,10 @@ sdc = ["constraints/sfg_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/sfg_top.shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/sfg_top.capture.sdc"]
+
 # The bench again with its pin probes, which bind into the bank macros, the
 # tiles and the clock gate cells and check bank enables and gated clocks
 [[extra_bench]]
@@ -32,16 +36,16 @@ lef = "build/sfg_tile/abstract/sfg_tile.lef"
 gds = "build/sfg_tile/final.gds"
 lib = { slow = "build/sfg_tile/abstract/sfg_tile_slow.lib", typical = "build/sfg_tile/abstract/sfg_tile_typical.lib", fast = "build/sfg_tile/abstract/sfg_tile_fast.lib" }
 
-# The stream budgets hold in mode shift too, because the neighbours' delays do not follow the period
+# The stream budgets hold in modes shift and capture too, because the neighbours' delays do not follow the period
 [[timing.port]]
 name = ["s_axis_*"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 0.36]
 output_ns = [0.0, 0.36]
 
 [[timing.port]]
 name = ["out_*"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 output_ns = [0.0, 0.38]
 
 [[inserted]]
