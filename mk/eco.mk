@@ -76,6 +76,13 @@ $(ECO_B)/eco.done: $(ECO_RESULTS)/6_1_fill.odb
 # own rules read it.
 ECO_VIEW := $(ECO)/view
 
+# The view folder's levels are built already. Their stamps name the real
+# folders, so make is told to take their results as they are, and never to
+# rebuild a level through the view.
+ECO_AS_BUILT := $(foreach file,sfg_tile/final.gds sfg_tile/abstract/sfg_tile.lef \
+  sfg_tile/abstract/sfg_tile_slow.lib sfg_tile/abstract/sfg_tile_typical.lib \
+  sfg_tile/abstract/sfg_tile_fast.lib sfg_top/final.gds sfg_top/synth.v,-o $(ECO_VIEW)/$(file))
+
 .PHONY: eco-view eco-checks eco-power eco-handoff
 eco-view:
 	mkdir -p $(ECO_VIEW)
@@ -83,10 +90,10 @@ eco-view:
 	ln -sfn ../../sfg_tile $(ECO_VIEW)/sfg_tile
 
 eco-checks: eco-view
-	$(MAKE) checks census BUILD=$(ECO_VIEW)
+	$(MAKE) checks census BUILD=$(ECO_VIEW) SCAN_GATE_READS_TILE=0 $(ECO_AS_BUILT)
 
 eco-power: eco-view
-	$(MAKE) power BUILD=$(ECO_VIEW) POWER_TOP_CONFIG=signoff/sfg_top_eco.toml
+	$(MAKE) power BUILD=$(ECO_VIEW) POWER_TOP_CONFIG=signoff/sfg_top_eco.toml $(ECO_AS_BUILT)
 
 eco-handoff: eco-view
-	$(MAKE) handoff handoff-check view-check LEVEL=sfg_top BUILD=$(ECO_VIEW)
+	$(MAKE) handoff handoff-check view-check LEVEL=sfg_top BUILD=$(ECO_VIEW) $(ECO_AS_BUILT)

@@ -1,4 +1,5 @@
-# Full rebuild and sign-off of both levels, the own checks, and then the hand-off views of both levels
+# Full rebuild and sign-off of both 1.0 levels, their own checks and hand-off views, then the
+# release 1.1 ECO on the 1.0 top with its sign-off, own checks, power and hand-off views
 
 # Give SIGNOFF_ARGS=--record to write the figures of a changed layout into runs/signoff.csv
 SIGNOFF_ARGS ?=
@@ -12,7 +13,12 @@ SIGNOFF_STEPS := \
   "$(MAKE) census" \
   "$(MAKE) power" \
   "$(MAKE) handoff handoff-check view-check LEVEL=sfg_tile" \
-  "$(MAKE) handoff handoff-check view-check LEVEL=sfg_top"
+  "$(MAKE) handoff handoff-check view-check LEVEL=sfg_top" \
+  "$(MAKE) eco" \
+  "signoff run signoff/sfg_top_eco.toml $(SIGNOFF_ARGS)" \
+  "$(MAKE) eco-checks" \
+  "$(MAKE) eco-power" \
+  "$(MAKE) eco-handoff"
 
 .PHONY: signoff
 
