@@ -11,13 +11,13 @@ sfg_tile,cell_area_um2,3675.56
 sfg_tile,core_area_um2,5780.68
 sfg_tile,die_area_um2,6158.59
 sfg_tile,excepted_endpoints,0
-sfg_tile,exceptions,2
+sfg_tile,exceptions,3
 sfg_tile,hold_slack_ns,0.00497
 sfg_tile,period_ns,0.941
 sfg_tile,power_mw,5.00526
 sfg_tile,setup_slack_ns,0.027628
 sfg_tile,synth_cells,18487
-sfg_tile,timed_endpoints,23936
+sfg_tile,timed_endpoints,35904
 sfg_tile,wire_length_um,98559.5
 sfg_top,bench_cycles,10213
 sfg_top,bench_idle_end_ns,10679.4
@@ -30,8 +30,8 @@ sfg_top,bench_steady_start_ns,3058.2
 sfg_top,cell_area_um2,2632.48
 sfg_top,core_area_um2,149910
 sfg_top,die_area_um2,151690
-sfg_top,excepted_endpoints,284
-sfg_top,exceptions,11
+sfg_top,excepted_endpoints,378
+sfg_top,exceptions,13
 sfg_top,hold_slack_ns,0.008006
 sfg_top,latency_spread_between_runs,0
 sfg_top,max_delays_ns,0.941
@@ -39,5 +39,27 @@ sfg_top,period_ns,0.941
 sfg_top,power_mw,305.827
 sfg_top,setup_slack_ns,0.043542
 sfg_top,synth_cells,8448
-sfg_top,timed_endpoints,33454
+sfg_top,timed_endpoints,50199
 sfg_top,wire_length_um,280002
+sfg_top_eco,bench_cycles,10213
+sfg_top_eco,bench_idle_end_ns,10679.4
+sfg_top_eco,bench_idle_start_ns,3151.4
+sfg_top_eco,bench_latency_cycles,1899
+sfg_top_eco,bench_latency_spread_cycles,0
+sfg_top_eco,bench_peak_window_cycles,160
+sfg_top_eco,bench_steady_end_ns,7688
+sfg_top_eco,bench_steady_start_ns,3058.2
+sfg_top_eco,cell_area_um2,2710.96
+sfg_top_eco,core_area_um2,149910
+sfg_top_eco,die_area_um2,151690
+sfg_top_eco,excepted_endpoints,378
+sfg_top_eco,exceptions,13
+sfg_top_eco,hold_slack_ns,0.007777
+sfg_top_eco,latency_spread_between_runs,0
+sfg_top_eco,max_delays_ns,0.941
+sfg_top_eco,period_ns,0.941
+sfg_top_eco,power_mw,306.046
+sfg_top_eco,setup_slack_ns,0.036799
+sfg_top_eco,synth_cells,8493
+sfg_top_eco,timed_endpoints,50199
+sfg_top_eco,wire_length_um,288801
