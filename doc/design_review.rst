@@ -693,7 +693,7 @@ Findings
 
    :Severity: none
    :Asks for: nothing
-   :Covered by:
+   :Covered by: the bench's engine gate prediction, which expects the tail from cycle 118 to 266 in every window of every run (``make eco-bench``, all 14 runs pass)
 
 #. **Margins.** Every margin of the specification's table was measured as
    stated: 16 cycles on the last sub 1 write, 17 on the back-projection unit
@@ -705,7 +705,7 @@ Findings
 
    :Severity: none
    :Asks for: nothing
-   :Covered by:
+   :Covered by: the same prediction, which fails a gate that closes early or late, and the cover assertion ``a_tile_clock_covers`` (``make eco-bench``)
 
 #. **What the 250 is made of.** ``START_DELAY + PASS_CYCLES_BACK_LAST``
    counts to the cycle after the unit's last bank request. It equals the last
@@ -719,7 +719,7 @@ Findings
    :Asks for: the bank port stage named in ``sfg_pkg`` and in
       ``BACK_LAST_END``, or the comment and the specification giving the 250
       as the unit's last request plus that stage.
-   :Covered by:
+   :Covered by: the comment of ``BACK_LAST_END`` in ``eco/rtl.patch`` and the specification (Bank enables and clock gates) now give the 250 as the unit's last request in cycle 249 plus the bank port register. No constant was added to ``sfg_pkg``, because the package is shared with the tile, which release 1.1 does not change
 
 #. **Reset behaviour.** ``tile_reset`` clears the countdown and loads the
    hold, so after a reset the gate closes 16 cycles after ``tile_reset``
@@ -732,7 +732,7 @@ Findings
 
    :Severity: none
    :Asks for: nothing
-   :Covered by:
+   :Covered by: the random-start runs ``start`` 1 to 4 and the resets run on the patched RTL, and the four-state check on the ECO top (``make eco-checks``, XCHECK PASS)
 
 #. **A new window during the tail.** In the ring run, with a mask of one
    engine, three windows had their init command in cycle 250 of the previous
@@ -743,7 +743,7 @@ Findings
 
    :Severity: none
    :Asks for: nothing
-   :Covered by:
+   :Covered by: the ring run with the engine gate prediction and the cover assertion (``make eco-bench``)
 
 #. **A core reset during the tail.** No bench run has a core reset in cycles
    118 to 266 of a back-projection 3. The probe counted none in all 14 runs,
@@ -758,7 +758,7 @@ Findings
    :Severity: low
    :Asks for: such a case in the resets run, with a reset in the tail before
       and after the last bank write.
-   :Covered by:
+   :Covered by: the resets run now puts five core resets into the tail, in cycles 118, 184 and 249 before the last bank write and 251 and 266 after it, counts them and fails if either count is zero; a countdown that the reset does not clear in the tail fails it
 
 #. **Mode shift and capture.** The enable now depends on ``tile_reset``, the
    distributor's ``ld_valid`` register, the hold, ``busy`` and the
@@ -770,7 +770,7 @@ Findings
 
    :Severity: none
    :Asks for: nothing
-   :Covered by:
+   :Covered by: mode capture, timed at both levels and on the ECO top, and the scan check's capture cycle between two loads (Constraints, Capture mode; ``runs/capture.rst``)
 
 #. **Timing of the new enable path.** In synthesis the zero test of the
    countdown became a chain of 10 cells, which the slack at ideal clocks
@@ -792,7 +792,7 @@ Findings
       flop per engine loaded with the next cycle's value), which brings the
       path back to a flop and an OR at the cost of 12 registers, or the zero
       test built as an OR tree of its own.
-   :Covered by:
+   :Covered by: the ECO layout: every engine gate's enable timed at both corners with its real clock arrival by ``make clocks CLOCK_DB=build/sfg_top_eco/final.odb``, and in the ECO's sign-off, where the worst enable path has +36.8 ps of setup at the slow corner and is the top's worst path (``runs/eco.rst``). The ECO's repair kept 50 ps of setup in hand on the changed paths
 
 #. **Power of the longer tail.** The gate now stays open to cycle 266
    instead of 264, 2 cycles more per window. The probe counted 72 more
@@ -804,7 +804,7 @@ Findings
 
    :Severity: none
    :Asks for: nothing
-   :Covered by:
+   :Covered by: ``make eco-power`` on the ECO top (``runs/eco.rst``)
 
 #. **The countdown leaves its clock gates.** In both releases synthesis
    leaves the registers with a synchronous reset (``hold``, ``busy``) off
@@ -822,7 +822,7 @@ Findings
    :Severity: low
    :Asks for: the three power loads and the census run on the layout of
       release 1.1, with the cost stated in Power.
-   :Covered by:
+   :Covered by: the ECO keeps the countdown behind its 24 clock gates, whose enables it widens by an OR with ``busy`` or a non-zero countdown, so no register leaves a gate and the clock tree is unchanged (``frozen`` clock_tree passes). The census and the three power loads were measured on the ECO top (``runs/eco.rst``)
 
 #. **Register count.** Synthesis of both releases gives 3,763 registers, and
    the countdown and hold keep their 9 and 5 bits. The specification's
@@ -830,7 +830,7 @@ Findings
 
    :Severity: none
    :Asks for: nothing
-   :Covered by:
+   :Covered by: nothing to do; the ECO adds no register
 
 #. **The testbench and the gate.** The testbench still checks the unit and
    result gates only, as the seventh finding of the reading of the engine
@@ -848,7 +848,7 @@ Findings
       ``tile_reset``, ``ld_valid``, the back-projection 3 command and the 16
       cycles, so that a gate that closes late fails as well as one that
       closes early.
-   :Covered by:
+   :Covered by: the engine gate prediction and the idle check ``a_idle_tile_quiet`` in ``eco/tb.patch``; a gate that closes late fails (mutant 9, a 17-cycle hold, is caught in the idle run)
 
 #. **Equivalence, ECO and sign-off.** Release 1.1 exists only as a patch to
    a copy of the project. The make include of ``35fbb81`` describes a
@@ -868,7 +868,7 @@ Findings
       four-state check, flat timing, the power loads and the census on that
       layout. Until the patch is merged, the README and the release notes
       saying which release the build produces.
-   :Covered by:
+   :Covered by: the ECO of the routed 1.0 top (``flow/sfg_top_eco/eco.tcl``), proved equal to the patched synthesis by the sign-off's equiv check, and the sign-off of ``signoff/sfg_top_eco.toml`` with the own checks, power and census on that layout (``runs/eco.rst``). The README and the release notes name which configuration gives which release
 
 The engine gate enable of release 1.1 is accepted with findings. The
 derivation is right, every cycle count and margin of the specification was

@@ -8,10 +8,18 @@ on the west edge and the output stream leaves on the east edge. The clocks,
 the resets and the register ring enter on the north edge, and the test ports
 lie on the south edge.
 
-Both levels pass the sign-off command in the closing rebuild of
-``e680f74`` (``runs/closing.rst``), and the project's own checks pass apart
-from one item under Open items. Unless a table names another run, every
-figure here comes from that rebuild.
+Release 1.1 is ``sfg_top`` of release 1.0 changed by an ECO
+(``runs/eco.rst``): the enable of each engine's clock gate is taken from the
+top's own registers, and 872 cells were added without moving any placed
+cell. Pins, pin order, outline, clock tree and tile are those of release
+1.0, so the LEF, the port budgets and the tile views below serve both
+releases. You integrate the ECO top, whose build is ``build/sfg_top_eco``
+and whose sign-off is ``signoff/sfg_top_eco.toml``.
+
+Both levels and the ECO top pass the sign-off command, and the project's own
+checks pass apart from the items under Open items. Unless a table names
+another run, every figure here comes from the closing rebuild of ``e680f74``
+(``runs/closing.rst``), which the release run of release 1.1 reproduced.
 
 Clocks
 ------
@@ -23,9 +31,10 @@ handshake, so you need no phase or frequency relation between them, except
 that ``ring_clk`` must not be faster than ``core_clk``. The minimum ring
 reset relies on that.
 
-The block is timed in two modes. In mode ``func`` you hold ``test_mode`` and
-``scan_en`` at 0. In mode ``shift`` both are 1 and both clocks run at
-100 MHz. Each mode is signed off at the slow corner (SS, 0.63 V, 100 C), the
+The block is timed in three modes. In mode ``func`` you hold ``test_mode``
+and ``scan_en`` at 0. In mode ``shift`` both are 1, and in mode ``capture``
+``test_mode`` is 1 and ``scan_en`` is 0. Both clocks run at 100 MHz in the
+two test modes. Each mode is signed off at the slow corner (SS, 0.63 V, 100 C), the
 typical corner (TT, 0.7 V, 25 C) and the fast corner (FF, 0.77 V, 0 C), with
 extracted parasitics and a 5% derate on cells and nets.
 
@@ -33,7 +42,10 @@ extracted parasitics and a 5% derate on cells and nets.
 Its tree runs along the channel to the top's flops, its clock gates and one
 gate for each engine, which drives that engine's tile clock pin and a branch
 of its five banks. An engine gate stops the tile and its banks once the
-engine has been idle for 16 cycles. The tree balances each tile pin against
+engine has been idle for 16 cycles. In release 1.1 its enable reads only top
+registers (the tile reset, the load valid, a 16-cycle hold, and the
+scheduler's busy state and countdown), and stays open to cycle 266 of the
+engine's last pass (specification, Bank enables and clock gates). The tree balances each tile pin against
 the top registers by the insertion delay inside the tile, and both levels
 build their trees from the same low threshold buffers, so the two stay
 aligned at every corner. Each bank is clocked ahead of the tile flops that
@@ -236,9 +248,17 @@ flops. The lengths come from ``make scan-shift`` in the closing rebuild,
 which shifted 128 bits through each chain at 100 MHz with no
 unknown or wrong bit. The scan flop (``SDFH``) has only an inverted output,
 so the data inverts at each flop, and your pattern tool must trace the sense
-of each chain from the netlist. Only the modes func and shift are
-constrained, so a capture cycle with ``test_mode`` at 1 has not been timed as
-a mode of its own.
+of each chain from the netlist.
+
+A capture cycle is one ``core_clk`` edge with ``scan_en`` at 0 and
+``test_mode`` at 1, timed as mode capture at both levels. The top's gates
+then follow their enables, so each tile and its banks capture only where the
+loaded top state opens its engine gate, and hold their loaded values
+otherwise. In release 1.1 that state is top registers alone, so the tiles'
+own loaded values cannot change which tiles capture; in release 1.0 the
+enable also read each tile's ``res_valid`` pin. ``make scan-shift`` loads
+the chains, applies one capture cycle between two loads and checks which
+tiles captured (``runs/capture.rst``).
 
 Register ring
 -------------
@@ -263,8 +283,10 @@ Hand-off files
 --------------
 
 ``make handoff LEVEL=NAME`` writes the views of a routed level into
-``build/NAME/handoff/``, and ``make signoff`` ends with both levels. The
-views are built, never committed.
+``build/NAME/handoff/``, and ``make eco-handoff`` writes those of the ECO top
+into ``build/sfg_top_eco/handoff/`` under the same names. ``make signoff``
+ends with all three. The views are built, never committed. The tile's views
+are the same for both releases.
 
 ============================ ============================================== =========== =========== =========================
 File                         Purpose                                        Corner      Mode        Target
@@ -276,11 +298,11 @@ File                         Purpose                                        Corn
 ``sfg_tile_fast.lib``        timing model, written in its own session       fast        both        ``make abstract``
 ``sfg_tile.v``               routed netlist, for simulation and LVS         all         all         ``make handoff``
 ``sfg_tile.spef``            routed parasitics                              every       all         ``make handoff``
-``sfg_tile.MODE.CORNER.sdc`` constraints in plain SDC, six files            one each    one each    ``make handoff``
+``sfg_tile.MODE.CORNER.sdc`` constraints in plain SDC, nine files           one each    one each    ``make handoff``
 ``sfg_top.gds``              top layout with the twelve tiles merged        all         all         ``make gds``
 ``sfg_top.v``                routed netlist of the top, tiles as instances  all         all         ``make handoff``
 ``sfg_top.spef``             routed parasitics of the top's own nets        every       all         ``make handoff``
-``sfg_top.MODE.CORNER.sdc``  constraints in plain SDC, six files            one each    one each    ``make handoff``
+``sfg_top.MODE.CORNER.sdc``  constraints in plain SDC, nine files           one each    one each    ``make handoff``
 ============================ ============================================== =========== =========== =========================
 
 The SPEF of each level is one extraction with the platform's rules, which

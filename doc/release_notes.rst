@@ -1,6 +1,85 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 changes the top ``sfg_top`` by an ECO on the signed-off 1.0
+database. The enable of each engine's clock gate ``g_tile_clock[t].u_tile_gate``
+is taken from the top's own registers: the scheduler's countdown, which
+stood still once an engine reported ready, now times the tail of
+back-projection 3 to 16 cycles after its last bank write, and the tile's
+``res_valid`` leaves the enable. A row gap in the results can no longer stop
+a tile in mid-pass. The specification derives the rule and its margins
+(Bank enables and clock gates). No register was added, and the tile is
+unchanged.
+
+The RTL, constraints and layout scripts of release 1.0 stay as they were, so
+``make`` still rebuilds both 1.0 databases. The RTL and testbench changes
+stand as ``eco/rtl.patch`` and ``eco/tb.patch``, which ``make eco-src``
+applies to a copy of the project. ``flow/sfg_top_eco/eco.tcl`` copies the
+changed logic from the synthesized patched RTL into the routed 1.0 top,
+places it in free sites and routes the changed nets (``runs/eco.rst``).
+``make signoff`` builds release 1.0, applies the ECO and signs off the tile,
+the 1.0 top and the ECO top.
+
+Sign-off
+~~~~~~~~
+
+The figures of this table are those of the release run of release 1.1
+(``runs/release.rst``).
+
+========================== =================== =================== =================== ================
+Item                       ``sfg_tile``        ``sfg_top`` 1.0     ``sfg_top`` ECO     Run
+========================== =================== =================== =================== ================
+sign-off command           SIGNOFF PASS        SIGNOFF PASS        SIGNOFF PASS        release run
+modes                      func, shift,        func, shift,        func, shift,        release run
+                           capture             capture             capture
+setup, worst, slow corner  +27.6 ps            +43.5 ps            +36.8 ps            release run
+hold, worst                +5.0 ps             +8.0 ps             +7.8 ps             release run
+cells added, moved,        --                  --                  872, 0, 0           release run
+removed
+scan shift and capture     8 chains pass       16 chains pass      16 chains pass      release run
+four-state check           --                  pass                pass                release run
+flat timing                --                  pass                pass                release run
+census                     --                  pass, whole block   pass, whole block   release run
+power loads                --                  pass                pass                release run
+tile views against flat    --                  open                open                release run
+========================== =================== =================== =================== ================
+
+Changes
+~~~~~~~
+
+* The engine gate's enable reads top registers only, and stays open to
+  cycle 266 of back-projection 3 (the last bank write is in cycle 250).
+* Mode ``capture`` (``test_mode`` 1, ``scan_en`` 0, both clocks at 100 MHz)
+  is timed at both levels and on the ECO top, with plain hand-off SDC files,
+  and the scan check applies one capture cycle between two loads.
+* The bench predicts the engine gate from the tile pins and the pass
+  timeline, asserts that it is open whenever a bank enable, unit gate or
+  result of its engine is active, checks that no tile or bank clock edge
+  follows 16 idle cycles, and puts core resets into the tail of
+  back-projection 3.
+* The bank lead window is derived per corner from the bank's derated hold,
+  setup and clock-to-output, and ``make clocks`` holds every bank's lead and
+  every engine gate's delay, pin arrival and enable slack to it on the routed
+  top.
+* The cause of the view check's differences is traced (``runs/view_check.rst``).
+
+Open items
+~~~~~~~~~~
+
+* ``view-check``: the top timed on the tile's views stays pessimistic
+  against flat timing by up to 7.7 ps for scan input setup and 4.8 ps for
+  clock-to-output, for causes that a timing view cannot express
+  (``signoff/pending``). It holds for the 1.0 and the ECO top alike.
+* The cells of the replaced 1.0 logic stay in the ECO top with unloaded
+  outputs, because no start cell may be removed.
+* The surviving mutants 5, 99 and 104 of the verification plan (Known
+  misses).
+* The bank model is a typical-only stand-in, so bank paths, the lead window
+  and power rest on estimates.
+
 Release 1.0
 -----------
 
