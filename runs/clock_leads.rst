@@ -168,14 +168,40 @@ either spread. On 1.0 the gate delays spread by 3.1 ps at most, and one
 register of engine 5's gate lies 7.1 ps beyond the bound at the slow
 corner.
 
+Release 1.1 top
+---------------
+
+``make clocks CLOCK_DB=build/sfg_top_eco/final.odb`` ran on the ECO top at
+``9f37082``, with the SPEF of its final report. The ECO keeps the clock tree,
+so the bank leads are those of 1.0 to 0.1 ps, and both checks pass at both
+corners. The 170 drivers that the checks find without parasitics are the
+outputs of the replaced 1.0 logic, which have no load. The check counts them
+apart and still fails on a loaded one; with the tile's SPEF read on the top
+it failed on 7,721 loaded drivers.
+
+========================================== ====================== ======================
+Figure                                     slow                   fast
+========================================== ====================== ======================
+bank leads, all 60 banks                   81.0 to 122.4 ps       42.3 to 64.1 ps
+engine gate delay                          23.8 to 27.0 ps        12.2 to 13.1 ps
+tile clock pin arrival                     353.2 to 384.2 ps      201.5 to 221.6 ps
+worst tile offset from channel registers   27.5 ps                16.8 ps
+engine gate enable, setup slack            +21.2 to +97.5 ps      +445.9 to +479.8 ps
+========================================== ====================== ======================
+
+The engine 5 offset of 1.0 is gone, because the gate's hold no longer
+captures ``res_valid``. The enable slack is the check's own, on the flow's
+SPEF and without the sign-off command's derates; the sign-off run of the ECO
+top gives +36.8 ps for the worst enable (engine 4) at the slow corner, the
+top's worst path. The latest input of every enable is ``countdown[0]``.
+
 Not run or not checked
 ----------------------
 
 The typical corner and mode shift were not timed, and clock arrivals do not
 depend on the mode. The window's inputs (``c_min``, ``c_max``, ``h_read``,
 ``s_read`` and the range of ``I``) were read in timing sessions of their own
-on the same layout, and the checks do not compute them again. The checks
-were not run on the 1.1 top, which is not built yet, and no sign-off run was
-made. The clock step still steers the mean lead at placement to 20 and
+on the same layout, and the checks do not compute them again. No sign-off
+run was made for this record. The clock step still steers the mean lead at placement to 20 and
 120 ps. The hold buffers on bank inputs (seventh finding of the bank
 reading) were not traced.
