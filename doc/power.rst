@@ -76,7 +76,17 @@ Load      Tile    Top's own   Block   Ratio   Target  Run
 full      5.005   5.878       65.94   100%    --      ``make power``, closing rebuild
 half      2.475   3.625       33.32   50.5%   60%     ``make power``, closing rebuild
 idle      0.011   1.441       1.574   2.4%    15%     ``make power``, closing rebuild
+full 1.1  5.005   5.958       66.02   100%    --      ``make eco-power``, ECO top, ``9f37082``
+half 1.1  2.475   3.669       33.37   50.5%   60%     ``make eco-power``, ECO top, ``9f37082``
+idle 1.1  0.011   1.445       1.578   2.4%    15%     ``make eco-power``, ECO top, ``9f37082``
 ========= ======= =========== ======= ======= ======= ========================================
+
+The ECO top of release 1.1 draws 0.08 mW more at full load than the 1.0 top,
+0.04 mW more at half rate and 0.004 mW more idle. The new logic and the
+unloaded cells of the replaced logic account for it. The engine gates stay
+open two cycles longer after each window (to cycle 266 of back-projection 3,
+against 264), and the countdown stays behind its own clock gates, so the
+ratios do not move (``runs/eco.rst``).
 
 An idle engine stops its tile's and its banks' clock at the engine gate of
 the top, so an idle tile draws only leakage (0.011 mW, of which 0.003 mW is

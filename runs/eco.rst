@@ -69,3 +69,52 @@ Of the 872 cells, 794 were copied from the patched netlist, 60 were added for
 the countdown's clock gates and 18 are repair buffers. 88 gates of the cones
 were found among the start cells. The router rerouted about 950 nets beside
 the changed ones.
+
+Timing, cells and power
+-----------------------
+
+The ECO top was signed off in its own configuration
+(``signoff/sfg_top_eco.toml``, ``signoff run ... --record`` at ``8dccbf8``,
+then the power and levels checks again at ``9f37082`` once the tile had its
+own run). Equivalence with the patched synthesis passed on all 3,775
+registers and outputs, and ``frozen`` passed for pins, pin order, outline,
+placement and clock tree. The standard-cell power loads, census, scan shift
+and capture, four-state check and flat timing ran on the ECO top through
+``make eco-checks`` and ``make eco-power`` at ``9f37082``.
+
+===================================== ============== ============== ===================
+Figure                                1.0 top        ECO top        Run
+===================================== ============== ============== ===================
+setup, worst, slow corner             +43.5 ps       +36.8 ps       sign-off
+hold, worst, fast corner              +8.0 ps        +7.8 ps        sign-off
+worst engine gate enable, slow        --             +36.8 ps       sign-off
+synthesized cells, own                8,448          8,493          sign-off
+placed cells, own                     17,739         18,599         sign-off
+hold buffers                          3,522          3,522          final DEF
+timed endpoints, three modes          50,199         50,199         sign-off
+power with banks, full load           305.8 mW       306.0 mW       sign-off
+standard cells, full load             65.94 mW       66.02 mW       ``make eco-power``
+half rate, share of full load         50.5%          50.5%          ``make eco-power``
+idle, share of full load              2.4%           2.4%           ``make eco-power``
+flops behind clock gates, block       99.6%          99.6%          ``make eco-checks``
+flat timing, setup and hold           +20.2, +5.1 ps +14.4, +5.1 ps ``make eco-checks``
+static IR drop                        0.96%          0.96%          sign-off
+===================================== ============== ============== ===================
+
+The hold buffers are the 3,400 ``hold*`` and 122 ``port_hold_*`` cells of
+the start database; the ECO's hold repair found one endpoint under its 10 ps
+margin, at 6.8 ps on a start path it may not touch, and added none. The
+worst setup path of the ECO top is the enable of engine 4's gate, which
+release 1.0 did not have in this form: its latest input is ``countdown[0]``
+through the copied zero test. Flat timing loses 5.8 ps of setup on that path
+for the same reason. The countdown stays behind its 24 clock gates, so the
+census and the idle power do not move.
+
+Not run or not checked
+----------------------
+
+The ECO was not made metal-only, since 1.0 has no spare cells. The cells of
+the replaced 1.0 logic stay in place with unloaded outputs, which leak a
+little and are counted in the power above. The view check of the ECO top
+fails with the same figures as the 1.0 top (``signoff/pending``), because
+the tile and the boundary nets are unchanged.
