@@ -4,8 +4,8 @@ Release notes
 Release 1.1
 -----------
 
-Release 1.1 changes the top ``sfg_top`` by an ECO on the signed-off 1.0
-database. The enable of each engine's clock gate ``g_tile_clock[t].u_tile_gate``
+Release 1.1 is the commit tagged ``v1.1`` (``9f37082``). It changes the top
+``sfg_top`` by an ECO on the signed-off 1.0 database. The enable of each engine's clock gate ``g_tile_clock[t].u_tile_gate``
 is taken from the top's own registers: the scheduler's countdown, which
 stood still once an engine reported ready, now times the tail of
 back-projection 3 to 16 cycles after its last bank write, and the tile's
@@ -27,7 +27,9 @@ Sign-off
 ~~~~~~~~
 
 The figures of this table are those of the release run of release 1.1
-(``runs/release.rst``).
+(``runs/release_1_1.rst``), which reproduced every recorded figure. Its
+``make signoff`` ended with two failed steps, the view checks of the 1.0 and
+the ECO top, which stand open below.
 
 ========================== =================== =================== =================== ================
 Item                       ``sfg_tile``        ``sfg_top`` 1.0     ``sfg_top`` ECO     Run

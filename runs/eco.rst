@@ -89,7 +89,7 @@ setup, worst, slow corner             +43.5 ps       +36.8 ps       sign-off
 hold, worst, fast corner              +8.0 ps        +7.8 ps        sign-off
 worst engine gate enable, slow        --             +36.8 ps       sign-off
 synthesized cells, own                8,448          8,493          sign-off
-placed cells, own                     17,739         18,599         sign-off
+placed cells, own                     17,727         18,599         sign-off
 hold buffers                          3,522          3,522          final DEF
 timed endpoints, three modes          50,199         50,199         sign-off
 power with banks, full load           305.8 mW       306.0 mW       sign-off

@@ -55,4 +55,11 @@ closing rebuild, top      sfg_top  e680f74 gds   +44 *  0   +8 *   0        0   
 flat timing, closing      sfg_top  57dc455 gds   +20    --  +5     --       --  --      --     ``closing.rst``
 release run, tile         sfg_tile 477b2f5 gds   +28    0   +5     0        0   5,781   22,400 ``release.rst``
 release run, top          sfg_top  477b2f5 gds   +44 *  0   +8 *   0        0   149,910 17,739 ``release.rst``
+capture mode, tile        sfg_tile ad58921 gds   +28    0   +5     --       --  5,781   22,400 ``capture.rst``
+capture mode, top         sfg_top  ad58921 gds   +44 *  0   +8 *   --       --  149,910 17,739 ``capture.rst``
+ECO of release 1.1        sfg_top  8dccbf8 eco   +37 *  0   +8 *   0        0   149,910 18,599 ``eco.rst``
+clock checks, ECO top     sfg_top  9f37082 eco   +21 *  --  --     --       --  --      --     ``clock_leads.rst``
+release 1.1 run, tile     sfg_tile 9f37082 gds   +28    0   +5     0        0   5,781   22,400 ``release_1_1.rst``
+release 1.1 run, 1.0 top  sfg_top  9f37082 gds   +44 *  0   +8 *   0        0   149,910 17,727 ``release_1_1.rst``
+release 1.1 run, ECO top  sfg_top  9f37082 eco   +37 *  0   +8 *   0        0   149,910 18,599 ``release_1_1.rst``
 ========================= ======== ======= ===== ====== === ====== ======== === ======= ====== ==============================
