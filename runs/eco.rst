@@ -70,6 +70,12 @@ the countdown's clock gates and 18 are repair buffers. 88 gates of the cones
 were found among the start cells. The router rerouted about 950 nets beside
 the changed ones.
 
+The layout picture ``doc/images/sfg_top_eco.png`` is drawn from the ECO's
+DEF by ``flow/common/image.tcl`` (``make image LEVEL=sfg_top
+B=build/sfg_top_eco IMAGE=doc/images/sfg_top_eco.png -o
+build/sfg_top_eco/final.gds``). At this scale it equals the 1.0 picture,
+since the new cells sit in the channel beside the scheduler and the gates.
+
 Timing, cells and power
 -----------------------
 
