@@ -26,7 +26,7 @@ endef
 define layout_flow
 	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) --no-print-directory \
 	  -f $(FLOW_HOME)/Makefile \
-	  DESIGN_CONFIG=$(abspath flow/$(LEVEL)/config.mk) \
+	  DESIGN_CONFIG=$(abspath flow/$(LEVEL_NAME)/config.mk) \
 	  WORK_HOME=$(abspath $(FLOW_WORK)) \
 	  SDC_FILE=$(abspath $(FLOW_SDC)) \
 	  OPENROAD_EXE=$(LAYOUT_EXE) \
