@@ -4,12 +4,22 @@ LEVEL ?= sfg_tile
 NUM_CORES ?= 4
 FLOW_HOME ?= /opt/orfs/flow
 
+# A speed grade builds a level under the name LEVEL_GRADE (sfg_tile_1200), with
+# its own constraints, settings and build folder, from the patched copy of
+# release 1.1 that the release build holds
+GRADE ?=
+GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
+LEVEL_NAME := $(LEVEL)$(GRADE_SUFFIX)
+
 BUILD ?= build
+BASE_BUILD ?= $(BUILD)
+ECO := $(BASE_BUILD)/eco
+ECO_SRC := $(ECO)/src
 B := $(BUILD)/$(LEVEL)
 SYNTH_DIR := $(B)/synth
 FLOW_WORK := $(B)/flow
-RESULTS := $(FLOW_WORK)/results/asap7/$(LEVEL)/base
-REPORTS := $(FLOW_WORK)/reports/asap7/$(LEVEL)/base
+RESULTS := $(FLOW_WORK)/results/asap7/$(LEVEL_NAME)/base
+REPORTS := $(FLOW_WORK)/reports/asap7/$(LEVEL_NAME)/base
 STAMPS := $(B)/stamps
 
 SHELL := /bin/bash
@@ -24,11 +34,13 @@ TOP_RTL := rtl/sfg_pkg.sv rtl/sfg_clock_gate.sv rtl/sfg_sync.sv rtl/sfg_reset_sy
   rtl/sfg_sram_256x64.sv rtl/sfg_distributor.sv rtl/sfg_scheduler.sv rtl/sfg_merge.sv \
   rtl/sfg_ring.sv rtl/sfg_ring_core.sv rtl/sfg_tile.sv rtl/sfg_top.sv
 
+RTL_ROOT := $(if $(GRADE),$(ECO_SRC)/)
+
 ifeq ($(LEVEL),sfg_tile)
-RTL ?= $(TILE_RTL)
+RTL ?= $(addprefix $(RTL_ROOT),$(TILE_RTL))
 RESETS := core_rst
 else ifeq ($(LEVEL),sfg_top)
-RTL ?= $(TOP_RTL)
+RTL ?= $(addprefix $(RTL_ROOT),$(TOP_RTL))
 RESETS := core_rst_n ring_rst_n
 BLACKBOXES := sfg_tile
 MACRO_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
@@ -43,11 +55,11 @@ export SFG_TILE_SLOW_LIB := $(abspath $(BUILD)/sfg_tile/abstract/sfg_tile_slow.l
 export SFG_TILE_FAST_LIB := $(abspath $(BUILD)/sfg_tile/abstract/sfg_tile_fast.lib)
 export SFG_TILE_GDS := $(abspath $(BUILD)/sfg_tile/final.gds)
 
-SDC ?= constraints/$(LEVEL).func.sdc
+SDC ?= constraints/$(LEVEL_NAME).func.sdc
 # The layout reads the modes func and shift; capture is timed on the finished layout only
-LEVEL_SDCS := $(filter-out %.capture.sdc,$(wildcard constraints/$(LEVEL).*.sdc))
-MODE_SDCS := $(wildcard constraints/$(LEVEL).*.sdc)
-FLOW_SDC ?= $(firstword $(wildcard flow/$(LEVEL)/constraints.sdc) $(SDC))
+LEVEL_SDCS := $(filter-out %.capture.sdc,$(wildcard constraints/$(LEVEL_NAME).*.sdc))
+MODE_SDCS := $(wildcard constraints/$(LEVEL_NAME).*.sdc)
+FLOW_SDC ?= $(firstword $(wildcard flow/$(LEVEL_NAME)/constraints.sdc) $(SDC))
 SDC_HELPER_DIR := /opt/signoff
 
 # Kit libraries, in regular and low threshold
@@ -84,17 +96,23 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
 endef
 
-ROUTING_LAYERS = $(shell sed -n 's/^export MIN_ROUTING_LAYER *= *//p' $(FLOW_SETTINGS))-$(shell sed -n 's/^export MAX_ROUTING_LAYER *= *//p' $(FLOW_SETTINGS))
+ROUTING_LAYERS = $(shell sed -n 's/^export MIN_ROUTING_LAYER *= *//p' flow/$(LEVEL)/config.mk)-$(shell sed -n 's/^export MAX_ROUTING_LAYER *= *//p' flow/$(LEVEL)/config.mk)
 
 # Stage inputs: the level's settings, the output of the stage before, and the
 # hooks whose names begin with the stage's name (floorplan*.tcl, place*.tcl ..)
-FLOW_SETTINGS := flow/$(LEVEL)/config.mk
-stage_hooks = $(sort $(wildcard flow/$(LEVEL)/$(1)*.tcl flow/common/$(1)*.tcl))
+# A grade's settings include the level's own, and its hooks add to the level's
+FLOW_SETTINGS := flow/$(LEVEL_NAME)/config.mk $(if $(GRADE),flow/$(LEVEL)/config.mk)
+stage_hooks = $(sort $(wildcard flow/$(LEVEL)/$(1)*.tcl flow/common/$(1)*.tcl $(if $(GRADE),flow/$(LEVEL_NAME)/$(1)*.tcl flow/grade/$(1)*.tcl)))
+
+# A grade takes its pins from the routed level of release 1.0, so that it drops into the same place
+ifneq ($(GRADE),)
+export PIN_START_DEF := $(abspath $(BASE_BUILD)/$(LEVEL)/final.def)
+endif
 
 # Synthesis
 synth: $(B)/synth.v
 
-$(STAMPS)/synth: FORCE
+$(STAMPS)/synth: $(if $(GRADE),$(ECO_SRC)/applied) FORCE
 	$(call stamp,$(RTL) $(SDC) $(LEVEL_SDCS) tools/synth.tcl tools/tools.mk,$(SLOW_LIBS) $(MACRO_LIBS) $(SYNTH_DONT_USE) $(BLACKBOXES))
 
 $(B)/synth.v: $(STAMPS)/synth
@@ -105,7 +123,7 @@ $(B)/synth.v: $(STAMPS)/synth
 floorplan: $(B)/floorplan.odb
 
 $(STAMPS)/floorplan: $(B)/synth.v FORCE
-	$(call stamp,$(B)/synth.v $(LEVEL_SDCS) $(FLOW_SDC) $(FLOW_SETTINGS) $(MACRO_VIEWS) $(call stage_hooks,floorplan),$(LAYOUT_DONT_USE))
+	$(call stamp,$(B)/synth.v $(LEVEL_SDCS) $(FLOW_SDC) $(FLOW_SETTINGS) $(MACRO_VIEWS) $(PIN_START_DEF) $(call stage_hooks,floorplan),$(LAYOUT_DONT_USE))
 
 $(B)/floorplan.odb: $(STAMPS)/floorplan
 	mkdir -p $(RESULTS)
@@ -187,7 +205,7 @@ $(B)/final.gds: $(STAMPS)/final
 	cp $(RESULTS)/6_final.gds $@
 
 # Abstract: LEF and one timing view per corner, each in a session of its own
-ABSTRACT_SDC := constraints/$(LEVEL).abstract.sdc
+ABSTRACT_SDC := constraints/$(LEVEL_NAME).abstract.sdc
 abstract: $(B)/abstract/$(LEVEL).lef
 
 $(B)/abstract/$(LEVEL).lef: $(foreach corner,slow typical fast,$(B)/abstract/$(LEVEL)_$(corner).lib)
@@ -204,7 +222,7 @@ $(B)/abstract/$(LEVEL)_%.lib: $(STAMPS)/abstract
 	$(call layout_script,flow/common/abstract.tcl,$(B)/final.odb,$(B)/abstract/$*.log)
 
 # Layout picture of the routed level
-IMAGE := doc/images/$(LEVEL).png
+IMAGE := doc/images/$(LEVEL_NAME).png
 IMAGE_MACRO_LEFS ?= $(if $(filter sfg_top,$(LEVEL)),$(BUILD)/sfg_tile/abstract/sfg_tile.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef)
 IMAGE_WIDTH ?= $(if $(filter sfg_top,$(LEVEL)),480,600)
 image: $(IMAGE)
@@ -242,6 +260,9 @@ include mk/handoff.mk
 
 # Release 1.1 ECO
 include mk/eco.mk
+
+# Release 1.2 speed grade
+include mk/grade.mk
 
 # Rebuild and sign-off of every level
 include mk/signoff.mk

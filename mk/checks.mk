@@ -93,7 +93,7 @@ xcheck: $(XCHECK_TOP_NETLIST) $(XCHECK_TILE_NETLIST) $(CHECK_CELL_MODELS)
 	$(call check_simulate,xcheck_top_tb,$(CHECKS)/xcheck/sources.f,$(CHECKS)/xcheck/simulation.log)
 
 # Time the top flat and on the tile's views, one corner and mode a session
-FLAT_SDC = constraints/sfg_top.$(1).sdc
+FLAT_SDC = constraints/sfg_top$(GRADE_SUFFIX).$(1).sdc
 FLAT_SESSIONS := $(foreach view,flat views,$(foreach corner,slow fast,$(foreach mode,func shift,$(view).$(corner).$(mode))))
 FLAT_TOP_ROUTED := $(call level_routed,sfg_top)
 

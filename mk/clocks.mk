@@ -37,7 +37,7 @@ endef
 # One session a check and corner. The session's exit status is ignored here,
 # so that both corners always run and keep their logs, and the verdict above
 # reads each log instead.
-$(CLOCK_SESSIONS:%=$(CLOCKS)/%.log): STAGE_SDC = constraints/sfg_top.func.sdc
+$(CLOCK_SESSIONS:%=$(CLOCKS)/%.log): STAGE_SDC = constraints/sfg_top$(GRADE_SUFFIX).func.sdc
 $(CLOCK_SESSIONS:%=$(CLOCKS)/%.log): STAGE_NAME = $(subst .,,$(suffix $(basename $(@F))))
 $(CLOCK_SESSIONS:%=$(CLOCKS)/%.log): STAGE_LIBS = $(LIBS_$(STAGE_NAME)) $(LIB_DIR)/fakeram_256x64.lib
 

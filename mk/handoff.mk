@@ -51,7 +51,7 @@ $(HANDOFF)/$(LEVEL).spef: $(B)/final.gds
 
 # Constraints of each mode and corner, with the port budgets' clock reference written out
 $(HANDOFF)/$(LEVEL).%.sdc: STAGE_NAME = $*
-$(HANDOFF)/$(LEVEL).%.sdc: STAGE_SDC = constraints/$(LEVEL).$(basename $*).sdc
+$(HANDOFF)/$(LEVEL).%.sdc: STAGE_SDC = constraints/$(LEVEL_NAME).$(basename $*).sdc
 $(HANDOFF)/$(LEVEL).%.sdc: STAGE_LIBS = $(LIBS_$(subst .,,$(suffix $*))) $(call handoff_tile_view,$(subst .,,$(suffix $*)))
 $(HANDOFF)/$(LEVEL).%.sdc: $(B)/final.gds $(MODE_SDCS) scripts/handoff_sdc.tcl $(HANDOFF_TILE_VIEWS)
 	mkdir -p $(@D) $(HANDOFF_LOGS)
@@ -72,7 +72,7 @@ handoff-check: $(HANDOFF_RUNS:%=$(HANDOFF_CHECK)/%.signed) $(HANDOFF_RUNS:%=$(HA
 	test $$failed -eq 0
 
 $(HANDOFF_CHECK)/%.signed: STAGE_NAME = routed.$(subst .,,$(suffix $*))
-$(HANDOFF_CHECK)/%.signed: STAGE_SDC = constraints/$(LEVEL).$(basename $*).sdc
+$(HANDOFF_CHECK)/%.signed: STAGE_SDC = constraints/$(LEVEL_NAME).$(basename $*).sdc
 $(HANDOFF_CHECK)/%.signed: STAGE_LIBS = $(LIBS_$(subst .,,$(suffix $*))) $(call handoff_tile_view,$(subst .,,$(suffix $*)))
 $(HANDOFF_CHECK)/%.signed: $(B)/final.gds $(MODE_SDCS) scripts/timing_dump.tcl $(HANDOFF_TILE_VIEWS)
 	mkdir -p $(@D)
@@ -117,7 +117,7 @@ $(VIEW_CHECK)/%: $(B)/abstract/$(LEVEL).lef scripts/timing_dump.tcl
 	  $(call layout_script,scripts/timing_dump.tcl,$(B)/final.odb,$@.log)
 else
 $(VIEW_CHECK)/%: STAGE_NAME = $*
-$(VIEW_CHECK)/%: STAGE_SDC = constraints/$(LEVEL)$(suffix $*).sdc
+$(VIEW_CHECK)/%: STAGE_SDC = constraints/$(LEVEL_NAME)$(suffix $*).sdc
 $(VIEW_CHECK)/%: STAGE_LIBS = $(LIBS_$(subst .,,$(suffix $(basename $*))))
 $(VIEW_CHECK)/%: $(CHECKS)/sfg_top/netlist.v $(CHECKS)/sfg_tile/netlist.v scripts/boundary_timing.tcl
 	mkdir -p $(@D)

@@ -3,7 +3,7 @@
 POWER_DIR := $(BUILD)/power
 POWER_LOADS := workload half idle
 POWER_CORES ?= 4
-POWER_TOP_CONFIG ?= signoff/sfg_top.toml
+POWER_TOP_CONFIG ?= signoff/sfg_top$(GRADE_SUFFIX).toml
 
 # Window of each run, named by the figures that the testbench prints
 POWER_WINDOW_workload := -D power_from=steady_start_ns -D power_to=steady_end_ns
@@ -30,7 +30,7 @@ power-top: $(addprefix power-top-,$(POWER_LOADS))
 # status is ignored because the report script judges every run, and a stale
 # pending row fails the command where the measurement itself passed.
 $(addprefix power-tile-,$(POWER_LOADS)): power-tile-%:
-	-signoff run signoff/sfg_tile.toml --only power -j $(POWER_CORES) \
+	-signoff run signoff/sfg_tile$(GRADE_SUFFIX).toml --only power -j $(POWER_CORES) \
 	  -D workload=test=$*,seed=1 $(POWER_WINDOW_$*) --out $(POWER_DIR)/tile_$*
 
 $(addprefix power-top-,$(POWER_LOADS)): power-top-%:
