@@ -255,6 +255,9 @@ include mk/census.mk
 # Bank leads and engine clock gates
 include mk/clocks.mk
 
+# Channel clocks at the tiles' port registers
+include mk/channel.mk
+
 # Hand-off views
 include mk/handoff.mk
 
