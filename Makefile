@@ -65,13 +65,18 @@ SDC_HELPER_DIR := /opt/signoff
 # Kit libraries, in regular and low threshold
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
-THRESHOLDS := RVT LVT
-kit_libs = $(foreach vt,$(THRESHOLDS), \
+# Synthesis maps to regular and low threshold cells alone. A grade's repair
+# also takes super-low threshold cells, so every session that reads its
+# layouts loads those too.
+SYNTH_THRESHOLDS := RVT LVT
+THRESHOLDS := $(SYNTH_THRESHOLDS) $(if $(GRADE),SLVT)
+kit_libs = $(foreach vt,$(if $(2),$(2),$(THRESHOLDS)), \
   $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+SYNTH_LIBS := $(call kit_libs,SS,$(SYNTH_THRESHOLDS))
 SLOW_LIBS := $(call kit_libs,SS)
 LIBS_slow := $(SLOW_LIBS)
 LIBS_typical := $(call kit_libs,TT)
@@ -113,7 +118,7 @@ endif
 synth: $(B)/synth.v
 
 $(STAMPS)/synth: $(if $(GRADE),$(ECO_SRC)/applied) FORCE
-	$(call stamp,$(RTL) $(SDC) $(LEVEL_SDCS) tools/synth.tcl tools/tools.mk,$(SLOW_LIBS) $(MACRO_LIBS) $(SYNTH_DONT_USE) $(BLACKBOXES))
+	$(call stamp,$(RTL) $(SDC) $(LEVEL_SDCS) tools/synth.tcl tools/tools.mk,$(SYNTH_LIBS) $(MACRO_LIBS) $(SYNTH_DONT_USE) $(BLACKBOXES))
 
 $(B)/synth.v: $(STAMPS)/synth
 	$(synthesize)
@@ -215,7 +220,7 @@ $(B)/abstract/$(LEVEL)_%.lib: STAGE_SDC = $(ABSTRACT_SDC)
 $(B)/abstract/$(LEVEL)_%.lib: STAGE_NAME = $*
 $(B)/abstract/$(LEVEL)_%.lib: STAGE_LIBS = $(LIBS_$*)
 $(STAMPS)/abstract: $(B)/final.gds FORCE
-	$(call stamp,$(B)/final.odb $(LEVEL_SDCS) flow/common/abstract.tcl,)
+	$(call stamp,$(B)/final.odb $(LEVEL_SDCS) flow/common/abstract.tcl,$(if $(GRADE),$(THRESHOLDS)))
 
 $(B)/abstract/$(LEVEL)_%.lib: $(STAMPS)/abstract
 	mkdir -p $(@D)
@@ -266,6 +271,9 @@ include mk/eco.mk
 
 # Release 1.2 speed grade
 include mk/grade.mk
+
+# Gap paths, hold buffers by cause and threshold share of a build's levels
+include mk/grade_report.mk
 
 # Rebuild and sign-off of every level
 include mk/signoff.mk

@@ -24,9 +24,8 @@ set_output_delay {*}$core_edge -max 380 $channel_outputs
 set_output_delay {*}$core_edge -min -40 $channel_outputs
 
 # Bank requests
-# Take 140 ps after the tile's edge, because the grade's top keeps each bank's lead on its tile flops to 80 ps or less at the slow corner (130 ps in release 1.0).
 set bank_requests [get_ports {*_ce *_we *_addr[*] *_wdata[*]}]
-set_output_delay {*}$core_edge -max 140 $bank_requests
+set_output_delay {*}$core_edge -max 190 $bank_requests
 set_output_delay {*}$core_edge -min -35 $bank_requests
 
 # Bank read data

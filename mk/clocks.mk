@@ -1,7 +1,7 @@
 # Bank leads and engine clock gates of the routed top
 
 CLOCK_DB ?= $(BUILD)/sfg_top/final.odb
-CLOCK_SPEF ?= $(dir $(CLOCK_DB))flow/results/asap7/sfg_top/base/6_final.spef
+CLOCK_SPEF ?= $(dir $(CLOCK_DB))flow/results/asap7/sfg_top$(GRADE_SUFFIX)/base/6_final.spef
 CLOCKS ?= $(dir $(CLOCK_DB))clocks
 CLOCK_CORNERS := slow fast
 CLOCK_SESSIONS := $(foreach check,bank_leads engine_gates,$(foreach corner,$(CLOCK_CORNERS),$(check).$(corner)))

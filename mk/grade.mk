@@ -4,7 +4,7 @@
 GRADE_BUILD := $(BUILD)/grade_1200
 GRADE_MAKE = $(MAKE) GRADE=1200 BUILD=$(GRADE_BUILD) BASE_BUILD=$(BUILD)
 
-.PHONY: grade grade-tile grade-top grade-checks grade-power grade-handoff
+.PHONY: grade grade-tile grade-tile-place grade-top grade-checks grade-power grade-handoff
 
 grade: grade-top
 
@@ -13,6 +13,12 @@ grade-tile:
 	$(MAKE) gds LEVEL=sfg_tile
 	$(MAKE) eco-src
 	$(GRADE_MAKE) abstract LEVEL=sfg_tile
+
+# The grade tile through placement, for a quick check of its constraints
+grade-tile-place:
+	$(MAKE) gds LEVEL=sfg_tile
+	$(MAKE) eco-src
+	$(GRADE_MAKE) place LEVEL=sfg_tile
 
 grade-top: grade-tile
 	$(MAKE) abstract LEVEL=sfg_tile

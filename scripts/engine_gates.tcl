@@ -31,6 +31,8 @@ foreach lib [concat $::env(LAYOUT_LIBS) [list $tile_view]] {
   }
 }
 read_db $::env(LAYOUT_DB)
+source [file join [file dirname [info script]] liberty_cells.tcl]
+require_liberty_cells
 read_spef $::env(CLOCK_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC)

@@ -17,6 +17,8 @@ foreach lib $::env(LAYOUT_LIBS) {
   read_liberty $lib
 }
 read_db $::env(LAYOUT_DB)
+source [file join [file dirname [info script]] liberty_cells.tcl]
+require_liberty_cells
 extract_parasitics -for_timing -ext_model_file $::env(LAYOUT_RCX)
 
 # Read the signed-off constraints against the built tree

@@ -39,6 +39,8 @@ if {$session eq "model"} {
   link_design ${design}_view
 } else {
   read_db $::env(LAYOUT_DB)
+  source [file join [file dirname [info script]] liberty_cells.tcl]
+  require_liberty_cells
   extract_parasitics -for_timing -ext_model_file $::env(LAYOUT_RCX)
 }
 

@@ -8,6 +8,8 @@ foreach lib $::env(LAYOUT_LIBS) {
   read_liberty $lib
 }
 read_db $::env(LAYOUT_DB)
+source [file join [file dirname [info script]] .. .. scripts liberty_cells.tcl]
+require_liberty_cells
 read_sdc $::env(LAYOUT_SDC)
 source $::env(LAYOUT_RC)
 

@@ -43,7 +43,7 @@ while {[gets $stream line] >= 0} {
     if {$orient ne "N" || $layer eq ""} {
       error "pin $name of $def_file has orientation $orient or no layer"
     }
-    lappend pins [list $name $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}] $status]
+    lappend pins [list $name $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
     continue
   }
   error "unread line in the pins of $def_file: $line"
@@ -55,10 +55,10 @@ if {$def_dbu != $dbu} {
   error "start layout has $def_dbu units a micron, the design $dbu"
 }
 
-# Replace each pin's shape by the start layout's
+# Replace each pin's shape by the start layout's, and fix it, so that the pin placer keeps it
 set placed [dict create]
 foreach pin $pins {
-  lassign $pin name layer_name x1 y1 x2 y2 status
+  lassign $pin name layer_name x1 y1 x2 y2
   set bterm [$block findBTerm $name]
   if {$bterm eq "NULL"} {
     error "start layout pin $name is not a port of the design"
@@ -68,7 +68,7 @@ foreach pin $pins {
   }
   set bpin [odb::dbBPin_create $bterm]
   odb::dbBox_create $bpin [$tech findLayer $layer_name] $x1 $y1 $x2 $y2
-  $bpin setPlacementStatus [expr {$status eq "FIXED" ? "FIRM" : $status}]
+  $bpin setPlacementStatus FIRM
   dict set placed $name 1
 }
 

@@ -8,7 +8,7 @@ export DESIGN_NICKNAME = sfg_tile_1200
 export SDC_FILE ?= $(PROJECT_ROOT)/constraints/sfg_tile_1200.func.sdc
 
 # Libraries
-# Offer the super-low threshold cells to repair, and keep the regular threshold first, so that flops and the tree stay as in release 1.0
+# Offer the super-low threshold cells to repair, and keep the regular threshold first, so that synthesis's flops and the tree start as in release 1.0
 export ASAP7_USE_VT = RVT LVT SLVT
 
 # Floorplan
@@ -16,3 +16,6 @@ export FOOTPRINT_TCL = $(GRADE_FLOW)/../grade/floorplan_pins.tcl
 
 # Clock tree
 export LAYOUT_CONSTRAINTS = $(GRADE_FLOW)/constraints.sdc
+
+# Routing
+export POST_DETAIL_ROUTE_TCL = $(GRADE_FLOW)/../grade/route_thresholds.tcl

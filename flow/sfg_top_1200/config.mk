@@ -8,7 +8,7 @@ export DESIGN_NICKNAME = sfg_top_1200
 export SDC_FILE ?= $(PROJECT_ROOT)/constraints/sfg_top_1200.func.sdc
 
 # Libraries
-# Offer the super-low threshold cells to repair, and keep the regular threshold first, so that flops and the tree stay as in release 1.0
+# Offer the super-low threshold cells to repair, and keep the regular threshold first, so that synthesis's flops and the tree start as in release 1.0
 export ASAP7_USE_VT = RVT LVT SLVT
 
 # Floorplan
@@ -16,7 +16,15 @@ export ASAP7_USE_VT = RVT LVT SLVT
 export FOOTPRINT_TCL = $(GRADE_FLOW)/../grade/floorplan_pins.tcl
 export IO_CONSTRAINTS =
 
+# Keep the distributor's input stage between the west pins and the first bank column
+export TOP_FLOW_DIR = $(TOP_FLOW)
+export GRADE_FLOW_DIR = $(GRADE_FLOW)
+export POST_PDN_TCL = $(GRADE_FLOW)/floorplan_input_stage.tcl
+export INPUT_STAGE_WIDTH = 16.2
+export INPUT_STAGE_HEIGHT = 40
+
 # Clock tree
 export LAYOUT_CONSTRAINTS = $(GRADE_FLOW)/constraints.sdc
-# Hold each tile's mean bank lead to 70 ps at the slow corner, 10 ps inside what the tile's bank budgets take
-export BANK_LEAD_MOST_SLOW = 70
+
+# Routing
+export POST_DETAIL_ROUTE_TCL = $(GRADE_FLOW)/route_finish.tcl
