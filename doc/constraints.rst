@@ -280,6 +280,52 @@ themselves are listed in ``signoff/sfg_top.toml`` with their schemes.
 The tile has no exception beyond its case analysis, because it has one clock
 and a synchronous reset that comes from a register of the top.
 
+Speed grade budgets
+-------------------
+
+The speed grade of 1.2 GHz (Specification, Speed grade 1.2 GHz) has files of
+its own for both levels, ``constraints/sfg_tile_1200.*.sdc`` and
+``constraints/sfg_top_1200.*.sdc``, one for each file of release 1.0 and
+arranged alike. They differ from release 1.0 in the period of mode func and
+in the figures that count from it.
+
+=========================================================== =============== ===============
+Item                                                        Release 1.0     Speed grade
+=========================================================== =============== ===============
+``core_clk`` in mode func and in the tile's timing views    941 ps          833 ps
+scan ports in mode func, half the period                    470.5 ps        416.5 ps
+``set_max_delay`` of the crossings and resets, every mode   941 ps          833 ps
+=========================================================== =============== ===============
+
+Everything else is as in release 1.0:
+
+* the 10 ns of modes shift and capture and of ``ring_clk``, the
+  uncertainties, derates, drivers, loads, case analysis and exceptions,
+* the top's stream budgets of 360 ps and 380 ps and the ring's 5,000 ps, as
+  absolute delays,
+* the tile's channel budgets, 380 ps and 20 ps in and 380 ps and -40 ps out,
+* the tile's bank budgets, 190 ps and -35 ps for requests and 210 ps and
+  60 ps for read data.
+
+The channel budgets rest on the delays of the neighbours, which do not
+follow the period. The tile keeps 833 - 28 - 380 = 425 ps from the pin to its
+pin register, and as much from its pin register to an output pin, against
+about 240 ps for a clock-to-output and an output buffer. The crossings and
+resets keep one functional core period as their bound in every mode, so in
+mode capture they have 833 ps while its other setup checks have 10 ns.
+
+The bank budgets follow from the lead window, which hold sets at both ends
+and which therefore stays at 833 ps (Floorplan, Bank lead window at 833 ps).
+The grade keeps the lead targets of release 1.0, 20 ps or more at the fast
+corner and 120 ps or less at the slow corner, and with them the budgets of
+release 1.0, which take a lead of 20 to 130 ps. A shorter request budget
+would buy the tile nothing, because its bank request ports keep over 300 ps
+of setup slack at 833 ps (Run record Speed grade closure). Lower leads were
+tried, and they cost the top hold buffers at the bank inputs.
+
+``signoff/sfg_tile_1200.toml`` and ``signoff/sfg_top_1200.limits.toml`` hold
+the grade's SDC files to these budgets in sign-off.
+
 Views of the tile
 -----------------
 

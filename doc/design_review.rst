@@ -876,3 +876,337 @@ found in simulation, and no tile output reaches the enable any more. Release
 1.1 should not be recorded as signed off until the enable path is timed on a
 layout (finding 8) and that layout is proved equal to the RTL and signed off
 (finding 13).
+
+Review of the 1.2 GHz speed grade
+---------------------------------
+
+The plan of the speed grade was read against the requirements, the whole
+plan and the figures of releases 1.0 and 1.1, for faults against the
+budgets. Each of its four findings changed the plan before the grade was
+built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The grade is not a drop-in. A full rebuild with new sizing moves the
+       distributor's input stage and the merge's output stage, and the pin
+       placer slides the stream, ring and scan pins along their edges.
+     - high
+     - Both grade levels take their pins from the routed 1.0 level, fixed
+       so that the pin placer keeps them, and each grade configuration has
+       a ``[frozen]`` table with that level as start and ``keep`` of pins,
+       pin order and outline.
+     - the frozen checks of ``signoff/sfg_tile_1200.toml`` and
+       ``signoff/sfg_top_1200.toml`` (a build with placed pins failed on 239
+       pins, Run record Speed grade closure, run 2), and ``lef-check`` of
+       ``make grade-handoff``
+   * - The top's gap was taken from the wrong path. ``s_axis_tvalid`` gives
+       65 ps, and the 1.1 top's worst path, the engine gate enable, is
+       -71 ps at 833 ps (-94 ps flat).
+     - medium
+     - The gap table per path from the 1.1 records, with the gate's
+       registers beside it and the input stage at the west pins.
+     - the grade report before and after (Run record Gap paths and hold
+       buffers of the 1.2 GHz grade): engine gate enable -71.2 to +64.8 ps,
+       ``s_axis_tvalid`` to the ready register -67.5 to +104.4 ps, the tile's
+       worst path -80.4 to +29.8 ps; flat timing of the grade top +29.8 ps
+       setup and +9.0 ps hold (``make grade-checks``)
+   * - Skew inside the tile moves the channel. Clocking bank port
+       registers late lengthens the tile's longest clock path, against
+       which the top balances each tile pin, so the channel registers miss
+       the 30 ps bound while the midway checks pass.
+     - medium
+     - No useful skew on a tile's port registers, and a channel check that
+       reads the clock at those registers.
+     - ``make channel-clocks`` on the routed grade top at both corners
+       (22.6 and 18.4 ps at midway arrivals); the grade's tile keeps the
+       tree of release 1.0 with no skew added
+   * - Added pipeline registers break the locked bench and the rate. One
+       register in each unit adds 7 cycles, and from the fourth the peak
+       rate misses.
+     - medium
+     - RTL changes keep every cycle at the ports, bank pins and clock gates,
+       and add no register to a pass's loop.
+     - no RTL change was needed. The locked bench passes on the grade's RTL
+       (latency 1,899 cycles, spread 0, peak 160 cycles a window) and on its
+       netlists (gatesim), in the sign-off of both grade configurations
+
+Reading of the 1.2 GHz speed grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade was read against the requirements (budgets, clocks and modes,
+power, interfaces), the whole specification with its section Speed grade
+1.2 GHz, Floorplan (Bank lead window, Bank lead window at 833 ps), Timing
+constraints (Tile port budgets, Speed grade budgets), Power, the README, the
+recorded sign-off figures, and the run records of release 1.1, Clock leads
+and the ECO. The four findings of the review of the 1.2 GHz speed grade
+(Design review, findings 7 to 10) were checked for whether their fixes hold.
+The constraints, sign-off configurations, locked limits and flow settings of
+both grade levels were read as committed at ``12fd25b`` (the grade files are
+those of ``e55077e``).
+
+The repository changed while it was read. The grade sections of the three
+documents are not committed, and during the reading Floorplan and Timing
+constraints went from a slow lead target of 70 ps and a bank request budget
+of 140 ps, which the committed files hold, to the 120 ps and 190 ps of
+release 1.0. The working tree now holds 190 ps and drops the 70 ps target,
+and both grade levels in ``build/grade_1200`` were rebuilt at 20:05 and
+20:06 from settings that are not committed. The findings below name the
+version that they rest on.
+
+Timing was read in sessions of the layout tool in a folder of the reader's
+own, on the grade tile of 20:05 and on two grade tops, the one that stood in
+``build/grade_1200`` at 19:58 and a copy of the one of 20:06, with the
+committed func SDC of each level, extraction from the database and clocks
+propagated. Each session was run twice, once with the kit's RVT and LVT
+Liberty, which is what the Makefile gives every session of its own, and
+once with SLVT added. The tile's timing views were written again from the
+same database both ways with the project's own steps (those of
+``flow/common/abstract.tcl``) and compared arc by arc with the views that
+the build wrote. The pins of both grade levels were compared with the
+routed 1.0 levels, the SLVT cells counted, and the leakage of the
+specification's table read from the kit's Liberty. No layout, make target,
+simulation, power run, equivalence proof or sign-off run was started. The
+channel check was not run on the grade, because no flat exports of a grade
+top exist.
+
+Figures of the reading
+^^^^^^^^^^^^^^^^^^^^^^
+
+The grade tile's slow and fast views, as the build wrote them, are byte for
+byte those that a session with RVT and LVT Liberty writes. With SLVT added,
+the same database gives the figures below (ps, the largest value of each
+table).
+
+======================================== ================== ==================
+Arc of the tile view                     Slow, built / SLVT Fast, built / SLVT
+======================================== ================== ==================
+arcs in the view                         2,478 / 2,524      2,478 / 2,524
+``cmd_pass[2]`` setup                    35.5 / 173.8       11.9 / 90.3
+``cmd_valid`` setup                      13.9 / 126.7       -0.9 / 66.8
+``cmd_pass[0]`` setup                    15.7 / 119.3       -0.4 / 61.7
+``cmd_pass[0]`` hold                     186.2 / 197.4      109.0 / 111.7
+``cmd_pass[1]`` setup and hold           none / present     none / present
+``frame1_wdata``, 20 of 64 bits          no arc / present   no arc / present
+``scan_out[5]``                          no arc / present   no arc / present
+minimum period                           792.2 / 803.2      433.3 / 450.8
+======================================== ================== ==================
+
+The tops timed at the slow corner in mode func, with the tile view that the
+build wrote:
+
+=================================================== ================= =================
+Top, worst setup slack (ps)                         RVT and LVT       with SLVT
+=================================================== ================= =================
+top of 19:58                                        +33.9             -113.1, 6 ends
+top of 20:06                                        +15.2             +15.2
+top of 20:06, slack into any tile ``cmd_pass`` pin  +367.6            +213.2 with the
+                                                                      corrected view
+=================================================== ================= =================
+
+The six failing ends of the 19:58 top were ``u_scheduler.g_column[4]`` and
+``[5].step_copy[2]`` (-113.1 ps, from ``u_ring_core.step[2]`` over a wire of
+232.7 ps with a slew of 713 ps), ``out_data[25]`` (-61.1 ps),
+``s_axis_tready`` (-34.3 ps), ``out_data[21]`` (-32.4 ps) and ``out_data[8]``
+(-13.8 ps). On the top of 20:06 with SLVT and the corrected view, the engine
+gate enables keep +60.6 ps at worst, ``s_axis_tvalid`` +29.6 ps, the
+distributor's ``ends`` to ``cmd_pass`` +115.8 ps and the output ports
++31.5 ps. Hold at the fast corner is met on that top both ways (+10.5 and
++13.3 ps).
+
+============================================ ============== ============== ============
+Cells, without taps, fill and decap          Tile, 20:05    Top, 19:58     Top, 20:06
+============================================ ============== ============== ============
+SLVT cells                                   953 (4.2%)     1,764 (9.8%)   1,485 (8.4%)
+SLVT flops                                   22             84 or more     90
+SLVT hold buffers (``hold`` names)           0              4              7
+SLVT clock tree buffers                      0              0              0
+============================================ ============== ============== ============
+
+The leakage table of the specification agrees with the kit's Liberty when the
+states related to VDD are averaged (SLVT ``INVx1`` 5.1 nW at TT and 31 nW at
+SS, ``DFFHQNx1`` 22.5 nW and 137 nW). The bank lead window's tile figures,
+read as table extremes of the corrected grade views against the views of
+release 1.0, move by a few picoseconds (``c_min`` at FF 195.6 against
+196.4 ps, largest read data hold check at SS 247.4 against 250.5 ps,
+shortest clock tree path at SS 187.4 against 194.5 ps), which moves each end
+of the window by about 2 ps.
+
+Findings of the reading
+^^^^^^^^^^^^^^^^^^^^^^^
+
+#. **The project's own timing sessions cannot see SLVT cells.** The Makefile
+   builds every Liberty list that its sessions read (``SLOW_LIBS`` and
+   ``LIBS_slow``, ``LIBS_typical`` and ``LIBS_fast``) from ``THRESHOLDS :=
+   RVT LVT``, and a grade build keeps that list. Only the census and the
+   grade report add SLVT. A cell without a Liberty cell breaks every path
+   through it, and no session says so. This reaches the tile's timing views
+   (``abstract``), the flat timing check, ``make clocks`` (bank leads and
+   engine gates), the channel check, the hand-off SDC with its comparison,
+   the view check, the stage reports and the equivalence job's library list.
+   The grade tile's views lack the setup and hold checks of ``cmd_pass[1]``,
+   understate the setup of ``cmd_pass[2]`` by 138 ps at SS, and have no arc
+   at all on 20 bits of ``frame1_wdata`` and on ``scan_out[5]`` (table
+   above). The views give no arc for those 240 bank write data inputs of
+   the top, and the two of them that were timed on the built views had no
+   timed path, setup or hold, while the corrected views time them with
+   +66.9 ps of hold at FF. The grade top's layout and its
+   sign-off configuration (``[[macro]]`` of ``signoff/sfg_top_1200.toml``)
+   read the same views, so the top is closed and judged against them. On the
+   top of 19:58 an RVT and LVT session read +33.9 ps where the top failed by
+   113.1 ps on six ends. The mean clock arrival from which the port budgets
+   count also leaves out SLVT port registers, such as ``u_distributor.ready``
+   behind ``s_axis_tready``. The run of the second finding of the review of
+   the speed grade (the three gap paths in the flat check, before and after)
+   therefore does not hold, since the flat check drops exactly the paths
+   that SLVT repaired.
+
+   :Severity: high
+   :Asks for: SLVT in every Liberty list of a grade build (or of every
+      build, where it does no harm), the grade tile's views written again and
+      the top timed on them, and every session of the project's own checks
+      failing on an instance that has no Liberty cell, shown once on a bad
+      input.
+   :Covered by: the grade's sessions load the super-low threshold Liberty and every timing script stops on a master without a Liberty cell (``scripts/liberty_cells.tcl``, seen to stop the view step on the grade tile with the release 1.0 libraries, 953 instances of 53 masters); the tile's views were written again, and the top was closed and signed off on them with every end constrained (Run record Speed grade closure, runs 8 and 9)
+
+#. **The clock and channel checks that the plan names cannot run on the
+   grade.** ``mk/clocks.mk`` takes the top's SPEF from
+   ``flow/results/asap7/sfg_top/base``, while the grade top writes it under
+   ``sfg_top_1200``, so ``make grade-checks`` fails on a missing input at
+   ``bank-leads`` and ``engine-gates``. The check then holds the top to the
+   fixed windows ``BANK_LEAD_WINDOW_slow`` and ``_fast`` of release 1.0,
+   while Floorplan, Bank lead window at 833 ps asks for ``c_min``, ``c_max``,
+   ``h_read``, ``s_read`` and ``I`` to be read again on the grade before the
+   window is final, and no step or check does that. The channel check, which
+   the fix of the third finding of the review of the speed grade relies on,
+   was never run on a grade top. It reads the flat tile netlist with the
+   same Liberty list as the other sessions, so an SLVT port or channel
+   register drops out of its group, and the engine gate check reads the
+   tile's midway insertion from views that the first finding shows to be
+   wrong. The channel check also judges midway arrivals, where the derated pairs of
+   release 1.1 reach 72.7 ps. At 833 ps the top's share of a channel input
+   stays 380 ps, and 72.7 + 140 + 135 + 7 = 354.7 ps leaves 25 ps, which
+   holds, but nothing records it for the grade.
+
+   :Severity: medium
+   :Asks for: the SPEF path taken from the level's name, the window derived
+      from the grade's own figures by the check (or the re-reading given as a
+      step with its result), and ``make clocks`` and the channel check run
+      on the routed grade top at both corners once the first finding is
+      fixed.
+   :Covered by: the SPEF path of ``mk/clocks.mk`` follows the grade's name; ``make grade-checks`` ran the bank leads, engine gates and channel clocks on the routed grade top at both corners and passed: banks at 92.7 to 129.0 ps slow and 48.4 to 65.5 ps fast, 39 ps or more inside the window, channel offsets of 22.6 and 18.4 ps at midway arrivals. The window stands as derived, since the reading's own re-read of the tile figures moves each end by about 2 ps (Floorplan, Bank lead window at 833 ps)
+
+#. **The threshold rules are not enforced.** The plan caps the grade at 20%
+   SLVT cells of each level and keeps hold buffers, tie cells and clock
+   trees at their release 1.0 thresholds. The settings only add SLVT to
+   ``ASAP7_USE_VT``. Nothing caps the share, and the comment that keeping RVT
+   first keeps the flops and the tree as in release 1.0 is wrong: the first
+   threshold sets the tie, tap, fill and default hold buffer cells, and
+   repair then resizes any cell. The builds hold SLVT flops (22 in the tile,
+   90 in the top of 20:06, among them ``u_distributor.ready`` and the core
+   reset synchronizer's output stage) and 4 to 7 SLVT hold buffers at the
+   top. The shares of 4.2% to 9.8% are far below the 35% limit, and the
+   clock trees have no SLVT cell.
+
+   :Severity: low
+   :Asks for: either the rules enforced (SLVT hold buffers and synchronizer
+      flops excluded, a share check per level in the grade's checks), or the
+      specification stating what repair may do, with the census figure per
+      level in the README.
+   :Covered by: hold buffers that repair gives a super-low threshold are swapped back (``flow/grade/route_thresholds.tcl``, 5 at the top), and the grade report and census give the share per level (tile 4.2%, top 7.6%, block 4.4%, none among hold buffers, tie cells and tree buffers). The specification now states that repair may size any data cell, flops among them, to super-low threshold. No check caps a level at the planned 20%, and this stays open
+
+#. **Lead target and request budget.** As committed, the grade top steers
+   the mean slow lead to 70 ps and the tile's request budget takes a lead of
+   80 ps (140 ps). From the plan's own release 1.1 figures, one buffer per
+   root gives 57 to 67 ps at placement, routing adds up to 19.4 ps and a
+   single bank lies up to 16.0 ps above its tile's mean, so routed leads
+   reach about 102 ps, and a budget that covers them is 160 ps. The SDC
+   comment says that the top keeps every bank's lead to 80 ps or less, which
+   nothing does. The first grade top had 287 hold buffers on bank inputs
+   against 2 in release 1.0 (Gap paths and hold buffers of the 1.2 GHz
+   grade). The documents now return to 120 ps and 190 ps, which fit the
+   routed leads of release 1.1 (up to 124.8 ps against 130 ps), but the
+   committed files still hold 140 ps and 70 ps.
+
+   :Severity: low
+   :Asks for: the budget, the clock step's target and the documents
+      committed together, with the derivation from routed leads given once.
+   :Covered by: the grade keeps the lead targets and request budget of release 1.0 (20 and 120 ps, 190 ps), committed together in ``0d846af``. The routed grade leads reach 129.0 ps at the slow corner, inside the 130 ps that the budget takes
+
+#. **The gap list does not cover the ends that the rebuilt top fails.** The
+   plan takes its gaps and its closing order from the release 1.1 layouts
+   timed at 833 ps. A full rebuild places every cell again. The top of
+   19:58 failed on the settings copies ``u_scheduler.g_column[c].step_copy``
+   (-113.1 ps through a wire of 232.7 ps) and on three ``out_data`` bits and
+   ``s_axis_tready``, none of which is in the list or has a lever. The
+   settings copies load only when their column's settings gate opens after a
+   ring transfer, but no exception or placement rule covers them.
+
+   :Severity: low
+   :Asks for: the closing order extended to the ends of the grade's own
+      layouts, with the settings copies placed near ``u_ring_core`` or given
+      an exception whose reason shows that the copy never loads in the cycle
+      after ``u_ring_core`` changes.
+   :Covered by: the closing record lists the ends that each rebuild failed, ``step_copy``, ``out_data`` and ``s_axis_tready`` among them, with the routing pass and the repair on extracted wires that closed them (Run record Speed grade closure, runs 6 to 10)
+
+#. **Run records.** Floorplan and Timing constraints cite the run record
+   Speed grade closure for the trials at 60 ps and 70 ps and the 18.8 ps
+   misses. No such record exists, and the table of runs has no grade row.
+   The commit of the grade gives the first top at +33 ps. The untracked
+   record of gap paths reads that top at -98.4 ps and its final report at
+   -93.85 ps, and the final report of the rebuild that followed read
+   -113.14 ps. A session blind to SLVT cells gives figures like the +33 ps
+   (first finding).
+
+   :Severity: low
+   :Asks for: the record of the first builds and trials with the reports'
+      own lines, and the grade's rows in the table of runs.
+   :Covered by: Run record Speed grade closure, and the grade rows of the table of runs
+
+#. **Power workloads at 833 ps.** The grade keeps one window every 205 and
+   every 410 cycles, which at 833 ps are three fields of 4K at 135.6 Hz and
+   67.8 Hz, while the requirements name half rate as 4K 60 Hz and full load
+   as three fields at 120 Hz (231.5 and 463 cycles at 833 ps). Scaling the
+   plan's estimate by the window rate, full load at 120 Hz comes to about
+   67.1 mW, idle to about 3.8% of it and half rate to about 51.1%, so both
+   targets hold either way. The power report must still name what it
+   measured.
+
+   :Severity: low
+   :Asks for: the grade's power report naming its loads by rate at 833 ps,
+      or runs at the requirements' rates.
+   :Covered by: the power record names the loads by their rates at 833 ps (one window every 205 and 410 cycles, 135.6 and 67.8 Hz, and idle), which are the runs of release 1.1 at the grade's clock (Power, Speed grade)
+
+#. **Pins, outline and modes.** The 242 top pins and 915 tile pins of every
+   grade layout read equal the routed 1.0 levels in name, layer, shape and
+   place, and the dies are equal, so the fix of the first finding of the
+   review of the speed grade holds. The grade tile's LEF differs from 1.0
+   only by SLVTN and SLVTP obstructions over its outline. Modes shift and
+   capture keep 10 ns with stream budgets held in both, capture is binding
+   in the locked limits, the crossings and resets take 833 ps in every mode,
+   the bench takes its period from the design description, and the bank lead
+   window, the idle and half rate estimates and the static IR estimate
+   (about 334.6 mW and 1.05% at the top, 0.21% in the tile) follow from
+   their figures.
+
+   :Severity: none
+   :Asks for: nothing
+   :Covered by: the frozen checks of both grade configurations and ``make grade-handoff`` (``lef-check``)
+
+The speed grade plan is not accepted.
+
+
+Answers to the reading
+~~~~~~~~~~~~~~~~~~~~~~
+
+The first finding was the one that mattered: the grade top of that time was
+closed against views that lacked 46 arcs of the grade tile. Runs 8 to 10 of
+Run record Speed grade closure fixed it, and both grade levels were then
+signed off on views written with every threshold loaded. The third finding
+stays open in part, because no check holds a level to the planned 20% of
+super-low threshold cells. The shares are far below it.

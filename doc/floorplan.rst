@@ -410,6 +410,52 @@ elsewhere::
 
    make bank-leads CLOCK_DB=build/sfg_top_eco/final.odb
 
+Bank lead window at 833 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The speed grade of 1.2 GHz (Specification, Speed grade 1.2 GHz) keeps the
+four inequalities above and every figure of their table but the period,
+which is 833 ps. ``T`` enters the two setup limits alone. The write setup
+limit falls by (941 - 833) / 0.95 = 113.7 ps and the read setup limit rises
+by (941 - 833) / 1.05 = 102.9 ps, while both hold limits stay where they
+were.
+
+============== ============== ============== ==============
+Path           Limit          Slow (ps)      Fast (ps)
+============== ============== ============== ==============
+write hold     least lead     -54.0          11.5
+read hold      most lead      168.7          175.0
+write setup    most lead      409.2          600.2
+read setup     least lead     -181.7         -325.0
+window                        -54 to 168     12 to 175
+============== ============== ============== ==============
+
+Hold still sets both ends, and the setup limits lie 128 ps or more beyond
+them. The window is therefore the one of release 1.0, and
+``make bank-leads`` holds the grade's top to the same limits. The grade's
+tile has arcs of its own, so you read ``c_min``, ``c_max``, ``h_read``,
+``s_read`` and the range of ``I`` again on the grade's routed top before the
+window is taken as final. The bank's figures stay estimates from its typical
+view.
+
+The grade keeps the clock step of release 1.0, which steers each tile's mean
+lead at placement estimates to 20 ps or more at the fast corner and 120 ps or
+less at the slow corner, and the tile's bank budgets keep their lead of 20 to
+130 ps (Timing constraints, Speed grade budgets). Both lie inside the window.
+
+Lower slow targets were tried on the grade's first layouts, by an override of
+the clock step that was then taken out (Run record Speed grade closure). At
+60 ps the band between the two targets was one buffer step wide, and the
+clock step put two buffers at the roots of eight tiles, whose fast leads fell
+to 15 to 18 ps. At 70 ps every root took one buffer, for 57 to 67 ps slow and
+30 to 34 ps fast. In both cases the hold repair padded the bank inputs, which
+release 1.0 leaves almost bare (287 hold buffers on bank inputs against 2),
+and at 60 ps two bank address paths missed setup by up to 18.8 ps through
+that padding. The tile's bank request ports gain nothing from a lower lead,
+because they keep over 300 ps of setup slack at 833 ps, so the targets of
+release 1.0 stand. ``make clocks`` on the grade's routed top gives the
+routed leads.
+
 Tile clock pins
 ~~~~~~~~~~~~~~~
 

@@ -572,3 +572,199 @@ SLVT cells                                                       35% of cells at
 tile utilization                                                 58% at the start
 static IR drop                                                   3% per rail, 2% top and 1% tile
 ================================================================ =============================================
+
+Speed grade 1.2 GHz
+-------------------
+
+Release 1.2 is a second speed grade of release 1.1. It has the function of
+release 1.1 (the frozen RTL with ``eco/rtl.patch``), the same engines, banks,
+pixels per cycle and cycle timing, and the same outline, floorplan, pins,
+macro placement and power grid. Both levels are built again from that RTL as
+``sfg_tile_1200`` and ``sfg_top_1200`` and closed at 833 ps.
+
+Clock and modes
+~~~~~~~~~~~~~~~
+
+=============== ========================================= =========================================
+Clock           Release 1.1                               Speed grade
+=============== ========================================= =========================================
+``core_clk``    941 ps in mode func, 10 ns in modes       833 ps in mode func, 10 ns in modes
+                shift and capture                         shift and capture
+``ring_clk``    10 ns in every mode                       10 ns in every mode
+=============== ========================================= =========================================
+
+Mode func is closed at the slow corner (SS, 0.63 V, 100 C) and hold also at
+the fast corner, with 28 ps of setup uncertainty, 8 ps of hold uncertainty
+and 5% derates, as in release 1.1. The locked limits of both levels are those
+of release 1.1 with the period of mode func at 0.833 ns, and mode capture is
+binding.
+
+No cycle count changes, so a window of 1,899 cycles takes 1.58 us instead of
+1.79 us. At one window every 205 cycles the block carries three color fields
+of 4K at 135.6 Hz, and with the source always valid (one window every 160
+cycles) at 173.7 Hz. The testbench, power and IR runs are those of release 1.1
+at 833 ps, with one window every 205 cycles, one every 410 cycles and no
+input.
+
+Everything that the testbench checks in cycles stays as in release 1.1: the
+latency, the pass lengths, the bank enables and the clock gate windows. The
+port budgets of the top are absolute delays (360 ps for the input stream,
+380 ps for the output stream) and stay, because the neighbours' delays do not
+follow the period. The tile's channel budgets stay as well. The bound of the
+crossings and resets is one functional period, now 833 ps. Timing
+constraints, Speed grade budgets gives every constraint that differs.
+
+Timing gaps
+~~~~~~~~~~~
+
+The period is 108 ps shorter, and each path below must gain what it lacks at
+833 ps. The slack at 941 ps is the figure of the run named, and the gap is
+108 ps less that slack. The last column comes from timing the routed layouts
+of the release run of release 1.1 at the slow corner with the grade's
+constraints and the sign-off's parasitics.
+
+=================================================== ===== ======================== ====== ============
+Path                                                Level Slack at 941 ps          Gap    At 833 ps
+=================================================== ===== ======================== ====== ============
+``u_resid.operand_a`` to ``u_resid.resid_wdata``,   tile  +27.6 ps, tile sign-off  80 ps  -80.4 ps
+the residual unit's write data
+enable of ``g_tile_clock[4].u_tile_gate`` from      top   +36.8 ps, ECO top        71 ps  -71.2 ps
+``countdown[0]`` through the zero test that the           sign-off
+ECO copied
+``u_distributor.g_half[1].ends`` to                 top   +14.4 ps, flat check     94 ps  -70.9 ps
+``u_scheduler.cmd_pass[4]``                               of the ECO top
+``s_axis_tvalid`` to ``u_distributor.ready``        top   +43.5 ps, 1.0 top        65 ps  -67.5 ps
+                                                          sign-off
+=================================================== ===== ======================== ====== ============
+
+The sign-off's timing of the ECO top gives the distributor path +37.1 ps and
+the input path +40.5 ps at 941 ps, so on that reading their gaps are 71 and
+68 ps. The flat check reads the distributor path 22.7 ps worse and takes it as
+its worst path.
+
+The tile's worst path is one of a wall. On the release 1.1 tile 391 ends miss
+833 ps, 154 of them by more than 50 ps. Of the 391, 135 are the write data
+registers of the three units (``u_resid.resid_wdata``, ``u_init.dst_wdata``
+and ``u_back.dst_wdata``). The others are the units' operand, window and
+partial sum registers and the back-projection unit's result register. At the
+top 56 ends miss.
+
+=================================================================== ===== =========
+Ends at the top                                                     Ends  Worst
+=================================================================== ===== =========
+engine gate enables, from the countdown                             12    -71.2 ps
+scheduler command and state registers, from the distributor         31    -70.9 ps
+distributor ready register and clock gates, from ``s_axis_tvalid``  4     -67.5 ps
+enables of inferred clock gates, from the distributor               7     -50.0 ps
+merge output register and the ``out_data`` port                     2     -18.5 ps
+=================================================================== ===== =========
+
+Hold does not move with the period. The closing rebuild placed 999 hold
+buffers in the tile and 3,461 in the top, and a buffer on a path with little
+setup slack now costs that path its delay. On the release 1.1 layouts the
+worst paths of 2 of the 56 top ends carry hold buffers, 3 in all, among them
+a ``port_hold`` buffer of 29.7 ps between ``s_axis_tvalid`` and the ready
+register. None of the tile's 391 worst paths carries one.
+
+Threshold voltage and power
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The limit stays at 35% SLVT cells over the whole block, and the grade plans
+for 20% of each level's cells or fewer. Synthesis maps to RVT and LVT cells as
+in release 1.0, and the repair steps may size any data cell, flops among them,
+to SLVT where timing asks for it. Hold buffers that repair gives SLVT are
+swapped back to LVT after routing, and tie cells and the clock trees keep
+their release 1.0 thresholds. Every session that times a grade layout loads
+the SLVT Liberty, and stops on a cell that has no Liberty view.
+
+Power is judged at the typical corner (Power, How the figures are made). The
+kit's Liberty gives these leakages, averaged over the input states of each
+cell.
+
+================ ============ ============ ============ ==============
+Cell             RVT, TT      LVT, TT      SLVT, TT     SLVT, SS 100 C
+================ ============ ============ ============ ==============
+``INVx1``        0.05 nW      0.50 nW      5.1 nW       31 nW
+``NAND2xp5``     0.05 nW      0.47 nW      4.7 nW       26 nW
+``AO21x1``       0.12 nW      1.17 nW      11.9 nW      70 nW
+``FAx1``         0.21 nW      2.01 nW      20.4 nW      125 nW
+``XNOR2x2``      0.24 nW      2.32 nW      23.5 nW      143 nW
+``DFFHQNx1``     0.23 nW      2.22 nW      22.5 nW      137 nW
+================ ============ ============ ============ ==============
+
+At TT an SLVT cell leaks about 10 times its LVT twin and about 100 times its
+RVT twin. At about 13 nW a cell, 20% of the placed cells of release 1.1
+(4,480 in each tile and 3,720 in the top, 57,480 in the block) add about
+0.75 mW to every load, against 0.10 mW of leakage in the whole block of
+release 1.1. The rest of the power is dynamic and rises with the clock by
+941 / 833, or 13%.
+
+========= ============================ ============================
+Load      Release 1.1, 941 ps          Speed grade, estimate
+========= ============================ ============================
+full      66.02 mW                     75.4 mW
+half      33.37 mW, 50.5%              38.4 mW, 51.0%
+idle      1.578 mW, 2.4%               2.52 mW, 3.3%
+========= ============================ ============================
+
+With 10 to 15 nW a cell, idle lies at 3.1% to 3.5% of full load. At the 35%
+limit over the whole block it would reach about 4.0%, against the 15%
+target. These figures are estimates from the Liberty leakage and the loads of
+release 1.1, and the three power loads measure them after the first routed
+layout of the grade. At the slow corner an SLVT cell leaks about 6 times its
+LVT twin, so the planned share would leak about 4.7 mW there, which no target
+judges.
+
+Static IR drop follows the power of the full-load window. Release 1.1 dropped
+0.96% at the top and 0.18% in the tile, against 2% and 1%. With the estimate
+above and 1.5 mW for each bank, the top's power rises from 306.0 mW to about
+334 mW and the tile's from 5.0 mW to about 5.7 mW, for a drop of about 1.05%
+and 0.21%.
+
+RTL changes
+~~~~~~~~~~~
+
+The grade takes the RTL of release 1.1 as it is. A change is made only for a
+reason that a timing report gives. It stands as a second patch, applied after
+``eco/rtl.patch`` to the same copy, and has its own equivalence proof. It may
+retime logic between existing registers or compute a condition one cycle
+early in a new register. Every cycle at the ports, the bank pins and the
+clock gates stays as in release 1.1, and no register joins the loop of a
+pass.
+
+One more register in each unit adds 7 cycles to the latency (1,906 against
+1,899), because all seven passes pay it. It also moves every bank enable and
+gate window that the testbench checks to the cycle. From the fourth such
+register the engine period sets the peak rate: about 1,922 cycles over twelve
+engines is 160.2 cycles a window, above the 160 of the spacing rule.
+
+Closing order
+~~~~~~~~~~~~~
+
+You take the levers in this order.
+
+#. Threshold voltage, up to the planned share.
+#. Placement and sizing. The tile's wall of arithmetic paths is sized as a
+   wall. The ``busy``, ``hold`` and ``countdown`` registers of each engine
+   are placed beside that engine's gate, and the distributor's input stage
+   beside the west pins.
+#. Clock skew, only where the bank lead window and the channel bound allow
+   it (Floorplan, Bank lead window at 833 ps and Tile clock pins), and not on
+   a tile's port registers. The grade keeps the bank leads of release 1.0,
+   because lower leads padded the bank inputs and gained the tile nothing. The top balances each tile pin against the
+   tile's insertion delay, so skew inside the tile that lengthens its
+   longest clock path moves every channel register pair against the 30 ps
+   bound. The channel check reads the clock at the tile's port registers.
+#. Hold repair at its cause rather than by buffers on the setup paths.
+#. RTL, under the rule above.
+
+The engine gate's clock pin sees the edge about 300 ps before the countdown
+register at the slow corner, because the gate stands ahead of the tile's
+insertion delay (Floorplan, Clock tree). Its enable path has ten cells of
+zero test, of which the ECO's placement near the countdown cost the most. A
+full rebuild synthesizes and places the test with the rest of the scheduler,
+and the grade closed without an RTL change (Run record Speed grade closure).
+Had it been needed, the candidate was the one that the eighth finding of the
+reading of the release 1.1 enable named (Design review, Reading of the engine
+gate enable, release 1.1): ``engine_active`` held in one register per engine,
+loaded with the next cycle's value.

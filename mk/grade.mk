@@ -32,6 +32,7 @@ grade-checks:
 grade-power:
 	$(GRADE_MAKE) power
 
+# Hand-off views, with each LEF held to the footprint and pins of the release 1.1 block
 grade-handoff:
-	$(GRADE_MAKE) handoff handoff-check view-check LEVEL=sfg_tile
-	$(GRADE_MAKE) handoff handoff-check view-check LEVEL=sfg_top
+	$(GRADE_MAKE) -k handoff handoff-check lef-check view-check LEVEL=sfg_tile
+	$(GRADE_MAKE) -k handoff handoff-check lef-check view-check LEVEL=sfg_top

@@ -16,7 +16,7 @@ ifeq ($(LEVEL),sfg_tile)
 HANDOFF_ABSTRACT := $(HANDOFF)/$(LEVEL).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(LEVEL)_$(corner).lib)
 HANDOFF_TILE_VIEWS :=
 else
-HANDOFF_ABSTRACT :=
+HANDOFF_ABSTRACT := $(HANDOFF)/$(LEVEL).lef
 HANDOFF_TILE_VIEWS := $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/sfg_tile/abstract/sfg_tile_$(corner).lib)
 endif
 handoff_tile_view = $(if $(HANDOFF_TILE_VIEWS),$(BUILD)/sfg_tile/abstract/sfg_tile_$(1).lib)
@@ -34,9 +34,24 @@ $(HANDOFF)/$(LEVEL).v: $(B)/final.gds
 	mkdir -p $(@D)
 	cp $(B)/final.v $@
 
+ifeq ($(LEVEL),sfg_tile)
 $(HANDOFF)/$(LEVEL).lef: $(B)/abstract/$(LEVEL).lef
 	mkdir -p $(@D)
 	cp $< $@
+else
+$(HANDOFF)/$(LEVEL).lef: STAGE_NAME = handoff
+$(HANDOFF)/$(LEVEL).lef: $(B)/final.gds
+	mkdir -p $(@D) $(HANDOFF_LOGS)
+	$(call layout_script,flow/common/handoff_lef.tcl,$(B)/final.odb,$(HANDOFF_LOGS)/lef.log)
+	test -s $@
+endif
+
+# Footprint and pins against a reference block, such as the release that a speed grade replaces
+LEF_REFERENCE ?= $(if $(filter sfg_tile,$(LEVEL)),$(BASE_BUILD)/sfg_tile/abstract/sfg_tile.lef,$(BASE_BUILD)/sfg_top_eco/final.def)
+
+.PHONY: lef-check
+lef-check: $(HANDOFF)/$(LEVEL).lef
+	python3 scripts/lef_compare.py $< $(LEF_REFERENCE) --macro $(LEVEL)
 
 $(HANDOFF)/$(LEVEL)_%.lib: $(B)/abstract/$(LEVEL).lef
 	mkdir -p $(@D)

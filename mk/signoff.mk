@@ -1,5 +1,6 @@
 # Full rebuild and sign-off of both 1.0 levels, their own checks and hand-off views, then the
-# release 1.1 ECO on the 1.0 top with its sign-off, own checks, power and hand-off views
+# release 1.1 ECO on the 1.0 top with its sign-off, own checks, power and hand-off views, then
+# both levels of the 1.2 GHz grade with theirs
 
 # Give SIGNOFF_ARGS=--record to write the figures of a changed layout into runs/signoff.csv
 SIGNOFF_ARGS ?=
@@ -18,14 +19,26 @@ SIGNOFF_STEPS := \
   "signoff run signoff/sfg_top_eco.toml $(SIGNOFF_ARGS)" \
   "$(MAKE) eco-checks" \
   "$(MAKE) eco-power" \
-  "$(MAKE) eco-handoff"
+  "$(MAKE) eco-handoff" \
+  "$(MAKE) grade-report" \
+  "$(MAKE) grade-report-top GRADE_REPORT_TOP_DB=$(BUILD)/sfg_top_eco/final.odb" \
+  $(GRADE_SIGNOFF_STEPS)
 
-.PHONY: signoff
+GRADE_SIGNOFF_STEPS := \
+  "$(MAKE) grade" \
+  "signoff run signoff/sfg_tile_1200.toml $(SIGNOFF_ARGS)" \
+  "signoff run signoff/sfg_top_1200.toml $(SIGNOFF_ARGS)" \
+  "$(MAKE) grade-checks" \
+  "$(GRADE_MAKE) grade-report" \
+  "$(MAKE) grade-power" \
+  "$(MAKE) grade-handoff"
+
+.PHONY: signoff grade-signoff
 
 # Run every step even after a failure, and fail at the end if any step failed
-signoff:
+signoff grade-signoff:
 	@failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
+	for step in $(if $(filter grade-signoff,$@),$(GRADE_SIGNOFF_STEPS),$(SIGNOFF_STEPS)); do \
 	  echo "==> $$step"; \
 	  if ! bash -c "$$step"; then echo "FAILED: $$step"; failed=$$((failed + 1)); fi; \
 	done; \

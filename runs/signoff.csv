@@ -19,6 +19,26 @@ sfg_tile,setup_slack_ns,0.027628
 sfg_tile,synth_cells,18487
 sfg_tile,timed_endpoints,35904
 sfg_tile,wire_length_um,98559.5
+sfg_tile_1200,bench_cycles,10315
+sfg_tile_1200,bench_idle_end_ns,9793.6
+sfg_tile_1200,bench_idle_start_ns,3129.6
+sfg_tile_1200,bench_latency_cycles,1899
+sfg_tile_1200,bench_latency_spread_cycles,0
+sfg_tile_1200,bench_peak_window_cycles,160
+sfg_tile_1200,bench_steady_end_ns,6890.6
+sfg_tile_1200,bench_steady_start_ns,2792.2
+sfg_tile_1200,cell_area_um2,3683.81
+sfg_tile_1200,core_area_um2,5780.68
+sfg_tile_1200,die_area_um2,6158.59
+sfg_tile_1200,excepted_endpoints,0
+sfg_tile_1200,exceptions,3
+sfg_tile_1200,hold_slack_ns,0.00795
+sfg_tile_1200,period_ns,0.833
+sfg_tile_1200,power_mw,5.65434
+sfg_tile_1200,setup_slack_ns,0.037191
+sfg_tile_1200,synth_cells,19165
+sfg_tile_1200,timed_endpoints,35904
+sfg_tile_1200,wire_length_um,96681.5
 sfg_top,bench_cycles,10213
 sfg_top,bench_idle_end_ns,10679.4
 sfg_top,bench_idle_start_ns,3151.4
@@ -41,6 +61,28 @@ sfg_top,setup_slack_ns,0.043542
 sfg_top,synth_cells,8448
 sfg_top,timed_endpoints,50199
 sfg_top,wire_length_um,280002
+sfg_top_1200,bench_cycles,10315
+sfg_top_1200,bench_idle_end_ns,9793.6
+sfg_top_1200,bench_idle_start_ns,3129.6
+sfg_top_1200,bench_latency_cycles,1899
+sfg_top_1200,bench_latency_spread_cycles,0
+sfg_top_1200,bench_peak_window_cycles,160
+sfg_top_1200,bench_steady_end_ns,6890.6
+sfg_top_1200,bench_steady_start_ns,2792.2
+sfg_top_1200,cell_area_um2,2605.42
+sfg_top_1200,core_area_um2,149910
+sfg_top_1200,die_area_um2,151690
+sfg_top_1200,excepted_endpoints,378
+sfg_top_1200,exceptions,13
+sfg_top_1200,hold_slack_ns,0.012189
+sfg_top_1200,latency_spread_between_runs,0
+sfg_top_1200,max_delays_ns,0.833
+sfg_top_1200,period_ns,0.833
+sfg_top_1200,power_mw,333.114
+sfg_top_1200,setup_slack_ns,0.047247
+sfg_top_1200,synth_cells,8439
+sfg_top_1200,timed_endpoints,50127
+sfg_top_1200,wire_length_um,281457
 sfg_top_eco,bench_cycles,10213
 sfg_top_eco,bench_idle_end_ns,10679.4
 sfg_top_eco,bench_idle_start_ns,3151.4

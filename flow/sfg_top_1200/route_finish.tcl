@@ -14,7 +14,9 @@ if {$left > 0} {
 }
 puts "Route: no violation left"
 
-# Repair the nets that routing leads round the channel's crowded places, on extracted wires, and route them again
+# Repair the nets that routing leads round the channel's crowded places, on extracted wires, and route them again.
+# Name the cells that repair must not use again, because the routing step does not carry them over from placement.
+set_dont_use $::env(DONT_USE_CELLS)
 repair_routed_timing -setup_margin 5 -hold_margin 10 -extract_args [list -ext_model_file $::env(RCX_RULES)]
 
 source $::env(GRADE_FLOW_DIR)/../grade/route_thresholds.tcl
