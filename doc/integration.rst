@@ -341,10 +341,49 @@ used at every corner with twice the derate of the cells, and whose GDS cell
 is empty. Every figure that rests on the bank model is an estimate, and the
 top's GDS has no bank layout.
 
+Speed grade 1.2 GHz
+-------------------
+
+Release 1.2 is a second grade of the same block, closed at 833 ps in mode
+func (specification, Speed grade 1.2 GHz). It drops into the place of the
+release 1.1 block: its outline, pins, pin order, pin shapes and supply pins
+are those of release 1.0, which the frozen checks of both grade
+configurations and ``make grade-handoff`` (``lef-check``, against the
+routed DEF of the release 1.1 top and the tile LEF of release 1.0) hold.
+Function, cycle timing, resets, scan chains and the register ring are those
+of release 1.1.
+
+For an integrator the grade differs in these points:
+
+=================================== ================================ ================================
+Item                                Release 1.1                      Grade 1.2
+=================================== ================================ ================================
+``core_clk`` in mode func           941 ps                           833 ps
+stream port budgets                 360 ps and 380 ps                the same, as absolute delays
+``set_max_delay`` of the crossings  941 ps                           833 ps
+and resets
+cells                               RVT and LVT                      RVT, LVT and 4.4% SLVT
+hand-off views                      ``build/sfg_top_eco/handoff``,   ``build/grade_1200/sfg_top/handoff``,
+                                    ``build/sfg_tile/handoff``       ``build/grade_1200/sfg_tile/handoff``
+top LEF                             ``sfg_top.lef`` of the 1.0 or    ``sfg_top.lef``, same footprint
+                                    ECO hand-off                     and pins
+tile timing models                  ``sfg_tile_CORNER.lib``          new models of the grade tile,
+                                                                     written with the SLVT Liberty
+=================================== ================================ ================================
+
+The grade's hand-off files have the names of the table in Hand-off files and
+hold the same kinds of view, and the plain SDC files carry the grade's
+period. Time the grade with the grade tile's models only: the release 1.1
+models describe another netlist. Each view session must load the SLVT
+Liberty of the kit as well, or the paths through those cells drop out of
+timing without a message. The grade's open items are those of release 1.1,
+and the plain SDC of the grade top reads ``s_axis_tready`` 7.4 ps
+pessimistic at the slow corner (Open items).
+
 Open items
 ----------
 
-The first item stands in ``signoff/pending``.
+The first two items stand in ``signoff/pending``.
 
 ================== ===================================== ==========================================
 Item               Figure                                Run
@@ -353,7 +392,13 @@ tile views against at a few boundary nets the views and  ``make view-check LEVEL
 flat timing        flat timing differ by up to 7.7 ps    release run
                    for input setup and 4.8 ps for
                    clock-to-output, against a 3 ps
-                   bound, always on the pessimistic side
+                   bound, always on the pessimistic
+                   side, and up to 8.2 ps on the grade
+                   top
+plain SDC of the   ``s_axis_tready`` 7.4 ps pessimistic  ``make grade-handoff``, release run
+grade top          at the slow corner, because one
+                   output delay carries the clock credit
+                   of one of its two launching registers
 bank lead window   applied to each tile's mean lead at   ``doc/design_review.rst``, reading of
                    placement estimates, single banks     the bank clock plan
                    lie up to about 10 ps outside it

@@ -1,6 +1,76 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 is the commit tagged ``v1.2`` (``ad075e0``). It adds a
+second speed grade of the block at 1.2 GHz (833 ps) beside release 1.1: the
+same function (the frozen RTL with ``eco/rtl.patch``), engines, banks,
+cycle timing, outline, pins, floorplan, macro placement and grid, so that the
+grade drops into the place of the release 1.1 block. Modes shift and capture
+and the ring clock stay at 100 MHz. The levels are ``sfg_tile_1200`` and
+``sfg_top_1200``, built in full by ``make grade`` into ``build/grade_1200``
+(Specification, Speed grade 1.2 GHz). Releases 1.0 and 1.1 build as before,
+and ``make signoff`` signs off all five configurations.
+
+Sign-off
+~~~~~~~~
+
+The figures of this table are those of the release run of release 1.2
+(``runs/release_1_2.rst``).
+
+========================== =================== =================== ================
+Item                       ``sfg_tile_1200``   ``sfg_top_1200``    Run
+========================== =================== =================== ================
+sign-off command           SIGNOFF PASS        SIGNOFF PASS        release run
+clock, mode func           833 ps              833 ps              release run
+setup, worst, slow corner  +37.2 ps            +47.2 ps            release run
+hold, worst                +8.0 ps             +12.2 ps            release run
+pins, pin order, outline   as release 1.0      as release 1.0      release run
+SLVT cells                 4.2%                7.6%, 4.4% of the   release run
+                                               block
+scan shift and capture     8 chains pass       16 chains pass      release run
+four-state, flat timing    --                  pass                release run
+power loads                --                  POWER_VERDICT       release run
+LEF against release 1.1    pass                pass                release run
+========================== =================== =================== ================
+
+Changes
+~~~~~~~
+
+* Repair may take super-low threshold cells. Synthesis maps to regular and
+  low threshold cells as before, hold buffers are swapped back to low
+  threshold after routing, and every session that times a grade layout
+  loads the super-low threshold libraries and stops on a cell without a
+  Liberty view.
+* The grade takes its pins from the routed 1.0 levels and fixes them, and
+  both grade configurations hold pins, pin order and outline by ``[frozen]``.
+* The distributor's input stage (the cone of ``s_axis_tvalid`` and
+  ``s_axis_tlast``) is kept at the west pins, and the grade top's detailed
+  routing is closed by a further pass and repaired on extracted wires.
+* The constraints of the grade differ from release 1.0 in the period of mode
+  func and what counts from it (Timing constraints, Speed grade budgets).
+* ``make channel-clocks`` reads the clock at the tiles' port registers,
+  ``make grade-report`` gives the plan's gap paths, hold buffers by cause and
+  the threshold share, and ``make handoff`` of the top also writes its LEF,
+  which ``lef-check`` holds to the release 1.1 block.
+* The 12 cells between the 1.0 top's stage report and its sign-off count
+  are the engine tiles (``runs/cell_count_trace.rst``).
+
+Open items
+~~~~~~~~~~
+
+* ``view-check``: the grade top timed on the tile's views is pessimistic
+  against flat timing by up to 8.2 ps in mode shift, as in release 1.1.
+* ``handoff-check``: the plain hand-off SDC of the grade top reads
+  ``s_axis_tready`` 7.4 ps pessimistic at the slow corner, because one
+  output delay cannot carry the clock credit of both registers behind the
+  port.
+* No check holds a level to the planned 20% of SLVT cells, which the grade
+  stays far below.
+* The surviving mutants 5, 99 and 104 stand as in release 1.1.
+
 Release 1.1
 -----------
 

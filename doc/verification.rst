@@ -632,6 +632,17 @@ The three survivors are the same mutants as in release 1.0 and survive for
 the reasons given above. No check of either bench fired on them, the engine
 gate checks included. They stay listed as misses.
 
+The 1.2 GHz grade changes no RTL. Its sign-off configurations run the
+locked testbench, with ``eco/tb.patch`` applied by ``make eco-src``, on the
+release 1.1 RTL at the grade's period of 0.833 ns, which the sign-off command
+passes as ``+period_ns`` from the design description. Both grade levels
+passed bench, gatesim (the routed netlists from four starts), coverage and
+mutants. At the top the mutant check gave 29 of 30 and 18 of 20 with the
+survivors 5, 99 and 104 of release 1.1, and at the tile the survivors 90
+and 110 of release 1.0, so no new miss came with the grade. Latency
+(1,899 cycles), latency spread (0) and peak rate (160 cycles a window) came
+out as recorded for release 1.1.
+
 Other misses
 ~~~~~~~~~~~~
 

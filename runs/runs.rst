@@ -62,4 +62,11 @@ clock checks, ECO top     sfg_top  9f37082 eco   +21 *  --  --     --       --  
 release 1.1 run, tile     sfg_tile 9f37082 gds   +28    0   +5     0        0   5,781   22,400 ``release_1_1.rst``
 release 1.1 run, 1.0 top  sfg_top  9f37082 gds   +44 *  0   +8 *   0        0   149,910 17,727 ``release_1_1.rst``
 release 1.1 run, ECO top  sfg_top  9f37082 eco   +37 *  0   +8 *   0        0   149,910 18,599 ``release_1_1.rst``
+grade run 1, tile         tile 1.2 e55077e gds   +21    0   +6     --       0   5,781   22,821 ``grade_closure.rst``
+grade run 1, top          top 1.2  e55077e gds   -19 *  -20 --     --       0   149,910 19,915 ``grade_closure.rst``
+grade run 3, top          top 1.2  e55077e gds   -101 * --  --     --       0   149,910 --     ``grade_closure.rst``
+grade run 5, top          top 1.2  e55077e grt   +27 *  0   --     5,263    6   149,910 --     ``grade_closure.rst``
+grade run 9, top          top 1.2  0d846af gds   +47 *  0   +12 *  --       0   149,910 --     ``grade_closure.rst``
+grade sign-off, tile      tile 1.2 ad075e0 gds   +37    0   +8     --       0   5,781   22,579 ``grade_closure.rst``
+grade sign-off, top       top 1.2  ad075e0 gds   +47 *  0   +12 *  --       0   149,910 17,215 ``grade_closure.rst``
 ========================= ======== ======= ===== ====== === ====== ======== === ======= ====== ==============================
