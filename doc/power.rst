@@ -88,6 +88,32 @@ open two cycles longer after each window (to cycle 266 of back-projection 3,
 against 264), and the countdown stays behind its own clock gates, so the
 ratios do not move (``runs/eco.rst``).
 
+Speed grade
+-----------
+
+The 1.2 GHz grade runs the same three loads at its own clock of 833 ps: one
+window every 205 cycles (4K at 135.6 Hz against 120 Hz at 941 ps), one
+every 410 cycles, and no input. Its figures are those of ``make
+grade-power`` on the signed-off grade (release run of release 1.2), in mW,
+beside release 1.1 at 941 ps.
+
+========= ======= =========== ======= ======= ======= ================ ================
+Load      Tile    Top's own   Block   Ratio   Target  Release 1.1,     Grade against
+                                                      941 ps           release 1.1
+========= ======= =========== ======= ======= ======= ================ ================
+full      5.654   6.789       74.64   100%    --      66.02            +13.1%
+half      2.800   4.279       37.88   50.7%   60%     33.37, 50.5%     +13.5%
+idle      0.023   1.863       2.137   2.9%    15%     1.578, 2.4%      +35%
+========= ======= =========== ======= ======= ======= ================ ================
+
+Full load rises by 13.1%, as the clock does (941 / 833 = 1.13), since every
+load does the same work per cycle. Idle rises by more, from 2.4% to 2.9% of
+full load, because its clock spine runs 13% faster and the 4.4% of super-low
+threshold cells add leakage: an idle tile draws 0.023 mW against 0.011 mW.
+Both ratios stay well inside their targets. The grade's static IR drop is
+0.23% in the tile and 0.95% at the top (tile and top sign-offs of release
+1.2), against 1% and 2%.
+
 An idle engine stops its tile's and its banks' clock at the engine gate of
 the top, so an idle tile draws only leakage (0.011 mW, of which 0.003 mW is
 clock). Idle power is then almost all the top's clock spine, which drew

@@ -32,7 +32,7 @@ SLVT cells                 4.2%                7.6%, 4.4% of the   release run
                                                block
 scan shift and capture     8 chains pass       16 chains pass      release run
 four-state, flat timing    --                  pass                release run
-power loads                --                  POWER_VERDICT       release run
+power loads                --                  POWER PASS          release run
 LEF against release 1.1    pass                pass                release run
 ========================== =================== =================== ================
 
