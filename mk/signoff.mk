@@ -5,6 +5,16 @@
 # Give SIGNOFF_ARGS=--record to write the figures of a changed layout into runs/signoff.csv
 SIGNOFF_ARGS ?=
 
+# The grade's steps, defined ahead of the whole list that takes them in
+GRADE_SIGNOFF_STEPS := \
+  "$(MAKE) grade" \
+  "signoff run signoff/sfg_tile_1200.toml $(SIGNOFF_ARGS)" \
+  "signoff run signoff/sfg_top_1200.toml $(SIGNOFF_ARGS)" \
+  "$(MAKE) grade-checks" \
+  "$(GRADE_MAKE) grade-report" \
+  "$(MAKE) grade-power" \
+  "$(MAKE) grade-handoff"
+
 SIGNOFF_STEPS := \
   "$(MAKE) abstract LEVEL=sfg_tile" \
   "signoff run signoff/sfg_tile.toml $(SIGNOFF_ARGS)" \
@@ -23,15 +33,6 @@ SIGNOFF_STEPS := \
   "$(MAKE) grade-report" \
   "$(MAKE) grade-report-top GRADE_REPORT_TOP_DB=$(BUILD)/sfg_top_eco/final.odb" \
   $(GRADE_SIGNOFF_STEPS)
-
-GRADE_SIGNOFF_STEPS := \
-  "$(MAKE) grade" \
-  "signoff run signoff/sfg_tile_1200.toml $(SIGNOFF_ARGS)" \
-  "signoff run signoff/sfg_top_1200.toml $(SIGNOFF_ARGS)" \
-  "$(MAKE) grade-checks" \
-  "$(GRADE_MAKE) grade-report" \
-  "$(MAKE) grade-power" \
-  "$(MAKE) grade-handoff"
 
 .PHONY: signoff grade-signoff
 
