@@ -383,8 +383,9 @@ pessimistic at the slow corner (Open items).
 Low-power build (release 1.3)
 -----------------------------
 
-Release 1.3 is a low-power build of release 1.1 at 941 ps (specification,
-Area and power recovery). It drops into the place of the release 1.1 block:
+Release 1.3 (``037fc90``, tag ``v1.3``) is a low-power build of release 1.1
+at 941 ps (specification, Area and power recovery), signed off in its
+release run (``runs/release_1_3.rst``). It drops into the place of the release 1.1 block:
 outline, pins, pin order, pin shapes and supply pins are those of release
 1.0, which the frozen checks of both low-power configurations and
 ``make lp-handoff`` (``lef-check``) hold. Function, cycle timing, resets,
@@ -431,8 +432,8 @@ flat timing        flat timing differ by up to 7.7 ps    release run
                    for input setup and 4.8 ps for
                    clock-to-output, against a 3 ps
                    bound, always on the pessimistic
-                   side, and up to 8.2 ps on the grade
-                   top
+                   side, up to 8.2 ps on the grade
+                   top and 7.3 ps on the low-power top
 plain SDC of the   ``s_axis_tready`` 7.4 ps pessimistic  ``make grade-handoff``, release run
 grade top          at the slow corner, because one
                    output delay carries the clock credit

@@ -127,9 +127,9 @@ Low-power build
 
 Release 1.3 runs the same three loads at 941 ps on its low-power levels
 (specification, Area and power recovery). Its figures are those of
-``make lp-power`` on the signed-off low-power levels at ``28706f9``
-(Run record Release 1.3 recovery, run 18), in mW, beside releases 1.1 and
-1.2.
+``make lp-power`` in the release run of 1.3 (``runs/release_1_3.rst``,
+commit ``037fc90``), equal to those of the working build at ``28706f9`` (Run
+record Release 1.3 recovery, run 18), in mW, beside releases 1.1 and 1.2.
 
 ========= ======= =========== ======= ======= ======= ================ ================
 Load      Tile    Top's own   Block   Ratio   Target  Release 1.1,     Release 1.2,
@@ -163,7 +163,7 @@ clock network stays where it was, because the top keeps the clock gates of
 release 1.1. Idle rises from 2.4% to 3.2% of full load because full load
 falls, while the idle figure is almost all the top's clock spine (1.65 mW
 against 1.58 mW block-wide in release 1.1). The static IR drop is 0.17% in
-the tile and 0.85% at the top (sign-offs at ``28706f9``), against 1% and 2%.
+the tile and 0.85% at the top (sign-offs of the release run), against 1% and 2%.
 
 Static IR drop
 --------------

@@ -1,13 +1,13 @@
 Release notes
 =============
 
-Release 1.3 (in preparation)
-----------------------------
+Release 1.3
+-----------
 
-Release 1.3 is a low-power build of release 1.1 at 1.0625 GHz (941 ps): the
-same function (the frozen RTL with ``eco/rtl.patch``), cycle timing,
-outline, pins, floorplan, macro placement and grid, with less standard-cell
-power and area. The levels are ``sfg_tile_lp`` and ``sfg_top_lp``, built in
+Release 1.3 is the commit tagged ``v1.3`` (``037fc90``), a low-power build
+of release 1.1 at 1.0625 GHz (941 ps): the same function (the frozen RTL
+with ``eco/rtl.patch``), cycle timing, outline, pins, floorplan, macro
+placement and grid, with less standard-cell power and area. The levels are ``sfg_tile_lp`` and ``sfg_top_lp``, built in
 full by ``make lp`` into ``build/lp`` (Specification, Area and power
 recovery). It is meant as the 1.0625 GHz block for new integrations, with
 release 1.1 as its signed-off fallback. Releases 1.0, 1.1 and 1.2 build as
@@ -16,28 +16,37 @@ the four releases. ``make signoff`` first builds every configuration of
 release 1.2 at ``2d2b3a1``, whose release commit ``ad075e0`` left the
 grade's steps out.
 
-No release commit is named yet, because the release run, one ``make
-signoff`` of that commit from an empty build folder, has not been made. The
-figures below are those of the working build at ``28706f9`` (Run record
-Release 1.3 recovery, run 18).
+Sign-off
+~~~~~~~~
+
+The release run of 1.3 (``runs/release_1_3.rst``) is one ``make signoff``
+of ``037fc90`` in a fresh clone with an empty build folder, with nothing run
+by hand. It gave SIGNOFF PASS for each of the seven configurations of the
+four releases: ``sfg_tile``, ``sfg_top``, ``sfg_top_eco``,
+``sfg_tile_1200``, ``sfg_top_1200``, ``sfg_tile_lp`` and ``sfg_top_lp``. It
+ended with four failed steps, the hand-off steps of the 1.0, ECO, grade and
+low-power tops, which hold the open rows ``view-check`` and
+``handoff-check``. Every level's routed layout equals that of the working
+build at ``28706f9`` (Run record Release 1.3 recovery, run 18), and the
+figures below come from the release run.
 
 ========================== =================== =================== ================
 Item                       ``sfg_tile_lp``     ``sfg_top_lp``      Run
 ========================== =================== =================== ================
-sign-off command           SIGNOFF PASS        SIGNOFF PASS        ``28706f9``
-clock, mode func           941 ps              941 ps              ``28706f9``
-setup, worst, slow corner  +35.6 ps            +71.8 ps            ``28706f9``
-hold, worst                +10.1 ps            +7.1 ps             ``28706f9``
-pins, pin order, outline   as release 1.0      as release 1.0      ``28706f9``
-power, full load           4.135 mW            5.788 mW own,       ``28706f9``
+sign-off command           SIGNOFF PASS        SIGNOFF PASS        release run
+clock, mode func           941 ps              941 ps              release run
+setup, worst, slow corner  +35.6 ps            +71.8 ps            release run
+hold, worst                +10.1 ps            +7.1 ps             release run
+pins, pin order, outline   as release 1.0      as release 1.0      release run
+power, full load           4.135 mW            5.788 mW own,       release run
                                                block 55.41 mW
-cell area                  3,373.5 um2         2,305.5 um2 own     ``28706f9``
-hold buffers               335                 704                 ``28706f9``
-scan shift and capture     8 chains pass       16 chains pass      ``28706f9``
-four-state, flat timing    --                  pass                ``28706f9``
-bank leads, channel        --                  pass at both        ``28706f9``
+cell area                  3,373.5 um2         2,305.5 um2 own     release run
+hold buffers               335                 704                 release run
+scan shift and capture     8 chains pass       16 chains pass      release run
+four-state, flat timing    --                  pass                release run
+bank leads, channel        --                  pass at both        release run
                                                corners
-hand-off SDC, LEF          9 of 9, LEF pass    9 of 9, LEF pass    ``28706f9``
+hand-off SDC, LEF          9 of 9, LEF pass    9 of 9, LEF pass    release run
 ========================== =================== =================== ================
 
 Changes
@@ -64,11 +73,11 @@ Changes
 Open items
 ~~~~~~~~~~
 
-* The release run of release 1.3. The hand-off views were built and checked
-  in the working build only (plain SDC 9 of 9 at each level, both LEF files
-  equal to the release 1.1 block in footprint and pins).
 * ``view-check``: every top timed on the tile's views is pessimistic against
-  flat timing at a few boundary nets (``signoff/pending``).
+  flat timing at a few boundary nets (``signoff/pending``). The low-power
+  top is off by up to 7.3 ps on a scan path between two tiles at the fast
+  corner and 3.4 ps at a merge register at the slow corner, in the two
+  classes traced in release 1.0; its figures were not traced further.
 * The hold recovery and the sizing judge paths on the estimates of global
   routing, and only their last step and the sign-off read the routed wires.
 * The planned skew at the stream capture flops has an empty window and is

@@ -281,4 +281,6 @@ tried. Runs 2 to 17 were not signed off in full; their figures are the
 flow's reports, the grade report, the power check and partial sign-off runs
 alone. The hold recovery and the sizing judge paths on the estimates of
 global routing (runs 14 and 15), and only the last step and the sign-off read
-the routed wires. The release run of release 1.3 has not been made.
+the routed wires. The release run of release 1.3 (``runs/release_1_3.rst``,
+``037fc90``) rebuilt both levels from an empty build folder to the same
+layouts, byte for byte, and the same figures.

@@ -74,4 +74,6 @@ lp run 1, top             top 1.3  ebe30c3 gds   +85 *  --  --     --       0   
 lp run 7, top             top 1.3  e4aec6c gds   +44 *  --  --     --       0   149,910 15,909 ``lp_recovery.rst``
 lp sign-off, tile         tile 1.3 28706f9 gds   +36    0   +10    --       0   5,781   20,239 ``lp_recovery.rst``
 lp sign-off, top          top 1.3  28706f9 gds   +72    0   +7     --       0   149,910 14,015 ``lp_recovery.rst``
+release 1.3 run, tile     tile 1.3 037fc90 gds   +36    0   +10    --       0   5,781   20,239 ``release_1_3.rst``
+release 1.3 run, top      top 1.3  037fc90 gds   +72    0   +7     --       0   149,910 14,015 ``release_1_3.rst``
 ========================= ======== ======= ===== ====== === ====== ======== === ======= ====== ==============================
