@@ -76,8 +76,8 @@ Open items
 * ``view-check``: every top timed on the tile's views is pessimistic against
   flat timing at a few boundary nets (``signoff/pending``). The low-power
   top is off by up to 7.3 ps on a scan path between two tiles at the fast
-  corner and 3.4 ps at a merge register at the slow corner, in the two
-  classes traced in release 1.0; its figures were not traced further.
+  corner and 3.4 ps at a merge register at the slow corner, at the kinds of
+  pin traced in release 1.0; its figures were not traced further.
 * The hold recovery and the sizing judge paths on the estimates of global
   routing, and only their last step and the sign-off read the routed wires.
 * The planned skew at the stream capture flops has an empty window and is

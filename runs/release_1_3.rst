@@ -113,13 +113,15 @@ hold buffers     0.014        0.3%         0.069        1.2%
 ================ ============ ============ ============ ============
 
 The view check of the low-power top fails in three of its four comparisons:
-late clock-to-output 3.40 ps pessimistic at a merge register fed by tile 3's
-result outputs at the slow corner in modes func and shift, and 7.32 ps in
-mode shift at the fast corner on the scan path from tile 6's ``scan_out``
-to tile 8's ``scan_in``. These are the two classes of difference traced in
-release 1.0 (``runs/view_check.rst``): a tile's scan input into flops whose
-data input the top ties low, and the effective load at a tile's result
-outputs. The low-power figures were not traced further.
+late clock-to-output 3.40 ps pessimistic at the data input of the top
+register ``u_merge.g_tile[3].held[39]``, which tile 3's output drives with no
+cell between, at the slow corner in modes func and shift (515.3 against
+518.7 ps of setup slack), and 7.32 ps in mode shift at the fast corner on
+the scan path from tile 6's ``scan_out`` to tile 8's ``scan_in``. These are
+the kinds of pin at which release 1.0's two terms were traced
+(``runs/view_check.rst``): a tile's scan input into flops whose data input
+the top ties low, and the load at a tile's outputs. The low-power figures
+were not traced further, so their causes are not shown.
 
 Other releases
 --------------
