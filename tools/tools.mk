@@ -4,6 +4,9 @@ SYNTHESIS_EXE := gatesyn
 LAYOUT_EXE := /usr/local/bin/laypnr
 EQUIVALENCE_EXE := eqcheck
 
+# Layout steps that need the router's own commands, which the flow's hooks source
+export LAYOUT_PROCS := $(abspath tools/layout_procs.tcl)
+
 # Synthesis of $(LEVEL) into $(SYNTH_DIR)
 define synthesize
 	mkdir -p $(SYNTH_DIR)
