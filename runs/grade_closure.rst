@@ -133,8 +133,8 @@ nets were led round the crowded channel, and six ends missed::
     -61.1  u_merge.out_values[19] -> out_data[25]
     -34.3  u_core_reset_sync.rst -> s_axis_tready
 
-A repair on extracted wires after the closing pass (``repair_routed_timing``
-in the same hook) buffers and reroutes such nets.
+A repair on extracted wires after the closing pass, in the same hook,
+buffers and reroutes such nets.
 
 Runs 7 to 9, bank leads and views
 ---------------------------------

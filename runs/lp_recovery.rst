@@ -120,8 +120,8 @@ Runs
        above the margin
      - the steps timed estimated wires
    * - 15
-     - the recovery steps time the extracted wires (``extract_parasitics
-       -for_timing``)
+     - the recovery steps time the extracted wires, handed to the timer
+       at once
      - 296 hold buffers, setup and hold pass (``--only slack,clocks``)
      - 1,956 of 2,472 hold buffers out, 2 ends at 9.5 ps; sizing finds
        -36.1 ps on the layout constraints, which time the scan inputs at
@@ -218,11 +218,11 @@ capture flops).
 Extraction in the routing stage, run 14
 ---------------------------------------
 
-The layout tool keeps its timing on estimated wires after an extraction
-unless the extraction is asked for timing::
-
-   [INFO LPN-0014] Timing and power see no wires until write_spef and
-   read_spef bring them this extraction; -for_timing brings it at once.
+After an extraction the router keeps timing the estimated wires until the
+extracted ones reach the timer, through a SPEF (``write_spef`` and
+``read_spef``) or at once by an option of its own extraction. It says so in
+the routing stage's log, whose lines are kept with the tools' log excerpts
+(tools/logs/sfg_top_lp_route.txt).
 
 So the hold recovery, the sizing and their end checks of runs 9 to 14 judged
 every path on the estimates of global routing, while the sign-off reads the

@@ -19,13 +19,19 @@ foreach lib $::env(LAYOUT_LIBS) {
 read_db $::env(LAYOUT_DB)
 source [file join [file dirname [info script]] liberty_cells.tcl]
 require_liberty_cells
-extract_parasitics -for_timing -ext_model_file $::env(LAYOUT_RCX)
+
+# Extract the routed wires at this corner, through a SPEF that the session
+# removes, ahead of the constraints, which read the clock arrivals
+set spef $raw.spef
+extract_parasitics -ext_model_file $::env(LAYOUT_RCX)
+write_spef $spef
+read_spef $spef
+file delete $spef
 
 # Read the signed-off constraints against the built tree
 set ::clock_tree_built 1
 read_sdc $source_sdc
 set_propagated_clock [all_clocks]
-extract_parasitics -for_timing -ext_model_file $::env(LAYOUT_RCX)
 
 # Write them back plain, each port delay still tied to its reference register
 write_sdc -digits 4 $raw

@@ -41,7 +41,14 @@ if {$session eq "model"} {
   read_db $::env(LAYOUT_DB)
   source [file join [file dirname [info script]] liberty_cells.tcl]
   require_liberty_cells
-  extract_parasitics -for_timing -ext_model_file $::env(LAYOUT_RCX)
+
+  # Extract the routed wires at this corner, through a SPEF that the session
+  # removes, ahead of the constraints, which read the clock arrivals
+  set spef $dump.spef
+  extract_parasitics -ext_model_file $::env(LAYOUT_RCX)
+  write_spef $spef
+  read_spef $spef
+  file delete $spef
 }
 
 # Constraints: the routed sessions against the built tree, the view sessions as the views were written
@@ -50,9 +57,7 @@ if {$session eq "routed"} {
 }
 read_sdc $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]
-if {$session eq "routed"} {
-  extract_parasitics -for_timing -ext_model_file $::env(LAYOUT_RCX)
-} else {
+if {$session ne "routed"} {
   set_clock_latency -source 0 [all_clocks]
 }
 

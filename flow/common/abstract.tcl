@@ -14,7 +14,11 @@ read_sdc $::env(LAYOUT_SDC)
 source $::env(LAYOUT_RC)
 
 # Extract the routed block at this corner's libraries
-extract_parasitics -for_timing -ext_model_file $::env(LAYOUT_RCX)
+set spef $out/$design.$corner.spef
+extract_parasitics -ext_model_file $::env(LAYOUT_RCX)
+write_spef $spef
+read_spef $spef
+file delete $spef
 set_propagated_clock [all_clocks]
 
 # Leave the source latency to the top, as the model counts it into every arc

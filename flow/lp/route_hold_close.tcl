@@ -1,9 +1,11 @@
 # Hold closure on the extracted wires
 
+source $::env(LAYOUT_PROCS)
+
 # The recovery steps before judge paths on the estimates of global routing, so
 # every register input that the routed wires leave under 3 ps of hold slack at
 # any corner gets delay buffers up to 8 ps, one for every 12 ps that it lacks
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+extract_for_timing -ext_model_file $::env(RCX_RULES)
 set block [ord::get_db_block]
 set floor 3.0
 set target 8.0
@@ -45,11 +47,11 @@ proc route_touched {block} {
   }
   global_route -end_incremental
   detailed_route {*}$::all_args
-  set left [finish_route]
+  set left [mend_route_violations]
   if {$left > 0} {
     error "Hold closure: $left routing violations left"
   }
-  extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+  extract_for_timing -ext_model_file $::env(RCX_RULES)
   return [llength $touched]
 }
 
@@ -132,11 +134,11 @@ while {[dict size $short] && $round < 3} {
   puts "Hold closure: round $round, $added buffers in all, [llength $touched] nets to route again"
   global_route -end_incremental
   detailed_route {*}$::all_args
-  set left [finish_route]
+  set left [mend_route_violations]
   if {$left > 0} {
     error "Hold closure: $left routing violations left"
   }
-  extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+  extract_for_timing -ext_model_file $::env(RCX_RULES)
   set short [short_inputs $floor]
 }
 if {[dict size $short]} {

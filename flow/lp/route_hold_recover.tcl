@@ -1,5 +1,7 @@
 # Hold recovery on the routed wires
 
+source $::env(LAYOUT_PROCS)
+
 # The margin of the hold repairs before (HOLD_SLACK_MARGIN), which the flow does
 # not hand to the routing step, so the level's settings give it again
 if {![info exists ::env(LP_HOLD_MARGIN)]} {
@@ -104,7 +106,7 @@ foreach net [$block getNets] {
 puts "Hold recovery: $removed of $total hold buffers taken out, [llength $touched] nets to route again"
 global_route -end_incremental
 detailed_route {*}$::all_args
-set left [finish_route]
+set left [mend_route_violations]
 if {$left > 0} {
   error "Hold recovery: $left routing violations left"
 }

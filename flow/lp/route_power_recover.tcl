@@ -1,5 +1,7 @@
 # Power recovery by sizing on the routed wires
 
+source $::env(LAYOUT_PROCS)
+
 # Setup slack that the level keeps, its margin in release 1.1
 if {![info exists ::env(LP_SETUP_KEEP)]} {
   error "Power recovery: LP_SETUP_KEEP is not set"
@@ -93,7 +95,7 @@ foreach net [$block getNets] {
 puts "Power recovery: $sized cells sized, [llength $touched] nets to route again"
 global_route -end_incremental
 detailed_route {*}$::all_args
-set left [finish_route]
+set left [mend_route_violations]
 if {$left > 0} {
   error "Power recovery: $left routing violations left"
 }
@@ -101,10 +103,9 @@ if {$left > 0} {
 # Repair slew and load, which sizing down breaks on long nets, and size up
 # again where the routed wires left a path under the kept margin
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-repair_routed_timing -setup_margin $keep -skip_hold -rounds 3 \
-  -design_args [list -slew_margin 20 -cap_margin 20] \
-  -extract_args [list -ext_model_file $::env(RCX_RULES)]
-set left [finish_route]
+repair_routed_paths -setup_margin $keep -rounds 3 -slew_margin 20 -cap_margin 20 \
+  -rules $::env(RCX_RULES)
+set left [mend_route_violations]
 if {$left > 0} {
   error "Power recovery: $left routing violations left after the repair"
 }
@@ -181,7 +182,7 @@ while {[dict size $mended] && $round < 3} {
   puts "Power recovery: round $round, [dict size $mended] ends under the hold margin or under their slack before, $added buffers in all, [llength $touched] nets to route again"
   global_route -end_incremental
   detailed_route {*}$::all_args
-  set left [finish_route]
+  set left [mend_route_violations]
   if {$left > 0} {
     error "Power recovery: $left routing violations left after the hold buffers"
   }

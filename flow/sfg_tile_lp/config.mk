@@ -17,7 +17,7 @@ export LAYOUT_CONSTRAINTS = $(LP_FLOW)/constraints.sdc
 # Let each clock gate drive its own few flops, with no leaf buffer behind it
 export LP_CTS_MAX_SLEW ?= 80
 export LP_CTS_MAX_SKEW ?= 40
-export CTS_ARGS = -buf_list "$(CTS_BUF_LIST)" -max_slew $(LP_CTS_MAX_SLEW) -max_skew $(LP_CTS_MAX_SKEW)
+export PRE_CTS_TCL = $(LP_FLOW)/cts_pre.tcl
 export POST_CTS_TCL = $(LP_FLOW)/cts_post.tcl
 
 # Routing

@@ -1,5 +1,7 @@
 # Tile and bank clocks
 
+source $::env(LAYOUT_PROCS)
+
 set scenes [lmap scene [sta::scenes] {$scene name}]
 set tile_libs [dict create slow $::env(SFG_TILE_SLOW_LIB) fast $::env(SFG_TILE_FAST_LIB)]
 set tile_clocks [get_pins -of_objects [get_cells -filter "ref_name == sfg_tile" *] -filter "is_clock"]
@@ -147,7 +149,7 @@ foreach t [dict keys $roots] {
     error "tile $t does not have exactly five bank clock pins"
   }
 }
-clock_tree_synthesis -clk_nets $bank_nets -max_skew 10 -max_sink_slew 50 -buf_list $::bank_clock_buffers
+clock_tree_synthesis -clk_nets $bank_nets {*}[tree_limit_options -skew 10 -sink_slew 50] -buf_list $::bank_clock_buffers
 estimate_parasitics -placement
 
 # Lead of a tile's flops on its banks at one corner

@@ -1,5 +1,7 @@
 # Clock tree set-up
 
+source $::env(LAYOUT_PROCS)
+
 # Price clock wires on M5, where the tree is routed, rather than at the platform's average layer
 set_wire_rc -clock -layer M5
 
@@ -19,4 +21,4 @@ set ::bank_clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
 
 # Bound the skew among the registers and the tiles' flops, which the tree builder would otherwise spend on timing.
 # Put a buffer at least every 60 um of clock wire, because the twelve engine gates along the channel otherwise shared two leaf nets of 120 and 240 um whose slew broke the limit once routed.
-set ::env(CTS_ARGS) [list -max_skew 25 -distance_between_buffers 60 -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}]
+set ::env(CTS_ARGS) [list {*}[tree_limit_options -skew 25] -distance_between_buffers 60 -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}]

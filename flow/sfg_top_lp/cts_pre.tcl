@@ -2,4 +2,4 @@
 # a slower edge, as the tile's do, so that each clock gate drives its own flops
 
 source [file join [file dirname [info script]] .. sfg_top cts_tree.tcl]
-lappend ::env(CTS_ARGS) -max_slew $::env(LP_CTS_MAX_SLEW)
+lappend ::env(CTS_ARGS) {*}[tree_limit_options -slew $::env(LP_CTS_MAX_SLEW)]

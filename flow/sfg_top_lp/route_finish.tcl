@@ -1,12 +1,14 @@
 # Route closure before the port hold repair of release 1.0
 
+source $::env(LAYOUT_PROCS)
+
 # Mend the markers that detailed routing leaves where the channel's pin fields crowd it, and route again from these wires while some remain, because extraction refuses a layout with shorts
-set left [finish_route]
+set left [mend_route_violations]
 set round 0
 while {$left > 0 && $round < 2} {
   puts "Route: $left violations left, routing again"
   detailed_route -droute_end_iter 64 -verbose 1
-  set left [finish_route]
+  set left [mend_route_violations]
   incr round
 }
 if {$left > 0} {
