@@ -5,7 +5,7 @@
 # synthesized into $(BUILD)/sfg_top_eco, and the ECO script changes the routed
 # 1.0 top database into the 1.1 top.
 
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_PATCHES := eco/rtl.patch eco/tb.patch
 ECO_COPY := Makefile mk tools rtl tb model sim tests constraints flow scripts designs
 ECO_COPY_FILES := $(shell find $(ECO_COPY) -type f 2>/dev/null)
 
