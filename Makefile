@@ -98,6 +98,9 @@ GRADE_DONT_USE_GATES_base := ICG*
 GRADE_DONT_USE_GATES_1200 := ICG*
 GRADE_DONT_USE_GATES_lp := ICG*_ASAP7_75t_L ICG*DC_ASAP7_75t_R
 GRADE_GATE_MAX_BITS_lp_sfg_tile := 32
+# The spare-cell base of release 1.4 is the low-power build with spare cells
+GRADE_DONT_USE_GATES_spare := $(GRADE_DONT_USE_GATES_lp)
+GRADE_GATE_MAX_BITS_spare_sfg_tile := $(GRADE_GATE_MAX_BITS_lp_sfg_tile)
 SYNTH_GATE_MAX_BITS := $(GRADE_GATE_MAX_BITS_$(GRADE)_$(LEVEL))
 LAYOUT_DONT_USE := $(KIT_DONT_USE) SDF* $(GRADE_DONT_USE_GATES_$(or $(GRADE),base)) DFFHQx4*
 
@@ -116,8 +119,12 @@ ROUTING_LAYERS = $(shell sed -n 's/^export MIN_ROUTING_LAYER *= *//p' flow/$(LEV
 # Stage inputs: the level's settings, the output of the stage before, and the
 # hooks whose names begin with the stage's name (floorplan*.tcl, place*.tcl ..)
 # A variant's settings include the level's own, and its hooks add to the level's
-FLOW_SETTINGS := flow/$(LEVEL_NAME)/config.mk $(if $(GRADE),flow/$(LEVEL)/config.mk)
-stage_hooks = $(sort $(wildcard flow/$(LEVEL)/$(1)*.tcl flow/common/$(1)*.tcl $(if $(GRADE),flow/$(LEVEL_NAME)/$(1)*.tcl flow/grade/$(1)*.tcl) $(if $(filter lp,$(GRADE)),flow/lp/$(1)*.tcl)))
+# The spare-cell base also takes the low-power build's settings and hooks
+LP_BASED := $(filter lp spare,$(GRADE))
+FLOW_SETTINGS := flow/$(LEVEL_NAME)/config.mk $(if $(GRADE),flow/$(LEVEL)/config.mk) $(if $(filter spare,$(GRADE)),flow/$(LEVEL)_lp/config.mk)
+# The procedures that the hooks source count as hooks of every stage
+stage_hooks = $(sort $(wildcard flow/$(LEVEL)/$(1)*.tcl flow/common/$(1)*.tcl $(if $(GRADE),flow/$(LEVEL_NAME)/$(1)*.tcl flow/grade/$(1)*.tcl) \
+  $(if $(LP_BASED),flow/lp/$(1)*.tcl) $(if $(filter spare,$(GRADE)),flow/$(LEVEL)_lp/$(1)*.tcl flow/spare/$(1)*.tcl)) tools/layout_procs.tcl)
 
 # A variant takes its pins from the routed level of release 1.0, so that it drops into the same place
 ifneq ($(GRADE),)
@@ -284,6 +291,12 @@ include mk/grade.mk
 
 # Release 1.3 low-power build
 include mk/lp.mk
+
+# Release 1.4 spare-cell base
+include mk/spare.mk
+
+# Release 1.4 metal revision
+include mk/metal.mk
 
 # Gap paths, hold buffers by cause and threshold share of a build's levels
 include mk/grade_report.mk

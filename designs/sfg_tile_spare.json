@@ -1,0 +1,74 @@
+{
+  "top": "sfg_tile",
+  "files": [
+    "build/eco/src/rtl/sfg_pkg.sv",
+    "build/eco/src/rtl/sfg_clock_gate.sv",
+    "build/eco/src/rtl/sfg_initializer.sv",
+    "build/eco/src/rtl/sfg_residual.sv",
+    "build/eco/src/rtl/sfg_backproj.sv",
+    "build/eco/src/rtl/sfg_engine_ctrl.sv",
+    "build/eco/src/rtl/sfg_tile.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    }
+  ],
+  "reset": {
+    "port": "core_rst",
+    "active": "high",
+    "sync": true
+  },
+  "bench": {
+    "top": "sfg_tb",
+    "instance": "dut.u_tile_0",
+    "files": [
+      "build/eco/src/rtl/sfg_sync.sv",
+      "build/eco/src/rtl/sfg_reset_sync.sv",
+      "build/eco/src/rtl/sfg_sram_256x64.sv",
+      "build/eco/src/rtl/sfg_distributor.sv",
+      "build/eco/src/rtl/sfg_scheduler.sv",
+      "build/eco/src/rtl/sfg_merge.sv",
+      "build/eco/src/rtl/sfg_ring.sv",
+      "build/eco/src/rtl/sfg_ring_core.sv",
+      "build/eco/src/rtl/sfg_top.sv",
+      "build/eco/src/model/sfg_model_pkg.sv",
+      "build/eco/src/tb/sfg_tb_pkg.sv",
+      "build/eco/src/tb/sfg_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=half +seed=1",
+      "+test=idle +seed=1",
+      "+test=peak +seed=1",
+      "+test=resets +seed=1",
+      "+test=ring +seed=1",
+      "+test=framing +seed=1",
+      "+test=extremes +seed=1",
+      "+test=stalls +seed=1"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "build/eco/src/model/sfg_model_pkg.sv",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/sfg_tile_spare/config.mk",
+    "sdc": [
+      "constraints/sfg_tile_spare.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_max_latency_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
