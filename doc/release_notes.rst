@@ -7,10 +7,13 @@ Release 1.3
 Release 1.3 is the commit tagged ``v1.3`` (``037fc90``), a low-power build
 of release 1.1 at 1.0625 GHz (941 ps): the same function (the frozen RTL
 with ``eco/rtl.patch``), cycle timing, outline, pins, floorplan, macro
-placement and grid, with less standard-cell power and area. The levels are ``sfg_tile_lp`` and ``sfg_top_lp``, built in
-full by ``make lp`` into ``build/lp`` (Specification, Area and power
-recovery). It is meant as the 1.0625 GHz block for new integrations, with
-release 1.1 as its signed-off fallback. Releases 1.0, 1.1 and 1.2 build as
+placement and grid. Standard-cell power at full load is 16% lower than in
+release 1.1 (55.41 against 66.02 mW in the release run of 1.3), and cell
+area is lower as well, each cut at its cause. The levels are
+``sfg_tile_lp`` and ``sfg_top_lp``, built in full by ``make lp`` into
+``build/lp`` (Specification, Area and power recovery). It is meant as the
+1.0625 GHz block for new integrations, with release 1.1 as its signed-off
+fallback. Releases 1.0, 1.1 and 1.2 build as
 before, and ``make signoff`` builds and signs off all seven configurations of
 the four releases. ``make signoff`` first builds every configuration of
 release 1.2 at ``2d2b3a1``, whose release commit ``ad075e0`` left the
@@ -27,8 +30,9 @@ four releases: ``sfg_tile``, ``sfg_top``, ``sfg_top_eco``,
 ended with four failed steps, the hand-off steps of the 1.0, ECO, grade and
 low-power tops, which hold the open rows ``view-check`` and
 ``handoff-check``. Every level's routed layout equals that of the working
-build at ``28706f9`` (Run record Release 1.3 recovery, run 18), and the
-figures below come from the release run.
+build at ``28706f9`` (Run record Release 1.3 recovery, run 18). It is the
+first run of all seven configurations from one command, and the figures
+below come from it.
 
 ========================== =================== =================== ================
 Item                       ``sfg_tile_lp``     ``sfg_top_lp``      Run
@@ -43,11 +47,98 @@ power, full load           4.135 mW            5.788 mW own,       release run
 cell area                  3,373.5 um2         2,305.5 um2 own     release run
 hold buffers               335                 704                 release run
 scan shift and capture     8 chains pass       16 chains pass      release run
-four-state, flat timing    --                  pass                release run
+four-state check           --                  pass                release run
+flat timing                --                  +29.9 ps, hold      release run
+                                               +8.1 ps
+latency, spread, peak      --                  1,899, 0 and 160    release run
+                                               cycles
+half rate, idle            --                  50.7%, 3.2% of      release run
+                                               full load
+static IR drop             0.17% of 1%         0.85% of 2%         release run
+flops behind clock gates   99.6%               99.5% of the block  release run
+SLVT cells                 0.0%                0.0%                release run
 bank leads, channel        --                  pass at both        release run
                                                corners
 hand-off SDC, LEF          9 of 9, LEF pass    9 of 9, LEF pass    release run
 ========================== =================== =================== ================
+
+Targets
+~~~~~~~
+
+The recovery's targets (Specification, Area and power recovery, Targets)
+were set against the first build of the release 1.1 function with the
+scripts of release 1.0 (Run record Release 1.3 recovery, run 1). Release 1.3
+meets each of them in its release run (the table above, and Releases side by
+side below), and every target of release 1.1 holds for it as well.
+
+==================================== ==================== ====================
+Target                               Limit                First build, run 1
+==================================== ==================== ====================
+block standard-cell power, full load 60.7 mW at most      65.96 mW
+tile power, full load                4.60 mW at most      5.006 mW
+top's own power, full load           none                 5.889 mW
+tile cell area                       3,600 um2 at most    3,675.6 um2
+top's own cell area                  2,450 um2 at most    2,562.0 um2
+hold buffers, tile                   650 at most          999
+hold buffers, top                    1,200 at most        2,548
+==================================== ==================== ====================
+
+Releases side by side
+~~~~~~~~~~~~~~~~~~~~~
+
+Every figure of this table comes from the release run of 1.3
+(``runs/release_1_3.rst``, commit ``037fc90``), which built every release
+from an empty build folder. Power is that of the standard cells at
+full load, and the block is 12 tiles and the top's own cells. Areas are cell
+areas.
+
+================================ ==================== ==================== ====================
+Figure                           Release 1.1          Release 1.2          Release 1.3
+================================ ==================== ==================== ====================
+commit, tag                      ``9f37082``, v1.1    ``ad075e0``, v1.2    ``037fc90``, v1.3
+configurations                   ``sfg_tile``,        ``sfg_tile_1200``,   ``sfg_tile_lp``,
+                                 ``sfg_top_eco``      ``sfg_top_1200``     ``sfg_top_lp``
+clock, mode func                 941 ps (1.0625 GHz)  833 ps (1.2 GHz)     941 ps (1.0625 GHz)
+sign-off, tile and top           SIGNOFF PASS, both   SIGNOFF PASS, both   SIGNOFF PASS, both
+setup, tile and top, slow        +27.6, +36.8 ps      +37.2, +47.2 ps      +35.6, +71.8 ps
+hold, tile and top               +5.0, +7.8 ps        +8.0, +12.2 ps       +10.1, +7.1 ps
+block power, full load           66.02 mW             74.64 mW             55.41 mW
+tile power                       5.005 mW             5.654 mW             4.135 mW
+top's own power                  5.958 mW             6.789 mW             5.788 mW
+half rate, idle                  50.5%, 2.4%          50.7%, 2.9%          50.7%, 3.2%
+tile cell area                   3,675.6 um2          3,683.8 um2          3,373.5 um2
+top's own cell area              2,711.0 um2          2,605.4 um2          2,305.5 um2
+hold buffers, tile and top       999, 3,461           1,015, 2,832         335, 704
+SLVT cells, block                0.0%                 4.4%                 0.0%
+open                             ``view-check``       ``view-check``,      ``view-check``
+                                                      ``handoff-check``
+================================ ==================== ==================== ====================
+
+Cells of every level
+~~~~~~~~~~~~~~~~~~~~
+
+The figures come from the release runs, whose 1.0 levels equal the closing
+rebuild, and the release run of 1.3 gave every one of them again. The
+low-power rows come from the release run of 1.3.
+
+=============== ================= ================= =============== =============
+Level           Synthesized cells Placed cells      Die (um)        Utilization
+=============== ================= ================= =============== =============
+``sfg_tile``    18,487            22,400            47.52 x 129.6   63.6%
+``sfg_top``     8,448 own         17,727 own        550.8 x 275.4   79.1%
+ECO top         8,493 own         18,599 own        550.8 x 275.4   79.4%
+grade tile      19,165            22,579            47.52 x 129.6   63.7%
+grade top       8,439 own         17,215 own        550.8 x 275.4   79.1%
+low-power tile  18,131            20,239            47.52 x 129.6   58.4%
+low-power top   8,493 own         14,015 own        550.8 x 275.4   78.9%
+=============== ================= ================= =============== =============
+
+Placed cells are the sign-off command's count. The layout's own stage report
+gave 17,739 for the 1.0 top, because it counts the 12 tiles as cells
+(``runs/cell_count_trace.rst``). The ECO top's synthesized count is that of
+the patched RTL, from which the ECO copied its logic, and the grade levels
+are synthesized from the same RTL at 833 ps. Utilization is cell area over core
+area, and the top's counts its 12 tiles and 60 banks as placed area.
 
 Changes
 ~~~~~~~
@@ -122,6 +213,40 @@ power loads                --                  POWER PASS          release run
 LEF against release 1.1    pass                pass                release run
 ========================== =================== =================== ================
 
+Targets and results
+~~~~~~~~~~~~~~~~~~~
+
+Every figure of this table comes from the release run of release 1.2
+(``runs/release_1_2.rst``, commit ``ad075e0``), which rebuilt release 1.1
+and the grade side by side, and the release run of 1.3 (``037fc90``) gave
+the same figures for both. The release 1.1 column gives the ECO top, and the
+1.0 top beside it is in ``runs/eco.rst``. The grade's bench, power and IR
+runs are those of release 1.1 at 833 ps, with one window every 205 cycles
+(4K at 135.6 Hz) for full load, one every 410 cycles for half rate, and no
+input for idle. Setup and hold stand in the sign-off tables of releases 1.1
+and 1.2.
+
+====================================== ===================== ====================== ====================== =====================
+Target                                 Limit                 Release 1.1, 941 ps    Grade 1.2, 833 ps      Run
+====================================== ===================== ====================== ====================== =====================
+window latency, last beat to last beat 2,000 cycles at most  1,899 cycles           1,899 cycles           top sign-offs
+latency spread, windows and runs       0                     0                      0                      top sign-offs
+peak throughput, source always valid   166.7 cycles a window 160.0 cycles           160.0 cycles           top sign-offs
+capture mode hold, tile and top        met                   +5.0 and +7.8 ps       +8.0 and +12.2 ps      sign-offs
+flat timing across the hierarchy       met                   +14.4 ps, hold +5.1 ps +29.8 ps, hold +9.0 ps ``make eco-checks``,
+                                                                                                           ``make grade-checks``
+pins, pin order and outline            as release 1.0        as release 1.0         as release 1.0         frozen checks
+die area, tile                         6,160 um2 at most     6,158.6 um2            6,158.6 um2            tile sign-offs
+die area, top                          151,700 um2 at most   151,690 um2            151,690 um2            top sign-offs
+static IR drop, tile                   1% of the supply      0.18%                  0.23%                  tile sign-offs
+static IR drop, top                    2% of the supply      0.96%                  0.95%                  top sign-offs
+flops behind clock gates               92% at least          99.6% of the block     99.5% of the block     census
+SLVT cells                             35% at most           0.0% of the block      4.4% of the block      census
+idle power, standard cells             15% of full load      2.4% (1.58 mW)         2.9% (2.14 mW)         power loads
+half-rate power, standard cells        60% of full load      50.5% (33.37 mW)       50.7% (37.88 mW)       power loads
+full-load power, standard cells        none                  66.02 mW               74.64 mW               power loads
+====================================== ===================== ====================== ====================== =====================
+
 Changes
 ~~~~~~~
 
@@ -173,7 +298,9 @@ unchanged.
 The RTL, constraints and layout scripts of release 1.0 stay as they were, so
 ``make`` still rebuilds both 1.0 databases. The RTL and testbench changes
 stand as ``eco/rtl.patch`` and ``eco/tb.patch``, which ``make eco-src``
-applies to a copy of the project. ``flow/sfg_top_eco/eco.tcl`` copies the
+applies to a copy of the project, and their independent reading is in the
+design review (Reading of the engine gate enable, release 1.1).
+``flow/sfg_top_eco/eco.tcl`` copies the
 changed logic from the synthesized patched RTL into the routed 1.0 top,
 places it in free sites and routes the changed nets (``runs/eco.rst``).
 ``make signoff`` builds release 1.0, applies the ECO and signs off the tile,
@@ -241,7 +368,7 @@ Open items
 Release 1.0
 -----------
 
-Release 1.0 of Sackville-SFG is the commit tagged ``v1.0``. It holds the RTL of
+Release 1.0 of Sackville-SFG is the commit tagged ``v1.0`` (``477b2f5``). It holds the RTL of
 the subframe generator, its reference model and testbench, the constraints
 and layout scripts of the engine tile ``sfg_tile`` and the top ``sfg_top``,
 and the scripts that rebuild and sign off both levels and write their
@@ -276,8 +403,12 @@ Changes since the first full pass
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * Each engine's tile and banks stop their clock at a gate of the top while
-  the engine holds no window, which took idle power from 15.5% to 2.4%
-  of full load.
+  the engine holds no window, which took idle power from 15.5% of full
+  load, where the low threshold clock trees had brought it, to 2.4%. This
+  gate (``58ea978``) is the one RTL change after the freeze at
+  ``47ac100``, made for the power targets, and its case and independent
+  reading are in the design review (Review of the engine clock gate,
+  Reading of the engine clock gate).
 * Both levels build their clock trees from the same low threshold buffers,
   and each tile's banks hang on a branch fed at that tile's clock pin, which
   took the top's hold buffers from about 15,200 to about 3,500 and brought
