@@ -1378,3 +1378,85 @@ which are listed here:
   extracted wires.
 * "162 gates for the 793" compares the gates that synthesis inferred with
   the tile's total. The like pairs are 162 against 790, or 165 against 793.
+
+Review of the release 1.4 plan
+------------------------------
+
+The plan of release 1.4, spare cells at both levels and a metal-only ECO
+that adds the window-start flag, was read against the requirements, the
+whole plan with its release 1.4 section, and the project's make rules, scan
+scripts and merge RTL, for faults in ordinary operation, across resets and
+modes, and against the budgets. Each of its five findings changed the plan,
+and the specification's section Spare cells and a metal-only ECO (release
+1.4) holds the fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The make rule of release 1.1 applies every patch in its folder, in
+       name order, to the one patched copy from which the ECO top, the grade
+       and the low-power build are made. A flag patch placed there would put
+       the flag into the ECO of release 1.1 as new cells and rebuild releases
+       1.2 and 1.3 with it, so none of them would be as released.
+     - high
+     - The patches of release 1.4 (RTL, model and testbench) stand in a
+       folder of their own, and ``make metal-src`` applies them in order to
+       a second copy made from the patched copy of release 1.1. The rule of
+       release 1.1 names its own two patches.
+     - to be run: the release run of release 1.4, in which the routed layout
+       of every level of releases 1.0 to 1.3 must equal that of the release
+       run of release 1.3
+   * - A top spare flop on an ungated leaf has chain neighbours behind clock
+       gates, so both of its scan links part near the root (about 35 ps of
+       derate at the fast corner), and a direct QN to SI link of about 30 ps
+       misses hold in mode shift. The plan forbade every repair at spare
+       cells, so no hold buffer could go there.
+     - medium
+     - Only spare gates, tie cells and tie nets are dont-touch. Spare flops
+       stay free for the tree builder, and their scan nets take hold buffers
+       like any chain link, counted in the hold-buffer targets of release
+       1.3.
+     - to be run: the sign-off of ``signoff/sfg_top_spare.toml`` in mode
+       shift at the fast corner, and the hold buffers by cause in the grade
+       report of the base top
+   * - The top's grid covers the ring, which runs on ``ring_clk`` with a
+       chain of its own. A spare flop there on ``core_clk``, stitched by
+       position, would mix clocks in a chain, and a later ring fix that used
+       it would put its state bit in the core domain.
+     - medium
+     - Groups in the ring's region take ``ring_clk`` and all others
+       ``core_clk``. Each spare flop is stitched ahead of the nearest scan
+       flop of its own clock, so the ring's spares lie on top chain 15.
+     - to be run: the crossings check and the scan shift check of the base
+       top, with the chains listed by clock
+   * - The flag's D path starts at the output registers and passes about
+       three gates, about 40 ps at the fast corner. A spare flop on a leaf
+       that parts from theirs near the root needs about 43 ps and its hold
+       time, and no delay cell can be added after the base.
+     - medium
+     - A group of its own (region ``merge_out``) stands between the
+       ``out_valid`` and ``out_last`` registers, and after the clock tree
+       its flops move to the leaf net that clocks them. Setup and hold of
+       the flag's D path and port path are budgeted at both corners.
+     - to be run: the sign-off of ``signoff/sfg_top_metal.toml`` at both
+       corners, with the flag's D path and port path in the ECO's report
+   * - Spares written in the RTL as kept registers would let the metal
+       change alter a register's next state under the same name while the
+       merge's new register had no counterpart, and mutants drawn in the
+       wrapper could never be caught.
+     - medium-low
+     - Spares are placed in the layout. A wrapper in the RTL is the fallback
+       only after a trial base run shows a check that cannot read layout
+       spares, and that trial runs the mutant check as well. The change then
+       drives the wrapper's pins in the RTL.
+     - to be run: the equivalence, RTL matching and mutant checks of the
+       metal revision
+
+The same reading found no fault in the power and area that the spare cells
+add against the targets of release 1.3, in the census, which counts a tile's
+flops as gated through its engine gate, or in the static IR drop.

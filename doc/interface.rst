@@ -19,7 +19,8 @@ Port               Dir   Clock      Edge   Function
 ``s_axis_tlast``   in    core_clk   west   last beat of a window
 ``s_axis_tready``  out   core_clk   west   beat accepted when high with tvalid
 ``out_valid``      out   core_clk   east   one DMD position this cycle
-``out_data``       out   core_clk   east   64 bits, four 10-bit values in 16-bit lanes
+``out_data``       out   core_clk   east   64 bits, four 10-bit values in 16-bit lanes, and
+                                           the window-start flag in bit 15 (release 1.4)
 ``out_last``       out   core_clk   east   last position of a window
 ``ring_clk``       in               north  ring clock
 ``ring_rst_n``     in    async      north  ring reset, active low
@@ -87,11 +88,24 @@ Output stream
 ~~~~~~~~~~~~~
 
 A beat is valid at an edge where ``out_valid`` is high. There is no
-backpressure. Lane ``k`` of ``out_data`` (bits ``16k + 9`` to ``16k``) holds
-the output value of subframe ``k`` and bits ``16k + 15`` to ``16k + 10`` are
-zero. A window leaves as 144 beats in raster order, ``i`` from 2 to 13 and,
-within a row, ``j`` from 2 to 13, with ``out_last`` high on the last.
-Windows leave in the order of their first beats.
+backpressure. A window leaves as 144 beats in raster order, ``i`` from 2 to
+13 and, within a row, ``j`` from 2 to 13, with ``out_last`` high on the last.
+Windows leave in the order of their first beats. Lane ``k`` of ``out_data``
+is bits ``16k + 15`` to ``16k``.
+
+======================================= =============================================================
+Bits of ``out_data``                    Content
+======================================= =============================================================
+``16k + 9`` to ``16k``                  the output value of subframe ``k``
+15                                      window start: in release 1.4, 1 on the first beat of a
+                                        window and 0 on every other valid beat; 0 on every beat
+                                        in releases 1.0 to 1.3 and in the base of release 1.4
+``16k + 15`` to ``16k + 10``, except 15 0
+======================================= =============================================================
+
+The first beat of a window is the first valid beat after a core reset or
+after a beat with ``out_last``. You can therefore find a window's start from
+bit 15 alone, also after a core reset that cut a window short.
 
 While ``out_valid`` is low, ``out_data`` and ``out_last`` carry no meaning.
 
@@ -229,7 +243,8 @@ ended. ``out_valid`` is low from the third edge after ``core_rst_n`` falls
 (the fourth at the latest). The reset reaches the tiles two register stages
 after the synchronizer, and the result path at the top stays in reset until
 the tiles' own reset has taken effect, so no output of a lost window appears
-after the reset.
+after the reset. In release 1.4 the first valid beat after the reset has
+``out_data[15]`` at 1.
 
 After ``core_rst_n`` rises, ``s_axis_tready`` stays low until the reset path
 to the tiles has released and the first settings transfer that starts after
@@ -261,6 +276,8 @@ framing error and ``error_clear`` in one cycle  the flag is set
 core reset during a load                        the partial window is lost; the next window after
                                                 the reset is a first beat
 core reset while windows are in the engines     they are lost and produce no further output
+core reset during a window's output             the rest of the window is lost; in release 1.4
+                                                the next valid beat has ``out_data[15]`` at 1
 core reset during a settings transfer           the core takes the settings again from the ring's
                                                 next transfer; ``s_axis_tready`` stays low until
                                                 then

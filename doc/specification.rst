@@ -1027,3 +1027,238 @@ registers, the grade report (hold buffers by cause, threshold share), that
 every RTL clock gate is still ``ICGx1`` (``make lp-gate-cells``), the
 hand-off view check, and the locked bench on the recovery netlists for
 latency, spread and peak rate.
+
+Spare cells and a metal-only ECO (release 1.4)
+----------------------------------------------
+
+Release 1.3 holds no spare cells, so no fix to it can be made in metal alone.
+Release 1.4 places groups of spare cells at both levels and then uses one of
+them for a change of function, the window-start flag on ``out_data[15]``. It
+has two parts, built beside releases 1.0 to 1.3, which stay buildable as
+released.
+
+=========================== ===================================== =====================================
+Item                        Base of release 1.4                   Metal revision
+=========================== ===================================== =====================================
+function                    release 1.1                           release 1.1 with the flag
+tile level, configuration   ``sfg_tile_spare``,                   the base tile, unchanged
+                            ``signoff/sfg_tile_spare.toml``
+top level, configuration    ``sfg_top_spare``,                    ``sfg_top_metal``,
+                            ``signoff/sfg_top_spare.toml``        ``signoff/sfg_top_metal.toml``
+locked limits               ``sfg_tile_spare``, ``sfg_top_spare`` those of ``sfg_top_spare``, included
+RTL                         frozen RTL with ``eco/rtl.patch``     the same with ``metal/rtl.patch``
+build                       ``make spare``, both levels in full   ``make metal``, a metal-only ECO on
+                            into ``build/spare``                  the routed base top
+start of ``[frozen]``       routed 1.0 level: pins, pin order,    routed base top: base layers, clock
+                            outline                               tree, pins, pin order, outline
+=========================== ===================================== =====================================
+
+The base's limits are those of release 1.3 with its goals (tile power
+4.60 mW, tile cell area 3,600 um2, top's own cell area 2,450 um2). ``make
+spare`` builds it from the patched copy of release 1.1 with the flow of
+release 1.3, and it differs from release 1.3 only by the spare cells and
+what placing them needs, so every difference in its figures has that cause.
+The testbench is not locked for this release, because the flag changes what
+it expects. The bench of releases 1.0 to 1.3 must still pass on their RTL.
+
+Spare group
+~~~~~~~~~~~
+
+A group can build one state bit with its next-state logic and drive a port.
+Every cell is regular threshold and one row (0.27 um) tall, and the widths
+are those of the kit's LEF.
+
+==================== ===== ========================== ========== ========================================
+Cell                 Count Library cell               Width (um) Role
+==================== ===== ========================== ========== ========================================
+``ff0``, ``ff1``     2     ``SDFHx1_ASAP7_75t_R``     1.350      state bits, each on a chain
+``nand0``, ``nand1`` 2     ``NAND2x1_ASAP7_75t_R``    0.324      next-state logic
+``nor0``, ``nor1``   2     ``NOR2x1_ASAP7_75t_R``     0.324      next-state logic
+``inv0``, ``inv1``   2     ``INVx1_ASAP7_75t_R``      0.162      next-state logic, a flop's true output
+``aoi``              1     ``AOI21x1_ASAP7_75t_R``    0.432      a set or select term
+``oai``              1     ``OAI21x1_ASAP7_75t_R``    0.432      a clear or select term
+``xor``              1     ``XOR2x2_ASAP7_75t_R``     0.594      a compare or a counter bit
+``buf``              1     ``BUFx4_ASAP7_75t_R``      0.378      drives a port or a long net
+``lo``               1     ``TIELOx1_ASAP7_75t_R``    0.162      holds every spare input low
+``hi``               1     ``TIEHIx1_ASAP7_75t_R``    0.162      a constant 1 for a change that needs one
+group                14                               6.480      1.750 um2 of one row
+==================== ===== ========================== ========== ========================================
+
+``XOR2x2`` is taken rather than ``XOR2x1`` because it is narrower (0.594
+against 0.648 um) and stronger. A cell is named
+``spare_<region>_<index>_<cell>`` (``spare_merge_3_ff0``), where the region
+is the unit that holds most logic cells of the group's grid cell. Every gate
+input and each flop's D are on the group's tie-low cell, and gate outputs
+are open. The tie-high cell waits for a change that needs a constant 1. A
+spare flop's SE is on the scan enable net of its chain neighbour, and its SI
+and QN are ordinary chain links.
+
+Grid
+~~~~
+
+A grid cell that holds logic gets one group, placed at the centre of its
+logic cells, so that groups stand where the logic is and never over a tile
+or a bank. The tile's logic fills its core, so its groups stand close to the
+centres of the grid cells.
+
+=================================== ============================ ==========================================
+Item                                Tile                         Top
+=================================== ============================ ==========================================
+grid over the core                  2 columns by 10 rows,        40 x 40 um over 548.64 x 273.24 um
+                                    22.68 x 12.744 um
+groups                              20                           set by the build and given in the spare
+                                                                 report (about 35 to 45, estimate), and one
+                                                                 at the output registers
+logic cell to the nearest group     about 13.5 um, target 20 um  about 30 um, target 30 um
+=================================== ============================ ==========================================
+
+The reach is half a grid cell's diagonal (13.0 um in the tile, 28.3 um at
+the top) plus the offset of the group's centre. At the top the groups stand
+in the channel, the distributor's column at the west end, the merge at the
+east end and the ring, and one more, of region ``merge_out``, between the
+output registers ``out_valid`` and ``out_last``. Where a grid cell's logic
+lies on two sides of a macro, legalization can move the group well away
+from its point, which the spare report's distance shows.
+
+Placement, clocks and chains
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+#. After global placement and the placement repairs, and before detailed
+   placement, ``flow/spare/place_spares.tcl`` finds the logic cells by
+   query, takes a point for every grid cell that holds logic, names each
+   group by its region, places the group's cells side by side at the point,
+   legalizes and fixes them.
+#. Each spare flop's clock pin joins the ungated root net of its region's
+   clock before the tree is built, so the tree builder hangs it on an
+   ungated leaf. Groups in the ring's region (``u_ring``) take ``ring_clk``
+   and all others ``core_clk``.
+#. Each spare flop is stitched into a chain of its clock just ahead of the
+   nearest scan flop of that clock, so the ring's spares lie on top chain 15
+   (``scan_in[15]`` to ``scan_out[15]``). The chain order after the tree, as
+   in release 1.3, puts them beside their leaf neighbours.
+#. After the tree, the flops of the ``merge_out`` group move to the leaf net
+   that clocks ``out_valid`` and ``out_last``. Timing repair then runs as in
+   release 1.3.
+
+Spare gates, tie cells and tie nets are dont-touch, so no repair sizes,
+buffers or removes them. Spare flops stay free, because the tree builder
+does not connect a dont-touch sink. Their scan nets take hold buffers like
+any chain link, counted in the hold-buffer targets of release 1.3.
+
+Cost
+~~~~
+
+The figures below are estimates from the release run of release 1.3 and the
+group's size, at about 1.5 uW for a spare flop at full load. The base's
+sign-off replaces them.
+
+================================= =================== ======================= =====================
+Figure                            Tile                Top's own               Target
+================================= =================== ======================= =====================
+groups and spare flops            20 and 40           35 to 45 and 70 to 90
+spare cell area                   35.0 um2, 1.0% of   61 to 79 um2, 2.7 to
+                                  3,373.5 um2         3.4% of 2,305.5 um2
+cell area                         about 3,410 um2     about 2,367 to 2,384    3,600 and 2,450 um2
+                                                      um2
+power, full load                  about 4.20 mW       about 5.89 to 5.92 mW   4.60 mW, tile
+block power, full load            about 56.3 mW                               60.7 mW
+================================= =================== ======================= =====================
+
+By the same estimate, the census counts a tile's flops as gated through its
+engine gate, so only the top's spare flops count as ungated (block near
+99.4%), and only they draw at idle (about 0.14 mW, 3.4% of full load). A
+spare flop adds two chain links, each of which may take one or two hold
+buffers in mode shift at the fast corner. The tile then stays under 500 hold
+buffers and the top under 1,070, against 650 and 1,200.
+
+``make spare-report`` gives, for a routed level, the groups and spare cells
+by region with their share of the cell area, the largest distance from a
+logic cell to its nearest group, the spare flops by chain and by clock leaf,
+and a check that every spare cell keeps its library cell and every spare
+gate input is on its tie. It fails on a build without spares.
+
+Window-start flag
+~~~~~~~~~~~~~~~~~
+
+``out_data[15]``, bit 15 of lane 0, is 1 on the first beat of every window
+and 0 on every other valid beat. The first beat is the first valid beat
+after a core reset or after a beat with ``out_last``. The bit-plane
+formatter can then find a window's start without counting beats, also after
+a core reset that drops a partial window. Releases 1.0 to 1.3 drive the bit
+low, so the pin is the same in every release.
+
+====================== ===================== ================================ ==================================
+Register               Clock                 Reset                            Next value
+====================== ===================== ================================ ==================================
+``u_merge.out_first``  ``core_clk``,         1, synchronous, by the merge's   ``out_last`` in a cycle with
+                       ungated               reset ``queue_reset``, as        ``out_valid`` at 1, otherwise
+                                             ``out_valid`` and ``out_last``   held
+====================== ===================== ================================ ==================================
+
+``out_data[15]`` is the register's value. The change is a second RTL patch
+after the release 1.1 patch, in the merge (``metal/rtl.patch``), with its
+model and testbench patches (``metal/model.patch``, ``metal/tb.patch``).
+``make metal-src`` applies them in that order to a second copy made from the
+patched copy of release 1.1. The rule of release 1.1 names its own two
+patches, so releases 1.1 to 1.3 keep building from that copy as released.
+
+``flow/metal/eco.tcl``, run by ``make metal`` on the routed base top, finds
+the ``merge_out`` group and the nets of ``out_valid``, ``out_last`` and the
+merge's reset by query. It connects the group's flop and gates to the
+function that the patched synthesis gives ``out_first``, moves
+``out_data[15]`` from its constant net to the group's ``BUFx4``, and routes
+only the nets that it changed, with every other net's wiring held. No cell
+is added, removed, moved or resized, and the power grid layers stay as they
+are. Its report lists each net that it changed and each spare cell that it
+used.
+
+The flop has only an inverted output, so one mapping that fits holds the
+flag in ``ff0``, forms its next value from ``out_valid``, ``out_last`` and
+QN in ``nor0``, ``aoi`` and ``nand0`` (three levels), takes the merge's
+reset through ``inv0`` into ``nand0``, and drives the port through ``inv1``
+and ``buf``. In the routed top of the release run of release 1.3, one
+tie-low cell and a ``BUFx12f`` drive all 24 zero bits of the lanes on one
+net, so moving ``out_data[15]`` changes that net's wiring as well.
+
+Timing of the change
+~~~~~~~~~~~~~~~~~~~~
+
+No delay cell can be added after the base. The estimates:
+
+================================== ====================================== ================================
+Path                               Hold, fast corner                      Setup, slow corner
+================================== ====================================== ================================
+``out_valid``, ``out_last`` and    two or three gates (about 40 ps)       a few hundred ps at most,
+``ff0`` QN to ``ff0`` D            against a few ps of skew on one leaf   against 941 ps
+merge's reset to ``ff0`` D         the base's reset logic and two gates,  as above
+                                   from registers on other leaves
+``ff0`` to ``out_data[15]``        ``inv1`` and ``buf``, against the      against the 380 ps output delay
+                                   0 ps least output delay of ``out_*``   of ``out_*`` in mode func
+================================== ====================================== ================================
+
+A path that is short at the fast corner can be padded only with the group's
+unused gates, wired as buffers or inverters on the tie cells (``xor`` or
+``nor1`` with one input low, ``nand1`` with one input high). The sign-off
+of ``sfg_top_metal`` checks every path at both corners, and the ECO's report
+gives each path's slack.
+
+Checks
+~~~~~~
+
+The base takes every check of release 1.3, with each figure given against
+release 1.3, and the spare report, seen to fail on a build without spares.
+The metal revision takes:
+
+* ``[frozen]`` against the routed base top,
+* equivalence and RTL matching against the patched RTL,
+* the testbench on the RTL and the netlist, with the flag checked on every
+  beat, after each reset and in the first cycle after it,
+* scan shift and capture through every chain, the used spare flop among them,
+* the census, power loads, clock and channel reports and the view check,
+* the hand-off views, with the LEF equal to the base top's footprint and pins.
+
+Spares are not written in the RTL, because a wrapper there would add
+registers whose next state the change alters and code whose mutants no test
+can observe. If a trial base run shows a sign-off check that cannot read
+layout spares, the fallback is such a wrapper in a patch of its own, with
+the mutant check in its trial, and the change then drives its pins.
