@@ -3,9 +3,10 @@
 
 SPARE_BUILD := $(BUILD)/spare
 SPARE_MAKE = $(MAKE) GRADE=spare BUILD=$(SPARE_BUILD) BASE_BUILD=$(BUILD)
+SPARE_DB ?= $(B)/final.odb
 
 .PHONY: spare spare-tile spare-tile-place spare-top spare-checks spare-power spare-report \
-  spare-cells spare-handoff spare-image spare-gate-cells
+  spare-hold-report spare-handoff spare-image spare-gate-cells
 
 spare: spare-top
 
@@ -27,7 +28,7 @@ spare-top: spare-tile
 	$(SPARE_MAKE) gds LEVEL=sfg_top
 
 # Spare groups of both routed levels
-spare-cells:
+spare-report:
 	$(SPARE_MAKE) spare-groups LEVEL=sfg_tile
 	$(SPARE_MAKE) spare-groups LEVEL=sfg_top
 
@@ -42,7 +43,7 @@ spare-gate-cells:
 spare-power:
 	$(SPARE_MAKE) power power-groups
 
-spare-report:
+spare-hold-report:
 	$(SPARE_MAKE) grade-report
 
 spare-handoff:
@@ -53,7 +54,10 @@ spare-image:
 	$(SPARE_MAKE) image LEVEL=sfg_tile
 	$(SPARE_MAKE) image LEVEL=sfg_top
 
-# Spare report of one routed level
+# Spare report of one routed level, against the reach of its grid and the
+# spare cells that a metal-only change uses
 .PHONY: spare-groups
 spare-groups:
-	$(call layout_script,scripts/spare_report.tcl,$(B)/final.odb,$(B)/spare_report.log)
+	SPARE_REACH=$(shell sed -n 's/^export SPARE_REACH *= *//p' flow/$(LEVEL)_spare/config.mk) \
+	SPARE_IN_USE='$(SPARE_IN_USE)' \
+	  $(call layout_script,scripts/spare_report.tcl,$(SPARE_DB),$(dir $(SPARE_DB))spare_report.log)

@@ -120,8 +120,12 @@ foreach cell $logic {
     set worst_at $cell
   }
 }
-say [format "Farthest logic cell from a group: %.1f um, at %.1f %.1f" [expr {$worst / $dbu}] \
-  [expr {[lindex $worst_at 0] / double($dbu)}] [expr {[lindex $worst_at 1] / double($dbu)}]]
+set reach $::env(SPARE_REACH)
+say [format "Farthest logic cell from a group: %.1f um, at %.1f %.1f, reach %.1f um" [expr {$worst / $dbu}] \
+  [expr {[lindex $worst_at 0] / double($dbu)}] [expr {[lindex $worst_at 1] / double($dbu)}] $reach]
+if {$worst / $dbu > $reach} {
+  lappend faults [format "a logic cell lies %.1f um from the nearest group" [expr {$worst / $dbu}]]
+}
 
 # Use of each spare cell: inputs on the group's tie and outputs open, or in use
 set used {}
@@ -150,6 +154,10 @@ dict for {group cells} $groups {
 say "Spare cells in use: [llength $used]"
 foreach name [lsort $used] {
   say "  $name"
+}
+set expected [lsort [expr {[info exists ::env(SPARE_IN_USE)] ? $::env(SPARE_IN_USE) : {}}]]
+if {[lsort $used] ne $expected} {
+  lappend faults "spare cells in use differ from the [llength $expected] expected"
 }
 say ""
 
@@ -221,6 +229,9 @@ proc port_register {block port_name} {
 }
 if {[$block findBTerm out_valid] ne "NULL"} {
   set output_leaf [[[port_register $block out_valid] findITerm CLK] getNet]
+  if {[[[port_register $block out_last] findITerm CLK] getNet] ne $output_leaf} {
+    lappend faults "out_valid and out_last hang on different leaves"
+  }
   set found 0
   dict for {group cells} $groups {
     if {[dict get $cells region] ne "merge_out"} {
@@ -326,6 +337,9 @@ foreach port [lsort -dictionary $scan_inputs] {
     }
   }
   incr chain_spares $spares
+  if {[dict size $clocks] > 1} {
+    lappend faults "the chain from $port mixes the clocks [join [dict keys $clocks] {, }]"
+  }
   say [format "%-14s %7d %7d %-20s %s" $port $flops $spares [join [dict keys $clocks] ,] $end]
 }
 if {$chain_spares != 2 * [dict size $groups]} {

@@ -15,3 +15,8 @@ export SPARE_REACH = 20
 
 # Clock tree
 export LAYOUT_CONSTRAINTS = $(SPARE_FLOW)/constraints.sdc
+export SPARE_LP_POST_CTS_TCL := $(POST_CTS_TCL)
+export POST_CTS_TCL = $(SPARE_FLOW)/cts_post.tcl
+
+# Routing
+export POST_DETAIL_ROUTE_TCL = $(SPARE_FLOW)/route_finish.tcl

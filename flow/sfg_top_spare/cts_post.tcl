@@ -1,5 +1,6 @@
-# After the tree: the output group's flops onto the output registers' leaf, then the steps of release 1.3
+# After the tree: the spare flops onto their leaves, the output group's onto the output registers' leaf, then the steps of release 1.3
 
+source [file join [file dirname [info script]] .. spare cts_leaves.tcl]
 set block [ord::get_db_block]
 
 # Find the register behind a port, through its port buffer
@@ -31,11 +32,16 @@ proc port_register {block port_name} {
 # because a flag register taken from that group later needs a hold margin that no
 # metal-only change can add
 set valid_leaf [[[port_register $block out_valid] findITerm CLK] getNet]
-set last_leaf [[[port_register $block out_last] findITerm CLK] getNet]
-if {$valid_leaf ne $last_leaf} {
-  error "Spares: out_valid and out_last hang on different leaves"
-}
 set moved 0
+
+# Join out_last to out_valid's leaf, since the flag's D path starts at both
+set last_pin [[port_register $block out_last] findITerm CLK]
+set last_leaf [$last_pin getNet]
+if {$last_leaf ne $valid_leaf} {
+  $last_pin disconnect
+  $last_pin connect $valid_leaf
+  puts "Spares: out_last register from leaf [$last_leaf getName] to [$valid_leaf getName]"
+}
 foreach inst [$block getInsts] {
   if {![string match spare_merge_out_*_ff* [$inst getName]]} {
     continue

@@ -211,10 +211,14 @@ foreach point $points {
   lassign $neighbour neighbour_name - - clock unit
   if {$region eq ""} {
     set region $unit
+    if {$clock eq "ring_clk"} {
+      set region ring
+    } elseif {$unit eq "ring"} {
+      set region ring_core
+    }
   }
   dict incr index $region
   set prefix "spare_${region}_[expr {[dict get $index $region] - 1}]"
-  set clock_net [[$block findBTerm $clock] getNet]
 
   # Put the group in the nearest row that can take it, centred on its point
   set best_distance -1
@@ -229,8 +233,8 @@ foreach point $points {
     }
   }
 
-  set lo_net [odb::dbNet_create $block "${prefix}_lo"]
-  set hi_net [odb::dbNet_create $block "${prefix}_hi"]
+  set lo_net [odb::dbNet_create $block "${prefix}_low"]
+  set hi_net [odb::dbNet_create $block "${prefix}_high"]
   set members {}
   foreach {role -} $::spare_cells {
     set inst [odb::dbInst_create $block [dict get $masters $role] "${prefix}_$role"]
@@ -248,7 +252,6 @@ foreach point $points {
       ff* {
         [$inst findITerm D] connect $lo_net
         [$inst findITerm SE] connect [scan_enable_net $neighbour_name]
-        [$inst findITerm CLK] connect $clock_net
         stitch_before $block $inst $neighbour_name
       }
       default {
@@ -273,12 +276,13 @@ foreach group $groups {
 
 # Keep repairs off the spare gates, ties and tie nets. Spare flops stay free,
 # because the tree builder stops at a dont-touch sink, and their scan links
-# take hold buffers like any other.
+# take hold buffers like any other. Their clock pins join a leaf after the
+# tree is built, so that the tree and its insertion delay stay as without them.
 set held_cells {}
 set held_nets {}
 foreach group $groups {
   set prefix [lindex $group 0]
-  lappend held_nets ${prefix}_lo ${prefix}_hi
+  lappend held_nets ${prefix}_low ${prefix}_high
   foreach inst [lindex $group 6] {
     if {![string match *_ff? [$inst getName]]} {
       lappend held_cells [$inst getName]
