@@ -1418,20 +1418,20 @@ and the specification's section Spare cells and a metal-only ECO (release
        cells, so no hold buffer could go there.
      - medium
      - Only spare gates, tie cells and tie nets are dont-touch. Spare flops
-       stay free for the tree builder, and their scan nets take hold buffers
-       like any chain link, counted in the hold-buffer targets of release
-       1.3.
+       stay free, and their scan nets take hold buffers like any chain link,
+       counted in the hold-buffer targets of release 1.3.
      - to be run: the sign-off of ``signoff/sfg_top_spare.toml`` in mode
-       shift at the fast corner, and the hold buffers by cause in the grade
-       report of the base top
+       shift at the fast corner, and the hold buffers by cause of the base
+       top (``make spare-hold-report``)
    * - The top's grid covers the ring, which runs on ``ring_clk`` with a
        chain of its own. A spare flop there on ``core_clk``, stitched by
        position, would mix clocks in a chain, and a later ring fix that used
        it would put its state bit in the core domain.
      - medium
      - Groups in the ring's region take ``ring_clk`` and all others
-       ``core_clk``. Each spare flop is stitched ahead of the nearest scan
-       flop of its own clock, so the ring's spares lie on top chain 15.
+       ``core_clk``. Each spare flop is stitched ahead of the scan flop
+       nearest its group and takes that flop's clock, so the ring's spares
+       lie on top chain 15.
      - to be run: the crossings check and the scan shift check of the base
        top, with the chains listed by clock
    * - The flag's D path starts at the output registers and passes about
@@ -1460,3 +1460,132 @@ and the specification's section Spare cells and a metal-only ECO (release
 The same reading found no fault in the power and area that the spare cells
 add against the targets of release 1.3, in the census, which counts a tile's
 flops as gated through its engine gate, or in the static IR drop.
+
+Reading of the release 1.4 specification
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release 1.4 section of the specification was read once more, by a
+reader who had no part in it. Where a finding came from a build of the base,
+the failing case gives that build's figures. Each of the nine findings has a
+fix in the scripts or the specification, as built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - Failing case
+     - Severity
+     - Fix as built
+     - Covered by
+   * - The spare flops joined the tile's clock root before the tree, so the
+       tree builder took them as sinks and changed the tile's insertion
+       delay. The top's clock step then failed at the bank lead floor, with
+       the banks of tile 0 leading by 6.4 to 36.8 ps at the fast corner
+       against 40 ps.
+     - high
+     - Spare flops stay off the clock until the tree is built, and
+       ``flow/spare/cts_leaves.tcl`` then hangs each one on the nearest
+       ungated leaf of its clock. A first version also took nets that fed
+       clock gates near the root as leaves, which made the tile's shortest
+       clock path 35.7 ps and put tile flops 89 ps early at the top. Only
+       flops now count as leaf sinks.
+     - the clock step log of the base top in the working build (74 spare
+       flops hung, bank leads 48.1 to 64.2 ps fast and 93.7 to 113.6 ps
+       slow), and the tile's views of the same build (least and most clock
+       tree path 195.6 and 242.6 ps at the slow corner, against 196.5 and
+       234.8 ps in release 1.3)
+   * - The flag's timing was estimated but nothing timed it. Its reset
+       branch starts at the merge's reset register and the core reset
+       synchronizer, which hang on other leaves, so it is the weak hold
+       path, and no delay cell can be added after the base.
+     - high
+     - ``make metal-timing`` reports setup and hold of the flag's D path and
+       port path at the slow and fast corners, and the sign-off of
+       ``sfg_top_metal`` times them. The slacks are to be recorded in the
+       specification's table (Timing of the change).
+     - to be run: ``make metal-timing`` on the metal revision and the
+       sign-off of ``signoff/sfg_top_metal.toml``
+   * - The specification mapped the change onto a fixed list of gates and
+       found their input nets by name. Net names do not survive synthesis,
+       and the netlist has no active-high ``queue_reset`` net, so the
+       mapping could not be applied to the routed base.
+     - medium
+     - ``flow/metal/plan_eco.py`` takes the D function of
+       ``u_merge.out_first`` from the patched synthesis as a truth table
+       over the register outputs that it reads. It proves over every input
+       state that D = NAND2(NAND2(``out_valid``, ``out_last``),
+       AOI21(``!out_valid``, flag, reset)) with flag = INV(QN) gives the
+       same table, and takes each input as the net nearest the group whose
+       logic cone computes the needed function.
+     - to be run: ``make metal`` on the routed base top, whose plan report
+       gives the proof and each net found, and the equivalence check of
+       ``signoff/sfg_top_metal.toml``
+   * - The metal revision's checks left out the four-state check of
+       ``out_data[15]``, flat timing, the removal of ``out_data[15]`` from
+       the constant-output allowance, and a spare report held to the ECO's
+       list of cells in use. They relied on the scan capture check for the
+       used spare flop, which does not judge the value that it captures.
+     - medium
+     - The specification lists each of them (Checks).
+       ``signoff/sfg_top_metal.toml`` leaves ``out_data[15]`` out of the
+       allowance. The captured value is covered by equivalence in mode func
+       and by the gate-level simulation.
+     - to be run: the sign-off of ``signoff/sfg_top_metal.toml``, the
+       four-state check and flat timing of the metal revision, and its
+       spare report with ``SPARE_IN_USE`` set to the ECO's list
+   * - The spare report printed, without failing, a logic cell beyond the
+       reach, spare cells in use in the base, chains of mixed clocks and
+       ``out_last`` on another leaf than ``out_valid``. ``make spare-report``
+       ran the hold-buffer report.
+     - medium
+     - Each of these is a fault that fails the report. ``make
+       spare-report`` runs the spare report of both levels, and ``make
+       spare-hold-report`` gives the hold buffers by cause.
+     - ``make spare-report`` on the routed tile of the working build, which
+       passes (``Spare report: 20 groups, no fault``), and on the tile of
+       release 1.3, which fails (``Spare report: no spare cell in
+       sfg_tile``); on the base top, to be run
+   * - The plan asked for the flag to be checked after each reset but named
+       no case, so the resets run could pass without a core reset while a
+       window leaves.
+     - medium-low
+     - ``eco/metal/tb.patch`` adds four core resets while a window leaves
+       (after beats 0, 11, 70 and 130, two of them with a ring reset
+       released after or before the core reset), twelve ring resets while
+       windows leave, guards that fail the run when a case is not reached,
+       and back-to-back starts in the peak run.
+     - ``make metal-bench``: all 14 runs pass on the release 1.4 RTL in the
+       simulator and fail on the release 1.1 RTL (verification guide,
+       Window-start flag of release 1.4)
+   * - The patches of release 1.4 stood outside ``eco/``.
+     - low
+     - They stand in ``eco/metal/`` (``rtl.patch``, ``model.patch`` and
+       ``tb.patch``), which the rule of release 1.1 does not read.
+     - ``make metal-src``, which applies the three in order; the release run
+       of release 1.4, to be run
+   * - The cost figures left out the ``merge_out`` group and the hold
+       buffers of the spare links.
+     - low
+     - The specification's table (Cost) counts both in the top's estimate
+       and gives the tile as measured.
+     - the sign-off of ``signoff/sfg_tile_spare.toml`` in the working build
+       at ``738932c`` (SIGNOFF PASS, setup +25.3 ps, hold +2.5 ps,
+       4.213 mW, 3,409.2 um2); for the top, to be run: the sign-off of
+       ``signoff/sfg_top_spare.toml``, its spare report and ``make
+       spare-hold-report``
+   * - After the tree the build moves the register of ``out_last`` onto the
+       leaf of ``out_valid``, which the specification did not say.
+     - low
+     - The specification states it (Placement, clocks and chains), and the
+       spare report fails when the two hang on different leaves.
+     - the clock step log of the base top in the working build (``out_last
+       register from leaf clknet_leaf_61_core_clk to
+       clknet_leaf_64_core_clk``); the spare report of the base top, to be
+       run
+
+One more change came from the build and not from the reading. The first
+spare-cell tile left an input pin 1.1 ps short of hold at the slow corner
+after the hold recovery, which judges global-route estimates. The tile now
+closes hold on its extracted wires as the top of release 1.3 does
+(``flow/sfg_tile_spare/route_finish.tcl``), and its sign-off above passed
+with that step.

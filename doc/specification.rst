@@ -1046,7 +1046,7 @@ tile level, configuration   ``sfg_tile_spare``,                   the base tile,
 top level, configuration    ``sfg_top_spare``,                    ``sfg_top_metal``,
                             ``signoff/sfg_top_spare.toml``        ``signoff/sfg_top_metal.toml``
 locked limits               ``sfg_tile_spare``, ``sfg_top_spare`` those of ``sfg_top_spare``, included
-RTL                         frozen RTL with ``eco/rtl.patch``     the same with ``metal/rtl.patch``
+RTL                         frozen RTL with ``eco/rtl.patch``     the same with ``eco/metal/rtl.patch``
 build                       ``make spare``, both levels in full   ``make metal``, a metal-only ECO on
                             into ``build/spare``                  the routed base top
 start of ``[frozen]``       routed 1.0 level: pins, pin order,    routed base top: base layers, clock
@@ -1060,6 +1060,22 @@ release 1.3, and it differs from release 1.3 only by the spare cells and
 what placing them needs, so every difference in its figures has that cause.
 The testbench is not locked for this release, because the flag changes what
 it expects. The bench of releases 1.0 to 1.3 must still pass on their RTL.
+
+=========================== ===============================================================
+Target                      Runs
+=========================== ===============================================================
+``make spare``              both base levels in full: the tile to its abstract, then the top
+                            to GDS
+``make spare-report``       the spare report of the routed tile and the routed top, which
+                            fails on any fault listed under Spare report
+``make spare-hold-report``  the hold buffers of the base by cause (the grade report)
+``make metal-src``          the three patches of ``eco/metal/`` on a second copy of the RTL
+``make metal-bench``        every bench run on that copy
+``make metal``              the patched synthesis, then the ECO on the routed base top up to
+                            the flow's final report and GDS merge
+``make metal-timing``       setup and hold of the flag's D path and port path at the slow
+                            and fast corners
+=========================== ===============================================================
 
 Spare group
 ~~~~~~~~~~~
@@ -1087,11 +1103,12 @@ group                14                               6.480      1.750 um2 of on
 ``XOR2x2`` is taken rather than ``XOR2x1`` because it is narrower (0.594
 against 0.648 um) and stronger. A cell is named
 ``spare_<region>_<index>_<cell>`` (``spare_merge_3_ff0``), where the region
-is the unit that holds most logic cells of the group's grid cell. Every gate
-input and each flop's D are on the group's tie-low cell, and gate outputs
-are open. The tie-high cell waits for a change that needs a constant 1. A
-spare flop's SE is on the scan enable net of its chain neighbour, and its SI
-and QN are ordinary chain links.
+is the unit of the scan flop nearest the group. The tie nets are named
+``spare_<region>_<index>_low`` and ``_high``, apart from the tie cells. Every
+gate input and each flop's D are on the group's tie-low net, and gate
+outputs are open. The tie-high cell waits for a change that needs a
+constant 1. A spare flop's SE is on the scan enable net of its chain
+neighbour, and its SI and QN are ordinary chain links.
 
 Grid
 ~~~~
@@ -1106,76 +1123,147 @@ Item                                Tile                         Top
 =================================== ============================ ==========================================
 grid over the core                  2 columns by 10 rows,        40 x 40 um over 548.64 x 273.24 um
                                     22.68 x 12.744 um
-groups                              20                           set by the build and given in the spare
-                                                                 report (about 35 to 45, estimate), and one
-                                                                 at the output registers
-logic cell to the nearest group     about 13.5 um, target 20 um  about 30 um, target 30 um
+groups                              20 (``back`` 9, ``resid``    37 with the ``merge_out`` group (74 spare
+                                    5, ``init`` 5, ``ctrl`` 1)   flops in the clock step of the working
+                                                                 build), by region in the spare report of
+                                                                 the base top
+logic cell to the nearest group     15.5 um, target 20 um        given in the spare report of the base
+                                                                 top, target 30 um
 =================================== ============================ ==========================================
 
-The reach is half a grid cell's diagonal (13.0 um in the tile, 28.3 um at
-the top) plus the offset of the group's centre. At the top the groups stand
-in the channel, the distributor's column at the west end, the merge at the
-east end and the ring, and one more, of region ``merge_out``, between the
-output registers ``out_valid`` and ``out_last``. Where a grid cell's logic
-lies on two sides of a macro, legalization can move the group well away
-from its point, which the spare report's distance shows.
+The tile's figures come from ``make spare-report`` on the routed tile of
+the working build. The reach is half a grid cell's diagonal (13.0 um in the
+tile, 28.3 um at the top) plus the offset of the group's centre. At the top
+the groups stand in the channel, the distributor's column at the west end,
+the merge at the east end and the ring, and one more, of region
+``merge_out``, midway between the output registers of ``out_valid`` and
+``out_last``. Where a grid cell's logic lies on two sides of a macro,
+legalization can move the group well away from its point, which the spare
+report's distance shows.
 
 Placement, clocks and chains
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-#. After global placement and the placement repairs, and before detailed
-   placement, ``flow/spare/place_spares.tcl`` finds the logic cells by
-   query, takes a point for every grid cell that holds logic, names each
-   group by its region, places the group's cells side by side at the point,
-   legalizes and fixes them.
-#. Each spare flop's clock pin joins the ungated root net of its region's
-   clock before the tree is built, so the tree builder hangs it on an
-   ungated leaf. Groups in the ring's region (``u_ring``) take ``ring_clk``
-   and all others ``core_clk``.
-#. Each spare flop is stitched into a chain of its clock just ahead of the
-   nearest scan flop of that clock, so the ring's spares lie on top chain 15
-   (``scan_in[15]`` to ``scan_out[15]``). The chain order after the tree, as
-   in release 1.3, puts them beside their leaf neighbours.
-#. After the tree, the flops of the ``merge_out`` group move to the leaf net
-   that clocks ``out_valid`` and ``out_last``. Timing repair then runs as in
-   release 1.3.
+#. After global placement and the placement repairs,
+   ``flow/spare/place_spares.tcl`` legalizes the logic, finds the logic
+   cells and scan flops by query, takes a point for every grid cell that
+   holds logic and one between the output registers, and places each
+   group's cells side by side in the nearest row that takes them. It then
+   legalizes again, fixes the groups, and fails if a logic cell lies beyond
+   the reach (``SPARE_REACH``, 20 um in the tile and 30 um at the top).
+#. Each spare flop is stitched into a chain just ahead of the scan flop
+   nearest its group, whose clock it takes later. Groups whose nearest scan
+   flop runs on ``ring_clk`` form the region ``ring`` and lie on top chain
+   15 (``scan_in[15]`` to ``scan_out[15]``). All others take ``core_clk``,
+   and those beside a core-clocked flop of the ring form the region
+   ``ring_core``. The chain order after the tree, as in release 1.3, puts
+   them beside their leaf neighbours.
+#. Spare flops stay off the clock until the tree is built, so the tree
+   builder sees the sinks of release 1.3. ``flow/spare/cts_leaves.tcl`` then
+   walks each clock from its port through buffers and inverters, stops at
+   clock gates, and hangs each spare flop on the ungated leaf whose driver is
+   nearest. Only a net that clocks flops counts as a leaf.
+#. At the top, ``flow/sfg_top_spare/cts_post.tcl`` then moves the register
+   of ``out_last`` onto the leaf of ``out_valid``, and the flops of the
+   ``merge_out`` group onto the same leaf. In the working build both moved
+   from ``clknet_leaf_61_core_clk`` to ``clknet_leaf_64_core_clk``. Timing
+   repair then runs as in release 1.3.
+#. After detailed routing, the tile runs the hold recovery of release 1.3
+   and then the top's hold closure on the extracted wires
+   (``flow/sfg_tile_spare/route_finish.tcl``).
+
+The clock step comes after the tree because of the bank lead floor. With
+the spare flops joined to the root before the tree, the tree builder changed
+the tile's insertion delay, and the top's clock step failed with the banks of
+tile 0 leading by 6.4 to 36.8 ps at the fast corner, under the floor of
+40 ps. A first version of ``cts_leaves.tcl`` also took nets that fed clock
+gates near the root as leaves, which made the tile's shortest clock path
+35.7 ps and put tile flops 89 ps early at the top. With flops alone counted
+as leaf sinks, the tile and the top come out as follows.
+
+======================================== =================== ===================
+Figure                                   Release 1.3         Base of release 1.4
+======================================== =================== ===================
+tile clock tree path, least and most,    196.5 and 234.8 ps  195.6 and 242.6 ps
+slow corner, from the tile's views
+bank leads at the top, fast corner       40 ps floor         48.1 to 64.2 ps
+bank leads at the top, slow corner       45 ps floor         93.7 to 113.6 ps
+======================================== =================== ===================
+
+The base's figures come from the timing views of the routed base tile and
+the clock step log of the base top, both in the working build.
+
+The tile's hold recovery judges global-route estimates, and in the first
+spare-cell build it left an input pin 1.1 ps short of hold at the slow
+corner. The closing step on the extracted wires that the top of release 1.3
+already runs now follows it in the tile as well.
 
 Spare gates, tie cells and tie nets are dont-touch, so no repair sizes,
-buffers or removes them. Spare flops stay free, because the tree builder
-does not connect a dont-touch sink. Their scan nets take hold buffers like
-any chain link, counted in the hold-buffer targets of release 1.3.
+buffers or removes them. Spare flops are not, so their scan links take hold
+buffers like any chain link, counted in the hold-buffer targets of release
+1.3.
 
 Cost
 ~~~~
 
-The figures below are estimates from the release run of release 1.3 and the
-group's size, at about 1.5 uW for a spare flop at full load. The base's
-sign-off replaces them.
+The tile's figures are measured. The sign-off of ``sfg_tile_spare`` in the
+working build at ``738932c`` gave SIGNOFF PASS with setup +25.3 ps and hold
++2.5 ps. The top's figures are estimates from the release run of release
+1.3, the 37 groups and a spare flop's power as the tile measured it (a rise
+of 0.078 mW for 40 spare flops, about 1.95 uW each). The hold buffers of the
+spare links are counted at most four for a spare flop, two on each of its
+links, at the area of a ``BUFx2`` (0.073 um2). The block's power adds twelve
+measured tiles to the top's estimate.
 
-================================= =================== ======================= =====================
-Figure                            Tile                Top's own               Target
-================================= =================== ======================= =====================
-groups and spare flops            20 and 40           35 to 45 and 70 to 90
-spare cell area                   35.0 um2, 1.0% of   61 to 79 um2, 2.7 to
-                                  3,373.5 um2         3.4% of 2,305.5 um2
-cell area                         about 3,410 um2     about 2,367 to 2,384    3,600 and 2,450 um2
-                                                      um2
-power, full load                  about 4.20 mW       about 5.89 to 5.92 mW   4.60 mW, tile
-block power, full load            about 56.3 mW                               60.7 mW
-================================= =================== ======================= =====================
+================================= ========================= =========================== =====================
+Figure                            Tile, measured            Top's own, estimate         Target
+================================= ========================= =========================== =====================
+spare groups and flops            20 and 40                 37 and 74
+spare cell area                   35.0 um2, 1.03% of        64.8 um2, 2.8% of
+                                  3,409.2 um2               2,305.5 um2
+hold buffers on spare links       to be run                 at most 296, 21.6 um2
+cell area                         3,409.2 um2 (3,373.5 um2  about 2,370 to 2,392 um2    3,600 and 2,450 um2
+                                  in release 1.3)           (2,305.5 um2 in 1.3)
+hold buffers                      to be run (335 in 1.3)    at most 1,000 (704 in 1.3)  650 and 1,200
+power, full load                  4.213 mW (4.135 mW in     about 5.93 mW (5.788 mW     4.60 mW, tile
+                                  1.3)                      in 1.3)
+block power, full load            about 56.5 mW (55.41 mW                               60.7 mW
+                                  in 1.3), estimate
+================================= ========================= =========================== =====================
 
-By the same estimate, the census counts a tile's flops as gated through its
-engine gate, so only the top's spare flops count as ungated (block near
-99.4%), and only they draw at idle (about 0.14 mW, 3.4% of full load). A
-spare flop adds two chain links, each of which may take one or two hold
-buffers in mode shift at the fast corner. The tile then stays under 500 hold
-buffers and the top under 1,070, against 650 and 1,200.
+The tile's cell area rose by 35.7 um2. The spare cells take 35.0 um2 of it,
+and every other change, the hold buffers of the spare links among them,
+comes to 0.7 um2 on balance. ``make spare-hold-report`` gives the hold
+buffers of both levels by cause. A tile's flops count as gated through its
+engine gate, so only the top's 74 spare flops count as ungated in the census
+(block near 99.4%, estimate), and only they draw at idle (about 0.14 mW, an
+idle share near 3.4% of full load).
 
-``make spare-report`` gives, for a routed level, the groups and spare cells
-by region with their share of the cell area, the largest distance from a
-logic cell to its nearest group, the spare flops by chain and by clock leaf,
-and a check that every spare cell keeps its library cell and every spare
-gate input is on its tie. It fails on a build without spares.
+Spare report
+~~~~~~~~~~~~
+
+``scripts/spare_report.tcl`` reads a routed level and writes
+``spare_report.txt`` beside it. ``make spare-report`` runs it on both base
+levels. It gives the groups and spare cells by region with their share of
+the cell area, the farthest logic cell from its nearest group, the spare
+cells in use, each spare flop's clock and leaf net, the leaf of the output
+registers, and every chain with its flops, spare flops and clocks. It fails
+on a build without spares (``Spare report: no spare cell in sfg_tile`` on
+the tile of release 1.3), and it fails on any of these faults:
+
+* a spare cell of another library cell than its role, or not fixed,
+* a group that lacks one of its 14 cells,
+* a logic cell beyond the reach of the level's grid,
+* spare cells in use that differ from the expected list (``SPARE_IN_USE``,
+  empty for the base),
+* a spare flop behind a clock gate, on no clock port, or on the other clock
+  than its region's,
+* ``out_valid`` and ``out_last`` on different leaves, a ``merge_out`` flop
+  on another leaf, or no ``merge_out`` group at a level with those ports,
+* a chain that breaks, mixes clocks, or leaves out a spare flop.
+
+A spare cell counts as in use when a gate input is off its tie-low net or an
+output other than a flop's QN is connected.
 
 Window-start flag
 ~~~~~~~~~~~~~~~~~
@@ -1196,64 +1284,115 @@ Register               Clock                 Reset                            Ne
 ====================== ===================== ================================ ==================================
 
 ``out_data[15]`` is the register's value. The change is a second RTL patch
-after the release 1.1 patch, in the merge (``metal/rtl.patch``), with its
-model and testbench patches (``metal/model.patch``, ``metal/tb.patch``).
-``make metal-src`` applies them in that order to a second copy made from the
-patched copy of release 1.1. The rule of release 1.1 names its own two
-patches, so releases 1.1 to 1.3 keep building from that copy as released.
+after the release 1.1 patch, in the merge (``eco/metal/rtl.patch``), with
+its model and testbench patches (``eco/metal/model.patch``,
+``eco/metal/tb.patch``). ``make metal-src`` applies them in that order to a
+second copy made from the patched copy of release 1.1. The rule of release
+1.1 names its own two patches and does not read ``eco/metal/``, so releases
+1.1 to 1.3 keep building from that copy as released.
 
-``flow/metal/eco.tcl``, run by ``make metal`` on the routed base top, finds
-the ``merge_out`` group and the nets of ``out_valid``, ``out_last`` and the
-merge's reset by query. It connects the group's flop and gates to the
-function that the patched synthesis gives ``out_first``, moves
-``out_data[15]`` from its constant net to the group's ``BUFx4``, and routes
-only the nets that it changed, with every other net's wiring held. No cell
-is added, removed, moved or resized, and the power grid layers stay as they
-are. Its report lists each net that it changed and each spare cell that it
-used.
+The metal-only change
+~~~~~~~~~~~~~~~~~~~~~
 
-The flop has only an inverted output, so one mapping that fits holds the
-flag in ``ff0``, forms its next value from ``out_valid``, ``out_last`` and
-QN in ``nor0``, ``aoi`` and ``nand0`` (three levels), takes the merge's
-reset through ``inv0`` into ``nand0``, and drives the port through ``inv1``
-and ``buf``. In the routed top of the release run of release 1.3, one
-tie-low cell and a ``BUFx12f`` drive all 24 zero bits of the lanes on one
-net, so moving ``out_data[15]`` changes that net's wiring as well.
+``make metal`` synthesizes the patched top with the settings of the base top
+and then changes the routed base top in these steps:
+
+#. ``flow/metal/plan_eco.py`` finds ``u_merge.out_first`` in the patched
+   synthesis and takes the function of its D as a truth table over the
+   register outputs that it reads (its own QN, those of the ``out_valid``
+   and ``out_last`` registers, and those of the reset registers). It checks
+   that ``out_data[15]`` is the inverse of the register's QN, and it proves
+   over every input state that the spare gates' mapping gives the same
+   table.
+#. For each input of the mapping, the plan takes the net of the routed base
+   nearest the ``merge_out`` group whose logic cone computes the needed
+   function of the base's registers. It writes the pin connections as
+   ``plan.tcl`` with a report, ``plan.txt``.
+#. ``flow/metal/eco.tcl`` makes the connections, moves ``out_data[15]`` from
+   its constant net to the group's ``buf``, fails if any cell was added,
+   removed, moved or resized, and takes the wires off every net whose pins
+   changed. Its report lists each changed net and each spare cell used.
+#. ``flow/metal/route_changed.tcl`` routes the changed nets alone and fails
+   on any violation left. Every other net's wiring is held as special wiring
+   during the routing, because the detailed router rips up and moves the
+   regular wires next to the nets that it routes.
+#. ``flow/metal/splice_def.py`` and ``flow/metal/load_def.tcl`` put the new
+   wires into the changed layout and check that each changed net carries
+   them. The flow's final report and GDS merge then run on the result.
+
+Net names do not survive synthesis, and the netlist has no active-high net
+for ``queue_reset``, so the plan finds every input by its function rather
+than by its name. The mapping is:
+
+================ ====================================== ==========================================
+Spare cell       Inputs                                 Output
+================ ====================================== ==========================================
+``nand0``        ``out_valid``, ``out_last``            ``valid_last_n``
+``aoi``          ``!out_valid`` and ``flag`` (AND),     ``hold_n``
+                 reset (OR)
+``nand1``        ``valid_last_n``, ``hold_n``           ``next``, to D of ``ff0``
+``ff0``          ``next``                               QN
+``inv0``         QN of ``ff0``                          ``flag``
+``buf``          ``flag``                               ``out_data[15]``
+================ ====================================== ==========================================
+
+So D = NAND2(NAND2(``out_valid``, ``out_last``), AOI21(``!out_valid``,
+``flag``, reset)) and ``flag`` = INV(QN). The change uses six cells of the
+group with 15 pin connections, and leaves ``ff1``, ``nor0``, ``nor1``,
+``inv1``, ``oai``, ``xor`` and the tie cells as they are. In the routed top
+of release 1.3 one tie-low cell and a ``BUFx12f`` drive all 24 zero bits of
+the lanes on one net, so moving ``out_data[15]`` changes that net's wiring
+as well.
 
 Timing of the change
 ~~~~~~~~~~~~~~~~~~~~
 
-No delay cell can be added after the base. The estimates:
+No delay cell can be added after the base. ``out_last``, ``out_valid`` and
+``ff0`` hang on one leaf, so their paths to D see only a few ps of skew.
+The reset's path starts at registers on other leaves (the merge's reset
+register and the core reset synchronizer), so it is the weak hold path.
 
-================================== ====================================== ================================
-Path                               Hold, fast corner                      Setup, slow corner
-================================== ====================================== ================================
-``out_valid``, ``out_last`` and    two or three gates (about 40 ps)       a few hundred ps at most,
-``ff0`` QN to ``ff0`` D            against a few ps of skew on one leaf   against 941 ps
-merge's reset to ``ff0`` D         the base's reset logic and two gates,  as above
-                                   from registers on other leaves
-``ff0`` to ``out_data[15]``        ``inv1`` and ``buf``, against the      against the 380 ps output delay
-                                   0 ps least output delay of ``out_*``   of ``out_*`` in mode func
-================================== ====================================== ================================
+================================== ============================== ========================= ==============
+Path to ``ff0`` D or the port      Cells after the base's nets    Bound                     Slack
+================================== ============================== ========================= ==============
+``out_valid``, ``out_last``        ``nand0`` or ``aoi``, then     hold on one leaf, setup   to be run
+                                   ``nand1``                      against 941 ps
+``ff0`` QN                         ``inv0``, ``aoi``, ``nand1``   as above                  to be run
+reset registers                    the base's reset logic, then   hold across leaves,       to be run
+                                   ``aoi`` and ``nand1``          setup as above
+``ff0`` to ``out_data[15]``        ``inv0`` and ``buf``           output delay of           to be run
+                                                                  ``out_*``, 0 and 380 ps
+================================== ============================== ========================= ==============
 
-A path that is short at the fast corner can be padded only with the group's
-unused gates, wired as buffers or inverters on the tie cells (``xor`` or
-``nor1`` with one input low, ``nand1`` with one input high). The sign-off
-of ``sfg_top_metal`` checks every path at both corners, and the ECO's report
-gives each path's slack.
+``make metal-timing`` extracts the changed top at each corner and writes
+``flag_timing_slow.txt`` and ``flag_timing_fast.txt`` with the setup and
+hold slack of the D path and the port path, and their full paths beside
+them. The sign-off of ``sfg_top_metal`` times every path at both corners. A
+path that is short at the fast corner can be padded only with the group's
+unused gates, wired on the tie cells as inverters (``nor0``, ``nor1`` or
+``inv1``) or as a buffer (``xor`` with one input low).
 
 Checks
 ~~~~~~
 
 The base takes every check of release 1.3, with each figure given against
-release 1.3, and the spare report, seen to fail on a build without spares.
-The metal revision takes:
+release 1.3, and the spare report. The metal revision takes:
 
-* ``[frozen]`` against the routed base top,
-* equivalence and RTL matching against the patched RTL,
-* the testbench on the RTL and the netlist, with the flag checked on every
-  beat, after each reset and in the first cycle after it,
-* scan shift and capture through every chain, the used spare flop among them,
+* ``[frozen]`` against the routed base top, with the layers M1, M8, M9 and
+  V8 unchanged,
+* equivalence and RTL matching against the patched RTL, which also cover the
+  value that the used spare flop captures in mode func,
+* the testbench on the RTL and, in the gate-level check, on the netlist,
+  with the flag checked on every valid beat,
+* scan shift and capture through every chain, the used spare flop among
+  them, although the capture check does not judge the value that it takes,
+* the four-state check, with ``out_data[15]`` among the outputs that must
+  not be unknown after reset,
+* flat timing, and ``make metal-timing`` at both corners,
+* ``out_data[15]`` out of the constant-output allowance, as in
+  ``signoff/sfg_top_metal.toml``,
+* the spare report of the metal revision, with ``SPARE_IN_USE`` set to the
+  six cells that the ECO's report lists,
 * the census, power loads, clock and channel reports and the view check,
 * the hand-off views, with the LEF equal to the base top's footprint and pins.
 

@@ -37,8 +37,10 @@ The bench has five parts.
   taken, not from what the driver meant to send.
 * The scoreboard queues each window with the settings that can apply to it
   and compares every output beat with the model, all 64 bits, so the six
-  upper bits of each lane must be zero. It also checks ``out_last``, the
-  order of windows and the latency of each window.
+  upper bits of each lane must be zero. In release 1.4 bit 15 of lane 0 is
+  the window-start flag, and the rule changes as described under
+  Window-start flag of release 1.4. The scoreboard also checks
+  ``out_last``, the order of windows and the latency of each window.
 * The activity checker predicts every engine's bank chip and write enables
   and its gated clocks, cycle by cycle, from the pass commands and beats at
   the tile's pins (or, where those are gone, from the ports), and compares
@@ -360,7 +362,22 @@ lines are kept with the other tool commands under ``tools/``.
 
 ``+seed=N`` changes the window content, the gaps and the random field values.
 A run that fails prints each error with its time in nanoseconds and stops
-after 20 errors. A watchdog ends a run that takes much longer than it should.
+after 20 errors. A watchdog fails a run that is still going after about twice
+its length:
+
+=============================== ==================
+Run                             Limit, core cycles
+=============================== ==================
+workload, half, peak, idle      30,000
+stalls, start                   40,000
+sweep                           700,000
+resets, release 1.4             160,000
+every other run                 100,000
+=============================== ==================
+
+In release 1.4 the resets run has a limit of its own, because its new
+phases lengthen it. In releases 1.0 to 1.3 it takes the 100,000 cycles of
+every other run.
 
 Coverage of the review and the interface
 ----------------------------------------
@@ -417,6 +434,13 @@ Engine clock gate of release 1.1                 every run   open exactly in the
 Core reset in the tail of back-projection 3      resets      the engine gate open to 16 cycles after the tile
                                                              reset falls, at cycles 118, 184, 249, 251 and
                                                              266, bank pins and unit gates as in a reset
+Window-start flag of release 1.4                 every run   ``out_data[15]`` on every valid beat against the
+                                                             ports' history and the model, every window's
+                                                             start checked
+Core reset during a window's output, release 1.4 resets      four cuts after beats 0, 11, 70 and 130, two
+                                                             with a ring reset, and the next valid beat has
+                                                             ``out_data[15]`` at 1
+Ring reset while a window leaves, release 1.4    resets      twelve ring resets, no flag inside a window
 ================================================ =========== ==================================================
 
 Engine clock gate on releases 1.1 and 1.0
@@ -532,6 +556,110 @@ cycles 230 and 240 failed on the count:
 The release 1.0 runs, the coverage and the mutant check above were not
 repeated with the tail resets.
 
+Window-start flag of release 1.4
+--------------------------------
+
+``make metal-bench`` applies the three patches of ``eco/metal/`` to a second
+copy of the RTL and runs every bench run on it in the simulator. The bench
+patch checks ``out_data[15]`` in every run, adds cases to the resets run,
+and makes each run fail when a case that it needs was not reached. The model
+patch gives the model the flag, and the model check gains a case on
+positions 0, 1 and 143 of a window.
+
+Flag check
+~~~~~~~~~~
+
+The bench keeps its own expectation of the flag from the ports' history,
+apart from the model. The next valid beat starts a window after a beat with
+``out_last``, and after a core reset from the third edge after
+``core_rst_n`` falls, when no beat of an old window can follow. On every
+valid beat ``out_data[15]`` must equal that expectation. A miss names the
+cause, either the ``out_last`` or the core reset that should have started a
+window, or the beat of the window on which the bit was not 0. While
+``out_valid`` is low the bit is not judged.
+
+The scoreboard compares the whole word with the model's, which now carries
+the flag, so in release 1.4 the rule for the upper bits is:
+
+============================== ====================================================
+Bits of ``out_data``           Rule in release 1.4
+============================== ====================================================
+15                             1 at position 0 of a window, 0 at positions 1 to 143
+14 to 10                       0
+``16k + 15`` to ``16k + 10``,  0
+``k`` from 1 to 3
+============================== ====================================================
+
+The rule of releases 1.0 to 1.3, with every upper bit at 0, fails on the
+first beat of every window of release 1.4. The scoreboard also holds the
+model's flag at each position to the expectation from the ports, so the
+two cannot drift apart unseen.
+
+New cases in the resets run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The resets run ends with two more phases. In the first, one window is sent
+and four core resets cut the output of the window in front, each in the
+cycle after a given beat has left. One window is sent after each reset and
+becomes the next one to be cut, and the last leaves whole.
+
+======= ================= ============ ================================================
+Reset   After beat        Phase        Ring reset
+======= ================= ============ ================================================
+1       0                 0.13         none
+2       11                0.37         none
+3       70                0.61         asserted with the core reset for four ring
+                                       cycles, so the core is released first
+4       130               0.89         as reset 3, with ``core_rst_n`` held 50 core
+                                       cycles longer, so the ring is released first
+======= ================= ============ ================================================
+
+The phase is the fraction of a core cycle after the edge. After resets 3 and
+4 the bench waits for the ring's first transfer, without which the
+distributor takes no beat.
+
+In the second phase four windows are sent one every 205 cycles, and from the
+fourth beat of the first, twelve ring resets of four ring cycles each fall at
+phases 0.05 to 0.82 of a ring cycle, 0 to 2 ring cycles apart, with no shift
+while the ring is in reset. The flag must stay 0 on every beat inside a
+window, including the beat in the core cycle in which ``ring_rst_n`` rises.
+
+Guards and summary
+~~~~~~~~~~~~~~~~~~
+
+======================================== ============ ===========================================
+Guard                                    Run          Fails when
+======================================== ============ ===========================================
+window starts                            every run    fewer window starts were checked than
+                                                      windows came out
+back-to-back start                       peak         no window started in the cycle after a
+                                                      beat with ``out_last``
+cut output                               resets       not all four core resets of the first new
+                                                      phase cut a window's output
+start after both resets                  resets       no window started after a core reset with
+                                                      a ring reset
+beat after a ring reset                  resets       no beat inside a window left in the core
+                                                      cycle in which ``ring_rst_n`` rose
+======================================== ============ ===========================================
+
+Every run ends with two lines that count what the flag check saw: the beats
+checked, the window starts (after a core reset, after both resets, back to
+back and after a gap), the beats inside a window after a gap, the core
+resets in mid-output, the beats in a core reset, and the beats inside a
+window during a ring reset and in the cycle after one.
+
+Results
+~~~~~~~
+
+With ``make metal-bench`` all 14 runs passed on the release 1.4 RTL and
+failed on the release 1.1 RTL, which drives bit 15 low (``290fa69``). The
+model check passed its 58 cases, and the new case failed on the release 1.1
+model (``77f6b4a``).
+
+To be run: the sign-off bench and the gate-level check of
+``signoff/sfg_top_metal.toml`` on the metal revision's netlist, the runs in
+Verilator, and the coverage and mutant checks on the release 1.4 RTL.
+
 Limits of the bench
 -------------------
 
@@ -581,29 +709,8 @@ and the back-projection gate's enable stuck open, tile 100), the
 back-projection source chip enable stuck at 1 (top 94), the residual unit's
 frame 0 chip enable term (top 96), ``sub1_ce`` stuck at 1 (tile 112) and a
 constant bit of the bank enable decode (tile 24). The load address check
-caught the frame 0 address bit 3 inverted at every access (tile 11). These
-survive, and no test at a port or bank pin can catch them:
-
-* Top 5, the initializer's ``next_count >= DATA_FIRST`` stuck at 1. It lets
-  the partial sums and the line buffer load in the three slots before the
-  data phase, and the data phase overwrites all of them before use. The bank
-  pins of tile 0 were the same, cycle for cycle, as without it over the
-  workload run, with the change made in all twelve tiles.
-* Top 99, the residual unit's ``busy`` stuck at 1 in the odd-row write
-  select. While ``busy`` is 0 the slot counter holds 0 after a reset or the
-  slot after the last, neither of which the select matches.
-* Top 104, the residual unit's even-column shift pipeline left out of its
-  reset. The pipeline holds during the reset, and its stale bits can reach
-  only the first cycles of the next pass, which the masking at a pass start
-  hides. No run showed a change with it in all twelve tiles, the sweep and
-  four random starts included.
-* Tile 90, the back-projection unit loading its clamp limit in every cycle
-  but the start pulse. The tile holds the window's limits from the init
-  command on, so the register has the right value from the second cycle of
-  the pass, long before the update stage reads it.
-* Tile 110, a read data register that also loads after a write. For every
-  bank but sub 1 the value is replaced by the next read before a unit uses
-  it (the same change on sub 1 fails the workload run at once).
+caught the frame 0 address bit 3 inverted at every access (tile 11). The
+survivors are described under Survivors below.
 
 On the 1.1 RTL the mutant check ran with ``signoff/sfg_top_eco.toml`` from a
 copy of ``18ba651`` in which ``make eco-src`` had applied both patches
@@ -629,8 +736,8 @@ rather than with ``TAIL_WAIT``, so the gate closes before back-projection 3
 ends, and the design's own bench catches the lost positions.
 
 The three survivors are the same mutants as in release 1.0 and survive for
-the reasons given above. No check of either bench fired on them, the engine
-gate checks included. They stay listed as misses.
+the reasons given under Survivors. No check of either bench fired on them,
+the engine gate checks included. They stay listed as misses.
 
 The 1.2 GHz grade changes no RTL. Its sign-off configurations run the
 locked testbench, with ``eco/tb.patch`` applied by ``make eco-src``, on the
@@ -642,6 +749,112 @@ survivors 5, 99 and 104 of release 1.1, and at the tile the survivors 90
 and 110 of release 1.0, so no new miss came with the grade. Latency
 (1,899 cycles), latency spread (0) and peak rate (160 cycles a window) came
 out as recorded for release 1.1.
+
+Survivors
+^^^^^^^^^
+
+The mutant check was run again on every level at ``9120bb2``, one level at
+a time on four cores, in a clone in which ``make eco-src`` had written the
+release 1.1 copy:
+
+.. code-block:: sh
+
+   signoff run signoff/LEVEL.toml --only mutants -j 4 --out DIR
+
+=================== ===== ================ ============== =============
+Level               RTL   Over all modules Control logic  Survivors
+=================== ===== ================ ============== =============
+``sfg_top``         1.0   29 of 30         18 of 20       5, 100, 105
+``sfg_tile``        1.0   30 of 30         18 of 20       90, 110
+``sfg_top_eco``     1.1   29 of 30         18 of 20       5, 99, 104
+``sfg_tile_lp``     1.1   30 of 30         18 of 20       90, 110
+``sfg_top_lp``      1.1   29 of 30         18 of 20       5, 99, 104
+``sfg_tile_1200``   1.1   30 of 30         18 of 20       90, 110
+``sfg_top_1200``    1.1   29 of 30         18 of 20       5, 99, 104
+=================== ===== ================ ============== =============
+
+Each top level set aside one mutant without proof and redrew it (the
+residual unit's ``busy`` stuck at 1 in its slot counter), and each tile level
+one (a unit gate's test pin stuck at 0). At the tile levels two more mutants
+over all modules and three more in control logic were proved equivalent.
+The design's own bench alone catches 93.3% and 80.0% at the 1.0 top and at
+every tile level, and 90.0% and 80.0% at the 1.1 tops. The RTL, the bench
+and both patches of ``eco/`` are the same at ``d88c50a``.
+
+The 1.0 top numbers the two residual survivors 100 and 105, one higher than
+the runs above. Its draw holds a control mutant that the 1.1 draw lacks,
+number 93 (``g_tile_clock[3].active`` stuck at 0 in the engine gate's
+enable, whose text release 1.1 changed, caught), so its numbers from there
+to 105 are one higher. The changes are the same, and the 1.1 levels keep 99
+and 104.
+
+To see where each survivor acts, its change was made in the RTL of all
+twelve tiles in a scratch copy outside the repository, and the bench with its
+probes ran the eleven runs of the sign-off list on it in Verilator (seed 1,
+the start run with ``+verilator+rand+reset+2``), beside the unchanged RTL. A
+temporary trace, which the bench does not keep, printed every bank request of
+every tile with its write data, every result at the tile's pins, and the
+registers that the change touches. Every run passed with every change, and
+the bank requests and results were the same, line for line, as without it,
+in all 1,007,876 tile cycles that carried a request or a result.
+
+* Top 5, the initializer's ``next_count >= DATA_FIRST`` stuck at 1. The
+  partial sums and the line buffer also load in the slots before the data
+  phase. In ten of the eleven runs the line buffer took one extra entry, of
+  zeros, at the start of the init passes, so the previous window's rows left
+  it one block early, and after the fourth block of DMD row 0 it held the
+  same rows as without the change. The entries that differ are read only as
+  frame row -1, which the initializer masks. The specification gives the
+  initializer's order of reads and writes, keeps row ``2i - 1`` in a line
+  buffer and zeroes rows outside the window by masking, but it defines no
+  content of the line buffer or the partial sums before the data phase.
+* Top 100 (99 at 1.1), the residual unit's ``busy`` stuck at 1 in the
+  odd-row write select. The change is equivalent in every state that a reset
+  reaches. While ``busy`` is 0 the slot counter holds 0 after a reset or 271
+  after the last slot, and the select matches only slots 2 to 257. A
+  k-induction proof of that invariant on the residual unit alone passed at
+  depth 4, with the unit's clock gate replaced by a wire, because the
+  counter's own conditions hold every register while the gate's enable is
+  low. The same proof without the value 271 fails its induction step. The
+  write select's pipeline was the same in every cycle of every run. The
+  sign-off command counts the mutant only because its own proof does not
+  finish in time.
+* Top 105 (104 at 1.1), the residual unit's even-column shift pipeline left
+  out of its reset. The pipeline then keeps shifting into a core reset. In
+  the resets and start runs it shifted for three more edges in the tiles that
+  the reset found in a residual pass, so their even line buffers took up to
+  three more entries, and it was clear from the fourth edge of the reset, well
+  inside the reset's seven cycles. The interface's rule that a reset of
+  minimum length clears every pipeline stage still holds, and the entries
+  that differ are read at the next pass start only as DMD rows -1 and -2,
+  which are masked. The specification leaves the line buffers' content at a
+  pass start open, and which of the unit's slot controls take a reset is a
+  choice of the RTL (its column and mask selects take none).
+* Tile 90, the back-projection unit's copy of the lower clamp limit
+  (``pass_lo``) loading in every cycle of a pass but the start pulse. In six
+  of the eleven runs, those with a settings change or a core reset, the copy
+  held the engine's previous limit for one cycle after the start pulse of a
+  window's first back-projection, and it followed the tile's limit in the
+  cycles of a core reset. The update stage reads it only later in the pass.
+  The specification has the tile sample the limits with the init command and
+  use them for the whole window, which still holds, and it defines no copy of
+  them in the back-projection unit.
+* Tile 110, the resid bank's read data register also loading after a write
+  (``bank_we[b]`` stuck at 0 in ``read_pending`` of bank 4). The register
+  then takes the old word that the bank presents after each residual write.
+  In every run it held such words, each until the next read replaced it,
+  and the back-projection unit takes residual words only from its own
+  reads. The specification returns a read's word through the read data
+  register three cycles after the request, which still holds, and says
+  nothing of the register between reads.
+
+Each of the five changes nothing, or only a register whose content the
+specification leaves open, so a check that caught it would test a choice of
+the RTL rather than the specification. No check is added, and the five stay
+listed as misses. A check can follow once the specification defines that
+content, for example that a read data register holds its word until the next
+read returns. The bench was not changed, so the figures above stand before
+and after this study.
 
 Other misses
 ~~~~~~~~~~~~
