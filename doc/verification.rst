@@ -824,12 +824,13 @@ in all 1,007,876 tile cycles that carried a request or a result.
   the resets and start runs it shifted for three more edges in the tiles that
   the reset found in a residual pass, so their even line buffers took up to
   three more entries, and it was clear from the fourth edge of the reset, well
-  inside the reset's seven cycles. The interface's rule that a reset of
-  minimum length clears every pipeline stage still holds, and the entries
-  that differ are read at the next pass start only as DMD rows -1 and -2,
-  which are masked. The specification leaves the line buffers' content at a
-  pass start open, and which of the unit's slot controls take a reset is a
-  choice of the RTL (its column and mask selects take none).
+  inside the reset's seven cycles. The rule of the interface specification
+  (Resets) that a reset of minimum length clears every pipeline stage still
+  holds, and the entries that differ are read at the next pass start only
+  as DMD rows -1 and -2, which are masked. The specification leaves the
+  line buffers' content at a pass start open, and which of the unit's slot
+  controls take a reset is a choice of the RTL (its column and mask selects
+  take none).
 * Tile 90, the back-projection unit's copy of the lower clamp limit
   (``pass_lo``) loading in every cycle of a pass but the start pulse. In six
   of the eleven runs, those with a settings change or a core reset, the copy
@@ -843,10 +844,10 @@ in all 1,007,876 tile cycles that carried a request or a result.
   (``bank_we[b]`` stuck at 0 in ``read_pending`` of bank 4). The register
   then takes the old word that the bank presents after each residual write.
   In every run it held such words, each until the next read replaced it,
-  and the back-projection unit takes residual words only from its own
-  reads. The specification returns a read's word through the read data
-  register three cycles after the request, which still holds, and says
-  nothing of the register between reads.
+  with no change at the bank pins or the results. The specification returns
+  a read's word through the read data register three cycles after the
+  request, which still holds, and says nothing of the register between
+  reads.
 
 Each of the five changes nothing, or only a register whose content the
 specification leaves open, so a check that caught it would test a choice of
