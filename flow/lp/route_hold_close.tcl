@@ -12,6 +12,22 @@ set target 8.0
 set step 12.0
 set delay_cell BUFx2_ASAP7_75t_R
 
+# Mend the markers that detailed routing leaves, and route again from these
+# wires while some remain, as the closing pass after detailed routing does
+proc close_route {} {
+  set left [mend_route_violations]
+  set round 0
+  while {$left > 0 && $round < 2} {
+    puts "Hold closure: $left routing violations left, routing again"
+    detailed_route -droute_end_iter 64 -verbose 1
+    set left [mend_route_violations]
+    incr round
+  }
+  if {$left > 0} {
+    error "Hold closure: $left routing violations left after $round more rounds"
+  }
+}
+
 # Note each net's pins and each cell's place and size, and route again the nets
 # that an edit touched
 proc note_layout {block} {
@@ -47,10 +63,7 @@ proc route_touched {block} {
   }
   global_route -end_incremental
   detailed_route {*}$::all_args
-  set left [mend_route_violations]
-  if {$left > 0} {
-    error "Hold closure: $left routing violations left"
-  }
+  close_route
   extract_for_timing -ext_model_file $::env(RCX_RULES)
   return [llength $touched]
 }
@@ -134,10 +147,7 @@ while {[dict size $short] && $round < 3} {
   puts "Hold closure: round $round, $added buffers in all, [llength $touched] nets to route again"
   global_route -end_incremental
   detailed_route {*}$::all_args
-  set left [mend_route_violations]
-  if {$left > 0} {
-    error "Hold closure: $left routing violations left"
-  }
+  close_route
   extract_for_timing -ext_model_file $::env(RCX_RULES)
   set short [short_inputs $floor]
 }

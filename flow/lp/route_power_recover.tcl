@@ -56,8 +56,10 @@ foreach inst [$block getInsts] {
 
 # Size down where paths have slack beyond the kept margin and room for the
 # wires that routing again changes, which cost 60 ps on a first trial, and
-# leave hold alone
-set room 60.0
+# leave hold alone. A build may give less room where its worst path already
+# lies under the kept margin and the room, because the repair takes back all
+# of its sizing when the worst slack falls at all.
+set room [expr {[info exists ::env(LP_RECOVER_ROOM)] ? $::env(LP_RECOVER_ROOM) : 60.0}]
 
 # Name the cells that sizing must not use, because the routing step does not carry them over from placement
 set_dont_use $::env(DONT_USE_CELLS)

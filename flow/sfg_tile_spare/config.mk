@@ -7,9 +7,8 @@ include $(SPARE_FLOW)/../sfg_tile_lp/config.mk
 export DESIGN_NICKNAME = sfg_tile_spare
 
 # Placement
-# Place the spare groups after the port buffers, on a grid of 2 by 10 over the core
-export SPARE_LEVEL_RESIZE_TCL := $(POST_RESIZE_TCL)
-export POST_RESIZE_TCL = $(SPARE_FLOW)/place_post.tcl
+# Place the spare groups after detailed placement, on a grid of 2 by 10 over the core
+export POST_DETAIL_PLACE_TCL = $(SPARE_FLOW)/place_post.tcl
 export SPARE_PITCH = 22.68 12.744
 export SPARE_REACH = 20
 

@@ -7,9 +7,8 @@ include $(SPARE_FLOW)/../sfg_top_lp/config.mk
 export DESIGN_NICKNAME = sfg_top_spare
 
 # Placement
-# Place the spare groups after the setup repair, on a grid of 40 um over the logic
-export SPARE_LEVEL_RESIZE_TCL := $(POST_RESIZE_TCL)
-export POST_RESIZE_TCL = $(SPARE_FLOW)/place_post.tcl
+# Place the spare groups after detailed placement, on a grid of 40 um over the rows
+export POST_DETAIL_PLACE_TCL = $(SPARE_FLOW)/place_post.tcl
 export SPARE_PITCH = 40 40
 export SPARE_REACH = 30
 
@@ -17,3 +16,9 @@ export SPARE_REACH = 30
 export LAYOUT_CONSTRAINTS = $(SPARE_FLOW)/constraints.sdc
 export SPARE_LP_POST_CTS_TCL := $(POST_CTS_TCL)
 export POST_CTS_TCL = $(SPARE_FLOW)/cts_post.tcl
+
+# Routing
+# Give the power recovery 30 ps of room above the kept setup margin, not 60,
+# because the base's worst path came to the recovery at 78 ps, under 36.8 ps
+# and 60, and the repair took back all of its sizing when that path lost 2 ps
+export LP_RECOVER_ROOM = 30

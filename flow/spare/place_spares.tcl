@@ -81,12 +81,6 @@ proc clock_port {iterm} {
   return ""
 }
 
-# Legalize the logic first, so that the groups follow the rows it takes
-if {[info exists ::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)]} {
-  set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-}
-detailed_placement
-
 # Collect the logic cells and the scan flops with their clocks
 set logic {}
 set flops {}
@@ -126,29 +120,42 @@ proc nearest_flop {x y flops {port ""}} {
   return $best
 }
 
-# Bin the logic cells on the grid
+# Take a grid point for every grid cell that holds standard-cell rows, at the
+# place in those rows nearest the cell's centre, so that no group lands on a
+# macro and the groups keep the grid's spacing wherever repairs add logic later
 set columns [expr {int(ceil(double([$core dx]) / $pitch_x))}]
 set rows [expr {int(ceil(double([$core dy]) / $pitch_y))}]
-set bins [dict create]
-foreach cell $logic {
-  lassign $cell x y
-  set column [expr {min($columns - 1, ($x - [$core xMin]) / $pitch_x)}]
-  set row [expr {min($rows - 1, ($y - [$core yMin]) / $pitch_y)}]
-  dict lappend bins "$column $row" $cell
-}
-
-# Take a grid point for every grid cell that holds logic, at the centre of
-# that logic, so that no group lands on a macro
 set points {}
-foreach key [lsort -dictionary [dict keys $bins]] {
-  set cells [dict get $bins $key]
-  set sum_x 0
-  set sum_y 0
-  foreach cell $cells {
-    incr sum_x [lindex $cell 0]
-    incr sum_y [lindex $cell 1]
+for {set row 0} {$row < $rows} {incr row} {
+  for {set column 0} {$column < $columns} {incr column} {
+    set x0 [expr {[$core xMin] + $column * $pitch_x}]
+    set y0 [expr {[$core yMin] + $row * $pitch_y}]
+    set x1 [expr {min($x0 + $pitch_x, [$core xMax])}]
+    set y1 [expr {min($y0 + $pitch_y, [$core yMax])}]
+    set centre_x [expr {($x0 + $x1) / 2}]
+    set centre_y [expr {($y0 + $y1) / 2}]
+    set best ""
+    foreach site_row [$block getRows] {
+      set box [$site_row getBBox]
+      if {[$box yMin] < $y0 || [$box yMax] > $y1} {
+        continue
+      }
+      set left [expr {max([$box xMin], $x0)}]
+      set right [expr {min([$box xMax], $x1)}]
+      if {$right - $left < $group_width} {
+        continue
+      }
+      set x [expr {min(max($centre_x - $group_width / 2, $left), $right - $group_width) + $group_width / 2}]
+      set y [expr {[$box yMin] + $row_height / 2}]
+      set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $x $y]
+      }
+    }
+    if {$best ne ""} {
+      lappend points [list [lindex $best 1] [lindex $best 2] ""]
+    }
   }
-  lappend points [list [expr {$sum_x / [llength $cells]}] [expr {$sum_y / [llength $cells]}] ""]
 }
 
 # Add the group beside the output registers, when the level has them
@@ -266,8 +273,22 @@ foreach point $points {
   lappend groups [list $prefix $region $clock $x $y $neighbour_name $members]
 }
 
-# Legalize with the groups, then hold them in place
+# Legalize the groups into the free sites round their points with every
+# other cell held where detailed placement put it, so that the logic, and the
+# clock tree built on it, stay as without spare cells. Moving logic aside for
+# them changed the tile's insertion delay by up to 8 ps, which the top's bank
+# leads could not take.
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![string match spare_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+  }
+}
 detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
 foreach group $groups {
   foreach inst [lindex $group 6] {
     $inst setPlacementStatus LOCKED
