@@ -384,6 +384,52 @@ cycles even with no input and unchanged settings. Synthesis adds gates of its
 own for registers with a load enable. These have no instance in the RTL and
 are not part of these rules.
 
+Unit registers
+~~~~~~~~~~~~~~
+
+Four groups of engine registers must load only as given below. Their content
+outside these loads never reaches a result, so the rules are checked at the
+registers themselves. Cycles are counted from the pass command as above. A
+unit's ``rst`` is the tile's ``core_rst`` pin one register stage later, so it
+is high from the second cycle in which ``core_rst`` is high to the first
+cycle after it falls.
+
+==================== ========================= ==========================================================
+Unit                 Registers                 Rule
+==================== ========================= ==========================================================
+initializer          line buffer ``line``,     Load only at the edges that end cycles 5 to 264 of an init
+                     partial sums              pass (the load window), in which the frame words that the
+                     ``partial_upper`` and     unit has read return. Cycles in which ``rst`` is high are
+                     ``partial_lower``         exempt.
+residual unit        shift pipelines           Cleared at every edge at which ``rst`` is high, so both
+                     ``shift_even_pipe`` and   read zero from the third cycle in which ``core_rst`` is
+                     ``shift_odd_pipe``        high at the tile until the unit's next start pulse.
+back-projection unit ``pass_step``,            Load the tile's ``step``, ``clamp_lo`` and ``clamp_hi``
+                     ``pass_lo`` and           at the edge that ends the cycle of the start pulse, and
+                     ``pass_hi``               hold them at every other edge, through a core reset too.
+engine controller    read data registers of    Load only at the edge that ends the cycle after a read at
+                     frame 0, frame 1, the     the bank's pins (``ce_in`` high and ``we_in`` low), and
+                     subframe banks and resid  hold the word at every other edge, across writes too.
+==================== ========================= ==========================================================
+
+The initializer decodes its load enables one cycle ahead from its pass
+count. A core reset that falls in the load window can therefore still
+complete loads while ``rst`` is high, and the content of both groups after a
+reset is left open. The next pass reads the line buffer first as frame row
+-1, which it masks, as it does after any window.
+
+The residual unit's line buffers can still take entries at the edges that
+end the first two cycles of ``core_rst``, and take none at a later edge of
+the reset. This is well within the minimum reset length of the interface
+specification (Resets).
+
+The back-projection unit keeps its own copy of the settings next to its
+update stage. Because the tile loads ``step`` and the limits only with the
+init command, every back-projection of a window uses the window's settings.
+
+Both subframe banks share one read data register, which loads after a read
+of either bank.
+
 Memories
 --------
 

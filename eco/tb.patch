@@ -1,8 +1,8 @@
 diff --git a/tb/sfg_tb.sv b/tb/sfg_tb.sv
-index 5a1c60e..659065d 100644
+index f163eb0..d86a52b 100644
 --- a/tb/sfg_tb.sv
 +++ b/tb/sfg_tb.sv
-@@ -633,6 +633,32 @@ module sfg_tb;
+@@ -639,6 +639,32 @@ module sfg_tb;
    longint gate_cycles_checked = 0;
    longint gate_edges = 0;
    int gates_missing = 0;
@@ -35,7 +35,7 @@ index 5a1c60e..659065d 100644
    bit probes_counted = 1'b0;
    bit activity_off = 1'b0;
    bit tile_pins_probed = 1'b0;
-@@ -669,14 +695,120 @@ module sfg_tb;
+@@ -677,14 +703,19 @@ module sfg_tb;
          if (bank_probes[BANKS * e + b] != 1)
            fail($sformatf("bank u_%s_%0d has %0d pin probes", BANK_NAMES[b], e, bank_probes[BANKS * e + b]));
        end
@@ -54,8 +54,13 @@ index 5a1c60e..659065d 100644
 +    if (tile_gates_missing != 0)
 +      note($sformatf("%0d of %0d tile clock gates (g_tile_clock[t].u_tile_gate) not found by name, so their gated clocks and the cover check are not checked in this run",
 +                     tile_gates_missing, ENGINES));
-+  endfunction
-+
+ 
+     // Every unit has exactly one register check, or a flattened design none
+     probes = 0;
+@@ -704,6 +735,107 @@ module sfg_tb;
+     end
+   endfunction
+ 
 +  // Names of the needs in a mask: banks in bits 0 to 4, unit gates 5 to 7, res_valid 8
 +  function automatic string needs_text(input int needs);
 +    string text;
@@ -155,10 +160,12 @@ index 5a1c60e..659065d 100644
 +      back_last_start[e] = -1;
 +    end
 +    return open;
-   endfunction
- 
++  endfunction
++
    function automatic void check_engine(input int e);
-@@ -699,6 +831,29 @@ module sfg_tb;
+     bit in_reset;
+     bit first_after;
+@@ -724,6 +856,29 @@ module sfg_tb;
      int offset;
      int slot;
      int moment;
@@ -188,7 +195,7 @@ index 5a1c60e..659065d 100644
  
      // Take this cycle's tile pins from the probe, or else from the prediction
      moment = TIMELINE * e + int'(activity_cycle % TIMELINE);
-@@ -728,10 +883,8 @@ module sfg_tb;
+@@ -753,10 +908,8 @@ module sfg_tb;
        if (in_reset && reset_run[e] >= 2)
          pins_uncertain[e] = 1'b0;
        reset_run[e] = in_reset ? reset_run[e] + 1 : 0;
@@ -201,7 +208,7 @@ index 5a1c60e..659065d 100644
        return;
      end
  
-@@ -753,6 +906,8 @@ module sfg_tb;
+@@ -778,6 +931,8 @@ module sfg_tb;
        pins_uncertain[e] = 1'b0;
      end
  
@@ -210,7 +217,7 @@ index 5a1c60e..659065d 100644
      // Take a pass command in its cycle 0
      if (rows_apply && pin_cmd >= 0) begin
        slot = pass_start[2 * e + 0] <= pass_start[2 * e + 1] ? 0 : 1;
-@@ -769,7 +924,7 @@ module sfg_tb;
+@@ -794,7 +949,7 @@ module sfg_tb;
        ce_expected[b] = 1'b0;
        we_expected[b] = 1'b0;
      end
@@ -219,7 +226,7 @@ index 5a1c60e..659065d 100644
        gate_now[g] = 1'b0;
      for (int p = 0; p < 2; p++) begin
        if (pass_code[2 * e + p] < 0)
-@@ -786,7 +941,7 @@ module sfg_tb;
+@@ -811,7 +966,7 @@ module sfg_tb;
            we_expected[b] |= write;
          end
        end
@@ -228,7 +235,7 @@ index 5a1c60e..659065d 100644
          gate_now[g] |= pass_gate(pass_code[2 * e + p], g, offset);
      end
      loaded = load_delay[2 * e + 1];
-@@ -829,12 +984,26 @@ module sfg_tb;
+@@ -854,12 +1009,26 @@ module sfg_tb;
  
      // Judge the edge that ended the last cycle, then set up this cycle's
      for (int g = 0; g < GATES; g++) begin
@@ -258,7 +265,7 @@ index 5a1c60e..659065d 100644
        if (gate_judged[GATES * e + g]) begin
          gate_cycles_checked++;
          if (gate_open != gate_expected[GATES * e + g])
-@@ -1256,6 +1425,7 @@ module sfg_tb;
+@@ -1281,6 +1450,7 @@ module sfg_tb;
    task automatic run_idle();
      realtime idle_start;
      longint edges_before;
@@ -266,7 +273,7 @@ index 5a1c60e..659065d 100644
  
      start_up(3, 16, 4000);
      write_mask(12'hfff);
-@@ -1263,6 +1433,7 @@ module sfg_tb;
+@@ -1288,6 +1458,7 @@ module sfg_tb;
      wait_core(200);
      idle_start = $realtime;
      edges_before = gate_edges;
@@ -274,7 +281,7 @@ index 5a1c60e..659065d 100644
      wait_core(8000);
      print_power_window("idle", idle_start, $realtime);
  
-@@ -1276,6 +1447,15 @@ module sfg_tb;
+@@ -1301,6 +1472,15 @@ module sfg_tb;
        if (gate_edges != edges_before)
          fail($sformatf("%0d gated clock edges in the engines' gates during the idle stretch", gate_edges - edges_before));
      end
@@ -290,7 +297,7 @@ index 5a1c60e..659065d 100644
      if (windows_out != 0 || expected.size() != 0)
        fail("output during the idle stretch");
      note("one window after the idle stretch");
-@@ -1311,6 +1491,7 @@ module sfg_tb;
+@@ -1336,6 +1516,7 @@ module sfg_tb;
    task automatic run_resets();
      real phases [4] = '{0.13, 0.37, 0.61, 0.89};
      int beats [4] = '{40, 77, -1, 126};
@@ -298,7 +305,7 @@ index 5a1c60e..659065d 100644
      int target;
  
      start_up(3, 0, 4095);
-@@ -1460,10 +1641,68 @@ module sfg_tb;
+@@ -1485,10 +1666,68 @@ module sfg_tb;
        end
      join
      drain();
@@ -367,7 +374,7 @@ index 5a1c60e..659065d 100644
    task automatic configure_no_wait(input int step, input int clamp_lo, input int clamp_hi);
      settings_t next;
  
-@@ -2057,9 +2296,15 @@ module sfg_tb;
+@@ -2082,9 +2321,15 @@ module sfg_tb;
        $display("sfg_tb: bank pins and gated clocks not checked, no pin probes in this build");
      else begin
        $display("sfg_tb: bank pins checked in %0d engine cycles, gated clocks in %0d gate cycles (%0d gates unchecked)",
@@ -382,10 +389,10 @@ index 5a1c60e..659065d 100644
 +      if (cover_cycles_checked == 0 && tile_gates_missing == 0)
 +        fail("no engine cycle had its tile clock gate checked against the tile's needs");
      end
-     if (errors == 0)
-       $display("BENCH PASS");
+     while (rule_faults.size() != 0)
+       fail(rule_faults.pop_front());
 diff --git a/tb/sfg_tb_pkg.sv b/tb/sfg_tb_pkg.sv
-index f2c234f..1598d32 100644
+index 8a4ad6d..86f55a3 100644
 --- a/tb/sfg_tb_pkg.sv
 +++ b/tb/sfg_tb_pkg.sv
 @@ -48,28 +48,33 @@ package sfg_tb_pkg;
@@ -425,7 +432,7 @@ index f2c234f..1598d32 100644
  
    // Position of pattern in text at or after from, or -1
 diff --git a/tb/sfg_tb_probes.sv b/tb/sfg_tb_probes.sv
-index 5f4dc7d..d176dd7 100644
+index aeab4f2..8070a93 100644
 --- a/tb/sfg_tb_probes.sv
 +++ b/tb/sfg_tb_probes.sv
 @@ -4,6 +4,7 @@
@@ -497,7 +504,7 @@ index 5f4dc7d..d176dd7 100644
    end
  
    always @(posedge GCLK) begin
-@@ -112,13 +136,14 @@ endmodule
+@@ -112,16 +136,17 @@ endmodule
  
  // Bind the probes wherever the macro, the tile and the cell stand. These keep
  // their names in the RTL and in the netlists, where the wrappers are flattened.
@@ -514,3 +521,6 @@ index 5f4dc7d..d176dd7 100644
  
 -bind ICGx1_ASAP7_75t_R sfg_tb_gate_probe u_tb_gate_probe (.GCLK(GCLK));
 +bind ICGx1_ASAP7_75t_R sfg_tb_gate_probe u_tb_gate_probe (.ENA(ENA), .GCLK(GCLK));
+ 
+ // Initializer u_init: loads of the line buffer and partial sums
+ module sfg_tb_load_window_check

@@ -137,6 +137,12 @@ module sfg_tb;
     end
   endfunction
 
+  // Report what the register checks in the units found
+  always @(negedge core_clk) begin
+    while (rule_faults.size() != 0)
+      fail(rule_faults.pop_front());
+  end
+
   // ---------------------------------------------------------------------
   // Settings that the core holds, as far as the bench knows
   // ---------------------------------------------------------------------
@@ -636,6 +642,7 @@ module sfg_tb;
   bit probes_counted = 1'b0;
   bit activity_off = 1'b0;
   bit tile_pins_probed = 1'b0;
+  bit rules_off = 1'b0;
 
   // Every bank and tile has exactly one probe; a gate without one goes unchecked
   function automatic void count_probes();
@@ -651,6 +658,7 @@ module sfg_tb;
     end
     if (probes == 0) begin
       activity_off = 1'b1;
+      rules_off = 1'b1;
       note("no pin probes in this build (tb/sfg_tb_probes.sv left out), so bank enables and gated clocks are not checked");
       return;
     end
@@ -677,6 +685,23 @@ module sfg_tb;
     if (gates_missing != 0)
       note($sformatf("%0d of %0d engine clock gates not found by name, so their gated clocks are not checked in this run",
                      gates_missing, ENGINES * GATES));
+
+    // Every unit has exactly one register check, or a flattened design none
+    probes = 0;
+    for (int e = 0; e < ENGINES * RULES; e++)
+      probes += rule_checks[e];
+    if (probes == 0) begin
+      rules_off = 1'b1;
+      note("engine units not found by name (a flattened design), so their register rules are not checked");
+    end
+    else begin
+      for (int e = 0; e < ENGINES; e++) begin
+        for (int r = 0; r < RULES; r++) begin
+          if (rule_checks[RULES * e + r] != 1)
+            fail($sformatf("engine %0d has %0d checks of the %s", e, rule_checks[RULES * e + r], RULE_NAMES[r]));
+        end
+      end
+    end
   endfunction
 
   function automatic void check_engine(input int e);
@@ -2060,6 +2085,18 @@ module sfg_tb;
                bank_cycles_checked, gate_cycles_checked, gates_missing);
       if (bank_cycles_checked == 0)
         fail("no engine cycle had its bank pins checked");
+    end
+    while (rule_faults.size() != 0)
+      fail(rule_faults.pop_front());
+    if (rules_off)
+      $display("sfg_tb: register rules of the engine units not checked in this build");
+    else begin
+      $display("sfg_tb: register rules judged at %0d initializer loads, %0d residual reset edges, %0d back-projection starts and %0d read data changes",
+               rule_events[LOAD_WINDOW], rule_events[PIPELINE_RESET], rule_events[LIMIT_LOAD], rule_events[READ_HOLD]);
+      for (int r = 0; r < RULES; r++) begin
+        if (rule_events[r] == 0)
+          fail($sformatf("the %s was never judged", RULE_NAMES[r]));
+      end
     end
     if (errors == 0)
       $display("BENCH PASS");

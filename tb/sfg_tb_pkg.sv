@@ -103,6 +103,26 @@ package sfg_tb_pkg;
     return engine < ENGINES ? engine : -1;
   endfunction
 
+  // Register rules of the engine units, judged by checks bound into the units.
+  // Each check counts itself as entry RULES * e + r, so a missing or doubled
+  // one shows, and queues what it finds for the bench to report.
+  localparam int RULES = 4;
+  localparam int LOAD_WINDOW = 0;
+  localparam int PIPELINE_RESET = 1;
+  localparam int LIMIT_LOAD = 2;
+  localparam int READ_HOLD = 3;
+  localparam string RULE_NAMES [RULES] = '{"initializer load window", "residual pipeline reset",
+                                           "back-projection limit load", "read data hold"};
+
+  // A random start state can pulse a unit's reset for a cycle or two before
+  // the core reset reaches it, so a check is armed only once the reset has
+  // held for this many edges.
+  localparam int ARMING_EDGES = 4;
+
+  int rule_checks [ENGINES * RULES] = '{default: 0};
+  longint rule_events [RULES] = '{default: 0};
+  string rule_faults [$];
+
   // Only step and the clamp limits change a window's result.
   function automatic bit same_arithmetic(input settings_t a, input settings_t b);
     return a.step == b.step && a.clamp_lo == b.clamp_lo && a.clamp_hi == b.clamp_hi;

@@ -1,7 +1,7 @@
 diff -u a/tb/sfg_tb.sv b/tb/sfg_tb.sv
 --- a/tb/sfg_tb.sv
 +++ b/tb/sfg_tb.sv
-@@ -369,6 +369,106 @@
+@@ -375,6 +375,106 @@
        note($sformatf("%0d windows out, latency %0d", windows_out, latency));
    endfunction
  
@@ -108,7 +108,7 @@ diff -u a/tb/sfg_tb.sv b/tb/sfg_tb.sv
    function automatic void check_output(input bit in_core_reset);
      sfg_tb_window window;
      int i;
-@@ -402,6 +502,11 @@
+@@ -408,6 +508,11 @@
      if (out_last !== (out_position == WINDOW_POSITIONS - 1))
        fail($sformatf("window %0d position %0d: out_last %b", window.index, out_position, out_last));
  
@@ -120,7 +120,7 @@ diff -u a/tb/sfg_tb.sv b/tb/sfg_tb.sv
      out_position++;
      if (out_position == WINDOW_POSITIONS) begin
        finish_window(window);
-@@ -513,6 +618,7 @@
+@@ -519,6 +624,7 @@
          transfer_awaited = 1'b0;
        end
  
@@ -128,7 +128,7 @@ diff -u a/tb/sfg_tb.sv b/tb/sfg_tb.sv
        check_output(in_core_reset);
        check_input(in_core_reset, since_fall);
  
-@@ -1485,6 +1591,8 @@
+@@ -1510,6 +1616,8 @@
      $display("FIGURE peak_window_cycles %0.1f", average);
      if (average > 166.7)
        fail($sformatf("peak rate %0.1f cycles a window, above 166.7", average));
@@ -137,7 +137,7 @@ diff -u a/tb/sfg_tb.sv b/tb/sfg_tb.sv
    endtask
  
    // Resets of each domain, alone and together
-@@ -1492,6 +1600,10 @@
+@@ -1517,6 +1625,10 @@
      real phases [4] = '{0.13, 0.37, 0.61, 0.89};
      int beats [4] = '{40, 77, -1, 126};
      int tail_offsets [5] = '{118, 184, 249, 251, 266};
@@ -148,7 +148,7 @@ diff -u a/tb/sfg_tb.sv b/tb/sfg_tb.sv
      int target;
  
      start_up(3, 0, 4095);
-@@ -1659,10 +1771,98 @@
+@@ -1684,10 +1796,98 @@
                         tail_resets_before, BACK_LAST_WRITE, tail_resets_after));
      end
  
@@ -247,7 +247,7 @@ diff -u a/tb/sfg_tb.sv b/tb/sfg_tb.sv
    // Send one window and assert the core reset so that it reaches the window's
    // tile in cycle offset of back-projection 3. The command is taken at the
    // tile's pins, or from the ports where there are no probes.
-@@ -2257,6 +2457,7 @@
+@@ -2282,6 +2482,7 @@
        "workload", "half", "peak", "idle": watchdog_cycles = 30000;
        "stalls", "start": watchdog_cycles = 40000;
        "sweep": watchdog_cycles = 700000;
@@ -255,7 +255,7 @@ diff -u a/tb/sfg_tb.sv b/tb/sfg_tb.sv
        default: watchdog_cycles = 100000;
      endcase
  
-@@ -2292,6 +2493,13 @@
+@@ -2317,6 +2518,13 @@
        fail("no window came out");
      end
      $display("FIGURE cycles %0d", cycle);
