@@ -2,12 +2,13 @@ Verification
 ============
 
 The top-level testbench ``sfg_tb`` (``tb/sfg_tb.sv`` with its package
-``tb/sfg_tb_pkg.sv`` and its pin probes ``tb/sfg_tb_probes.sv``) drives one
+``tb/sfg_tb_pkg.sv`` and its probes ``tb/sfg_tb_probes.sv``) drives one
 instance of ``sfg_top``, named ``dut``, through its ports. It was written
 from the specification and the interface specification, and it predicts
 every output beat with the reference model ``sfg_model_pkg``. Besides the
 ports it watches the bank macros, the tile pins and the clock gate cells
-through probes, as described under Bank enables and gated clocks. Each run
+through probes, as described under Bank enables and gated clocks, and four
+groups of engine registers, as described under Unit registers. Each run
 is selected with ``+test=NAME``, prints its progress as it goes, and ends
 with ``BENCH PASS`` or ``BENCH FAIL``.
 
@@ -18,7 +19,7 @@ The core clock runs at ``+period_ns`` (0.941 ns by default) and the ring clock
 at 10 ns, started 3.377 ns late so that the two edges drift against each
 other. ``test_mode`` and ``scan_en`` are 0 in every run.
 
-The bench has five parts.
+The bench has six parts.
 
 * The stream driver presents beats from falling edges of ``core_clk``. It
   can insert random gaps, a single long stall inside a window, or send
@@ -45,6 +46,10 @@ The bench has five parts.
   and its gated clocks, cycle by cycle, from the pass commands and beats at
   the tile's pins (or, where those are gone, from the ports), and compares
   them with the bank macros' pins and the clock gates' outputs.
+* The register checks, bound into the engine units, judge every edge of the
+  line buffer and partial sums of the initializer, the shift pipelines of
+  the residual unit, the settings copy of the back-projection unit and the
+  read data registers against the specification (Unit registers).
 
 A window takes the settings that the core holds when its initial pass
 starts. The bench only knows when a ring update was made and when
@@ -330,6 +335,64 @@ with its probes as an extra bench (runs workload, idle and resets), which
 serves coverage and the mutant check. ``make bench`` always compiles the
 probes in.
 
+Unit registers
+~~~~~~~~~~~~~~
+
+``tb/sfg_tb_probes.sv`` also binds one check into every instance of each
+engine unit. Each check samples its unit's registers at the rising edges of
+``core_clk`` and so sees what the previous edge did to them, and it judges
+that edge by the cycle that it ended. A fault is reported through the bench
+as an ERROR line at the next falling edge, so it fails the run.
+
+=================================== ===================== ===========================================================
+Check                               Bound into            Fails when
+=================================== ===================== ===========================================================
+``sfg_tb_load_window_check``        ``sfg_initializer``   ``line``, ``partial_upper`` or ``partial_lower`` changes
+                                                          at an edge that ends a cycle outside offsets 4 to 263 from
+                                                          the start pulse (cycles 5 to 264 of the init pass), while
+                                                          ``rst`` is low
+``sfg_tb_pipeline_reset_check``     ``sfg_residual``      ``shift_even_pipe`` or ``shift_odd_pipe`` is not zero after
+                                                          an edge at which ``rst`` was high
+``sfg_tb_limit_load_check``         ``sfg_backproj``      after the edge that ends the start pulse's cycle,
+                                                          ``pass_step``, ``pass_lo`` and ``pass_hi`` differ from the
+                                                          ``step``, ``clamp_lo`` and ``clamp_hi`` of that cycle, or
+                                                          they change at any other edge
+``sfg_tb_read_hold_check``          ``sfg_engine_ctrl``   a read data register (frame 0, frame 1, subframe or resid)
+                                                          changes at an edge that does not end the cycle after a read
+                                                          at its bank's request register, which drives the macro's
+                                                          ``ce_in`` and ``we_in``
+=================================== ===================== ===========================================================
+
+A random start state can pulse a unit's ``rst`` for a cycle or two before the
+core reset reaches it. The load window, settings and read data checks
+therefore start only once ``rst`` has been high at four edges in a row. The
+pipeline check needs no start, because its rule holds after any edge in
+reset.
+
+Every check counts itself. A run fails if an engine has other than one check
+of a rule, or if a rule was never judged, and it ends with a line such as
+this one of the workload run::
+
+   sfg_tb: register rules judged at 6631 initializer loads, 792 residual reset edges, 108 back-projection starts and 122111 read data changes
+
+Both guards were seen to fail once in the idle run: with a second pipeline
+check bound into ``sfg_residual`` it reported ``engine 0 has 2 checks of the
+residual pipeline reset`` for each engine, and with checks that never start
+it reported that the load window, settings and read data rules were never
+judged.
+
+The units have instances only in the RTL. In the netlists, and in the
+flattened design of the mutant check, no check is bound, and the run says
+once that the register rules are not checked, as it does for gates that are
+not found by name.
+
+With ``make bench``, ``make eco-bench`` and ``make metal-bench`` all 14 runs
+passed on the release 1.0, 1.1 and 1.4 RTL with every check bound, in
+``/var/cache/sfg-h9/bench``, ``/var/cache/sfg-h9/eco-bench`` and
+``/var/cache/sfg-h9/metal-bench``. In Verilator the eleven runs of the
+sign-off list passed on the release 1.0 RTL, the start run with
+``+verilator+rand+reset+2``.
+
 Running the bench
 -----------------
 
@@ -441,6 +504,14 @@ Core reset during a window's output, release 1.4 resets      four cuts after bea
                                                              with a ring reset, and the next valid beat has
                                                              ``out_data[15]`` at 1
 Ring reset while a window leaves, release 1.4    resets      twelve ring resets, no flag inside a window
+Initializer load window                          every run   line buffer and partial sums change only in cycles
+                                                 with probes 5 to 264 of an init pass, outside a reset
+Residual shift pipelines in a core reset         every run   both pipelines zero after every edge in reset
+                                                 with probes
+Back-projection settings copy                    every run   taken with the start pulse and held at every
+                                                 with probes other edge, through core resets
+Read data registers between reads                every run   change only after a read at the bank's pins,
+                                                 with probes never after a write
 ================================================ =========== ==================================================
 
 Engine clock gate on releases 1.1 and 1.0
@@ -656,9 +727,11 @@ failed on the release 1.1 RTL, which drives bit 15 low (``290fa69``). The
 model check passed its 58 cases, and the new case failed on the release 1.1
 model (``77f6b4a``).
 
-To be run: the sign-off bench and the gate-level check of
-``signoff/sfg_top_metal.toml`` on the metal revision's netlist, the runs in
-Verilator, and the coverage and mutant checks on the release 1.4 RTL.
+The mutant check on the release 1.4 RTL gave 29 of 30 and 18 of 20, with
+the survivors of release 1.1 (see Survivors). To be run: the sign-off bench
+and the gate-level check of ``signoff/sfg_top_metal.toml`` on the metal
+revision's netlist, the runs in Verilator, and the coverage check on the
+release 1.4 RTL.
 
 Limits of the bench
 -------------------
@@ -736,8 +809,8 @@ rather than with ``TAIL_WAIT``, so the gate closes before back-projection 3
 ends, and the design's own bench catches the lost positions.
 
 The three survivors are the same mutants as in release 1.0 and survive for
-the reasons given under Survivors. No check of either bench fired on them,
-the engine gate checks included. They stay listed as misses.
+the reasons given under Survivors. No check of either bench fired on them
+in that run, the engine gate checks included. They stay listed as misses.
 
 The 1.2 GHz grade changes no RTL. Its sign-off configurations run the
 locked testbench, with ``eco/tb.patch`` applied by ``make eco-src``, on the
@@ -806,8 +879,9 @@ in all 1,007,876 tile cycles that carried a request or a result.
   same rows as without the change. The entries that differ are read only as
   frame row -1, which the initializer masks. The specification gives the
   initializer's order of reads and writes, keeps row ``2i - 1`` in a line
-  buffer and zeroes rows outside the window by masking, but it defines no
-  content of the line buffer or the partial sums before the data phase.
+  buffer and zeroes rows outside the window by masking. It now also confines
+  the loads of the line buffer and the partial sums to the data phase
+  (Unit registers), and the load window check fails on the change.
 * Top 100 (99 at 1.1), the residual unit's ``busy`` stuck at 1 in the
   odd-row write select. The change is equivalent in every state that a reset
   reaches. While ``busy`` is 0 the slot counter holds 0 after a reset or 271
@@ -828,9 +902,9 @@ in all 1,007,876 tile cycles that carried a request or a result.
   (Resets) that a reset of minimum length clears every pipeline stage still
   holds, and the entries that differ are read at the next pass start only
   as DMD rows -1 and -2, which are masked. The specification leaves the
-  line buffers' content at a pass start open, and which of the unit's slot
-  controls take a reset is a choice of the RTL (its column and mask selects
-  take none).
+  line buffers' content at a pass start open, but it now requires both
+  shift pipelines to be cleared at every edge in reset (Unit registers), and
+  the pipeline check fails on the change.
 * Tile 90, the back-projection unit's copy of the lower clamp limit
   (``pass_lo``) loading in every cycle of a pass but the start pulse. In six
   of the eleven runs, those with a settings change or a core reset, the copy
@@ -838,24 +912,105 @@ in all 1,007,876 tile cycles that carried a request or a result.
   window's first back-projection, and it followed the tile's limit in the
   cycles of a core reset. The update stage reads it only later in the pass.
   The specification has the tile sample the limits with the init command and
-  use them for the whole window, which still holds, and it defines no copy of
-  them in the back-projection unit.
+  use them for the whole window, which still holds. It now also requires the
+  unit's copy to load with the start pulse alone (Unit registers), and the
+  settings check fails on the change.
 * Tile 110, the resid bank's read data register also loading after a write
   (``bank_we[b]`` stuck at 0 in ``read_pending`` of bank 4). The register
   then takes the old word that the bank presents after each residual write.
   In every run it held such words, each until the next read replaced it,
   with no change at the bank pins or the results. The specification returns
   a read's word through the read data register three cycles after the
-  request, which still holds, and says nothing of the register between
-  reads.
+  request, which still holds. It now also requires the register to hold its
+  word between reads and across writes (Unit registers), and the read data
+  check fails on the change.
 
-Each of the five changes nothing, or only a register whose content the
-specification leaves open, so a check that caught it would test a choice of
-the RTL rather than the specification. No check is added, and the five stay
-listed as misses. A check can follow once the specification defines that
-content, for example that a read data register holds its word until the next
-read returns. The bench was not changed, so the figures above stand before
-and after this study.
+Four of the five change only a register whose loading the specification
+now gives under Unit registers, and the register checks of the bench fail on
+them. Each change was made again in the RTL of all twelve tiles in a scratch
+copy outside the repository, and ``make bench`` ran all 14 runs on it in the
+four-state simulator. Every run failed, and every error came from the check
+of that rule:
+
+============ ====================== ===========
+Mutant       Check that failed      Runs failed
+============ ====================== ===========
+top 5        load window            14 of 14
+top 104      pipeline reset         14 of 14
+tile 90      settings               14 of 14
+tile 110     read data              14 of 14
+============ ====================== ===========
+
+The first errors of the workload runs read:
+
+::
+
+   870.4 ns  ERROR engine 0: initializer line buffer or partial sums loaded at the end of offset 1 from the start pulse, outside 4 to 263
+   6.6 ns  ERROR engine 0: residual shift pipelines even xxx, odd 000 after an edge in reset
+   1375.7 ns  ERROR engine 0: back-projection took step 2, clamp x..4095 with its start pulse, offered step 2, clamp 0..4095
+   1650.5 ns  ERROR engine 0: resid read data register changed from 0000000000000000 to 049d048505560706 without a read returning
+
+Without its reset the even pipeline keeps the unknown value that the
+four-state simulator starts it with, so the pipeline check fails at the first
+edge of the first reset. From a random start (the start runs) it fails on
+known values such as ``110``. Without its start pulse the lower limit keeps
+the unknown value that it took in reset, so the settings check fails at the
+first back-projection. In the idle run, with one window, top 5 gave one
+error and tile 90 two.
+
+In Verilator, which starts every register at zero unless asked otherwise,
+the three runs of the extra bench (workload, idle and resets) caught each
+change in at least one run: top 5 in workload and resets, top 104 in resets,
+tile 90 in idle and resets, and tile 110 in all three. Where a run passed,
+the change met only zeros. Top 5 shifts zeros into a line buffer that holds
+zeros before the first window, the pipeline that top 104 leaves out of the
+reset is in mid-shift at a reset only in the resets run, and the lower limit
+that tile 90 reloads stays 0 in a run without a settings change.
+
+The mutant check cannot use these checks. It simulates the design flattened
+into one module, in which the units have no instances and their registers no
+names, except the arrays such as the line buffers, whose flattened names the
+bench cannot also use on the RTL. No register check is bound there, and every
+run of the extra bench says so::
+
+   0.9 ns  engine units not found by name (a flattened design), so their register rules are not checked
+
+The figures of the mutant check are therefore the same before and after the
+register checks:
+
+=================== ===== ==================== ==================== ==============
+Level               RTL   Before               After                Survivors
+=================== ===== ==================== ==================== ==============
+``sfg_top``         1.0   29 of 30, 18 of 20   29 of 30, 18 of 20   5, 100, 105
+``sfg_tile``        1.0   30 of 30, 18 of 20   30 of 30, 18 of 20   90, 110
+``sfg_top_eco``     1.1   29 of 30, 18 of 20   29 of 30, 18 of 20   5, 99, 104
+``sfg_top_metal``   1.4   29 of 30, 18 of 20   29 of 30, 18 of 20   5, 99, 104
+=================== ===== ==================== ==================== ==============
+
+=================== ================================================ ==============================================
+Level               Before, run folder                               After, run folder
+=================== ================================================ ==============================================
+``sfg_top``         ``/var/cache/sfg-h4/mut_top_before``             ``/var/cache/sfg-h9/mut_sfg_top_after``
+``sfg_tile``        ``/var/cache/sfg-h4/mut_tile_before``            ``/var/cache/sfg-h9/mut_sfg_tile_after``
+``sfg_top_eco``     ``/var/cache/sfg-h4/mut_top_eco_before``         ``/var/cache/sfg-h9/mut_sfg_top_eco_after``
+``sfg_top_metal``   ``/var/cache/sfg-h9/mut_sfg_top_metal_before``   ``/var/cache/sfg-h9/mut_sfg_top_metal_after``
+=================== ================================================ ==============================================
+
+The first three before runs are those of the table at ``9120bb2`` above,
+whose RTL, bench and patches are the same at ``16badd2``. The other runs were
+made in clones of ``16badd2``, one level at a time on four cores, after
+``make eco-src`` and ``make metal-src``. The after clone held the changes to
+``tb/`` and the two regenerated bench patches uncommitted. Both clones held
+the sign-off configuration and design description of ``sfg_top_metal`` as
+``ca9c49c`` later committed them. The 1.4 top draws the same survivors as
+the 1.1 top, and the design's own bench alone catches 90.0% and 80.0% there.
+
+All five stay listed. Mutants 5, 104 (105 at 1.0), 90 and 110 are caught by
+the bench on the RTL, but the mutant check simulates a design in which the
+checks that catch them cannot be bound. A check at the ports or the tile pins
+cannot stand in, because the traces above found the same bank requests and
+results with each change. Mutant 99 (100 at 1.0) is equivalent, as proved
+above, so no test can catch it.
 
 Other misses
 ~~~~~~~~~~~~
