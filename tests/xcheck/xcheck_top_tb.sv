@@ -104,6 +104,7 @@ module xcheck_top_tb;
       report_unknown("s_axis_tready", s_axis_tready, core_cycles);
       report_unknown("out_valid", out_valid, core_cycles);
       report_unknown("out_last", out_last, core_cycles);
+      report_unknown("out_data[15]", out_data[15], core_cycles);
       for (int chain = 0; chain < 15; chain++)
         report_unknown($sformatf("scan_out[%0d]", chain), scan_out[chain], core_cycles);
       if (out_valid === 1'b1)
