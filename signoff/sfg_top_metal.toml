@@ -27,11 +27,12 @@ files = ["build/metal/src/model/sfg_model_pkg.sv", "build/metal/src/tb/sfg_tb_pk
 plusargs = ["+test=workload +seed=1", "+test=idle +seed=1", "+test=resets +seed=1"]
 
 # The metal revision changes wiring alone: the base top's cells, fill, clock tree,
-# pins and outline stay, and the power grid's own layers carry no change
+# pins and outline stay, and the layers that only the power grid uses (M8, M9)
+# carry no change. The rails' layers M1 and M2 take the changed nets' pin vias.
 [frozen]
 start = "$spare_build/sfg_top/final.def"
 keep = ["base_layers", "clock_tree", "pins", "pin_order", "outline"]
-layers = ["M1", "M8", "M9", "V8"]
+layers = ["M8", "M9", "V8"]
 reason = "the window-start flag is a metal-only change on the routed spare-cell base, which must drop into the same place with the same masks below the changed wiring"
 
 [[macro]]

@@ -11,6 +11,10 @@ export DESIGN_NICKNAME = sfg_top_spare
 export POST_DETAIL_PLACE_TCL = $(SPARE_FLOW)/place_post.tcl
 export SPARE_PITCH = 40 40
 export SPARE_REACH = 30
+# Join the spare flops to their clock's root before the tree, because groups in
+# the edge columns stand up to 190 um from the nearest leaf, which took the
+# leaf's slew to 121 ps at the typical corner when they were hung on it after
+export SPARE_CLOCK_ROOT = 1
 
 # Clock tree
 export LAYOUT_CONSTRAINTS = $(SPARE_FLOW)/constraints.sdc

@@ -55,6 +55,9 @@ foreach inst [$block getInsts] {
   if {![regexp {^spare_(.+)_[0-9]+_ff[0-9]$} [$inst getName] -> region]} {
     continue
   }
+  if {[[$inst findITerm CLK] getNet] ne "NULL"} {
+    continue
+  }
   set clock [expr {$region eq "ring" ? "ring_clk" : "core_clk"}]
   if {![dict exists $tree $clock] || ![dict size [dict get $tree $clock]]} {
     error "Spares: no ungated leaf of $clock"
@@ -70,13 +73,7 @@ foreach inst [$block getInsts] {
     }
   }
   set clock_pin [$inst findITerm CLK]
-  if {[$clock_pin getNet] ne "NULL"} {
-    $clock_pin disconnect
-  }
   $clock_pin connect [$block findNet $best]
   incr hung
 }
 puts "Spares: $hung spare flops hung on ungated leaves"
-if {$hung == 0} {
-  error "Spares: no spare flop found"
-}

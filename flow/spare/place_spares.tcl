@@ -200,6 +200,10 @@ proc stitch_before {block spare flop_name} {
   $scan_in connect $link
 }
 
+# A level whose spare groups stand far from its flops joins their flops to the
+# clock root here, so that the tree builder gives them leaves of their own
+set clock_root [expr {[info exists ::env(SPARE_CLOCK_ROOT)] && $::env(SPARE_CLOCK_ROOT)}]
+
 # Row segments wide enough for a group
 set rows_left {}
 foreach row [$block getRows] {
@@ -259,6 +263,9 @@ foreach point $points {
       ff* {
         [$inst findITerm D] connect $lo_net
         [$inst findITerm SE] connect [scan_enable_net $neighbour_name]
+        if {$clock_root} {
+          [$inst findITerm CLK] connect [[$block findBTerm $clock] getNet]
+        }
         stitch_before $block $inst $neighbour_name
       }
       default {
@@ -297,8 +304,9 @@ foreach group $groups {
 
 # Keep repairs off the spare gates, ties and tie nets. Spare flops stay free,
 # because the tree builder stops at a dont-touch sink, and their scan links
-# take hold buffers like any other. Their clock pins join a leaf after the
-# tree is built, so that the tree and its insertion delay stay as without them.
+# take hold buffers like any other. Elsewhere their clock pins join a leaf
+# after the tree is built, so that the tree and its insertion delay stay as
+# without them.
 set held_cells {}
 set held_nets {}
 foreach group $groups {
