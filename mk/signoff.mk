@@ -1,8 +1,9 @@
 # Full rebuild and sign-off of every release: the 1.0 levels and the patched
-# copies first, then three streams side by side, each with its own build folders:
-# releases 1.0 and 1.1 (the 1.0 levels' sign-off, checks and views, and the ECO),
-# releases 1.2 and 1.3 (the speed grade, then the low-power build), and release
-# 1.4 (the spare-cell base and its metal revision)
+# copies first, then four streams side by side at NUM_CORES threads each, each
+# with its own build folders: releases 1.0 and 1.1 (the 1.0 levels' sign-off,
+# checks and views, and the ECO), release 1.2 (the speed grade), release 1.3
+# (the low-power build) and release 1.4 (the spare-cell base and its metal
+# revision)
 
 # Give SIGNOFF_ARGS=--record to write the figures of a changed layout into runs/signoff.csv
 SIGNOFF_ARGS ?=
@@ -92,12 +93,13 @@ signoff:
 	@$(run_steps); \
 	run $(SIGNOFF_FIRST_STEPS); first=$$?; \
 	run $(SIGNOFF_BASE_STEPS) > $(SIGNOFF_LOGS)/base.log 2>&1 & base=$$!; \
-	run $(GRADE_SIGNOFF_STEPS) $(LP_SIGNOFF_STEPS) > $(SIGNOFF_LOGS)/grade_lp.log 2>&1 & grade_lp=$$!; \
+	run $(GRADE_SIGNOFF_STEPS) > $(SIGNOFF_LOGS)/grade.log 2>&1 & grade=$$!; \
+	run $(LP_SIGNOFF_STEPS) > $(SIGNOFF_LOGS)/lp.log 2>&1 & lp=$$!; \
 	run $(SPARE_SIGNOFF_STEPS) > $(SIGNOFF_LOGS)/spare.log 2>&1 & spare=$$!; \
-	wait $$base; base=$$?; wait $$grade_lp; grade_lp=$$?; wait $$spare; spare=$$?; \
-	for stream in base grade_lp spare; do echo "=== stream $$stream"; cat $(SIGNOFF_LOGS)/$$stream.log; done; \
-	failed=$$((first + base + grade_lp + spare)); \
-	echo "steps failed: $$first first, $$base in releases 1.0 and 1.1, $$grade_lp in 1.2 and 1.3, $$spare in 1.4"; \
+	wait $$base; base=$$?; wait $$grade; grade=$$?; wait $$lp; lp=$$?; wait $$spare; spare=$$?; \
+	for stream in base grade lp spare; do echo "=== stream $$stream"; cat $(SIGNOFF_LOGS)/$$stream.log; done; \
+	failed=$$((first + base + grade + lp + spare)); \
+	echo "steps failed: $$first first, $$base in releases 1.0 and 1.1, $$grade in 1.2, $$lp in 1.3, $$spare in 1.4"; \
 	echo "$$failed steps failed"; \
 	test $$failed -eq 0
 
