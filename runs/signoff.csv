@@ -59,6 +59,26 @@ sfg_tile_lp,setup_slack_ns,0.03558
 sfg_tile_lp,synth_cells,18131
 sfg_tile_lp,timed_endpoints,34020
 sfg_tile_lp,wire_length_um,111450
+sfg_tile_spare,bench_cycles,10213
+sfg_tile_spare,bench_idle_end_ns,10679.4
+sfg_tile_spare,bench_idle_start_ns,3151.4
+sfg_tile_spare,bench_latency_cycles,1899
+sfg_tile_spare,bench_latency_spread_cycles,0
+sfg_tile_spare,bench_peak_window_cycles,160
+sfg_tile_spare,bench_steady_end_ns,7688
+sfg_tile_spare,bench_steady_start_ns,3058.2
+sfg_tile_spare,cell_area_um2,3421.91
+sfg_tile_spare,core_area_um2,5780.68
+sfg_tile_spare,die_area_um2,6158.59
+sfg_tile_spare,excepted_endpoints,0
+sfg_tile_spare,exceptions,3
+sfg_tile_spare,hold_slack_ns,0.001962
+sfg_tile_spare,period_ns,0.941
+sfg_tile_spare,power_mw,4.18457
+sfg_tile_spare,setup_slack_ns,0.036243
+sfg_tile_spare,synth_cells,18131
+sfg_tile_spare,timed_endpoints,34140
+sfg_tile_spare,wire_length_um,112142
 sfg_top,bench_cycles,10213
 sfg_top,bench_idle_end_ns,10679.4
 sfg_top,bench_idle_start_ns,3151.4
@@ -147,3 +167,47 @@ sfg_top_lp,setup_slack_ns,0.07176
 sfg_top_lp,synth_cells,8493
 sfg_top_lp,timed_endpoints,50127
 sfg_top_lp,wire_length_um,285703
+sfg_top_metal,bench_cycles,10213
+sfg_top_metal,bench_idle_end_ns,10679.4
+sfg_top_metal,bench_idle_start_ns,3151.4
+sfg_top_metal,bench_latency_cycles,1899
+sfg_top_metal,bench_latency_spread_cycles,0
+sfg_top_metal,bench_peak_window_cycles,160
+sfg_top_metal,bench_steady_end_ns,7688
+sfg_top_metal,bench_steady_start_ns,3058.2
+sfg_top_metal,cell_area_um2,2385.39
+sfg_top_metal,core_area_um2,149910
+sfg_top_metal,die_area_um2,151690
+sfg_top_metal,excepted_endpoints,378
+sfg_top_metal,exceptions,13
+sfg_top_metal,hold_slack_ns,0.006941
+sfg_top_metal,latency_spread_between_runs,0
+sfg_top_metal,max_delays_ns,0.941
+sfg_top_metal,period_ns,0.941
+sfg_top_metal,power_mw,296.272
+sfg_top_metal,setup_slack_ns,0.061622
+sfg_top_metal,synth_cells,8447
+sfg_top_metal,timed_endpoints,50367
+sfg_top_metal,wire_length_um,286428
+sfg_top_spare,bench_cycles,10213
+sfg_top_spare,bench_idle_end_ns,10679.4
+sfg_top_spare,bench_idle_start_ns,3151.4
+sfg_top_spare,bench_latency_cycles,1899
+sfg_top_spare,bench_latency_spread_cycles,0
+sfg_top_spare,bench_peak_window_cycles,160
+sfg_top_spare,bench_steady_end_ns,7688
+sfg_top_spare,bench_steady_start_ns,3058.2
+sfg_top_spare,cell_area_um2,2385.39
+sfg_top_spare,core_area_um2,149910
+sfg_top_spare,die_area_um2,151690
+sfg_top_spare,excepted_endpoints,378
+sfg_top_spare,exceptions,13
+sfg_top_spare,hold_slack_ns,0.006942
+sfg_top_spare,latency_spread_between_runs,0
+sfg_top_spare,max_delays_ns,0.941
+sfg_top_spare,period_ns,0.941
+sfg_top_spare,power_mw,296.271
+sfg_top_spare,setup_slack_ns,0.061622
+sfg_top_spare,synth_cells,8493
+sfg_top_spare,timed_endpoints,50361
+sfg_top_spare,wire_length_um,286164
