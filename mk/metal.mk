@@ -133,4 +133,4 @@ metal-handoff: metal-view
 # Spare report of the metal revision: in use are exactly the cells that the ECO connected
 metal-spare-report:
 	$(METAL_MAKE) spare-groups \
-	  SPARE_IN_USE="$$(sed -n 's/^  \(spare_[^ ]*\) .*/\1/p' $(METAL_OUT)/eco_report.txt | tr '\n' ' ')"
+	  SPARE_IN_USE="$$(sed -n 's/^  \(spare_[^ :]*\) [A-Z].*_ASAP7_.*/\1/p' $(METAL_OUT)/eco_report.txt | tr '\n' ' ')"
