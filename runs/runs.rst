@@ -76,4 +76,8 @@ lp sign-off, tile         tile 1.3 28706f9 gds   +36    0   +10    --       0   
 lp sign-off, top          top 1.3  28706f9 gds   +72    0   +7     --       0   149,910 14,015 ``lp_recovery.rst``
 release 1.3 run, tile     tile 1.3 037fc90 gds   +36    0   +10    --       0   5,781   20,239 ``release_1_3.rst``
 release 1.3 run, top      top 1.3  037fc90 gds   +72    0   +7     --       0   149,910 14,015 ``release_1_3.rst``
+spare base, tile          tile 1.4 c78770a gds   +36    0   +2     --       0   5,781   20,617 ``spare_base.rst``
+spare base, top           top 1.4  c78770a gds   +62    0   +7     --       0   149,910 14,721 ``spare_base.rst``
+metal revision, M1 frozen top 1.4  trial   eco   --     --  --     --       --  149,910 --     ``spare_base.rst``
+metal revision, top       top 1.4  c78770a eco   +62    0   +7     --       0   149,910 14,721 ``spare_base.rst``
 ========================= ======== ======= ===== ====== === ====== ======== === ======= ====== ==============================
