@@ -1,6 +1,256 @@
 Release notes
 =============
 
+Release 1.4
+-----------
+
+Release 1.4 adds spare cells to the block and uses some of them for a change
+of function made in metal alone. It has two parts, built beside releases 1.0
+to 1.3, which build as released (Specification, Spare cells and a
+metal-only ECO (release 1.4)):
+
+* The base (``sfg_tile_spare``, ``sfg_top_spare``, ``make spare`` into
+  ``build/spare``) is the function of release 1.1 built in full with the
+  flow of release 1.3, with 20 groups of 14 spare cells in each tile and 39
+  at the top. It differs from release 1.3 only by the spare cells and what
+  placing them needs.
+* The metal revision (``sfg_top_metal``, ``make metal``) changes the routed
+  base top in its wiring alone, so that ``out_data[15]`` carries the
+  window-start flag (Interface, Output stream). Six cells of the spare group
+  beside the output registers make the flag, and the tile is that of the
+  base.
+
+Release 1.4 is built and signed off in the working build at ``c78770a``,
+and every figure in this section comes from that build. The release run,
+one ``make signoff`` of a release commit from a clean checkout, is still to
+be made, and its figures will replace these. ``make signoff`` signs off the
+ten configurations of the five releases.
+
+Sign-off
+~~~~~~~~
+
+========================== =================== =================== =================== ==============
+Item                       ``sfg_tile_spare``  ``sfg_top_spare``   ``sfg_top_metal``   Run
+========================== =================== =================== =================== ==============
+sign-off command           SIGNOFF PASS,       SIGNOFF PASS,       SIGNOFF PASS,       working build
+                           28 passed           30 passed           30 passed
+setup, worst, slow corner  +36.2 ps            +61.6 ps            +61.6 ps            working build
+hold, worst                +2.0 ps             +6.9 ps             +6.9 ps             working build
+pins, pin order, outline   as release 1.0      as release 1.0      as the base top     working build
+goals                      3 of 3              6 of 6              6 of 6              working build
+testbench, RTL and netlist pass                pass                pass                working build
+mutants caught, all and    30 of 30,           29 of 30,           29 of 30,           working build
+control                    18 of 20            18 of 20            18 of 20
+static IR drop             0.15% of 1%         0.92% of 2%         0.92% of 2%         working build
+========================== =================== =================== =================== ==============
+
+The bench of the metal revision is that of ``eco/metal/tb.patch``, which
+checks the flag on every valid beat. The latency stays 1,899 cycles with a
+spread of 0, and the peak rate one window every 160 cycles, in all three.
+
+The base against release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3's figures are those of its release run at ``037fc90``. Power is
+that of the standard cells at the typical corner, and the block is the
+twelve tiles and the top's own cells.
+
+================================ ============== ============== ==================
+Figure                           Release 1.3    Base of 1.4    Limit
+================================ ============== ============== ==================
+tile power, full load            4.135 mW       4.185 mW       4.60 mW
+top's own power, full load       5.788 mW       6.030 mW       none
+block power, full load           55.41 mW       56.245 mW      60.7 mW
+half rate                        50.7%          50.9%          60% of full load
+idle                             3.2%           3.6%           15% of full load
+tile cell area                   3,373.5 um2    3,421.9 um2    3,600 um2
+top's own cell area              2,305.5 um2    2,385.4 um2    2,450 um2
+hold buffers, tile and top       335, 704       292, 707       650, 1,200
+setup, tile and top              +35.6, +71.8   +36.2, +61.6   met
+                                 ps             ps
+hold, tile and top               +10.1, +7.1 ps +2.0, +6.9 ps  met
+flat timing, setup and hold      +29.9, +8.1 ps +31.7, +3.2 ps met
+flops, block                     68,503         69,061         --
+flops behind clock gates         99.5% of the   99.4% of the   92% at least
+                                 block          block
+SLVT cells                       0.0%           0.0%           35% at most
+================================ ============== ============== ==================
+
+Every target of release 1.3 holds for the base. The census counts a tile's
+flops as gated through its engine gate, so the block's 432 ungated flops are
+all the top's own, its 78 spare flops among them (tile 98.8% on its own,
+top's own 88.8%). The 558 flops more than in release 1.3 are the spare
+flops, 40 in each tile and 78 at the top. Power by group and the cost of the spare cells are given in Power,
+section Spare cells (release 1.4).
+
+Hold buffers by cause, from the grade report at the slow corner (release
+1.3 from the working build at ``28706f9``, whose layouts its release run
+reproduced):
+
+========================== ============ ============ ============ ============
+Class                      Tile 1.3     Tile base    Top 1.3      Top base
+========================== ============ ============ ============ ============
+bank inputs                0            5            0            0
+tile input pins            0            0            0            122
+output ports               40           79           0            0
+flops fed by tile outputs  0            0            0            1
+flops fed by input ports   158          165          142          137
+flops fed by flops         119          21           263          136
+scan paths                 18           22           299          311
+all                        335          292          704          707
+========================== ============ ============ ============ ============
+
+Spare cells
+~~~~~~~~~~~
+
+A group holds two scan flops, nine gates, a ``BUFx4``, a tie-low and a
+tie-high cell (Specification, Spare group). Regions are named after the
+unit of the scan flop nearest the group. The figures are those of ``make
+spare-report`` on the routed base levels.
+
+============== ====== ======================== ========
+Level          Groups Regions                  Cells
+============== ====== ======================== ========
+``sfg_tile``   20     ``back`` 9, ``resid`` 5, 280
+                      ``init`` 4, ``ctrl`` 2
+``sfg_top``    39     ``merge`` 19,            546
+                      ``distributor`` 12,
+                      ``scheduler`` 3,
+                      ``ring`` 2,
+                      ``ring_core`` 1,
+                      ``channel`` 1,
+                      ``merge_out`` 1
+============== ====== ======================== ========
+
+============================== ====================== ======================
+Figure                         Tile                   Top
+============================== ====================== ======================
+spare cell area                35.0 um2, 1.02% of     68.2 um2, 2.86% of
+                               3,421.9 um2            2,385.4 um2
+farthest logic cell from a     15.1 um (reach 20 um)  26.2 um (reach 30 um)
+group
+spare flops, clock leaves      40 on 9 leaves         78 on 24 leaves
+spare flops on ``ring_clk``    --                     4, on chain 15
+============================== ====================== ======================
+
+The block holds 12 x 280 + 546 = 3,906 spare cells, 488.2 um2 in all.
+
+Metal revision
+~~~~~~~~~~~~~~
+
+The change sets ``out_data[15]`` from the register ``spare_merge_out_0_ff0``
+through ``inv0`` and ``buf``, with the next-state logic D =
+NAND2(NAND2(``out_valid``, ``out_last``), AOI21(``!out_valid``, flag,
+reset)). The plan proved this mapping equal to the patched synthesis over
+all 32 input states, and took each input from the net of the routed base
+whose logic computes it.
+
+================================ ==============================================
+Item                             Result
+================================ ==============================================
+spare cells used                 6 of ``spare_merge_out_0``: ``nand0``, ``aoi``,
+                                 ``nand1``, ``ff0``, ``inv0``, ``buf``
+pin connections                  15
+nets changed and routed again    12, with no routing violation
+cells added, removed, moved,     0, 0, 0, 0
+resized
+frozen against the base top      base layers, clock tree, pins, pin order,
+                                 outline and the layers M8, M9 and V8: 0
+                                 changes
+cell area                        2,385.4 um2, as the base top
+wire length                      286,428 um, 264 um more than the base top
+spare report                     6 cells in use, as the ECO's report lists, no
+                                 fault
+================================ ==============================================
+
+The changed nets are the group's own nets (``valid_last_n``, ``hold_n``,
+``next``, ``flag``, ``port``, the scan link of ``ff0`` and the tie-low net),
+the four base nets that feed the group (``out_valid``, ``out_last``, the
+inverted ``out_valid`` and the reset), and the constant net that drove
+``out_data[15]`` with the other zero bits of the lanes.
+
+The flag's timing (``make metal-timing``, mode func):
+
+=========================== ============ ============
+Path                        Slow corner  Fast corner
+=========================== ============ ============
+D path, setup               +139.0 ps    +521.7 ps
+D path, hold                +127.6 ps    +54.3 ps
+port path, setup            +233.1 ps    +365.7 ps
+port path, hold             +142.6 ps    +76.7 ps
+=========================== ============ ============
+
+The D path's setup starts at the core reset synchronizer, and every other
+path at ``ff0``.
+
+Checks
+~~~~~~
+
+================================ ======================= =======================
+Check                            Base                    Metal revision
+================================ ======================= =======================
+spare report                     pass, both levels       pass
+scan shift                       8 tile and 16 top       16 top chains pass
+                                 chains pass
+scan capture                     pass                    pass
+four-state check                 pass                    pass, ``out_data[15]``
+                                                         judged
+flat timing                      pass, +31.7 ps, hold    pass, +31.7 ps, hold
+                                 +3.2 ps                 +3.2 ps
+census                           pass                    pass
+bank leads, slow and fast        96.6 to 133.6 ps,       95.4 to 133.6 ps,
+                                 52.7 to 74.7 ps, pass   52.2 to 74.7 ps, pass
+engine gates, slow and fast      28.0 ps, 18.1 ps, pass  28.0 ps, 18.1 ps, pass
+channel clocks, slow             fail, 30.2 ps           fail, 33.9 ps
+                                 against 30.0 ps         against 30.0 ps
+channel clocks, fast             18.7 ps, pass           18.7 ps, pass
+power loads                      POWER PASS              not run
+hold buffers                     292 and 707             292 and 707
+hand-off SDC, LEF                9 of 9 at both levels,  9 of 9, LEF equal to
+                                 LEF pass                the base top's
+view check                       tile pass, top fails 2  fails 2 of 4
+                                 of 4
+================================ ======================= =======================
+
+Changes
+~~~~~~~
+
+* Spare groups are placed after detailed placement, into free sites round
+  grid points over the rows, with every logic cell held, and are fixed,
+  tied and stitched ahead of the nearest scan flop of their clock.
+* The tile hangs its spare flops on the nearest ungated leaf after the tree
+  is built, and the top joins its spare flops to the clock root before the
+  tree. The register of ``out_last`` and the ``merge_out`` group's flops
+  hang on the leaf of ``out_valid``.
+* The tile closes hold on its extracted wires after the hold recovery, as
+  the top does, and hold closure routes again while markers remain.
+* The base top's power recovery takes 30 ps of room above the margin of
+  release 1.1.
+* The ECO stage of the metal revision plans the change from the patched
+  synthesis, edits the spare group's pins, routes the changed nets with
+  every other net held, and splices them into the base layout
+  (Integration, Making a metal-only change).
+* ``make spare-report`` checks the spare cells of a routed level.
+
+Open items
+~~~~~~~~~~
+
+* Channel clocks miss at the slow corner. On the base top, the tile reset
+  register ``u_ctrl.rst`` of tiles 5 and 8 is clocked 30.2 and 30.1 ps away
+  from its channel register ``tile_reset[5]`` and ``tile_reset[8]``,
+  against the 30.0 ps bound. On the metal revision, 82 register pairs of
+  tile 11 also miss, by up to 33.9 ps (``u_ctrl.res_data[32]`` against
+  ``u_merge.g_tile[11].held[32]``), for a reason traced to the change's wiring: the layouts differ only in the changed nets, and their new wires couple to the gated clock net ``_12672_`` of tile 11's merge registers, whose capacitance rose from 2.97 to 4.10 fF in the check's own extraction. The fast corner
+  passes at 18.7 ps on both. Release 1.3 passed at 26.7 ps.
+* ``view-check``: both tops of release 1.4 are pessimistic on the tile's
+  views in mode shift, by up to 4.20 ps at the slow corner and 5.45 ps at
+  the fast corner, against the 3 ps bound. The tile's view check passes.
+* The power loads and power groups of the metal revision were not run. Its
+  own power at full load is 6.031 mW by its sign-off's power check.
+* The release run has not been made.
+* The surviving mutants stand as in release 1.3, and the bank model is the
+  typical-only stand-in, so bank paths and power are estimates.
+
 Release 1.3
 -----------
 
