@@ -419,6 +419,167 @@ at the bank pins from its models. The scan chains keep their lengths and
 ends, but the tile's chains trade flops and every chain takes a new order, so
 scan patterns are generated again from the low-power netlists.
 
+Spare cells and the window-start flag (release 1.4)
+---------------------------------------------------
+
+Release 1.4 has two parts (specification, Spare cells and a metal-only ECO
+(release 1.4)). The base is the function of release 1.1 with groups of
+spare cells at both levels, built with the flow of release 1.3. The metal
+revision is the base top with the window-start flag on ``out_data[15]``,
+made from spare cells in the wiring alone. The revision is the block that
+you integrate. Both drop into the place of releases 1.1 and 1.3: outline,
+pins, pin order, pin shapes and supply pins are those of release 1.0, which
+the frozen checks and ``lef-check`` hold, and the revision's LEF equals the
+base top's. Release 1.4 is signed off in the working build at ``c78770a``,
+and every figure here comes from that build. Its release run is still to be
+made.
+
+For an integrator release 1.4 differs from release 1.3 in these points:
+
+=================================== ================================ ================================
+Item                                Release 1.3                      Release 1.4
+=================================== ================================ ================================
+``out_data[15]``                    0 on every beat                  the window-start flag
+tile clock insertion, view midway   129.6 ps fast, 226.2 ps slow     129.6 to 130.8 ps fast, 220.0 to
+                                                                     221.7 ps slow, by tile
+top scan chains 0 to 14             4,103 to 4,985 flops             4,091 to 5,035 flops
+top scan chain 15 (``ring_clk``)    164 flops                        168 flops
+tile scan chains                    674 or 675 flops                 674 to 691 flops
+hand-off views                      ``build/lp/sfg_top/handoff``,    ``build/spare/sfg_top_metal/handoff``,
+                                    ``build/lp/sfg_tile/handoff``    ``build/spare/sfg_tile/handoff``
+tile timing models                  models of the low-power tile     models of the base tile
+=================================== ================================ ================================
+
+The tile's insertion comes from the channel clock report of the revision.
+The mean ``core_clk`` insertion from the pin to the top registers is
+529.2 ps slow, 385.3 ps typical and 303.7 ps fast in the revision's
+sign-off. Time the revision with the base tile's models only. The spare
+flops sit on the scan chains, so scan patterns are generated again from the
+netlists of release 1.4.
+
+Window-start flag
+~~~~~~~~~~~~~~~~~
+
+``out_data[15]`` is 1 on the first valid beat of every window and 0 on every
+other valid beat (Interface, Output stream). It lets the bit-plane formatter
+find a window's start without counting beats, also after a core reset that
+cut a window short. The bit comes from the spare flop
+``spare_merge_out_0_ff0`` on the ungated ``core_clk``, through an inverter
+and the group's ``BUFx4``, and meets the output budget of the ``out_*``
+ports (380 ps) as follows (``make metal-timing``, mode func):
+
+=========================== ============ ============
+Path                        Slow corner  Fast corner
+=========================== ============ ============
+``out_data[15]``, setup     +233.1 ps    +365.7 ps
+``out_data[15]``, hold      +142.6 ps    +76.7 ps
+flag register D, setup      +139.0 ps    +521.7 ps
+flag register D, hold       +127.6 ps    +54.3 ps
+=========================== ============ ============
+
+The flag's register hangs on the clock leaf of the registers of
+``out_valid`` and ``out_last`` (``clknet_leaf_67_core_clk``).
+
+Spare cells
+~~~~~~~~~~~
+
+Each group holds 14 regular-threshold cells in one row: two scan flops
+(``SDFHx1``), two ``NAND2x1``, two ``NOR2x1``, two ``INVx1``, an
+``AOI21x1``, an ``OAI21x1``, an ``XOR2x2``, a ``BUFx4``, a ``TIELOx1`` and a
+``TIEHIx1`` (specification, Spare group). A cell is named
+``spare_<region>_<index>_<cell>``, where the region is the unit of the
+nearest scan flop. The groups stand on a grid over the rows, 20 in the tile
+and 39 at the top, and every logic cell is within 15.1 um of a group in the
+tile and 26.2 um at the top. At the top they stand in the channel, the
+distributor at the west end, the merge at the east end and the ring, with
+the group ``spare_merge_out_0`` between the output registers. The release
+notes give the groups by region.
+
+The groups are tied, clocked and chained as follows:
+
+* Every gate input and each flop's D is on the group's tie-low net
+  (``spare_<region>_<index>_low``), and every gate output is open. The
+  tie-high cell is left for a change that needs a constant 1.
+* A spare flop is stitched into a scan chain just ahead of the scan flop
+  nearest its group, and its SE is on that neighbour's scan enable net. Its
+  QN is an ordinary chain link. Groups beside a ``ring_clk`` flop form the
+  region ``ring`` on top chain 15.
+* In the tile each spare flop hangs on the nearest ungated leaf of
+  ``core_clk`` after the tree is built (40 flops on 9 leaves), so the tile's
+  insertion stays as the tree builds it for the logic. At the top the spare
+  flops are joined to their clock's root before the tree (78 flops on 24
+  leaves), and the ``merge_out`` group's two flops hang on the output
+  registers' leaf.
+* Spare gates, tie cells and tie nets are dont-touch. Spare flops take hold
+  buffers on their scan links like any chain link.
+
+Spare flops are never behind a clock gate, so they run at idle. The spare
+cells take 35.0 um2 of each tile and 68.2 um2 at the top, and their power is
+in Power, section Spare cells (release 1.4).
+
+Making a metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A change made with spare cells keeps every cell, the clock tree, the pins
+and the masks below the changed wiring of the signed-off base top. You make
+it with the ECO stage of the metal revision, which works on the routed base
+top and never on its RTL or scripts:
+
+#. Write the change as a patch of the RTL after the existing ones in
+   ``eco/metal/``, with the matching model and testbench patches, and add
+   them to ``METAL_PATCHES`` in ``mk/metal.mk``. ``make metal-src`` applies
+   them to a copy, and ``make metal-bench`` must pass on it.
+#. ``make metal`` synthesizes the patched top with the base top's settings.
+   The plan (``flow/metal/plan_eco.py``) then finds the new register in that
+   netlist, takes its D as a truth table over the register outputs that it
+   reads, and proves over every input state that the spare gates' mapping
+   gives the same table. The mapping and its pin list in the plan are
+   written for the flag, so a new change needs its own there. For each
+   input, the plan takes the net of the routed base, nearest the group,
+   whose logic computes the needed function. The result is ``plan.tcl`` with
+   its report ``plan.txt``.
+#. ``flow/metal/eco.tcl`` makes the pin connections, moves the port onto the
+   group's buffer, stops if any cell was added, removed, moved or resized,
+   and takes the wires off every changed net. ``eco_report.txt`` lists the
+   changed nets and the spare cells used.
+#. ``flow/metal/route_changed.tcl`` routes the changed nets alone, with every
+   other net's wiring held as special wiring, because the detailed router
+   would otherwise rip up the wires next to the nets it routes. Where held
+   wires wall in a used cell's pin, it routes again with the other nets on
+   M1 and M2 over the used cells (0.1 um round them) released as well. It
+   stops on any violation left.
+#. The new wires are spliced into the changed layout, and the flow's final
+   report and GDS merge run on it.
+
+The configuration ``signoff/sfg_top_metal.toml`` holds the result to the
+routed base top in ``[frozen]``: base layers, clock tree, pins, pin order
+and outline, and the layers M8, M9 and V8 unchanged. M1 cannot be held,
+because a new connection needs a pin via (``VIA12``) on the cell. The
+revision of the flag changed 12 nets and used 6 cells.
+
+Afterwards you check the revision with:
+
+* its sign-off (``signoff run signoff/sfg_top_metal.toml``), which times
+  every path at every corner and proves the netlist equal to the patched
+  RTL,
+* ``make metal-timing`` for the new register's D path and its port path at
+  both corners, where a short path can be padded only with unused gates of
+  the group wired as inverters or as a buffer,
+* ``make metal-spare-report``, which fails unless the cells in use are
+  exactly those of the ECO's report,
+* ``make metal-checks`` (scan, capture, four-state, flat timing, census,
+  bank leads, engine gates and channel clocks), ``make metal-hold-report``,
+  ``make metal-power`` and ``make metal-handoff``.
+
+Note that the clock reports can move although the clock tree does not. In
+the flag's revision the channel clock offsets of tile 11 rose to 33.9 ps at
+the slow corner, because the new wires of the changed nets run beside the gated
+clock net ``_12672_`` of tile 11's merge registers and raised its capacitance
+from 2.97 to 4.10 fF. Route a change away from clock nets where you can. The worst slew of the top (307.5 ps against 320 ps) is on
+the reset input of the used ``aoi``, whose driver stands 60.9 um from the
+group. The used cells of ``spare_merge_out_0`` are gone for a later change,
+and a change on ``ring_clk`` takes a group of the region ``ring``.
+
 Open items
 ----------
 
@@ -433,11 +594,20 @@ flat timing        flat timing differ by up to 7.7 ps    release run
                    clock-to-output, against a 3 ps
                    bound, always on the pessimistic
                    side, up to 8.2 ps on the grade
-                   top and 7.3 ps on the low-power top
+                   top, 7.3 ps on the low-power top
+                   and 5.45 ps on the tops of release
+                   1.4
 plain SDC of the   ``s_axis_tready`` 7.4 ps pessimistic  ``make grade-handoff``, release run
 grade top          at the slow corner, because one
                    output delay carries the clock credit
                    of one of its two launching registers
+channel clocks,    at the slow corner the tile reset     ``make spare-checks`` and
+release 1.4        registers of tiles 5 and 8 sit 30.2   ``make metal-checks``, working
+                   and 30.1 ps from their channel        build at ``c78770a``
+                   registers, against 30.0 ps, and 82
+                   register pairs of tile 11 up to
+                   33.9 ps on the metal revision; the
+                   fast corner passes at 18.7 ps
 bank lead window   applied to each tile's mean lead at   ``doc/design_review.rst``, reading of
                    placement estimates, single banks     the bank clock plan
                    lie up to about 10 ps outside it

@@ -165,6 +165,80 @@ falls, while the idle figure is almost all the top's clock spine (1.65 mW
 against 1.58 mW block-wide in release 1.1). The static IR drop is 0.17% in
 the tile and 0.85% at the top (sign-offs of the release run), against 1% and 2%.
 
+Spare cells (release 1.4)
+-------------------------
+
+The base of release 1.4 is the low-power flow of release 1.3 with groups of
+spare cells at both levels (specification, Spare cells and a metal-only ECO
+(release 1.4)), so the difference from release 1.3 is their cost. The
+figures below are those of ``make spare-power`` in the working build at
+``c78770a``, in mW, beside the release run of 1.3 (``037fc90``). The release
+run of 1.4 is still to be made.
+
+========= ======= =========== ======= ======= ======= ================
+Load      Tile    Top's own   Block   Ratio   Target  Release 1.3
+========= ======= =========== ======= ======= ======= ================
+full      4.185   6.030       56.245  100%    60.7    55.41
+half      2.058   3.947       28.640  50.9%   60%     28.09, 50.7%
+idle      0.010   1.931       2.045   3.6%    15%     1.770, 3.2%
+========= ======= =========== ======= ======= ======= ================
+
+Each level stays within the targets that release 1.3 was built to, which
+the base's sign-off configurations keep as goals:
+
+================================= ============== ============== ============== ==============
+Figure                            Tile,          Tile, base     Top's own,     Top's own,
+                                  release 1.3                   release 1.3    base
+================================= ============== ============== ============== ==============
+spare cells                       --             280            --             546
+spare cell area                   --             35.0 um2       --             68.2 um2
+cell area                         3,373.5 um2    3,421.9 um2    2,305.5 um2    2,385.4 um2
+cell area target                  3,600 um2      3,600 um2      2,450 um2      2,450 um2
+power, full load                  4.135          4.185          5.788          6.030
+power target                      4.60           4.60           none           none
+spare cells' own power, full load --             0.043          --             0.096
+spare cells' own power, idle      --             0.000          --             0.096
+================================= ============== ============== ============== ==============
+
+The spare cells' own power is the sum over the instances named ``spare_*``
+in the instance list of the power check, and almost all of it is the spare
+flops' (1.07 uW for each of the 40 in the tile, 1.23 uW for each
+of the 78 at the top). The tree buffers that clock them are counted in the
+clock network. For the block, the spare cells take 488.2 um2 (12 x 35.0 +
+68.2) of 43,448.3 um2, and the block's cell area rises by 660.8 um2 against
+release 1.3. Full-load power rises by 0.835 mW (1.5%), of which the spare
+cells themselves draw 0.609 mW, and stays 4.46 mW under its target of
+60.7 mW.
+
+Power by group at full load (``make power-groups``):
+
+================ ========== ========== ========== ==========
+Group            Tile,      Tile,      Top's own, Top's own,
+                 release    base       release    base
+                 1.3                   1.3
+================ ========== ========== ========== ==========
+clock network    0.920      0.924      3.366      3.538
+registers        2.029      2.072      1.293      1.396
+combinational    1.172      1.181      1.061      1.044
+hold buffers     0.014      0.009      0.069      0.053
+standard cells   4.135      4.185      5.788      6.030
+================ ========== ========== ========== ==========
+
+In the tile the spare flops hang on leaves behind the engine gate, so they
+stop with it, and the registers' rise of 0.043 mW matches their own power.
+At the top the 78 spare flops are joined to the root of ``core_clk`` or
+``ring_clk`` before the tree, with no clock gate, so they and the tree
+buffers that drive them run at every load. The top's clock network rises by
+0.172 mW, and idle rises from 3.2% to 3.6% of full load (1.931 against
+1.650 mW of the top's own), of which the spare cells themselves draw
+0.096 mW.
+
+The metal revision changes only the wiring of 12 nets. Its sign-off's power
+check gives 6.031 mW for the top's own cells at full load, against 6.030 mW
+for the base, and its power loads were not run. The static IR drop of the
+base is 0.15% in the tile and 0.92% at the top (sign-offs of the working
+build), against 1% and 2%.
+
 Static IR drop
 --------------
 
