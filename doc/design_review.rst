@@ -1420,9 +1420,10 @@ and the specification's section Spare cells and a metal-only ECO (release
      - Only spare gates, tie cells and tie nets are dont-touch. Spare flops
        stay free, and their scan nets take hold buffers like any chain link,
        counted in the hold-buffer targets of release 1.3.
-     - to be run: the sign-off of ``signoff/sfg_top_spare.toml`` in mode
-       shift at the fast corner, and the hold buffers by cause of the base
-       top (``make spare-hold-report``)
+     - the sign-off of ``signoff/sfg_top_spare.toml`` (working build at ``69fe02e``, SIGNOFF PASS,
+       hold +6.9 ps at the fast corner in every mode), and ``make
+       spare-hold-report``: 311 hold buffers on scan inputs at the top, within
+       707 in all against 1,200
    * - The top's grid covers the ring, which runs on ``ring_clk`` with a
        chain of its own. A spare flop there on ``core_clk``, stitched by
        position, would mix clocks in a chain, and a later ring fix that used
@@ -1432,8 +1433,10 @@ and the specification's section Spare cells and a metal-only ECO (release
        ``core_clk``. Each spare flop is stitched ahead of the scan flop
        nearest its group and takes that flop's clock, so the ring's spares
        lie on top chain 15.
-     - to be run: the crossings check and the scan shift check of the base
-       top, with the chains listed by clock
+     - the crossings check of ``signoff/sfg_top_spare.toml`` (passes), the
+       scan shift and capture checks of ``make spare-checks`` (16 top chains
+       pass), and the spare report, whose chain list gives chain 15 on
+       ``ring_clk`` alone (working build at ``69fe02e``)
    * - The flag's D path starts at the output registers and passes about
        three gates, about 40 ps at the fast corner. A spare flop on a leaf
        that parts from theirs near the root needs about 43 ps and its hold
@@ -1443,8 +1446,10 @@ and the specification's section Spare cells and a metal-only ECO (release
        ``out_valid`` and ``out_last`` registers, and after the clock tree
        its flops move to the leaf net that clocks them. Setup and hold of
        the flag's D path and port path are budgeted at both corners.
-     - to be run: the sign-off of ``signoff/sfg_top_metal.toml`` at both
-       corners, with the flag's D path and port path in the ECO's report
+     - the sign-off of ``signoff/sfg_top_metal.toml`` (SIGNOFF PASS) and
+       ``make metal-timing``: D path +139.0 ps setup at the slow corner and
+       +54.3 ps hold at the fast corner, port path +233.1 and +76.7 ps
+       (working build at ``69fe02e``)
    * - Spares written in the RTL as kept registers would let the metal
        change alter a register's next state under the same name while the
        merge's new register had no counterpart, and mutants drawn in the
@@ -1454,8 +1459,9 @@ and the specification's section Spare cells and a metal-only ECO (release
        only after a trial base run shows a check that cannot read layout
        spares, and that trial runs the mutant check as well. The change then
        drives the wrapper's pins in the RTL.
-     - to be run: the equivalence, RTL matching and mutant checks of the
-       metal revision
+     - the equivalence, RTL matching and mutant checks of
+       ``signoff/sfg_top_metal.toml`` (working build at ``69fe02e``, all pass; mutants 29 of 30 and
+       18 of 20, survivors as in release 1.1)
 
 The same reading found no fault in the power and area that the spare cells
 add against the targets of release 1.3, in the census, which counts a tile's
@@ -1501,10 +1507,11 @@ fix in the scripts or the specification, as built.
      - high
      - ``make metal-timing`` reports setup and hold of the flag's D path and
        port path at the slow and fast corners, and the sign-off of
-       ``sfg_top_metal`` times them. The slacks are to be recorded in the
+       ``sfg_top_metal`` times them. The slacks are recorded in the
        specification's table (Timing of the change).
-     - to be run: ``make metal-timing`` on the metal revision and the
-       sign-off of ``signoff/sfg_top_metal.toml``
+     - ``make metal-timing`` (working build at ``69fe02e``): the worst hold start is ``ff0``'s own
+       QN (+54.3 ps at the fast corner), not the reset branch; the sign-off
+       of ``signoff/sfg_top_metal.toml`` passes
    * - The specification mapped the change onto a fixed list of gates and
        found their input nets by name. Net names do not survive synthesis,
        and the netlist has no active-high ``queue_reset`` net, so the
@@ -1517,9 +1524,9 @@ fix in the scripts or the specification, as built.
        AOI21(``!out_valid``, flag, reset)) with flag = INV(QN) gives the
        same table, and takes each input as the net nearest the group whose
        logic cone computes the needed function.
-     - to be run: ``make metal`` on the routed base top, whose plan report
-       gives the proof and each net found, and the equivalence check of
-       ``signoff/sfg_top_metal.toml``
+     - ``make metal`` on the routed base top (working build at ``69fe02e``): the plan report proves
+       the mapping over all 32 input states and names each net found; the
+       equivalence check of ``signoff/sfg_top_metal.toml`` passes
    * - The metal revision's checks left out the four-state check of
        ``out_data[15]``, flat timing, the removal of ``out_data[15]`` from
        the constant-output allowance, and a spare report held to the ECO's
@@ -1530,9 +1537,12 @@ fix in the scripts or the specification, as built.
        ``signoff/sfg_top_metal.toml`` leaves ``out_data[15]`` out of the
        allowance. The captured value is covered by equivalence in mode func
        and by the gate-level simulation.
-     - to be run: the sign-off of ``signoff/sfg_top_metal.toml``, the
-       four-state check and flat timing of the metal revision, and its
-       spare report with ``SPARE_IN_USE`` set to the ECO's list
+     - the sign-off of ``signoff/sfg_top_metal.toml`` (SIGNOFF PASS),
+       ``make metal-checks`` (four-state check with ``out_data[15]`` and
+       flat timing pass; channel clocks fail, see the release notes) and
+       ``make metal-spare-report`` (6 cells in use, as the ECO lists;
+       it failed once while the expected list was read wrongly), all in
+       the working build at ``69fe02e``
    * - The spare report printed, without failing, a logic cell beyond the
        reach, spare cells in use in the base, chains of mixed clocks and
        ``out_last`` on another leaf than ``out_valid``. ``make spare-report``
@@ -1544,7 +1554,8 @@ fix in the scripts or the specification, as built.
      - ``make spare-report`` on the routed tile of the working build, which
        passes (``Spare report: 20 groups, no fault``), and on the tile of
        release 1.3, which fails (``Spare report: no spare cell in
-       sfg_tile``); on the base top, to be run
+       sfg_tile``); on the base top it passes (39 groups, farthest logic
+       cell 26.2 um, working build at ``69fe02e``)
    * - The plan asked for the flag to be checked after each reset but named
        no case, so the resets run could pass without a core reset while a
        window leaves.
@@ -1568,11 +1579,10 @@ fix in the scripts or the specification, as built.
      - low
      - The specification's table (Cost) counts both in the top's estimate
        and gives the tile as measured.
-     - the sign-off of ``signoff/sfg_tile_spare.toml`` in the working build
-       at ``738932c`` (SIGNOFF PASS, setup +25.3 ps, hold +2.5 ps,
-       4.213 mW, 3,409.2 um2); for the top, to be run: the sign-off of
-       ``signoff/sfg_top_spare.toml``, its spare report and ``make
-       spare-hold-report``
+     - the sign-offs of ``signoff/sfg_tile_spare.toml`` and
+       ``signoff/sfg_top_spare.toml``, the spare report and ``make
+       spare-hold-report`` (working build at ``69fe02e``): tile 3,421.9 um2 and 292 hold buffers,
+       top 2,385.4 um2 and 707 hold buffers, specification (Cost)
    * - After the tree the build moves the register of ``out_last`` onto the
        leaf of ``out_valid``, which the specification did not say.
      - low

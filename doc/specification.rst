@@ -1169,16 +1169,15 @@ Item                                Tile                         Top
 =================================== ============================ ==========================================
 grid over the core                  2 columns by 10 rows,        40 x 40 um over 548.64 x 273.24 um
                                     22.68 x 12.744 um
-groups                              20 (``back`` 9, ``resid``    37 with the ``merge_out`` group (74 spare
-                                    5, ``init`` 5, ``ctrl`` 1)   flops in the clock step of the working
-                                                                 build), by region in the spare report of
-                                                                 the base top
-logic cell to the nearest group     15.5 um, target 20 um        given in the spare report of the base
-                                                                 top, target 30 um
+groups                              20 (``back`` 9, ``resid``    39 (``distributor`` 12, ``merge`` 19,
+                                    5, ``init`` 4, ``ctrl`` 2)   ``scheduler`` 3, ``ring`` 2,
+                                                                 ``ring_core`` 1, ``channel`` 1,
+                                                                 ``merge_out`` 1), 78 spare flops
+logic cell to the nearest group     15.1 um, target 20 um        26.2 um, target 30 um
 =================================== ============================ ==========================================
 
-The tile's figures come from ``make spare-report`` on the routed tile of
-the working build. The reach is half a grid cell's diagonal (13.0 um in the
+The figures come from ``make spare-report`` on both routed levels of the
+working build at ``69fe02e``. The reach is half a grid cell's diagonal (13.0 um in the
 tile, 28.3 um at the top) plus the offset of the group's centre. At the top
 the groups stand in the channel, the distributor's column at the west end,
 the merge at the east end and the ring, and one more, of region
@@ -1252,38 +1251,34 @@ buffers like any chain link, counted in the hold-buffer targets of release
 Cost
 ~~~~
 
-The tile's figures are measured. The sign-off of ``sfg_tile_spare`` in the
-working build at ``738932c`` gave SIGNOFF PASS with setup +25.3 ps and hold
-+2.5 ps. The top's figures are estimates from the release run of release
-1.3, the 37 groups and a spare flop's power as the tile measured it (a rise
-of 0.078 mW for 40 spare flops, about 1.95 uW each). The hold buffers of the
-spare links are counted at most four for a spare flop, two on each of its
-links, at the area of a ``BUFx2`` (0.073 um2). The block's power adds twelve
-measured tiles to the top's estimate.
+Both levels' figures are measured on the working build at ``69fe02e``: the
+sign-off of ``sfg_tile_spare`` and ``sfg_top_spare`` (SIGNOFF PASS, recorded
+at ``c78770a``), ``make spare-hold-report``, ``make spare-power`` and
+``make spare-checks``.
 
 ================================= ========================= =========================== =====================
-Figure                            Tile, measured            Top's own, estimate         Target
+Figure                            Tile                      Top's own                   Target
 ================================= ========================= =========================== =====================
-spare groups and flops            20 and 40                 37 and 74
-spare cell area                   35.0 um2, 1.03% of        64.8 um2, 2.8% of
-                                  3,409.2 um2               2,305.5 um2
-hold buffers on spare links       to be run                 at most 296, 21.6 um2
-cell area                         3,409.2 um2 (3,373.5 um2  about 2,370 to 2,392 um2    3,600 and 2,450 um2
-                                  in release 1.3)           (2,305.5 um2 in 1.3)
-hold buffers                      to be run (335 in 1.3)    at most 1,000 (704 in 1.3)  650 and 1,200
-power, full load                  4.213 mW (4.135 mW in     about 5.93 mW (5.788 mW     4.60 mW, tile
+spare groups and flops            20 and 40                 39 and 78
+spare cell area                   35.0 um2, 1.02% of        68.2 um2, 2.86% of
+                                  3,421.9 um2               2,385.4 um2
+cell area                         3,421.9 um2 (3,373.5 um2  2,385.4 um2 (2,305.5 um2    3,600 and 2,450 um2
+                                  in release 1.3)           in 1.3)
+hold buffers                      292 (335 in 1.3)          707 (704 in 1.3)            650 and 1,200
+power, full load                  4.185 mW (4.135 mW in     6.030 mW (5.788 mW          4.60 mW, tile
                                   1.3)                      in 1.3)
-block power, full load            about 56.5 mW (55.41 mW                               60.7 mW
-                                  in 1.3), estimate
+block power, full load            56.25 mW (55.41 mW in                                 60.7 mW
+                                  1.3)
+half rate and idle                50.9% and 3.6% of full                                60% and 15%
+                                  load (50.7% and 3.2% in
+                                  1.3)
+flops behind clock gates          block 99.4% (census)                                  92%
 ================================= ========================= =========================== =====================
 
-The tile's cell area rose by 35.7 um2. The spare cells take 35.0 um2 of it,
-and every other change, the hold buffers of the spare links among them,
-comes to 0.7 um2 on balance. ``make spare-hold-report`` gives the hold
-buffers of both levels by cause. A tile's flops count as gated through its
-engine gate, so only the top's 74 spare flops count as ungated in the census
-(block near 99.4%, estimate), and only they draw at idle (about 0.14 mW, an
-idle share near 3.4% of full load).
+The top's own cells rose by 79.9 um2, of which the spare cells take 68.2
+um2. A tile's flops count as gated through its engine gate, so only the
+top's 78 spare flops, and the top's own ungated flops, count as ungated in
+the census.
 
 Spare report
 ~~~~~~~~~~~~
@@ -1398,17 +1393,17 @@ No delay cell can be added after the base. ``out_last``, ``out_valid`` and
 The reset's path starts at registers on other leaves (the merge's reset
 register and the core reset synchronizer), so it is the weak hold path.
 
-================================== ============================== ========================= ==============
-Path to ``ff0`` D or the port      Cells after the base's nets    Bound                     Slack
-================================== ============================== ========================= ==============
-``out_valid``, ``out_last``        ``nand0`` or ``aoi``, then     hold on one leaf, setup   to be run
-                                   ``nand1``                      against 941 ps
-``ff0`` QN                         ``inv0``, ``aoi``, ``nand1``   as above                  to be run
-reset registers                    the base's reset logic, then   hold across leaves,       to be run
-                                   ``aoi`` and ``nand1``          setup as above
-``ff0`` to ``out_data[15]``        ``inv0`` and ``buf``           output delay of           to be run
-                                                                  ``out_*``, 0 and 380 ps
-================================== ============================== ========================= ==============
+================================== ========================== ========================== ==========================
+Path                               Slow corner, setup         Fast corner, hold          Worst start
+================================== ========================== ========================== ==========================
+``ff0`` D                          +139.0 ps                  +54.3 ps                   reset synchronizer (setup),
+                                                                                         ``ff0`` QN (hold)
+``ff0`` to ``out_data[15]``        +233.1 ps                  +76.7 ps                   ``ff0`` QN
+================================== ========================== ========================== ==========================
+
+The slacks come from ``make metal-timing`` on the metal revision of the
+working build at ``69fe02e``, in mode func. The reset's path from the
+registers on other leaves is not the worst hold path.
 
 ``make metal-timing`` extracts the changed top at each corner and writes
 ``flag_timing_slow.txt`` and ``flag_timing_fast.txt`` with the setup and
