@@ -46,8 +46,11 @@ $(HANDOFF)/$(LEVEL).lef: $(B)/final.gds
 	test -s $@
 endif
 
-# Footprint and pins against a reference block, such as the release that a speed grade replaces
-LEF_REFERENCE ?= $(if $(filter sfg_tile,$(LEVEL)),$(BASE_BUILD)/sfg_tile/abstract/sfg_tile.lef,$(BASE_BUILD)/sfg_top_eco/final.def)
+# Footprint and pins against a reference block, such as the release that a speed grade replaces.
+# A top is compared with the routed 1.0 top, whose footprint and pins the ECO top of release 1.1
+# keeps (its frozen check), because make signoff builds that top before its streams start, while
+# the ECO top is built in a stream of its own and may not yet exist when another stream gets here.
+LEF_REFERENCE ?= $(if $(filter sfg_tile,$(LEVEL)),$(BASE_BUILD)/sfg_tile/abstract/sfg_tile.lef,$(BASE_BUILD)/sfg_top/final.def)
 
 .PHONY: lef-check
 lef-check: $(HANDOFF)/$(LEVEL).lef
