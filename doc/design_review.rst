@@ -1408,9 +1408,10 @@ and the specification's section Spare cells and a metal-only ECO (release
        folder of their own, and ``make metal-src`` applies them in order to
        a second copy made from the patched copy of release 1.1. The rule of
        release 1.1 names its own two patches.
-     - to be run: the release run of release 1.4, in which the routed layout
-       of every level of releases 1.0 to 1.3 must equal that of the release
-       run of release 1.3
+     - the release run of release 1.4 (``runs/release_1_4.rst``): the
+       routed layout of every level of releases 1.0 to 1.3 equals that of
+       the working build whose layouts the release run of 1.3 reproduced,
+       and each gave SIGNOFF PASS
    * - A top spare flop on an ungated leaf has chain neighbours behind clock
        gates, so both of its scan links part near the root (about 35 ps of
        derate at the fast corner), and a direct QN to SI link of about 30 ps
@@ -1573,7 +1574,8 @@ fix in the scripts or the specification, as built.
      - They stand in ``eco/metal/`` (``rtl.patch``, ``model.patch`` and
        ``tb.patch``), which the rule of release 1.1 does not read.
      - ``make metal-src``, which applies the three in order; the release run
-       of release 1.4, to be run
+       of release 1.4 (``runs/release_1_4.rst``), in which releases 1.1 to
+       1.3 gave SIGNOFF PASS with their own patches
    * - The cost figures left out the ``merge_out`` group and the hold
        buffers of the spare links.
      - low

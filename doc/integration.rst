@@ -430,9 +430,10 @@ made from spare cells in the wiring alone. The revision is the block that
 you integrate. Both drop into the place of releases 1.1 and 1.3: outline,
 pins, pin order, pin shapes and supply pins are those of release 1.0, which
 the frozen checks and ``lef-check`` hold, and the revision's LEF equals the
-base top's. Release 1.4 is signed off in the working build at ``c78770a``,
-and every figure here comes from that build. Its release run is still to be
-made.
+base top's. Release 1.4 (``4e6cdf5``, tag ``v1.4``) gave SIGNOFF PASS at
+all three of its levels in its release run (``runs/release_1_4.rst``), and
+every figure here is that run's, which equals the working build's at
+``c78770a``.
 
 For an integrator release 1.4 differs from release 1.3 in these points:
 

@@ -173,7 +173,9 @@ spare cells at both levels (specification, Spare cells and a metal-only ECO
 (release 1.4)), so the difference from release 1.3 is their cost. The
 figures below are those of ``make spare-power`` in the working build at
 ``c78770a``, in mW, beside the release run of 1.3 (``037fc90``). The release
-run of 1.4 is still to be made.
+run of 1.4 (``runs/release_1_4.rst``) gave the same figures, and 56.246 mW
+for the block of the metal revision (``make metal-power``), with half rate
+50.9% and idle 3.6%.
 
 ========= ======= =========== ======= ======= ======= ================
 Load      Tile    Top's own   Block   Ratio   Target  Release 1.3
@@ -235,9 +237,11 @@ buffers that drive them run at every load. The top's clock network rises by
 
 The metal revision changes only the wiring of 12 nets. Its sign-off's power
 check gives 6.031 mW for the top's own cells at full load, against 6.030 mW
-for the base, and its power loads were not run. The static IR drop of the
-base is 0.15% in the tile and 0.92% at the top (sign-offs of the working
-build), against 1% and 2%.
+for the base. Its power loads in the release run of 1.4 (``make
+metal-power``) give 6.031 mW for the top's own cells and 56.246 mW for the
+block at full load, 28.640 mW (50.9%) at half rate and 2.045 mW (3.6%) idle,
+POWER PASS. The static IR drop of the base is 0.15% in the tile and 0.92% at
+the top (sign-offs of the release run of 1.4), against 1% and 2%.
 
 Static IR drop
 --------------

@@ -20,11 +20,18 @@ metal-only ECO (release 1.4)):
   beside the output registers make the flag, and the tile is that of the
   base.
 
-Release 1.4 is built and signed off in the working build at ``c78770a``,
-and every figure in this section comes from that build. The release run,
-one ``make signoff`` of a release commit from a clean checkout, is still to
-be made, and its figures will replace these. ``make signoff`` signs off the
-ten configurations of the five releases.
+Release 1.4 is the commit tagged ``v1.4`` (``4e6cdf5``). Its release run
+(``runs/release_1_4.rst``) is one ``make signoff`` of ``4e6cdf5`` in a fresh
+clone with an empty build folder, with nothing run by hand, in 206 minutes.
+It gave SIGNOFF PASS for each of the ten configurations of the five
+releases, and ended with eight failed steps, which hold the three open rows
+of ``signoff/pending``. Every figure in this section comes from that run.
+Its routed layouts equal, byte for byte, those of the working build at
+``69fe02e``, whose figures ``c78770a`` recorded. A first run of ``0cb0f54``
+was stopped when the hand-off LEF check of the base top named the ECO top of
+release 1.1, which another stream of ``make signoff`` had not yet built. The
+check now takes the routed 1.0 top, whose footprint and pins the ECO top
+keeps, and ``4e6cdf5`` is that fix.
 
 Sign-off
 ~~~~~~~~
@@ -32,16 +39,16 @@ Sign-off
 ========================== =================== =================== =================== ==============
 Item                       ``sfg_tile_spare``  ``sfg_top_spare``   ``sfg_top_metal``   Run
 ========================== =================== =================== =================== ==============
-sign-off command           SIGNOFF PASS,       SIGNOFF PASS,       SIGNOFF PASS,       working build
+sign-off command           SIGNOFF PASS,       SIGNOFF PASS,       SIGNOFF PASS,       release run
                            28 passed           30 passed           30 passed
-setup, worst, slow corner  +36.2 ps            +61.6 ps            +61.6 ps            working build
-hold, worst                +2.0 ps             +6.9 ps             +6.9 ps             working build
-pins, pin order, outline   as release 1.0      as release 1.0      as the base top     working build
-goals                      3 of 3              6 of 6              6 of 6              working build
-testbench, RTL and netlist pass                pass                pass                working build
-mutants caught, all and    30 of 30,           29 of 30,           29 of 30,           working build
+setup, worst, slow corner  +36.2 ps            +61.6 ps            +61.6 ps            release run
+hold, worst                +2.0 ps             +6.9 ps             +6.9 ps             release run
+pins, pin order, outline   as release 1.0      as release 1.0      as the base top     release run
+goals                      3 of 3              6 of 6              6 of 6              release run
+testbench, RTL and netlist pass                pass                pass                release run
+mutants caught, all and    30 of 30,           29 of 30,           29 of 30,           release run
 control                    18 of 20            18 of 20            18 of 20
-static IR drop             0.15% of 1%         0.92% of 2%         0.92% of 2%         working build
+static IR drop             0.15% of 1%         0.92% of 2%         0.92% of 2%         release run
 ========================== =================== =================== =================== ==============
 
 The bench of the metal revision is that of ``eco/metal/tb.patch``, which
@@ -51,7 +58,8 @@ spread of 0, and the peak rate one window every 160 cycles, in all three.
 The base against release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.3's figures are those of its release run at ``037fc90``. Power is
+Release 1.3's figures are those of its release run at ``037fc90``, and the
+base's those of the release run of 1.4. Power is
 that of the standard cells at the typical corner, and the block is the
 twelve tiles and the top's own cells.
 
@@ -204,7 +212,7 @@ engine gates, slow and fast      28.0 ps, 18.1 ps, pass  28.0 ps, 18.1 ps, pass
 channel clocks, slow             fail, 30.2 ps           fail, 33.9 ps
                                  against 30.0 ps         against 30.0 ps
 channel clocks, fast             18.7 ps, pass           18.7 ps, pass
-power loads                      POWER PASS              not run
+power loads                      POWER PASS              POWER PASS
 hold buffers                     292 and 707             292 and 707
 hand-off SDC, LEF                9 of 9 at both levels,  9 of 9, LEF equal to
                                  LEF pass                the base top's
@@ -231,6 +239,9 @@ Changes
   every other net held, and splices them into the base layout
   (Integration, Making a metal-only change).
 * ``make spare-report`` checks the spare cells of a routed level.
+* The hand-off LEF check of a top compares it with the routed 1.0 top,
+  which ``make signoff`` builds before its streams start, in place of the
+  ECO top of release 1.1, which keeps the same footprint and pins.
 
 Open items
 ~~~~~~~~~~
@@ -245,9 +256,18 @@ Open items
 * ``view-check``: both tops of release 1.4 are pessimistic on the tile's
   views in mode shift, by up to 4.20 ps at the slow corner and 5.45 ps at
   the fast corner, against the 3 ps bound. The tile's view check passes.
-* The power loads and power groups of the metal revision were not run. Its
-  own power at full load is 6.031 mW by its sign-off's power check.
-* The release run has not been made.
+* The view checks and channel clocks fail in the release run as in the
+  working build, so ``make signoff`` ends with eight failed steps.
+* No fix of the channel clocks was tried. The base top's clock step puts
+  one buffer more at the clock pins of tiles 0, 1, 4, 6 and 7 (pins at
+  about 325 ps, the others at 295 to 305 ps at the slow corner), and tiles 5
+  and 8 are the earliest; a fix would move the early tile pins towards the
+  channel registers and route the metal revision's new wires away from the
+  gated clock net, and needs a new base and a new revision.
+* The sign-off runs of ``make signoff`` take every core each, so the four
+  streams loaded the 15 cores of the release run's machine about fourfold
+  and used up to 41 of its 47 GB. The layout steps keep their pinned four
+  threads.
 * The surviving mutants stand as in release 1.3, and the bank model is the
   typical-only stand-in, so bank paths and power are estimates.
 

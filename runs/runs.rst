@@ -80,4 +80,7 @@ spare base, tile          tile 1.4 c78770a gds   +36    0   +2     --       0   
 spare base, top           top 1.4  c78770a gds   +62    0   +7     --       0   149,910 14,721 ``spare_base.rst``
 metal revision, M1 frozen top 1.4  trial   eco   --     --  --     --       --  149,910 --     ``spare_base.rst``
 metal revision, top       top 1.4  c78770a eco   +62    0   +7     --       0   149,910 14,721 ``spare_base.rst``
+release 1.4 run, tile     tile 1.4 4e6cdf5 gds   +36    0   +2     --       0   5,781   20,617 ``release_1_4.rst``
+release 1.4 run, base top top 1.4  4e6cdf5 gds   +62    0   +7     --       0   149,910 14,721 ``release_1_4.rst``
+release 1.4 run, metal    top 1.4  4e6cdf5 eco   +62    0   +7     --       0   149,910 14,721 ``release_1_4.rst``
 ========================= ======== ======= ===== ====== === ====== ======== === ======= ====== ==============================

@@ -10,7 +10,8 @@ first runs, and the signed-off result.
 
 The final figures come from the working build at ``c78770a``, whose
 sign-off figures that commit records in ``runs/signoff.csv``. The release
-run of release 1.4 is still to be made, and its figures will replace these.
+run of release 1.4 (``runs/release_1_4.rst``) reproduced every routed layout
+and figure given here, and ran the power loads of the metal revision.
 Setup and hold are the sign-off command's worst slack, area is its cell
 area, hold buffers are the grade report's count (``make
 spare-hold-report``), and power is that of ``make spare-power`` at the
@@ -175,7 +176,9 @@ nets routed again               --           --           --           --       
 =============================== ============ ============ ============ ============ ============
 
 The metal revision's power is that of its sign-off's power check, its total
-less the banks and tiles, since its power loads were not run.
+less the banks and tiles, since its power loads were not run in the working
+build. In the release run of 1.4 they gave 6.031 mW for the top's own cells
+and 56.246 mW for the block.
 
 Failed or not checked
 ---------------------
@@ -193,7 +196,8 @@ Failed or not checked
 * The view check of both tops fails in mode shift, by 4.20 ps for input
   setup and 3.52 ps for clock-to-output at the slow corner and 5.45 ps for
   both at the fast corner (open row ``view-check``).
-* The power loads of the metal revision (``make metal-power``) were not run.
+* The power loads of the metal revision (``make metal-power``) were not run
+  in the working build; the release run of 1.4 ran them (POWER PASS).
 * The worst slew of the metal revision, 307.5 ps at the slow corner against
   320 ps, is on the reset input of the used ``aoi``, whose driver stands
   60.9 um from the group.
