@@ -22,9 +22,9 @@ module sfg_ring
   logic [41:0] chain;
   logic update;
   settings_t settings;
-  settings_t settings_next;
-  settings_t applied;
-  logic applied_valid;
+  logic settings_change;
+  logic loaded_current;
+  logic applied_current;
   logic settings_applied;
   logic clear_request;
   logic clear_pending;
@@ -102,17 +102,29 @@ module sfg_ring
     end
   end
 
-  // Record what the core acknowledged
+  // Flag an update that changes step, clamp_lo, clamp_hi or engine_mask
+  assign settings_change = update && (settings_t'(chain[38:0]) != settings);
+
+  // Track whether the transfer in flight carries the current settings. A changing
+  // update wins at the edge that starts a transfer, because that transfer is
+  // loaded with the settings from before the update.
   always_ff @(posedge ring_clk) begin
     if (ring_reset)
-      applied_valid <= 1'b0;
-    else if (transfer_done)
-      applied_valid <= 1'b1;
+      loaded_current <= 1'b0;
+    else if (settings_change)
+      loaded_current <= 1'b0;
+    else if (transfer_start)
+      loaded_current <= 1'b1;
   end
 
+  // Track whether the last acknowledged transfer carries them
   always_ff @(posedge ring_clk) begin
-    if (transfer_done)
-      applied <= transfer_data.settings;
+    if (ring_reset)
+      applied_current <= 1'b0;
+    else if (settings_change)
+      applied_current <= 1'b0;
+    else if (transfer_done)
+      applied_current <= loaded_current;
   end
 
   always_ff @(posedge ring_clk) begin
@@ -122,8 +134,7 @@ module sfg_ring
       captured_error <= status_error;
   end
 
-  // Compare with the settings as they stand after this edge, so an update reads back 0 at once
-  assign settings_next = update ? settings_t'(chain[38:0]) : settings;
-  assign settings_applied = applied_valid && (applied == settings_next);
+  // Read back 0 from the edge of a changing update
+  assign settings_applied = applied_current && !settings_change;
 
 endmodule
