@@ -6,8 +6,8 @@ set core_period 10000.0
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 
 # Mode
-# Hold scan_en low, because a capture cycle clocks the functional paths once at the shift rate between two loads.
-set_case_analysis 0 [get_ports scan_en]
+# Leave scan_en free, so that its turn from shift to capture is timed from the port with its
+# half-period input delay, at the scan flops' SE pins and at the clock gates' test enables.
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
