@@ -58,7 +58,8 @@ and 240 ps late.
 Input          func   shift   capture Reason
 ============== ====== ======= ======= =========================================
 ``test_mode``  0      1       1       bank enables are masked only in test
-``scan_en``    0      1       0       the chains shift only in mode shift
+``scan_en``    0      1       free    the chains shift only in mode shift, and
+                                      mode capture times its turn to 0
 ============== ====== ======= ======= =========================================
 
 Mode shift therefore times the scan paths at 100 MHz with the clock gates
@@ -69,11 +70,14 @@ the tile's files hold ``scan_en`` alone.
 Mode capture times the capture cycle of a scan test, the one clock edge with
 ``scan_en`` at 0 between two loads of the chains. ``test_mode`` stays at 1, so
 the banks are not enabled. Both clocks run at 100 MHz, as in a shift, and
-every clock gate follows its functional enable. The mode sees the same paths,
-clock tree and derates as mode func, apart from the bank chip enables that
-``test_mode`` holds low, so its hold checks are those of mode func. Its setup
-checks have a 10 ns period, except for the crossings and resets, which keep
-their 941 ps bound.
+every clock gate follows its functional enable. ``scan_en`` is left free, so
+that its turn from 1 to 0 before the capture edge is timed from the port with
+its half-period input delay (5,000 ps), at every scan flop's SE pin and at
+every clock gate's test enable, at both levels and every corner. The mode
+sees the same clock tree and derates as mode func, and both the functional
+and the scan paths, so its hold checks are those of modes func and shift.
+Its setup checks have a 10 ns period, except for the crossings and resets,
+which keep their 941 ps bound.
 
 A capture cycle also passes through the engine clock gates at the top
 (``g_tile_clock[t].u_tile_gate``), whose test enable is ``scan_en``. With
@@ -228,8 +232,11 @@ Scan ports
 ~~~~~~~~~~
 
 ``scan_in``, ``scan_out`` and ``scan_en`` take half of the period, as at the
-top, with a minimum of 0 ps. In mode func this is 470.5 ps. The chains link
-tiles to each other and to the top, so each side gets one half.
+top, with a minimum of 0 ps. The budgets bind in the test modes, where the
+half period is 5,000 ps: ``scan_in`` and ``scan_out`` in modes shift and
+capture, and ``scan_en`` in mode capture, the one mode in which it switches.
+The chains link tiles to each other and to the top, so each side gets one
+half.
 
 The same budgets stand in ``signoff/sfg_tile.toml``, where sign-off holds the
 SDC to them.

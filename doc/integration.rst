@@ -33,8 +33,10 @@ reset relies on that.
 
 The block is timed in three modes. In mode ``func`` you hold ``test_mode``
 and ``scan_en`` at 0. In mode ``shift`` both are 1, and in mode ``capture``
-``test_mode`` is 1 and ``scan_en`` is 0. Both clocks run at 100 MHz in the
-two test modes. Each mode is signed off at the slow corner (SS, 0.63 V, 100 C), the
+``test_mode`` is 1 and ``scan_en`` turns to 0 for the capture edge. Both
+clocks run at 100 MHz in the two test modes, and ``scan_en`` must reach its
+port within half the period (5,000 ps) after the last shift edge, because
+mode capture times it from there to the capture edge. Each mode is signed off at the slow corner (SS, 0.63 V, 100 C), the
 typical corner (TT, 0.7 V, 25 C) and the fast corner (FF, 0.77 V, 0 C), with
 extracted parasitics and a 5% derate on cells and nets.
 
@@ -101,10 +103,12 @@ Reset           Minimum length        Effect
                                       ``ring_ready`` falls. Windows in flight go on.
 =============== ===================== =================================================
 
-After either reset, ``s_axis_tready`` stays low until the reset path to the
-tiles has released and the first settings transfer that the ring starts after
-both resets has completed. No beat is taken while the logic behind the port
-is in reset. The behaviour at each edge and the derivation of the minimum
+After a core reset, ``s_axis_tready`` stays low until the reset path to the
+tiles has released and the core has taken the first settings transfer that
+the ring starts after both resets have ended. No beat is taken while the
+logic behind the port is in reset. A ring reset alone does not hold first
+beats back. A window whose initial pass starts before the core takes the
+reset values uses the settings that the core holds. The behaviour at each edge and the derivation of the minimum
 lengths are given in the interface specification, section Resets.
 
 Ports
@@ -275,9 +279,10 @@ must wait for it after each ring reset. To write the ring, you shift 42 bits
 in with ``ring_shift``, then give one edge with ``ring_update`` high and
 ``ring_shift`` low. Shifting the ring round once reads it back on
 ``ring_out``. The ring sends its settings to the core continuously, and bit
-41 (``settings_applied``) reads 1 once the core holds the current ones. The
-reset values enable all twelve engines, so the block runs without any write
-once the first transfer after reset has completed.
+41 (``settings_applied``) reads 1 once a transfer that started after your
+last update that changed a setting has been acknowledged. The reset values
+enable all twelve engines, so the block runs without any write once the core
+has taken the first transfer after the resets.
 
 Hand-off files
 --------------

@@ -66,17 +66,20 @@ are accepted at the full rate. The distributor clears bits 15:12 of every
 lane before the beat reaches a tile, so a frame bank holds zeros there.
 
 ``s_axis_tready`` is high for every beat of a window after its first. For a
-first beat it is high only when all of these hold:
+first beat it is high exactly when all of these hold, and one cycle later
+when the core has just taken an ``engine_mask`` that changes the chosen
+engine:
 
 * the core is out of reset, including the reset path to the tiles, and has
-  received the ring settings at least once since the reset ended,
+  received the ring settings at least once since the core reset ended,
 * at least one engine is enabled in ``engine_mask``,
 * the next enabled engine in round-robin order is ready (see the
   specification, section Window schedule and latency),
 * at least 32 cycles without an accepted beat have passed since the last beat
   of the previous window that was not discarded. The 32 cycles are counted
   and need not be consecutive, so discarded beats in between delay the next
-  first beat by one cycle each.
+  first beat by one cycle each. After a core reset the first window is not
+  held by this rule.
 
 The round-robin order starts at engine 0 after reset. After a window has gone
 to engine ``e``, the next window goes to the first enabled engine after ``e``
@@ -116,7 +119,8 @@ A window's latency is the number of ``core_clk`` cycles from the edge that
 transfers its last input beat to the edge that carries its last output beat.
 It is the same for every window and at most 2,000 cycles, whatever the gaps
 and stalls in the input stream. The value is fixed by the RTL and is recorded
-in the run records.
+in the run records. A window's beats leave within the 188 cycles that end at
+its last beat.
 
 Register ring
 -------------
@@ -146,7 +150,7 @@ Bits      Field                 Access   Reset   Function
 38:27     ``engine_mask``       rw       0xFFF   engine ``e`` takes windows when bit ``e`` is 1
 39        ``error_clear``       w1       0       1 clears ``framing_error`` once, see below
 40        ``framing_error``     ro       0       sticky framing error of the input stream
-41        ``settings_applied``  ro       0       the core holds the current settings
+41        ``settings_applied``  ro       0       the last settings update has reached the core
 ========= ===================== ======== ======= ====================================================
 
 After a ring reset the ring holds the reset values of the write fields, which
@@ -163,14 +167,14 @@ snapshot of ``framing_error`` with its acknowledge. The snapshot is taken
 after the transfer's own clear, so a transfer that clears the flag returns 0
 unless a new framing error came in the same cycle.
 
-``settings_applied`` is 1 when the last acknowledged transfer carried the
-``step``, ``clamp_lo``, ``clamp_hi`` and ``engine_mask`` that the settings
-hold now. After a ``ring_update`` that changes one of them it reads 0 from the
-update edge until a transfer with the new values has been acknowledged, which
-takes no more than two rounds of the handshake (about 20 ring cycles). It is
-0 after a ring reset until the first transfer is acknowledged. A core reset
-alone does not change it. Shifting without an update changes neither the
-settings nor ``settings_applied``.
+``settings_applied`` is 1 once a transfer that started after the last update
+that changed ``step``, ``clamp_lo``, ``clamp_hi`` or ``engine_mask`` has been
+acknowledged. It reads 0 from the edge of such an update until then, which
+takes no more than two rounds of the handshake. A round takes at most six
+``ring_clk`` cycles and six ``core_clk`` cycles. It is 0 after a ring reset
+until the first transfer is acknowledged, and a core reset alone does not
+change it. An update that changes none of these fields, and shifting without
+an update, leave it as it is.
 
 An update with bit 39 at 1 requests one clear of ``framing_error``. The
 request waits in the ring and travels with the next transfer that starts
@@ -228,8 +232,8 @@ stage and the handshake in its domain. The core also synchronizes
 ``ring_rst_n``. It takes no settings transfer while it sees the ring in
 reset, and afterwards takes only a request that rises after it has seen the
 request low. When both resets are applied together, ``s_axis_tready``
-therefore stays low until the first transfer that the ring starts after
-leaving its reset has completed.
+therefore stays low until the core has taken the first transfer that the
+ring starts after leaving its reset.
 
 Core reset at the ports
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -247,9 +251,9 @@ after the reset. In release 1.4 the first valid beat after the reset has
 ``out_data[15]`` at 1.
 
 After ``core_rst_n`` rises, ``s_axis_tready`` stays low until the reset path
-to the tiles has released and the first settings transfer that starts after
-both resets have ended has completed. The first beat that it then accepts is a first beat, and its
-window is processed like any other.
+to the tiles has released and the core has taken the first settings transfer
+that the ring starts after both resets have ended. The first beat that it
+then accepts is a first beat, and its window is processed like any other.
 
 Ring reset at the ports
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -492,27 +492,26 @@ The scheduler starts the initial pass of a window a fixed number of cycles
 after its last beat and issues the following passes at fixed intervals, so
 every window has the same latency whatever the gaps in the input stream.
 
-================================================ ================== ==========
-Latency item                                     Budget (cycles)    RTL
-================================================ ================== ==========
-input register and broadcast to the tile         4 or fewer         4
-last beat to the start of init                   4 or fewer         2
-seven passes of 256 words                        1,792              1,792
-pipeline of each pass, 24 or fewer               168 or fewer       95
-back-projection 3 stops after DMD row 13         -32                -42
-merge and output register                        8 or fewer         6
-total, against the 2,000-cycle target            1,944 or fewer     1,899
-================================================ ================== ==========
+=================================================================== ==========
+Latency item                                                        Cycles
+=================================================================== ==========
+input registers to the tile's load pins                             3
+last beat at the load pins to the init command at the command pins  0
+command at the tile's pins to the unit's start                      1
+passes before back-projection 3 (266 + 3 x 272 + 2 x 281)           1,644
+back-projection 3 start to its last result at the tile's pins       247
+merge and output registers                                          4
+total, against the 2,000-cycle target                               1,899
+=================================================================== ==========
 
-The passes take 266 + 3 x 272 + 2 x 281 = 1,644 cycles up to back-projection
-3, whose last core position reaches the tile's pins 247 cycles after its
-start. The latency that the testbench measures, 1,899 cycles, is the same for
-every window. An engine's next initial pass can begin only after its
-back-projection 3, so the engine period is about 1,894 cycles, and twelve
-engines could take one window every 158 cycles. The spacing rule binds first,
-so with the source always valid a window is taken every 160 cycles. Three
-fields at 120 Hz need one every 205 cycles (5.18 million windows a second at
-1.0625 GHz).
+The latency that the testbench measures, 1,899 cycles, is the same for every
+window. An engine's next initial pass can begin only after its
+back-projection 3. An engine can take the first beat of its next window from
+1,767 cycles after the last beat of its previous one, so its period is 1,894
+cycles, and twelve engines could take one window every 158 cycles. The
+spacing rule binds first, so with the source always valid a window is taken
+every 160 cycles. Three fields at 120 Hz need one every 205 cycles (5.18
+million windows a second at 1.0625 GHz).
 
 Output merge
 ------------
@@ -588,8 +587,9 @@ The core reset reaches the tiles through a fixed number of register stages.
 ``s_axis_tready`` is gated by the synchronized reset, so it falls just after
 a clock edge and before the distributor itself is reset. It rises only after
 the last register stage of the reset path to the tiles has released and the
-first settings transfer after the reset has completed. The interface
-specification gives what each reset alone does and its minimum length.
+core has taken the first settings transfer that the ring starts after both
+resets have ended. The interface specification gives what each reset alone
+does and its minimum length.
 
 The modes are ``func`` (the main mode) and ``shift``. In shift mode
 ``test_mode`` and ``scan_en`` are 1 and both clocks run at 100 MHz. Scan is
