@@ -105,7 +105,9 @@ if {$left > 0} {
 # Repair slew and load, which sizing down breaks on long nets, and size up
 # again where the routed wires left a path under the kept margin
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-repair_routed_paths -setup_margin $keep -rounds 3 -slew_margin 20 -cap_margin 20 \
+# Give the repair the level's rounds, three unless its settings say otherwise
+set rounds [expr {[info exists ::env(LP_RECOVER_ROUNDS)] ? $::env(LP_RECOVER_ROUNDS) : 3}]
+repair_routed_paths -setup_margin $keep -rounds $rounds -slew_margin 20 -cap_margin 20 \
   -rules $::env(RCX_RULES)
 set left [mend_route_violations]
 if {$left > 0} {

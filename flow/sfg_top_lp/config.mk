@@ -28,3 +28,6 @@ export POST_DETAIL_ROUTE_TCL = $(LP_FLOW)/route_finish.tcl
 export LP_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 # Setup slack that power recovery keeps, the margin of the release 1.1 top (+36.8 ps)
 export LP_SETUP_KEEP ?= 36.8
+# Give the repair after power recovery six rounds, because three (faster layers and two repairs)
+# ended with the worst path (u_distributor.ready) at 28.8 ps, under the kept 36.8 ps
+export LP_RECOVER_ROUNDS ?= 6

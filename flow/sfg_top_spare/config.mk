@@ -26,3 +26,5 @@ export POST_CTS_TCL = $(SPARE_FLOW)/cts_post.tcl
 # because the base's worst path came to the recovery at 78 ps, under 36.8 ps
 # and 60, and the repair took back all of its sizing when that path lost 2 ps
 export LP_RECOVER_ROOM = 30
+# Keep three rounds for its repair, with which the base's recovery keeps the margin
+export LP_RECOVER_ROUNDS = 3
