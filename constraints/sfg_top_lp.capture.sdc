@@ -15,3 +15,10 @@ set_case_analysis 1 [get_ports test_mode]
 # half-period input delay, at the scan flops' SE pins and at the clock gates' test enables.
 
 source [file join [file dirname [info script]] sfg_top_lp.common.sdc]
+
+# scan_en at the ring's chain
+# Both clocks run at 100 MHz from the tester in this mode, and scan_en also reaches the ring's
+# chain (chain 15), whose flops run on ring_clk. Bound that path by the capture period in place
+# of the 941 ps bound of the settings handshake, which reads the half-period input delay of
+# scan_en as a miss of several nanoseconds.
+set_max_delay $ring_period -from [get_ports scan_en] -to [get_clocks ring_clk]

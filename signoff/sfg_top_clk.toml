@@ -54,6 +54,12 @@ name = ["out_*"]
 modes = ["shift", "capture"]
 output_ns = [0.0, 0.38]
 
+# scan_en turns from shift to capture in mode capture, with half the period of each clock
+[[timing.port]]
+name = ["scan_en"]
+modes = ["capture"]
+input_pct = [0, 50]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0, "u_tile_*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
