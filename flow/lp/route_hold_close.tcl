@@ -77,6 +77,22 @@ repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
 puts "Hold closure: slew and load repaired on the extracted wires, [route_touched $block] nets routed again"
 
+# Size up again where that repair left a path under the level's kept setup
+# margin (0 ps where the level keeps none), because its buffers on long nets
+# can be slow: one BUFx2 on a routed net of the release 1.3 top took 310 ps
+set keep [expr {[info exists ::env(LP_SETUP_KEEP)] ? $::env(LP_SETUP_KEEP) : 0.0}]
+set setup [sta::worst_slack -max]
+if {$setup < $keep} {
+  repair_routed_paths -setup_margin $keep -rounds 3 -rules $::env(RCX_RULES)
+  close_route
+  extract_for_timing -ext_model_file $::env(RCX_RULES)
+  puts [format "Hold closure: setup slack %.1f ps after the slew and load repair, %.1f ps after sizing up, kept %.1f ps" \
+    $setup [sta::worst_slack -max] $keep]
+  if {[sta::worst_slack -max] < 0.0} {
+    error "Hold closure: setup slack [format %.1f [sta::worst_slack -max]] ps after sizing up"
+  }
+}
+
 proc short_inputs {floor} {
   set ends [dict create]
   foreach path [find_timing_paths -path_delay min -slack_max $floor -group_path_count 100000 -endpoint_path_count 1] {
