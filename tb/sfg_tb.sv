@@ -81,12 +81,19 @@ module sfg_tb;
     end
   end
 
-  // Start the ring clock off any simple ratio of the core clock's phase.
+  // Start the ring clock off any simple ratio of the core clock's phase. Its
+  // halves are whole picoseconds, so that a period of whole core periods stays
+  // locked to the core clock.
   initial begin
+    int period_ps;
+
     #3.377;
     forever begin
-      #(ring_period_ns / 2.0);
-      ring_clk = ~ring_clk;
+      period_ps = $rtoi(ring_period_ns * 1000.0 + 0.5);
+      #((period_ps / 2) / 1000.0);
+      ring_clk = 1'b1;
+      #((period_ps - period_ps / 2) / 1000.0);
+      ring_clk = 1'b0;
     end
   end
 
@@ -1605,6 +1612,189 @@ module sfg_tb;
     drain();
   endtask
 
+  // Settings of the return run. The word with bit i at i mod 2 writes A, and
+  // one shift of a 0 into it leaves B in the write fields.
+  localparam logic [41:0] RETURN_WORD = {21{2'b10}};
+  localparam settings_t RETURN_A = '{error_clear: 1'b1, engine_mask: 12'h555, clamp_hi: 12'd1365,
+                                     clamp_lo: 12'd1365, step: 3'd2};
+  localparam settings_t RETURN_B = '{error_clear: 1'b0, engine_mask: 12'haaa, clamp_hi: 12'd2730,
+                                     clamp_lo: 12'd2730, step: 3'd5};
+  localparam int RETURN_PHASES = 8;
+  localparam int RETURN_IDLE = 16;
+
+  // Assert both resets clear of the clock edges, set the ring clock while they
+  // are low, and release them as start_up does
+  task automatic return_reset(input real period_ns);
+    @(negedge ring_clk);
+    clear_of_edges();
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    core_resets++;
+    ring_resets++;
+    ring_period_ns = period_ns;
+    repeat (RING_RESET_CYCLES + 2) @(posedge ring_clk);
+    #(0.31 * ring_period_ns);
+    ring_rst_n = 1'b1;
+    ring_contents = RESET_SETTINGS;
+    ring_settings = RESET_SETTINGS;
+    @(posedge core_clk);
+    #(0.43 * core_period_ns);
+    core_rst_n = 1'b1;
+  endtask
+
+  // Drive the ring's inputs for the next rising edge
+  task automatic return_edge(input bit shift, input bit update, input logic data);
+    if (ring_ready !== 1'b1)
+      fail($sformatf("ring_ready %b at ring edge %0d of the return run", ring_ready, ring_cycle + 1));
+    ring_shift = shift;
+    ring_update = update;
+    ring_in = data;
+    @(negedge ring_clk);
+  endtask
+
+  // One run from both resets: A applied and settled, B and A again within four
+  // edges u to u+3, idle edges, then the whole ring read round itself. Bit 41
+  // of the word holds the status of the last edge before the read.
+  task automatic return_trial(input real period_ns, input int phase, input int idle,
+                              output logic [41:0] word);
+    settings_t back;
+
+    return_reset(period_ns);
+
+    // Write A and wait until the core holds it
+    ring_shift_word(RETURN_WORD, word);
+    if (word[39:0] !== RESET_SETTINGS)
+      fail($sformatf("ring shifted out %h after the resets, expected %h", word[39:0], RESET_SETTINGS));
+    ring_contents = RETURN_A;
+    ring_write_update();
+    ring_wait(60 + phase);
+
+    // Shift in a 0 and apply B, then shift in a 1 and apply A. Bit 39 takes
+    // framing_error on the way, so A comes back without its clear request.
+    back = RETURN_A;
+    back.error_clear = 1'b0;
+    return_edge(1'b1, 1'b0, 1'b0);
+    settings_begin(RETURN_B);
+    return_edge(1'b0, 1'b1, 1'b0);
+    return_edge(1'b1, 1'b0, 1'b1);
+    settings_begin(back);
+    return_edge(1'b0, 1'b1, 1'b0);
+    ring_contents = back;
+    ring_settings = back;
+
+    // Leave idle edges, then read
+    repeat (idle)
+      return_edge(1'b0, 1'b0, 1'b0);
+    for (int position = 0; position < RING_BITS; position++) begin
+      word[position] = ring_out;
+      return_edge(1'b1, 1'b0, ring_out);
+    end
+    ring_shift = 1'b0;
+    ring_in = 1'b0;
+    if (word[40:0] !== {1'b0, back})
+      fail($sformatf("phase %0d, k = %0d: ring read back %h (%s), framing_error %b, expected %h and 0",
+                     phase, idle, word[39:0], settings_text(word[39:0]), word[RING_FRAMING_ERROR], back));
+  endtask
+
+  // Judge one phase's reads, k = 0 first: 0 at the update edge, no fall from
+  // 1 to 0, and 1 from bound on. The first wrong read fails with the whole row.
+  function automatic int judge_return(input string clock, input int phase, input logic [RETURN_IDLE - 1:0] reads,
+                                      input int bound);
+    string row;
+    string expected;
+    int first_one;
+    int wrong;
+
+    row = "";
+    first_one = -1;
+    wrong = -1;
+    for (int idle = 0; idle < RETURN_IDLE; idle++) begin
+      row = {row, $sformatf("%b", reads[idle])};
+      if (first_one < 0 && reads[idle] === 1'b1)
+        first_one = idle;
+      if (wrong >= 0)
+        continue;
+      if (idle == 0 && reads[idle] !== 1'b0) begin
+        wrong = idle;
+        expected = "0 at the update edge";
+      end
+      else if (idle > 0 && reads[idle - 1] === 1'b1 && reads[idle] !== 1'b1) begin
+        wrong = idle;
+        expected = $sformatf("1 after the 1 at k = %0d", idle - 1);
+      end
+      else if (idle >= bound && reads[idle] !== 1'b1) begin
+        wrong = idle;
+        expected = $sformatf("1 from k = %0d", bound);
+      end
+      else if ($isunknown(reads[idle])) begin
+        wrong = idle;
+        expected = "0 or 1";
+      end
+    end
+
+    note($sformatf("%s, phase %0d: settings_applied for k = 0 to %0d reads %s%s", clock, phase, RETURN_IDLE - 1,
+                   row, first_one < 0 ? "" : $sformatf(", first 1 at k = %0d", first_one)));
+    if (wrong >= 0)
+      fail($sformatf("%s, phase %0d, k = %0d: settings_applied read %b, expected %s (reads for k = 0 to %0d: %s)",
+                     clock, phase, wrong, reads[wrong], expected, RETURN_IDLE - 1, row));
+    return first_one;
+  endfunction
+
+  // Settings changed and changed back within four ring edges, read k idle
+  // edges after the second update, each k from its own resets. The phase moves
+  // the whole case across one round of the handshake, at the bench's ring
+  // clock and at exactly 11 core periods.
+  task automatic run_ring_return();
+    real periods [2];
+    string clock;
+    logic [41:0] word;
+    logic [RETURN_IDLE - 1:0] reads;
+    int bound;
+    int first_one;
+    int earliest;
+    int latest;
+
+    periods[0] = ring_period_ns;
+    periods[1] = 11 * $rtoi(core_period_ns * 1000.0 + 0.5) / 1000.0;
+    start_up();
+    note($sformatf("return run: A is %s, B is %s", settings_text(RETURN_A), settings_text(RETURN_B)));
+
+    for (int setting = 0; setting < 2; setting++) begin
+      clock = $sformatf("ring_clk %0.3f ns", periods[setting]);
+
+      // An update can fall just after a transfer with the old values started.
+      // That round ends, and one with the new values must then be acknowledged,
+      // so two rounds of at most six cycles of each clock give the bound, with
+      // the 12 core cycles rounded up to whole ring periods.
+      bound = 12 + $rtoi($ceil(12.0 * core_period_ns / periods[setting]));
+      note($sformatf("%s: %0d phases, k = 0 to %0d idle edges after the update that restores A, 1 due by k = %0d",
+                     clock, RETURN_PHASES, RETURN_IDLE - 1, bound));
+      earliest = RETURN_IDLE;
+      latest = -1;
+      for (int phase = 0; phase < RETURN_PHASES; phase++) begin
+        for (int idle = 0; idle < RETURN_IDLE; idle++) begin
+          return_trial(periods[setting], phase, idle, word);
+          reads[idle] = word[RING_SETTINGS_APPLIED];
+        end
+        first_one = judge_return(clock, phase, reads, bound);
+        if (first_one >= 0 && first_one < earliest)
+          earliest = first_one;
+        if (first_one > latest)
+          latest = first_one;
+      end
+      if (latest < 0)
+        note($sformatf("%s: no phase read 1", clock));
+      else
+        note($sformatf("%s: first 1 at k = %0d to %0d over the phases", clock, earliest, latest));
+    end
+
+    // The core must hold A after the return
+    ring_wait_applied();
+    note("two windows after the return");
+    send_periodic(2, 205, NATURAL);
+    drain();
+  endtask
+
   // TLAST early, late and missing, a lost beat, and the error flag
   task automatic run_framing();
     int parts_before;
@@ -2040,6 +2230,7 @@ module sfg_tb;
 
     // Allow each run about twice its length
     case (test_name)
+      "ring_return": watchdog_cycles = 1400000;
       "workload", "half", "peak", "idle": watchdog_cycles = 30000;
       "stalls", "start": watchdog_cycles = 40000;
       "sweep": watchdog_cycles = 700000;
@@ -2053,6 +2244,7 @@ module sfg_tb;
       "peak": run_peak();
       "resets": run_resets();
       "ring": run_ring();
+      "ring_return": run_ring_return();
       "framing": run_framing();
       "extremes": run_extremes();
       "stalls": run_stalls();
