@@ -91,6 +91,11 @@ ring        step and clamp writes with windows in flight, two      ``settings_ap
             values in every field, a mask of 0 written after       is 0
             beats 0, 1, 19, 37, 64, 90, 126 and 127 of a
             stretched load, and masks of one or two engines
+ring_return A applied, then B and A again within four ring         ``settings_applied`` reads 0 at the update that restores
+            edges, read ``k`` idle edges later for ``k`` = 0 to    A, never falls from 1 to 0, and reads 1 from ``k`` = 14
+            15 from its own resets, at eight phases of a           (two handshake rounds), A read back, two windows with A
+            handshake round, with ``ring_clk`` at 10 ns and at
+            11 core periods
 framing     TLAST at beat 64, at beat 140 and missing, one beat    ``framing_error`` reads 1 after each case and 0 after a
             lost upstream, each right after a full window to a     clear or a core reset, and stays 1 while clears are
             busy engine, then one-beat parts in every cycle        requested during the run of one-beat parts
