@@ -273,9 +273,15 @@ pin                                                    enable is tied to ``scan_
                                                        scan arc without that condition. Mode shift
                                                        times these paths at 100 MHz, and hold stays
                                                        checked in every mode
+``set_max_delay 10000`` from ``scan_en`` to            in mode capture only: both clocks run at
+``ring_clk``                                           100 MHz from the tester, and ``scan_en``
+                                                       also reaches the ring's chain on
+                                                       ``ring_clk``, where the 941 ps bound of the
+                                                       handshake would read its half-period input
+                                                       delay as a miss
 ====================================================== ============================================
 
-Mode capture has no exception of its own beyond its case analysis. It keeps
+Mode capture has no other exception beyond its case analysis. It keeps
 the setup check into the tile scan inputs, which the tile's view times as a
 scan arc, because at 10 ns these paths meet it with several nanoseconds to
 spare and a false path would only hide them.

@@ -80,6 +80,21 @@ Also in this release:
 * The integration guide says how the next metal-only change keeps its
   inputs within the spare group's reach.
 
+Changed in the build of every release (``runs/ring_status_scan_en.rst``):
+
+* ``settings_applied`` is 1 once a transfer that started after the last
+  update that changed a setting has been acknowledged. It read 1 at once
+  after an update back to acknowledged values while a transfer of other
+  values was in flight. The bench's ``ring_return`` run covers the case.
+* Mode capture leaves ``scan_en`` free, so its turn from shift to capture is
+  timed from the port with half the period at both levels, and the top
+  bounds it at the ring's chain by the capture period.
+* The low-power and spare-cell tiles buffer ``scan_en`` behind its port,
+  put in on the routed tile.
+* The low-power top's repair after power recovery takes six rounds, and
+  hold closure sizes up where its slew and load repair leaves a path under
+  the kept setup margin.
+
 Release 1.4
 -----------
 

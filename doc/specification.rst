@@ -911,7 +911,10 @@ top, and sizing takes what is left.
    one clock gate instead of about 6, which leaves 165 gates (162 inferred and 3 of the RTL) for the 793 of
    release 1.1, and the tree may size these gates up to ``ICGx5`` so that a
    gate drives its cluster. The three gates of the RTL's own wrapper stay
-   ``ICGx1``, because the testbench's gate probes bind to that cell. The
+   ``ICGx1``, because the testbench's gate probes bind to that cell. Port
+   buffering leaves alone a port whose net reaches such a kept cell, so a
+   last step of the tile's routing stage puts a ``BUFx2`` behind the
+   ``scan_en`` port and routes the touched nets again. The
    leaves of the tree aim at a slew of 80 ps at the slow corner instead of
    37.5 ps, which lets a gate drive a small cluster with no leaf buffer and
    stays under the sign-off's 60 ps at the typical corner. Each tile pin
@@ -949,8 +952,9 @@ top, and sizing takes what is left.
      buffer fed ends under the margin, or under its slack before where that
      was less. This step and the sizing below judge paths on the estimates
      of global routing, and a last step works on the extracted wires: it
-     repairs slew and load, and every register input under 3 ps of hold
-     slack at either corner gets delay buffers up to 8 ps (Run record
+     repairs slew and load, sizes up where that repair leaves a path under
+     the level's kept setup margin, and every register input under 3 ps of
+     hold slack at either corner gets delay buffers up to 8 ps (Run record
      Release 1.3 recovery, runs 14 to 18).
 
 #. Sizing. Power recovery on paths with slack, after routing, by a scripted
@@ -958,7 +962,8 @@ top, and sizing takes what is left.
    1.1 (+36.8 ps at the top, +27.6 ps in the tile). It sizes cells down
    where a path has that margin and 60 ps besides, which the wires routed
    again took on a first trial, routes the touched nets again, repairs
-   slew, load and setup on the routed wires, puts delay buffers in front of
+   slew, load and setup on the routed wires (in up to six rounds at the
+   top of release 1.3 and three at the others), puts delay buffers in front of
    the ends that sizing took under the hold margin, and fails if setup ends
    under the margin or an end under the hold margin or its slack before. A level
    whose setup slack is within 1% of the period of its margin is left as it

@@ -85,4 +85,14 @@ release 1.4 run, base top top 1.4  4e6cdf5 gds   +62    0   +7     --       0   
 release 1.4 run, metal    top 1.4  4e6cdf5 eco   +62    0   +7     --       0   149,910 14,721 ``release_1_4.rst``
 clock network, build 1    top 1.5  491fbec gds   +45    0   --     --       0   149,910 --     ``clock_network.rst``
 clock network, build 14   top 1.5  76a8e5e gds   +58    0   +7     --       --  149,910 15,101 ``clock_network.rst``
+ring rebuild, tile        sfg_tile 72d77a9 gds   +28    0   +5     --       0   5,781   22,400 ``ring_status_scan_en.rst``
+ring rebuild, top         sfg_top  5d6c2b4 gds   +97    0   +10    --       0   149,910 16,294 ``ring_status_scan_en.rst``
+ring rebuild, ECO top     sfg_top  5d6c2b4 eco   +54    0   +10    --       0   149,910 17,169 ``ring_status_scan_en.rst``
+ring rebuild, grade tile  tile 1.2 72d77a9 gds   +37    0   +8     --       0   5,781   22,579 ``ring_status_scan_en.rst``
+ring rebuild, grade top   top 1.2  5d6c2b4 gds   +16    0   +10    --       0   149,910 18,007 ``ring_status_scan_en.rst``
+ring rebuild, lp tile     tile 1.3 2cc50d1 gds   +36    0   +10    --       0   5,781   20,240 ``ring_status_scan_en.rst``
+ring rebuild, lp top      top 1.3  e3c666a gds   +114   0   +10    --       0   149,910 13,764 ``ring_status_scan_en.rst``
+ring rebuild, base tile   tile 1.4 e3c666a gds   +36    0   +2     --       0   5,781   20,618 ``ring_status_scan_en.rst``
+ring rebuild, base top    top 1.4  e3c666a route --     --  --     --       1   149,910 --     ``ring_status_scan_en.rst``
+ring rebuild, 1.5 top     top 1.5  e3c666a gds   +21    0   +4     --       0   149,910 16,434 ``ring_status_scan_en.rst``
 ========================= ======== ======= ===== ====== === ====== ======== === ======= ====== ==============================
