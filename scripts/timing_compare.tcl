@@ -89,7 +89,8 @@ if {$kind eq "sdc"} {
         set largest $difference
         set largest_key "$key $side"
       }
-      if {$difference > max($tolerance, abs($signed) * pow(2, -22))} {
+      # Compare with a margin far under the dump's step, because a difference of exactly one step reads back a hair above it
+      if {$difference > max($tolerance, abs($signed) * pow(2, -22)) + 1e-9} {
         fault "$key $side: slack $signed signed off, $handoff with the hand-off constraints"
       }
     }
