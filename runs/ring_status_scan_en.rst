@@ -152,12 +152,19 @@ Own checks, power loads and hand-off of the levels that were built:
 Release             Results
 =================== ==================================================================
 1.0                 scan shift (8 and 16 chains), scan capture, four-state, flat timing
-                    and census pass (first rebuild, ``72d77a9``)
+                    and census pass (first rebuild, ``72d77a9``). ``make power``:
+                    POWER PASS, block 66.019 mW, half 50.6%, idle 2.5%. Hand-off:
+                    plain SDC comparisons pass at both levels (the top's after
+                    ``9c6c6af``), view check passes for the tile and fails for the
+                    top, by up to 8.37 ps
 1.1                 ``make eco-checks``: scan, capture, four-state, flat timing and
-                    census pass
+                    census pass. ``make eco-power``: POWER PASS, block 66.097 mW.
+                    ``make eco-handoff``: view check fails, by up to 8.37 ps
 1.2                 ``make grade-checks``: scan, capture, four-state, flat timing,
                     census and bank leads pass; engine gates fail, 95 offsets beyond
-                    30 ps, worst 95.5 ps slow and 84.0 ps fast
+                    30 ps, worst 95.5 ps slow and 84.0 ps fast. ``make grade-power``:
+                    POWER PASS, block 74.872 mW. ``make grade-handoff``: view check
+                    fails, by up to 5.90 ps
 1.3                 ``make lp-checks``: scan, capture, four-state, flat timing, census,
                     bank leads (104.8 to 140.7 ps slow, 55.4 to 75.3 ps fast) and engine
                     gates pass; channel clocks fail at the slow corner, 34.4 ps in tile 0
@@ -171,6 +178,11 @@ Release             Results
                     5.790 mW, half 50.9%, idle 3.6%
 =================== ==================================================================
 
+The 1.0 top's hand-off check failed first on 18 ``scan_en`` endpoints of
+mode capture whose slacks differ by exactly one step of the timing dump
+(0.001 ps, for example 3,787.8560 against 3,787.8550 ps), which its
+tolerance was meant to allow. With ``9c6c6af`` it passes on the same dumps.
+
 Not run
 -------
 
@@ -182,7 +194,4 @@ Not run
   sign-off, spare report, own checks, hold report, power loads or hand-off.
 * ``sfg_top_clk`` was not signed off again after the base tile's own
   sign-off, and its hold report was not read.
-* The power loads and hand-off views of releases 1.0, 1.1 and 1.2
-  (``make power``, ``make eco-power``, ``make grade-power``, ``make
-  handoff``, ``make eco-handoff``, ``make grade-handoff``): still running when this record was written
 * CI (``.ci/run``) was not run on this machine before landing.
