@@ -120,7 +120,7 @@ Configuration       Commit       Sign-off           Setup     Hold     Capture s
 ``sfg_tile_spare``  ``e3c666a``  SIGNOFF PASS, 27   +36.2 ps  +2.0 ps  3.67 ns          3,422.0     20,618
 ``sfg_top_spare``   ``e3c666a``  not built          --        --       --               --          --
 ``sfg_top_metal``   ``e3c666a``  not built          --        --       --               --          --
-``sfg_top_clk``     ``e3c666a``  SIGNOFF FAIL, 27   +20.6 ps  +3.8 ps  0.73 ns          2,554.5     16,434
+``sfg_top_clk``     ``627f176``  SIGNOFF OPEN, 28   +20.6 ps  +3.8 ps  0.73 ns          2,554.5     16,434
 =================== ============ ================== ========= ======== ================ =========== ========
 
 Every sign-off reports 0 DRC violations, a latency of 1,899 cycles and a
@@ -129,15 +129,16 @@ peak rate of 160 cycles. A top's worst capture path is a crossing held to
 2.13 ns (1.0), 2.32 ns (1.2) and 1.39 ns (1.3) of slack, and at the ring's
 chain with 3.30, 3.26 and 2.88 ns.
 
-``sfg_top_clk`` failed two checks. Its cell area is 2,554.5 um2 against the
-goal of 2,450 um2, because the top's power recovery took back all of its
+``sfg_top_clk`` is open on two goals, both in ``signoff/pending``: its power
+figure is 296.03 mW against 295.55 mW, and its cell area 2,554.5 um2
+against 2,450 um2, because the top's power recovery took back all of its
 sizing: on the placement estimates its worst path started at 29.7 ps, under
 the 66.8 ps that the recovery aims to keep, and its repair lost slack, so the
 tool undid it (in the first rebuild, on the tile without the port buffer,
-it sized 1,918 cells). Its levels
-check failed because it ran before the base tile's own sign-off had judged
-the tile, so its power figure (245.8 mW) left the tiles out and the pending
-row of its power goal found nothing failing under it.
+it sized 1,918 cells). Its first sign-off, at ``e3c666a``,
+ran before the base tile's own and failed the levels check, with a power
+figure (245.8 mW) that left the tiles out. It was run again at ``627f176``
+with the same inputs but for the bench.
 
 The base top of release 1.4 (``sfg_top_spare``) was built three times. The
 first stopped in its clock tree on the floorplan-buffered tile (above), the
@@ -192,6 +193,6 @@ Not run
   record.
 * The base top of release 1.4 and its metal revision: no layout, so no
   sign-off, spare report, own checks, hold report, power loads or hand-off.
-* ``sfg_top_clk`` was not signed off again after the base tile's own
-  sign-off, and its hold report was not read.
-* CI (``.ci/run``) was not run on this machine before landing.
+* The hold report of ``sfg_top_clk`` was not read.
+* CI (``.ci/run``) passed on this machine at ``70b3151`` (26 steps, empty
+  ``HOME``), after the runs above.

@@ -94,5 +94,5 @@ ring rebuild, lp tile     tile 1.3 2cc50d1 gds   +36    0   +10    --       0   
 ring rebuild, lp top      top 1.3  e3c666a gds   +114   0   +10    --       0   149,910 13,764 ``ring_status_scan_en.rst``
 ring rebuild, base tile   tile 1.4 e3c666a gds   +36    0   +2     --       0   5,781   20,618 ``ring_status_scan_en.rst``
 ring rebuild, base top    top 1.4  e3c666a route --     --  --     --       1   149,910 --     ``ring_status_scan_en.rst``
-ring rebuild, 1.5 top     top 1.5  e3c666a gds   +21    0   +4     --       0   149,910 16,434 ``ring_status_scan_en.rst``
+ring rebuild, 1.5 top     top 1.5  627f176 gds   +21    0   +4     --       0   149,910 16,434 ``ring_status_scan_en.rst``
 ========================= ======== ======= ===== ====== === ====== ======== === ======= ====== ==============================

@@ -131,20 +131,20 @@ sfg_top_clk,bench_latency_spread_cycles,0
 sfg_top_clk,bench_peak_window_cycles,160
 sfg_top_clk,bench_steady_end_ns,7688
 sfg_top_clk,bench_steady_start_ns,3058.2
-sfg_top_clk,cell_area_um2,2423.18
+sfg_top_clk,cell_area_um2,2554.49
 sfg_top_clk,core_area_um2,149910
 sfg_top_clk,die_area_um2,151690
-sfg_top_clk,excepted_endpoints,378
+sfg_top_clk,excepted_endpoints,777
 sfg_top_clk,exceptions,13
-sfg_top_clk,hold_slack_ns,0.006641
+sfg_top_clk,hold_slack_ns,0.003783
 sfg_top_clk,latency_spread_between_runs,0
-sfg_top_clk,max_delays_ns,0.941
+sfg_top_clk,max_delays_ns,10.941
 sfg_top_clk,period_ns,0.941
-sfg_top_clk,power_mw,295.841
-sfg_top_clk,setup_slack_ns,0.058152
-sfg_top_clk,synth_cells,8508
-sfg_top_clk,timed_endpoints,50277
-sfg_top_clk,wire_length_um,288531
+sfg_top_clk,power_mw,296.031
+sfg_top_clk,setup_slack_ns,0.020592
+sfg_top_clk,synth_cells,8301
+sfg_top_clk,timed_endpoints,53952
+sfg_top_clk,wire_length_um,299331
 sfg_top_eco,bench_cycles,10213
 sfg_top_eco,bench_idle_end_ns,10679.4
 sfg_top_eco,bench_idle_start_ns,3151.4
