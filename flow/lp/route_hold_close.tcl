@@ -23,9 +23,80 @@ proc close_route {} {
     set left [mend_route_violations]
     incr round
   }
-  if {$left > 0} {
-    error "Hold closure: $left routing violations left after $round more rounds"
+
+  # Where a marker stays, more nets cross its spot than its tracks hold, and
+  # routing again from the same wires and guides puts them back there: take
+  # the wires off the nets near it and give them new guides
+  set reroute 0
+  while {$left > 0 && $reroute < 2} {
+    incr reroute
+    set reach [expr {$reroute == 1 ? 1.0 : 3.0}]
+    set nets [marker_nets [ord::get_db_block] $reach "close_route_$reroute"]
+    puts "Hold closure: $left routing violations left, [llength $nets] nets within $reach um of them routed anew"
+    global_route -start_incremental
+    foreach net $nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental
+    detailed_route -droute_end_iter 64 -verbose 1
+    set left [mend_route_violations]
   }
+  if {$left > 0} {
+    error "Hold closure: $left routing violations left after $round more rounds and $reroute new routes near them"
+  }
+}
+
+# Signal nets that the design rule check marks, and those on the pins of the
+# cells within reach (um) of a marker; an error where the check finds none
+proc marker_nets {block reach name} {
+  set report [file join $::env(REPORTS_DIR) $name.rpt]
+  drt::check_drc -output_file $report -marker_name $name -fixed_pairs off
+  set category [$block findMarkerCategory $name]
+  if {$category eq "NULL"} {
+    error "Hold closure: the design rule check stored no markers ($report)"
+  }
+  set boxes {}
+  set nets [dict create]
+  set pending [list $category]
+  while {[llength $pending]} {
+    set pending [lassign $pending current]
+    lappend pending {*}[$current getMarkerCategories]
+    foreach marker [$current getMarkers] {
+      set box [$marker getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      foreach source [$marker getSources] {
+        if {[$source getTypeName] eq "dbNet" && [$source getSigType] in {SIGNAL CLOCK}} {
+          dict set nets [$source getName] $source
+        }
+      }
+    }
+  }
+  if {![llength $boxes]} {
+    error "Hold closure: the design rule check finds no marker where routing leaves violations ($report)"
+  }
+  set margin [ord::microns_to_dbu $reach]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set cell [$inst getBBox]
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if {[$cell xMin] <= $x1 + $margin && [$cell xMax] >= $x0 - $margin
+          && [$cell yMin] <= $y1 + $margin && [$cell yMax] >= $y0 - $margin} {
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            dict set nets [$net getName] $net
+          }
+        }
+        break
+      }
+    }
+  }
+  return [dict values $nets]
 }
 
 # Note each net's pins and each cell's place and size, and route again the nets
