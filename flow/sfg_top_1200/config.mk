@@ -27,4 +27,5 @@ export INPUT_STAGE_HEIGHT = 40
 export LAYOUT_CONSTRAINTS = $(GRADE_FLOW)/constraints.sdc
 
 # Routing
+export POST_GLOBAL_ROUTE_TCL = $(GRADE_FLOW)/route_global.tcl
 export POST_DETAIL_ROUTE_TCL = $(GRADE_FLOW)/route_finish.tcl
