@@ -25,32 +25,60 @@ proc close_route {} {
   }
 
   # Where a marker stays, more nets cross its spot than its tracks hold, and
-  # routing again from the same wires and guides puts them back there: take
-  # the wires off the nets near it and give them new guides
-  set reroute 0
-  while {$left > 0 && $reroute < 2} {
-    incr reroute
-    set reach [expr {$reroute == 1 ? 1.0 : 3.0}]
-    set nets [marker_nets [ord::get_db_block] $reach "close_route_$reroute"]
-    puts "Hold closure: $left routing violations left, [llength $nets] nets within $reach um of them routed anew"
-    global_route -start_incremental
-    foreach net $nets {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    global_route -end_incremental
+  # routing again from the same wires puts them back there: give the cells
+  # beside it room, and route their nets anew
+  set block [ord::get_db_block]
+  set spread 0
+  while {$left > 0 && $spread < 2} {
+    incr spread
+    puts "Hold closure: $left routing violations left"
+    spread_markers $block "close_spread_$spread" [expr {$spread == 1 ? 1.0 : 3.0}]
     detailed_route -droute_end_iter 64 -verbose 1
     set left [mend_route_violations]
   }
   if {$left > 0} {
-    error "Hold closure: $left routing violations left after $round more rounds and $reroute new routes near them"
+    error "Hold closure: $left routing violations left after $round more rounds and $spread spreads near them"
   }
 }
 
-# Signal nets that the design rule check marks, and those on the pins of the
-# cells within reach (um) of a marker; an error where the check finds none
-proc marker_nets {block reach name} {
+# Give the cells within reach (um) of a marker two free sites on each side,
+# and route globally anew the nets of every cell that legalization moves
+proc spread_markers {block name reach} {
+  set cells [marker_cells $block [marker_boxes $block $name] $reach]
+  set places [dict create]
+  foreach inst [$block getInsts] {
+    dict set places [$inst getName] [$inst getLocation]
+  }
+  set padded [lmap inst $cells {sta::db_inst_to_sta $inst}]
+  global_route -start_incremental
+  set_placement_padding -instances $padded -left 2 -right 2
+  detailed_placement
+  set_placement_padding -instances $padded -left 0 -right 0
+  set moved 0
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    if {[dict get $places [$inst getName]] ne [$inst getLocation]} {
+      incr moved
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+          dict set touched [$net getName] $net
+        }
+      }
+    }
+  }
+  puts "Hold closure: [llength $cells] cells within $reach um of the markers padded, $moved cells moved, [dict size $touched] nets routed anew"
+  dict for {netname net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+}
+
+# Boxes of the markers that the design rule check stores under name; an error
+# where the check finds none
+proc marker_boxes {block name} {
   set report [file join $::env(REPORTS_DIR) $name.rpt]
   drt::check_drc -output_file $report -marker_name $name -fixed_pairs off
   set category [$block findMarkerCategory $name]
@@ -58,7 +86,6 @@ proc marker_nets {block reach name} {
     error "Hold closure: the design rule check stored no markers ($report)"
   }
   set boxes {}
-  set nets [dict create]
   set pending [list $category]
   while {[llength $pending]} {
     set pending [lassign $pending current]
@@ -66,19 +93,20 @@ proc marker_nets {block reach name} {
     foreach marker [$current getMarkers] {
       set box [$marker getBBox]
       lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      foreach source [$marker getSources] {
-        if {[$source getTypeName] eq "dbNet" && [$source getSigType] in {SIGNAL CLOCK}} {
-          dict set nets [$source getName] $source
-        }
-      }
     }
   }
   if {![llength $boxes]} {
     error "Hold closure: the design rule check finds no marker where routing leaves violations ($report)"
   }
+  return $boxes
+}
+
+# Movable cells within reach (um) of a marker box
+proc marker_cells {block boxes reach} {
   set margin [ord::microns_to_dbu $reach]
+  set cells {}
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
+    if {[$inst getPlacementStatus] ne "PLACED"} {
       continue
     }
     set cell [$inst getBBox]
@@ -86,17 +114,12 @@ proc marker_nets {block reach name} {
       lassign $box x0 y0 x1 y1
       if {[$cell xMin] <= $x1 + $margin && [$cell xMax] >= $x0 - $margin
           && [$cell yMin] <= $y1 + $margin && [$cell yMax] >= $y0 - $margin} {
-        foreach iterm [$inst getITerms] {
-          set net [$iterm getNet]
-          if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-            dict set nets [$net getName] $net
-          }
-        }
+        lappend cells $inst
         break
       }
     }
   }
-  return [dict values $nets]
+  return $cells
 }
 
 # Note each net's pins and each cell's place and size, and route again the nets
