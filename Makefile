@@ -123,8 +123,9 @@ endef
 
 ROUTING_LAYERS = $(shell sed -n 's/^export MIN_ROUTING_LAYER *= *//p' flow/$(LEVEL)/config.mk)-$(shell sed -n 's/^export MAX_ROUTING_LAYER *= *//p' flow/$(LEVEL)/config.mk)
 
-# Stage inputs: the level's settings, the output of the stage before, and the
-# hooks whose names begin with the stage's name (floorplan*.tcl, place*.tcl ..)
+# Stage inputs: the level's settings and constraints, the output of the stage
+# before, and the hooks whose names begin with the stage's name (floorplan*.tcl,
+# place*.tcl ..). Every stage reads the constraints again, so each counts them.
 # A variant's settings include the level's own, and its hooks add to the level's
 # The spare-cell base also takes the low-power build's settings and hooks, and
 # the top of release 1.5 those of the spare-cell base as well
@@ -170,7 +171,7 @@ $(B)/floorplan.odb: $(STAMPS)/floorplan
 place: $(B)/placed.def
 
 $(STAMPS)/place: $(B)/floorplan.odb FORCE
-	$(call stamp,$(B)/floorplan.odb $(FLOW_SETTINGS) $(call stage_hooks,place),)
+	$(call stamp,$(B)/floorplan.odb $(LEVEL_SDCS) $(FLOW_SDC) $(FLOW_SETTINGS) $(call stage_hooks,place),)
 
 $(B)/placed.odb: $(STAMPS)/place
 	$(call layout_flow,do-place)
@@ -208,7 +209,7 @@ $(ROUTED_EQUIV_DIR)/pass: $(STAMPS)/equiv_routed
 cts: $(B)/cts.odb
 
 $(STAMPS)/cts: $(B)/placed.odb FORCE
-	$(call stamp,$(B)/placed.odb $(FLOW_SETTINGS) $(call stage_hooks,cts),)
+	$(call stamp,$(B)/placed.odb $(LEVEL_SDCS) $(FLOW_SDC) $(FLOW_SETTINGS) $(call stage_hooks,cts),)
 
 $(B)/cts.odb: $(STAMPS)/cts
 	$(call layout_flow,do-cts)
@@ -218,7 +219,7 @@ $(B)/cts.odb: $(STAMPS)/cts
 route: $(B)/route.odb
 
 $(STAMPS)/route: $(B)/cts.odb FORCE
-	$(call stamp,$(B)/cts.odb $(FLOW_SETTINGS) $(call stage_hooks,route),)
+	$(call stamp,$(B)/cts.odb $(LEVEL_SDCS) $(FLOW_SDC) $(FLOW_SETTINGS) $(call stage_hooks,route),)
 
 $(B)/route.odb: $(STAMPS)/route
 	$(call layout_flow,do-route)
@@ -228,7 +229,7 @@ $(B)/route.odb: $(STAMPS)/route
 gds: $(B)/final.gds
 
 $(STAMPS)/final: $(B)/route.odb FORCE
-	$(call stamp,$(B)/route.odb $(FLOW_SETTINGS) $(call stage_hooks,final),)
+	$(call stamp,$(B)/route.odb $(LEVEL_SDCS) $(FLOW_SDC) $(FLOW_SETTINGS) $(call stage_hooks,final),)
 
 $(B)/final.gds: $(STAMPS)/final
 	$(call layout_flow,do-finish do-gds)
