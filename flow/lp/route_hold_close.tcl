@@ -25,35 +25,37 @@ proc close_route {} {
   }
 
   # Where a marker stays, more nets cross its spot than its tracks hold, and
-  # routing again from the same wires puts them back there: give the cells
-  # beside it room, and route their nets anew
+  # routing again from the same wires puts them back there: clear the cells
+  # from round it, and route their nets anew
   set block [ord::get_db_block]
-  set spread 0
-  while {$left > 0 && $spread < 2} {
-    incr spread
+  set evict 0
+  while {$left > 0 && $evict < 2} {
+    incr evict
     puts "Hold closure: $left routing violations left"
-    spread_markers $block "close_spread_$spread" [expr {$spread == 1 ? 1.0 : 3.0}]
+    evict_markers $block "close_evict_$evict" [expr {$evict == 1 ? 1.0 : 2.0}]
     detailed_route -droute_end_iter 64 -verbose 1
     set left [mend_route_violations]
   }
   if {$left > 0} {
-    error "Hold closure: $left routing violations left after $round more rounds and $spread spreads near them"
+    write_db [file join $::env(RESULTS_DIR) 5_2_route-failed.odb]
+    error "Hold closure: $left routing violations left after $round more rounds and $evict clearings round them"
   }
 }
 
-# Give the cells within reach (um) of a marker two free sites on each side,
-# and route globally anew the nets of every cell that legalization moves
-proc spread_markers {block name reach} {
-  set cells [marker_cells $block [marker_boxes $block $name] $reach]
+# Put a placement blockage over each marker box, grown by margin (um), move
+# the cells out of it, and route globally anew the nets of every cell moved
+proc evict_markers {block name margin} {
+  set grow [ord::microns_to_dbu $margin]
   set places [dict create]
   foreach inst [$block getInsts] {
     dict set places [$inst getName] [$inst getLocation]
   }
-  set padded [lmap inst $cells {sta::db_inst_to_sta $inst}]
   global_route -start_incremental
-  set_placement_padding -instances $padded -left 2 -right 2
+  foreach box [marker_boxes $block $name] {
+    lassign $box x0 y0 x1 y1
+    odb::dbBlockage_create $block [expr {$x0 - $grow}] [expr {$y0 - $grow}] [expr {$x1 + $grow}] [expr {$y1 + $grow}]
+  }
   detailed_placement
-  set_placement_padding -instances $padded -left 0 -right 0
   set moved 0
   set touched [dict create]
   foreach inst [$block getInsts] {
@@ -67,7 +69,7 @@ proc spread_markers {block name reach} {
       }
     }
   }
-  puts "Hold closure: [llength $cells] cells within $reach um of the markers padded, $moved cells moved, [dict size $touched] nets routed anew"
+  puts "Hold closure: $moved cells moved out of $margin um round the markers, [dict size $touched] nets routed anew"
   dict for {netname net} $touched {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
@@ -99,27 +101,6 @@ proc marker_boxes {block name} {
     error "Hold closure: the design rule check finds no marker where routing leaves violations ($report)"
   }
   return $boxes
-}
-
-# Movable cells within reach (um) of a marker box
-proc marker_cells {block boxes reach} {
-  set margin [ord::microns_to_dbu $reach]
-  set cells {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] ne "PLACED"} {
-      continue
-    }
-    set cell [$inst getBBox]
-    foreach box $boxes {
-      lassign $box x0 y0 x1 y1
-      if {[$cell xMin] <= $x1 + $margin && [$cell xMax] >= $x0 - $margin
-          && [$cell yMin] <= $y1 + $margin && [$cell yMax] >= $y0 - $margin} {
-        lappend cells $inst
-        break
-      }
-    }
-  }
-  return $cells
 }
 
 # Note each net's pins and each cell's place and size, and route again the nets
