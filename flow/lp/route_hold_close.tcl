@@ -24,83 +24,23 @@ proc close_route {} {
     incr round
   }
 
-  # Where a marker stays, more nets cross its spot than its tracks hold, and
-  # routing again from the same wires puts them back there: clear the cells
-  # from round it, and route their nets anew
-  set block [ord::get_db_block]
-  set evict 0
-  while {$left > 0 && $evict < 2} {
-    incr evict
-    puts "Hold closure: $left routing violations left"
-    evict_markers $block "close_evict_$evict" [expr {$evict == 1 ? 1.0 : 2.0}]
+  # A marker that stays marks a spot where the wires already there leave too
+  # few tracks, and routing again from them puts the same nets back: take the
+  # wires off every net and route the whole die again from its guides
+  if {$left > 0} {
+    puts "Hold closure: $left routing violations left, routing every net again"
+    foreach net [[ord::get_db_block] getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
     detailed_route -droute_end_iter 64 -verbose 1
     set left [mend_route_violations]
   }
   if {$left > 0} {
     write_db [file join $::env(RESULTS_DIR) 5_2_route-failed.odb]
-    error "Hold closure: $left routing violations left after $round more rounds and $evict clearings round them"
+    error "Hold closure: $left routing violations left after $round more rounds and a route of every net"
   }
-}
-
-# Put a placement blockage over each marker box, grown by margin (um), move
-# the cells out of it, and route globally anew the nets of every cell moved
-proc evict_markers {block name margin} {
-  set grow [ord::microns_to_dbu $margin]
-  set places [dict create]
-  foreach inst [$block getInsts] {
-    dict set places [$inst getName] [$inst getLocation]
-  }
-  global_route -start_incremental
-  foreach box [marker_boxes $block $name] {
-    lassign $box x0 y0 x1 y1
-    odb::dbBlockage_create $block [expr {$x0 - $grow}] [expr {$y0 - $grow}] [expr {$x1 + $grow}] [expr {$y1 + $grow}]
-  }
-  detailed_placement
-  set moved 0
-  set touched [dict create]
-  foreach inst [$block getInsts] {
-    if {[dict get $places [$inst getName]] ne [$inst getLocation]} {
-      incr moved
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-          dict set touched [$net getName] $net
-        }
-      }
-    }
-  }
-  puts "Hold closure: $moved cells moved out of $margin um round the markers, [dict size $touched] nets routed anew"
-  dict for {netname net} $touched {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -end_incremental
-}
-
-# Boxes of the markers that the design rule check stores under name; an error
-# where the check finds none
-proc marker_boxes {block name} {
-  set report [file join $::env(REPORTS_DIR) $name.rpt]
-  drt::check_drc -output_file $report -marker_name $name -fixed_pairs off
-  set category [$block findMarkerCategory $name]
-  if {$category eq "NULL"} {
-    error "Hold closure: the design rule check stored no markers ($report)"
-  }
-  set boxes {}
-  set pending [list $category]
-  while {[llength $pending]} {
-    set pending [lassign $pending current]
-    lappend pending {*}[$current getMarkerCategories]
-    foreach marker [$current getMarkers] {
-      set box [$marker getBBox]
-      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-  }
-  if {![llength $boxes]} {
-    error "Hold closure: the design rule check finds no marker where routing leaves violations ($report)"
-  }
-  return $boxes
 }
 
 # Note each net's pins and each cell's place and size, and route again the nets
