@@ -539,6 +539,23 @@ port repair 61, so hold buffers are 3,461 of the top's 17,739 placed cells.
 The ring clock ``ring_clk`` has its own tree of about 50 buffers for the
 ring's 168 flops.
 
+The speed grade's top routes the whole die again after global routing where
+a clock net's guides run more than twice its pins' span and 40 um
+(``flow/sfg_top_1200/route_global.tcl``). The incremental routes after the
+repairs move the nets beside an overflowing channel, and one of them took a
+leaf net of the column 4 and tile 3 gates round the die's bottom edge,
+which put their registers about 90 ps behind the tiles' flops. The grade's
+layout SDC also asks 25 ps more of the stream outputs and
+``s_axis_tready``. Flat timing takes their reference, the mean clock
+arrival, over the tiles' flops too, and read ``out_data[53]`` 23 ps later
+than the top's views on the routed die.
+
+Where detailed routing leaves a violation that two more rounds do not
+mend, the hold closure of the low-power flow takes the wires off every net
+and routes the whole die again from its guides. Such a marker lies where the
+wires already there leave too few tracks, so routing again from them puts the
+same nets back.
+
 Scan chain ends
 ~~~~~~~~~~~~~~~
 

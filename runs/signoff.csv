@@ -109,20 +109,20 @@ sfg_top_1200,bench_latency_spread_cycles,0
 sfg_top_1200,bench_peak_window_cycles,160
 sfg_top_1200,bench_steady_end_ns,6890.6
 sfg_top_1200,bench_steady_start_ns,2792.2
-sfg_top_1200,cell_area_um2,2664.35
+sfg_top_1200,cell_area_um2,2641.84
 sfg_top_1200,core_area_um2,149910
 sfg_top_1200,die_area_um2,151690
 sfg_top_1200,excepted_endpoints,819
 sfg_top_1200,exceptions,13
-sfg_top_1200,hold_slack_ns,0.009884
+sfg_top_1200,hold_slack_ns,0.011687
 sfg_top_1200,latency_spread_between_runs,0
 sfg_top_1200,max_delays_ns,10.833
 sfg_top_1200,period_ns,0.833
-sfg_top_1200,power_mw,333.345
-sfg_top_1200,setup_slack_ns,0.015795
+sfg_top_1200,power_mw,333.267
+sfg_top_1200,setup_slack_ns,0.027403
 sfg_top_1200,synth_cells,8315
 sfg_top_1200,timed_endpoints,53730
-sfg_top_1200,wire_length_um,293953
+sfg_top_1200,wire_length_um,283109
 sfg_top_clk,bench_cycles,10213
 sfg_top_clk,bench_idle_end_ns,10679.4
 sfg_top_clk,bench_idle_start_ns,3151.4
