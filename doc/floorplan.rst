@@ -552,9 +552,9 @@ than the top's views on the routed die.
 
 Where detailed routing leaves a violation that two more rounds do not
 mend, the hold closure of the low-power flow takes the wires off every net
-and routes the whole die again from its guides. Such a marker lies where the
-wires already there leave too few tracks, so routing again from them puts the
-same nets back.
+and routes the whole die again, globally and in detail. Such a marker lies
+where the wires already there leave too few tracks, so routing again from
+them puts the same nets back.
 
 Scan chain ends
 ~~~~~~~~~~~~~~~

@@ -94,8 +94,8 @@ Changed in the build of every release (``runs/ring_status_scan_en.rst``):
 * The low-power top's repair after power recovery takes six rounds, and
   hold closure sizes up where its slew and load repair leaves a path under
   the kept setup margin.
-* Hold closure routes every net again from its guides where two more
-  rounds of detailed routing leave a violation.
+* Hold closure routes every net again, globally and in detail, where two
+  more rounds of detailed routing leave a violation.
 * The grade's top routes the die again where a clock net goes round after
   global routing, and its layout SDC keeps 25 ps more at the stream
   outputs.

@@ -26,7 +26,8 @@ proc close_route {} {
 
   # A marker that stays marks a spot where the wires already there leave too
   # few tracks, and routing again from them puts the same nets back: take the
-  # wires off every net and route the whole die again from its guides
+  # wires off every net and route the whole die again. The guides of the
+  # incremental routes overflow by then, so the global route is made anew too.
   if {$left > 0} {
     puts "Hold closure: $left routing violations left, routing every net again"
     foreach net [[ord::get_db_block] getNets] {
@@ -34,6 +35,7 @@ proc close_route {} {
         odb::dbWire_destroy [$net getWire]
       }
     }
+    global_route -congestion_iterations 30
     detailed_route -droute_end_iter 64 -verbose 1
     set left [mend_route_violations]
   }
