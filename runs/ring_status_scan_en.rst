@@ -5,7 +5,8 @@ Two faults were mended together, because both change what the signed-off
 layouts are built from: the ring's ``settings_applied`` read 1 while a
 transfer of older settings was in flight, and no mode timed ``scan_en``,
 because every mode held it constant. Every level of every release was then
-built and signed off again. This record gives the causes, the bench test,
+built again and signed off, but for the base top of release 1.4 and its
+metal revision, which do not build yet (Second round, below). This record gives the causes, the bench test,
 the faults that the rebuild found on the way, and the results.
 
 settings_applied
@@ -184,15 +185,145 @@ mode capture whose slacks differ by exactly one step of the timing dump
 (0.001 ps, for example 3,787.8560 against 3,787.8550 ps), which its
 tolerance was meant to allow. With ``9c6c6af`` it passes on the same dumps.
 
+Second round: base top, grade clocks and stage inputs
+-----------------------------------------------------
+
+The base top of release 1.4 stopped once more in hold closure, now with one
+short on M4 at (341.6, 141.0) um. The spot lies in the channel below the
+corner of tile 9, where a core M5 strap ends at the tile's halo with a via
+stack at every rail, and where the merge's ``OA332`` gates and scan flops, a
+spare group and a clock leaf stand pin to pin. The router gave its cause as
+more nets than tracks. Five steps after the two plain rounds of
+``close_route`` were tried on it in turn, each in a full build of the route
+stage:
+
+======================================= ============================================
+Step after two more rounds              Result
+======================================= ============================================
+new guides for the nets within 1 um,    2 violations, then 2, at the same spot
+then 3 um of the marker (``f6a60ce``)
+two free sites beside the cells within  3 of 19 cells moved, 2 violations; 14 of 81
+1 um, then 3 um (``d5ece73``)           moved, 12 violations
+placement blockage over the marker,     23 cells moved, 3 violations; 155 moved,
+grown by 1 um, then 2 um (``016134a``)  52 violations
+every net's wires taken off and the     0 violations in 214 s on four threads, on
+whole die routed again from its guides  the database that the clearing left; in the
+(``f720cdf``)                           build, closed, but on guides that overflowed
+                                        by 21,935 tracks: setup -304.9 ps after the
+                                        slew and load repair, -80.8 ps after sizing
+the same, from a new global route       0 violations in 184 s and +128.1 ps of setup
+(``841ed8a``)                           on that database; in the build, 2 violations
+                                        at (341.63 to 341.81, 136.0 and 139.5) um
+======================================= ============================================
+
+Every marker of these runs lies between x = 341.5 and 342.3 um, the column
+of a VDD M5 strap (341.71 to 341.83 um) that ends at the tile's halo with a
+via stack on each rail, M1 to M5. The merge's ``OA332`` gates and scan flops
+stand row on row under that column, and their pins reach no track past the
+stacks. No route of the nets cures that; the cells must stand clear of the
+column, which is a change of placement, not of routing, and was not made in
+this round. The base top therefore has no layout at ``841ed8a``. Its metal
+revision, which starts from it, was not built, and neither was signed off.
+
+The full route of every net from a new global route stays the step after
+the two plain rounds. Levels whose routes close in those rounds never reach
+it: at ``f6a60ce`` the low-power tile and top, the base tile and the release
+1.5 tile and top were built again and came out with the same ``route.odb``,
+``final.def`` and ``final.gds``, byte for byte.
+
+The grade top's engine gates failed because one leaf net,
+``clknet_leaf_31_core_clk``, which feeds the column 4 configuration gate and
+the tile 3 result gate, kept a 149 um guide through the first global route
+and the repairs and came out of the incremental route after them at 404 um,
+round the die's bottom edge, beside an overflow of 127% in the column 3 and
+4 channel. The registers behind both gates were then about 90 ps behind
+their tiles' flops. A hook after global routing now routes the whole die
+again where a clock net's guides run more than twice its pins' span and
+40 um (``f9e9d10``). On that build flat timing then read -11.3 ps at
+``out_data[53]`` at the slow corner in mode func, where the top's views read
++11.6 ps. The port delay's reference is the mean clock arrival, which flat
+timing takes over the tiles' flops as well, and their clock shares less of
+the launch path (12.1 against 29.2 ps of pessimism removed). The grade's
+layout SDC now asks 25 ps more of the stream outputs and ``s_axis_tready``
+(``16e536e``).
+
+That SDC change rebuilt the floorplan and nothing after it, because only the
+floorplan's stamp held the constraints and the floorplan came out the same.
+Placement, the clock tree, routing and the final stage now count the level's
+constraints too (``bdb9547``). Their stamps therefore changed for every
+level, and the grade tile and the base tile ran their later stages again
+with the same databases and DEF. Their GDS files differ only in the time that
+the writer puts in the header (KLayout's layout comparison of the base
+tile's two files finds them equal), but sign-off's levels check asks for a
+run of the tile's own on the GDS that a top reads. The first sign-off of the
+new grade top failed that check, so both tiles were signed off again.
+
+=================== ============ ================== ========= ======== ================ =========== ========
+Configuration       Commit       Sign-off           Setup     Hold     Capture setup    Cell area   Placed
+                                                                       (slow, worst)    (um2)       cells
+=================== ============ ================== ========= ======== ================ =========== ========
+``sfg_tile_1200``   ``016134a``  SIGNOFF PASS, 28   +37.2 ps  +8.0 ps  3.71 ns          3,683.8     22,579
+``sfg_top_1200``    ``016134a``  SIGNOFF PASS, 30   +27.4 ps  +11.7 ps 0.62 ns          2,641.8     17,749
+``sfg_tile_spare``  ``841ed8a``  SIGNOFF PASS, 27   +36.2 ps  +2.0 ps  3.67 ns          3,422.0     20,618
+=================== ============ ================== ========= ======== ================ =========== ========
+
+The grade's layouts were built from ``16e536e`` and signed off at
+``016134a``, which changes only the low-power flow's hold closure. The top's
+worst ``scan_en`` path in mode capture now ends at a tile's pin with 2.47 ns
+of slack at the slow corner, and at the ring's chain with 3.12 ns. The base
+tile was signed off three times on the same GDS as the hold closure changed;
+the last run is in the table.
+
+Own checks of the grade top at ``16e536e`` (``make grade-checks``, ``make
+grade-power``, ``make grade-handoff``): scan shift, scan capture,
+four-state, flat timing and census pass; bank leads pass (92.8 to 128.9 ps
+slow, 49.9 to 65.3 ps fast), engine gates pass (worst 22.6 ps slow and
+23.2 ps fast, bound 30 ps), channel clocks pass (27.7 ps slow, 26.2 ps
+fast). POWER PASS, block 74.794 mW, half 50.8%, idle 3.0%. The nine
+hand-off constraint comparisons of each level pass, and so does the LEF
+comparison. The view check fails: the views are up to 3.65 ps optimistic
+for input setup at the fast corner, and pessimistic by up to 18.37 ps for
+input hold at the tile pins fed by ``u_distributor.ready`` and by 5.16 ps
+for clock-to-output in mode shift.
+
+The two clock misses that remain were traced on the routed databases,
+without a change to the flow:
+
+* Bank leads of the release 1.5 top: banks ``u_sub0_3`` and ``u_sub1_3``
+  hang on the far end of ``bank_clock_3``, routed 350 um for pins 76 by
+  44 um apart, round the die's bottom edge. The incremental global route at
+  the end of the clock step on routes (``flow/clk/route_step.tcl``) routed it
+  so, after the step's hold repair and legalization moved its buffers by up
+  to 4.75 um. Holding the bank branch cells in place through that part of
+  the step routed the net in 160 um and put every bank in its window in a
+  trial to detailed routing.
+* Channel clocks of the low-power top: the clock step judges the tiles on
+  placement estimates and delays only those more than 16 ps early, with one
+  ``BUFx4``. It stepped tiles 3, 4 and 8 and left tiles 0, 6 and 2 at 14.6,
+  11.6 and 9.7 ps early, which miss by 34.4, 32.3 and 31.9 ps on the routed
+  tree. A trial that stepped every tile with a ``BUFx12f`` passed at
+  25.8 ps slow and 19.6 ps fast, for 41 ps less setup slack.
+
+Both fixes would change layouts that are signed off, so they wait for the
+next build of those levels.
+
 Not run
 -------
 
+* The second round's base top and metal revision: no layout, so no
+  sign-off, own checks, power loads or hand-off (above).
+* The traced fixes for the release 1.5 bank leads and the low-power
+  channel clocks are not in the flow, and those tops were not built again.
+* The 1.0, ECO, low-power and release 1.5 levels were not built again after
+  ``bdb9547``; their sign-offs stand at the commits named above.
 * No ``make signoff`` of the whole was run from a fresh clone at one
   commit. The sign-offs above ran in two build folders at the commits named,
   and the inputs check above stands in for a run at the commit of this
   record.
-* The base top of release 1.4 and its metal revision: no layout, so no
-  sign-off, spare report, own checks, hold report, power loads or hand-off.
 * The hold report of ``sfg_top_clk`` was not read.
 * CI (``.ci/run``) passed on this machine at ``70b3151`` (26 steps, empty
-  ``HOME``), after the runs above.
+  ``HOME``), after the first round. At ``01e4f0f`` 25 of its 26 steps
+  passed. The step ``signoff_bench`` failed in the sign-off command's mutant
+  run, whose bench script could not start ("Text file busy") while two
+  layout runs loaded the machine. The same command run again at that commit
+  passed, mutants included.

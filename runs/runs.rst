@@ -95,4 +95,7 @@ ring rebuild, lp top      top 1.3  e3c666a gds   +114   0   +10    --       0   
 ring rebuild, base tile   tile 1.4 e3c666a gds   +36    0   +2     --       0   5,781   20,618 ``ring_status_scan_en.rst``
 ring rebuild, base top    top 1.4  e3c666a route --     --  --     --       1   149,910 --     ``ring_status_scan_en.rst``
 ring rebuild, 1.5 top     top 1.5  627f176 gds   +21    0   +4     --       0   149,910 16,434 ``ring_status_scan_en.rst``
+ring rebuild, base top 2  top 1.4  016134a route --     --  --     --       52  149,910 --     ``ring_status_scan_en.rst``
+ring rebuild, grade top 2 top 1.2  16e536e gds   +27    0   +12    --       0   149,910 17,749 ``ring_status_scan_en.rst``
+ring rebuild, base top 3  top 1.4  841ed8a route --     --  --     --       2   149,910 --     ``ring_status_scan_en.rst``
 ========================= ======== ======= ===== ====== === ====== ======== === ======= ====== ==============================
