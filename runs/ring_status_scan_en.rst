@@ -225,6 +225,15 @@ column, which is a change of placement, not of routing, and was not made in
 this round. The base top therefore has no layout at ``841ed8a``. Its metal
 revision, which starts from it, was not built, and neither was signed off.
 
+One trial outside the tree put a placement blockage over that column
+(341.4 to 342.2 um, from 128.0 to 142.6 um) after detailed placement, ahead
+of the spare groups. Every route of the stage then closed without a
+violation, and power recovery kept 68.6 ps of setup slack, but the slew and
+load repair of hold closure left -250.5 ps on the extracted wires, and
+sizing up did not recover it (-250.7 ps), so the stage stopped there. The
+next build of the base top needs both the placement change and a look at
+that repair's buffers.
+
 The full route of every net from a new global route stays the step after
 the two plain rounds. Levels whose routes close in those rounds never reach
 it: at ``f6a60ce`` the low-power tile and top, the base tile and the release
