@@ -335,4 +335,5 @@ Not run
   passed. The step ``signoff_bench`` failed in the sign-off command's mutant
   run, whose bench script could not start ("Text file busy") while two
   layout runs loaded the machine. The same command run again at that commit
-  passed, mutants included.
+  passed, mutants included, and the whole of CI passed at ``7c8b730``
+  (26 steps, empty ``HOME``).
