@@ -94,15 +94,18 @@ proc report_clock_groups {label scenes tile_clocks tile_libs} {
 estimate_parasitics -placement
 report_clock_groups "after the tree" $scenes $tile_clocks $tile_libs
 
-# Delay each tile clock pin by one buffer where its flops see the edge more than half a buffer before the top's flops.
+# Delay each tile clock pin by one buffer where its flops see the edge before the top's flops by more than
+# TILE_CLOCK_STEP_EARLY, about half the buffer's delay: by default one BUFx4_ASAP7_75t_L (TILE_CLOCK_STEP_CELL) at 16 ps.
 # The tree builder balances a tile against its longest internal clock path, which leaves the tile's flops early by half the spread of that path.
 set slow [lindex $scenes 0]
 set registers [register_mean $slow]
-set delay_cell BUFx4_ASAP7_75t_L
+set delay_cell [expr {[info exists ::env(TILE_CLOCK_STEP_CELL)] ? $::env(TILE_CLOCK_STEP_CELL) : "BUFx4_ASAP7_75t_L"}]
+set least_early [expr {[info exists ::env(TILE_CLOCK_STEP_EARLY)] ? $::env(TILE_CLOCK_STEP_EARLY) : 16.0}]
 set delayed 0
 foreach pin $tile_clocks {
   set early [expr {$registers - [tile_arrival $pin $slow [dict get $tile_libs $slow]]}]
-  if {$early < 16.0} {
+  puts [format "Clock: %s flops %.1f ps before the top flops" [get_full_name [get_cells -of_objects $pin]] $early]
+  if {$early < $least_early} {
     continue
   }
   set name [get_name [get_cells -of_objects $pin]]

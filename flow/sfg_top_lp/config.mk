@@ -19,6 +19,13 @@ export LAYOUT_CONSTRAINTS = $(LP_FLOW)/constraints.sdc
 export LP_CTS_MAX_SLEW ?= 70
 export PRE_CTS_TCL = $(LP_FLOW)/cts_pre.tcl
 export POST_CTS_TCL = $(LP_FLOW)/cts_post.tcl
+# Delay each tile clock pin whose flops come over 6 ps early by one BUFx12f,
+# about half a BUFx4, because the BUFx4 step at 16 ps left tiles 0, 2 and 6
+# unstepped and 32 to 34 ps off their channel registers at the slow corner,
+# and no threshold serves with a BUFx4 (tile 10, 11.5 ps early, would come out
+# 31.5 ps late)
+export TILE_CLOCK_STEP_CELL = BUFx12f_ASAP7_75t_L
+export TILE_CLOCK_STEP_EARLY = 6
 # Hold each tile's mean bank lead at the fast corner to 40 ps or more, which the tile's request budget takes
 export BANK_LEAD_LEAST_FAST = 40
 
