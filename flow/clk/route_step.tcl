@@ -107,8 +107,23 @@ foreach t [lsort -integer [dict keys $tiles]] {
     $t $added $slow_lead $fast_lead]
 }
 
-# Repair the hold that the moved branches broke, on the same estimate
+# Repair the hold that the moved branches broke, on the same estimate. The
+# bank branches' cells stay where the step left them: legalization moved one
+# of tile 3's by 4.75 um, and the incremental route then took its net 350 um
+# round the die's edge, for pins 76 by 44 um apart, which put two banks
+# outside their lead windows. Held, the net routed in 160 um.
+set held {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(bank_clock_|clkbuf_.*_bank_clock_)} [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+  }
+}
+puts "Clock step on routes: [llength $held] bank branch cells held in place"
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 global_route -end_incremental
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
 write_guides $::env(RESULTS_DIR)/route.guide
