@@ -36,6 +36,15 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 # buffers more while the tile is early and that brings it nearer, and the
 # step buffer's size
 set block [ord::get_db_block]
+
+# The bank branches' cells as the tree left them, legal, before the step adds to them
+set branch_cells {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(bank_clock_|clkbuf_.*_bank_clock_)} [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    lappend branch_cells $inst
+  }
+}
+
 estimate_parasitics -global_routing
 global_route -start_incremental
 foreach t [lsort -integer [dict keys $tiles]] {
@@ -108,13 +117,14 @@ foreach t [lsort -integer [dict keys $tiles]] {
 }
 
 # Repair the hold that the moved branches broke, on the same estimate. The
-# bank branches' cells stay where the step left them: legalization moved one
-# of tile 3's by 4.75 um, and the incremental route then took its net 350 um
-# round the die's edge, for pins 76 by 44 um apart, which put two banks
+# bank branches' cells that the tree placed stay where they are, and only the
+# step's new delay cells, which stand on their root, are legalized: moving the
+# others, one of tile 3's by 4.75 um, let the incremental route take its net
+# 350 um round the die's edge, for pins 76 by 44 um apart, which put two banks
 # outside their lead windows. Held, the net routed in 160 um.
 set held {}
-foreach inst [$block getInsts] {
-  if {[regexp {^(bank_clock_|clkbuf_.*_bank_clock_)} [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+foreach inst $branch_cells {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus FIRM
     lappend held $inst
   }
