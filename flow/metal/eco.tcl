@@ -43,6 +43,20 @@ foreach net [$block getNets] {
   }
 }
 
+# A spare buffer of another group that the plan puts on a far signal's way
+foreach step $::eco_plan {
+  set inst [$block findInst [lindex $step 0]]
+  if {$inst ne "NULL"} {
+    $inst setDoNotTouch 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        $net setDoNotTouch 0
+      }
+    }
+  }
+}
+
 # Connect each pin as the plan gives, taking it off its tie or chain net first
 set used [dict create]
 foreach step $::eco_plan {

@@ -149,6 +149,9 @@ def main():
     parser.add_argument("--group", required=True, help="name prefix of the spare group")
     parser.add_argument("--port", required=True, help="output that the register drives")
     parser.add_argument("--plan", required=True, help="Tcl plan to write")
+    parser.add_argument("--repeat-beyond", type=float, default=60.0,
+                        help="distance in um from the group beyond which a signal goes through the buffer "
+                             "of the spare group nearest its driver")
     parser.add_argument("--report", required=True)
     parser.add_argument("libs", nargs="+")
     args = parser.parse_args()
@@ -300,6 +303,7 @@ def main():
     last_qn = next(layout_of[net] for net in others if role[net] == "last")
     reset_qns = [layout_of[net] for net in others if role[net] == "reset"]
     signals = {}
+    drivers = {}
     for label, variables, target in (
         ("valid", [valid_qn], [True, False]),
         ("last", [last_qn], [True, False]),
@@ -308,15 +312,59 @@ def main():
     ):
         distance, net, driver = nearest_net(target, variables)
         signals[label] = net
+        drivers[label] = (distance, driver)
         say(f"Signal {label}: net {net}, driven by {driver} ({layout[driver][0]}), {distance / 1000:.1f} um from the group")
 
+    # A signal from far off comes through the buffer of the spare group
+    # nearest its driver, on the way to this group, because the driver that
+    # holds the function may be small: the base top's reset signal came from
+    # an INVx1 110 um away, whose 514 ps edge left the flag's D path 53.5 ps
+    # short at the slow corner
+    def spot(name):
+        return places[name]
+
+    def apart(a, b):
+        return abs(a[0] - b[0]) + abs(a[1] - b[1])
+
+    used_bufs = {group["buf"]}
+    repeated = {}
+    for label in ("valid", "last", "valid_n", "reset"):
+        distance, driver = drivers[label]
+        if distance <= args.repeat_beyond * 1000:
+            continue
+        best = None
+        for name in layout:
+            if not re.fullmatch(r"spare_\w+_buf", name) or name in used_bufs or name not in places:
+                continue
+            if name.startswith(args.group + "_"):
+                continue
+            lead = apart(spot(driver), spot(name))
+            if lead + apart(spot(name), anchor) > distance + 20000:
+                continue
+            if best is None or lead < best[0]:
+                best = (lead, name)
+        if best is None:
+            raise SystemExit(f"plan: no spare buffer lies on the way from {driver} to the group for {label}")
+        used_bufs.add(best[1])
+        repeated[label] = best[1]
+        say(f"Signal {label}: through {best[1]} ({layout[best[1]][0]}), {best[0] / 1000:.1f} um from its driver "
+            f"and {apart(spot(best[1]), anchor) / 1000:.1f} um from the group")
+
+    def source_of(label):
+        if label in repeated:
+            return ("new", f"{label}_repeated")
+        return ("net", signals[label])
+
     # Write the plan as connections of the group's pins
-    plan = [
-        ("nand0", "A", "net", signals["valid"]),
-        ("nand0", "B", "net", signals["last"]),
-        ("aoi", "A1", "net", signals["valid_n"]),
+    plan = []
+    for label, name in repeated.items():
+        plan += [(name, "A", "net", signals[label]), (name, "Y", "new", f"{label}_repeated")]
+    plan += [
+        ("nand0", "A", *source_of("valid")),
+        ("nand0", "B", *source_of("last")),
+        ("aoi", "A1", *source_of("valid_n")),
         ("aoi", "A2", "new", "flag"),
-        ("aoi", "B", "net", signals["reset"]),
+        ("aoi", "B", *source_of("reset")),
         ("nand1", "A", "new", "valid_last_n"),
         ("nand1", "B", "new", "hold_n"),
         ("ff0", "D", "new", "next"),
@@ -333,9 +381,10 @@ def main():
         handle.write(f"set ::eco_group {args.group}\n")
         handle.write("set ::eco_plan {\n")
         for role, pin, kind, net in plan:
-            handle.write(f"  {{{group[role]} {pin} {kind} {{{net}}}}}\n")
+            handle.write(f"  {{{group.get(role, role)} {pin} {kind} {{{net}}}}}\n")
         handle.write("}\n")
-    say(f"Plan: {len(plan)} pin connections on {len(set(p[0] for p in plan))} spare cells of {args.group}")
+    say(f"Plan: {len(plan)} pin connections on {len(set(p[0] for p in plan))} spare cells of {args.group}"
+        + (f" and {len(repeated)} of other groups" if repeated else ""))
 
 
 if __name__ == "__main__":
