@@ -5,9 +5,10 @@ Two faults were mended together, because both change what the signed-off
 layouts are built from: the ring's ``settings_applied`` read 1 while a
 transfer of older settings was in flight, and no mode timed ``scan_en``,
 because every mode held it constant. Every level of every release was then
-built again and signed off, but for the base top of release 1.4 and its
-metal revision, which do not build yet (Second round, below). This record gives the causes, the bench test,
-the faults that the rebuild found on the way, and the results.
+built again and signed off. The base top of release 1.4 and its metal
+revision built only in the third round (below), after a change of the base
+top's placement. This record gives the causes, the bench test, the faults
+that the rebuild found on the way, and the results.
 
 settings_applied
 ----------------
@@ -316,20 +317,168 @@ without a change to the flow:
 Both fixes would change layouts that are signed off, so they wait for the
 next build of those levels.
 
+Third round: strap stubs, clock step, bank branches and the flag's reset
+------------------------------------------------------------------------
+
+The base top's markers all lay in the column of the middle channel's M5
+power stub at tile 9's corner. The placement hook of the base top now finds
+by query each M5 stub that runs between the two rows of blocks within a
+micron of a block's side, keeps cells out of a band round the stub and the
+block's side across the channel (placement blockages row by row, round the
+end caps and taps), legalizes, and stops if a logic cell is left on a band
+(``cd6f7f8``). It finds six bands on the base top (236 blockages). The
+release 1.5 top reads the same hook.
+
+A trial build of the route stage from that placement on the flow of
+``841ed8a`` routed with no violation after the first detailed route, and
+hold closure ended at +50.3 ps of setup after sizing up (-64.8 ps after its
+slew and load repair; the -250.5 ps of the second round's trial did not come
+back). Its channel clocks then failed at the slow corner, 31.4 ps in tiles
+0, 2, 6 and 7, where the clock step had left them on placement estimates, as
+on the low-power top.
+
+The clock step of the low-power tops now takes its cell and threshold from
+``TILE_CLOCK_STEP_CELL`` and ``TILE_CLOCK_STEP_EARLY``, with the old
+``BUFx4`` and 16 ps as defaults, and the low-power settings, which the base
+top includes, set ``BUFx12f`` and 6 ps (``a1c71f5``). The 1.0, ECO and grade
+tops read the same script with the defaults: the grade top's tree stage was
+run again at ``a1c71f5`` and wrote the same ``cts.odb``, byte for byte, so
+none of its later stages ran and its sign-off at ``016134a`` stands on the
+same files (inputs check: 34 files, none changed).
+
+In the release 1.5 top's clock step on routes, the bank branch cells that
+the tree placed are held in place (``FIRM``) through the step's hold repair,
+legalization and incremental route (``492e8be``). The first build held the
+step's new delay cells too, which then stayed on their roots, and routing
+left shorts at tiles 1 and 7 that extraction refused (six faults); the step
+now notes the branch cells before it adds any, and holds only those
+(``df2ab92``).
+
+The metal revision's plan takes the nearest net that gives each input of
+the flag's gates. On the rebuilt base the reset term's nearest net is
+driven by an ``INVx1`` 110 um from the spare group; the ECO's wire loaded it
+to 33 fF with a 514 ps edge, and the flag register's D path missed setup by
+53.5 ps at the slow corner (``make metal-timing``). A signal more than 60 um
+from the group now comes through the ``BUFx4`` of the spare group nearest
+its driver, where that buffer lies on the way (``1b3b47e``): the reset term
+comes through ``spare_merge_7_buf``, 16.1 um from its driver, seven spare
+cells and 14 nets change, and no cell is added, removed, moved or resized.
+
+The base and low-power tops and the release 1.5 top were built again from
+these changes in a clone (the base and low-power tops from ``492e8be``,
+whose later commits do not touch their flow, and the release 1.5 top's
+route stage again at ``df2ab92``), each on four threads, the metal revision
+after the base at ``1b3b47e``. Every stage of the base top closed on the
+first try. Its placement found the six bands, the clock step stepped all
+twelve tiles (14.1 to 24.1 ps early) with one ``BUFx12f`` each, detailed
+routing closed in the stage's own rounds, and hold closure ended at
++41.8 ps of setup after sizing up (-12.1 ps after the slew and load
+repair). The low-power top stepped all twelve tiles (9.4 to 19.6 ps early)
+and ended hold closure at +73.8 ps. The release 1.5 top held 141 bank
+branch cells, and its step added 175 hold buffers where it had added 445.
+
+The sign-offs ran one at a time in that clone, with ``signoff run
+signoff/NAME.toml --record -j 8``, at ``df2ab92`` for the base top and
+``1b3b47e`` for the others (the commits between change no file that a
+sign-off reads but the metal revision's plan and ECO). The base tile keeps its run at
+``841ed8a`` on the same GDS (inputs check: 29 files, none changed). The
+low-power tile was signed off again, because the bench had changed since its
+run at ``2cc50d1``; its figures are the same.
+
+=================== ============ ================== ========= ======== ================ =========== ========
+Configuration       Commit       Sign-off           Setup     Hold     Capture setup    Cell area   Placed
+                                                                       (slow, worst)    (um2)       cells
+=================== ============ ================== ========= ======== ================ =========== ========
+``sfg_tile_lp``     ``1b3b47e``  SIGNOFF PASS, 27   +35.6 ps  +10.1 ps 3.26 ns          3,373.6     20,240
+``sfg_top_lp``      ``1b3b47e``  SIGNOFF PASS, 29   +80.2 ps  +8.9 ps  0.72 ns          2,269.9     13,724
+``sfg_top_spare``   ``df2ab92``  SIGNOFF PASS, 29   +47.0 ps  +6.8 ps  0.73 ns          2,376.2     14,779
+``sfg_top_metal``   ``1b3b47e``  SIGNOFF PASS, 29   +48.4 ps  +5.8 ps  0.73 ns          2,376.2     14,779
+``sfg_top_clk``     ``749adeb``  SIGNOFF OPEN, 28   +65.4 ps  +7.7 ps  0.75 ns          2,409.1     15,013
+=================== ============ ================== ========= ======== ================ =========== ========
+
+The verdict lines of the five runs, and the open goal:
+
+.. code-block:: text
+
+   SIGNOFF PASS sfg_tile_lp: 27 passed; not applicable: lock, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS sfg_top_lp: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+   SIGNOFF PASS sfg_top_spare: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+   SIGNOFF PASS sfg_top_metal: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+   SIGNOFF OPEN sfg_top_clk (not signed off): 28 passed; open: goals; not applicable: lock, antenna, rebuilt, faults, record
+   OPEN  goals        6 of 7 items passed, 0 s
+           fail power_mw: 295.82 (at most 295.55) [open: ...]
+
+Every run reports 0 DRC violations, a latency of 1,899 cycles and a peak rate
+of 160 cycles. The worst ``scan_en`` path of mode capture ends at a tile's
+``scan_en`` pin with 1.50 ns (1.3), 1.81 ns (base and metal revision) and
+1.90 ns (1.5) of slack at the slow corner, and at the ring's registers with
+2.92 ns, 3.08 and 3.07 ns, and 3.54 ns. The first sign-off of ``sfg_top_clk``,
+at ``1b3b47e``, failed only its goals: its cell area had come to 2,409.1 um2
+under the 2,450 um2 goal, so the pending row that held that goal open had
+nothing left to hold, and the command asks for such a row to go. With the
+row taken out (``749adeb``) it was run again. Its power figure, 295.82 mW
+against 295.55 mW, stays open in ``signoff/pending``.
+
+Own checks, power loads and hand-off of the third round's levels, run in
+the same clone after each sign-off:
+
+=================== ==================================================================
+Release             Results
+=================== ==================================================================
+1.3                 ``make lp-checks``: scan shift (8 and 16 chains), scan capture,
+                    four-state, flat timing and census pass; bank leads (104.7 to
+                    140.7 ps slow, 55.2 to 75.7 ps fast), engine gates (16.6 and
+                    17.0 ps) and channel clocks (25.8 ps slow, 19.6 ps fast) pass.
+                    ``make lp-report``: 335 hold buffers in the tile, 633 at the top.
+                    ``make lp-power``: POWER PASS, block 55.588 mW, top's own
+                    5.966 mW, half 50.8%, idle 3.4%. ``make lp-handoff``: the 18
+                    hand-off SDC comparisons and the LEF comparison pass; the view
+                    check fails, by up to 3.77 ps at the slow corner and 4.54 ps at
+                    the fast corner in mode shift
+1.4, base           ``make spare-checks``: scan, capture, four-state, flat timing and
+                    census pass; bank leads (99.0 to 134.9 ps slow, 55.0 to 75.4 ps
+                    fast), engine gates (21.5 and 18.5 ps) and channel clocks
+                    (25.1 ps slow, 26.7 ps fast) pass. ``make spare-report``: 39
+                    groups at the top, none in use, farthest logic cell 26.4 um from
+                    a group (reach 30 um), no fault. ``make spare-hold-report``: 292
+                    and 598 hold buffers. ``make spare-power``: POWER PASS, block
+                    56.251 mW, top's own 6.036 mW, half 50.8%, idle 3.5%. ``make
+                    spare-handoff``: the 18 SDC comparisons and both LEF
+                    comparisons pass; the view check fails, by up to 3.84 ps at the
+                    slow corner and 4.80 ps at the fast corner in mode shift
+1.4, metal          ``make metal-timing``: the flag's D path +54.3 ps setup (slow) and
+                    +52.3 ps hold (fast), its port path +226.7 and +73.7 ps. ``make
+                    metal-checks``: scan, capture, four-state, flat timing, census,
+                    bank leads and engine gates pass, channel clocks pass at
+                    25.1 ps slow and 27.6 ps fast. ``make metal-spare-report``: 7
+                    spare cells in use. ``make metal-power``: POWER PASS, block
+                    56.253 mW. ``make metal-handoff``: the 9 SDC comparisons and the
+                    LEF comparison pass; the view check fails as on the base
+1.5                 ``make clk-checks``: scan, capture, four-state, flat timing and
+                    census pass; bank leads (87.1 to 156.6 ps slow, 54.8 to 90.8 ps
+                    fast), engine gates (22.9 and 20.7 ps) and channel clocks
+                    (24.4 and 22.3 ps), against the level's 27 ps, pass. ``make
+                    clk-clock-report``: the clearance check fails, 46 shapes on 28 of
+                    490 ruled nets (worst 0.032 um on M6 against 0.064 um). ``make
+                    clk-hold-report``: 896 hold buffers at the top. ``make
+                    clk-power``: POWER PASS, block 55.791 mW, top's own 5.576 mW
+                    (clock network 3.030 mW), half 50.9%, idle 3.5%. ``make
+                    clk-handoff``: the 9 SDC comparisons and the LEF comparison
+                    pass; the view check fails, by up to 4.00 ps at the slow
+                    corner and 5.25 ps at the fast corner in mode shift
+=================== ==================================================================
+
 Not run
 -------
 
-* The second round's base top and metal revision: no layout, so no
-  sign-off, own checks, power loads or hand-off (above).
-* The traced fixes for the release 1.5 bank leads and the low-power
-  channel clocks are not in the flow, and those tops were not built again.
-* The 1.0, ECO, low-power and release 1.5 levels were not built again after
-  ``bdb9547``; their sign-offs stand at the commits named above.
+* The 1.0 and ECO levels were not built again after ``bdb9547``; their
+  sign-offs stand at the commits named above.
 * No ``make signoff`` of the whole was run from a fresh clone at one
-  commit. The sign-offs above ran in two build folders at the commits named,
-  and the inputs check above stands in for a run at the commit of this
-  record.
-* The hold report of ``sfg_top_clk`` was not read.
+  commit. The sign-offs above ran in three build folders at the commits
+  named, and the inputs checks above stand in for a run at the commit of
+  this record.
+* The base tile was not signed off again in the third round; its run at
+  ``841ed8a`` read the same files.
 * CI (``.ci/run``) passed on this machine at ``70b3151`` (26 steps, empty
   ``HOME``), after the first round. At ``01e4f0f`` 25 of its 26 steps
   passed. The step ``signoff_bench`` failed in the sign-off command's mutant

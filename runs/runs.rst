@@ -98,4 +98,10 @@ ring rebuild, 1.5 top     top 1.5  627f176 gds   +21    0   +4     --       0   
 ring rebuild, base top 2  top 1.4  016134a route --     --  --     --       52  149,910 --     ``ring_status_scan_en.rst``
 ring rebuild, grade top 2 top 1.2  16e536e gds   +27    0   +12    --       0   149,910 17,749 ``ring_status_scan_en.rst``
 ring rebuild, base top 3  top 1.4  841ed8a route --     --  --     --       2   149,910 --     ``ring_status_scan_en.rst``
+ring rebuild, base top 4  top 1.4  trial   gds   +50    --  +10    --       0   149,910 --     ``ring_status_scan_en.rst``
+ring rebuild, base top 5  top 1.4  df2ab92 gds   +47    0   +7     --       0   149,910 14,779 ``ring_status_scan_en.rst``
+ring rebuild, metal       top 1.4  1b3b47e eco   +48    0   +6     --       0   149,910 14,779 ``ring_status_scan_en.rst``
+ring rebuild, lp top 2    top 1.3  492e8be gds   +80    0   +9     --       0   149,910 13,724 ``ring_status_scan_en.rst``
+ring rebuild, 1.5 top 2   top 1.5  492e8be route --     --  --     --       6   149,910 --     ``ring_status_scan_en.rst``
+ring rebuild, 1.5 top 3   top 1.5  df2ab92 gds   +65    0   +8     --       0   149,910 15,013 ``ring_status_scan_en.rst``
 ========================= ======== ======= ===== ====== === ====== ======== === ======= ====== ==============================

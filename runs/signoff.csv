@@ -131,20 +131,20 @@ sfg_top_clk,bench_latency_spread_cycles,0
 sfg_top_clk,bench_peak_window_cycles,160
 sfg_top_clk,bench_steady_end_ns,7688
 sfg_top_clk,bench_steady_start_ns,3058.2
-sfg_top_clk,cell_area_um2,2554.49
+sfg_top_clk,cell_area_um2,2409.05
 sfg_top_clk,core_area_um2,149910
 sfg_top_clk,die_area_um2,151690
 sfg_top_clk,excepted_endpoints,777
 sfg_top_clk,exceptions,13
-sfg_top_clk,hold_slack_ns,0.003783
+sfg_top_clk,hold_slack_ns,0.007675
 sfg_top_clk,latency_spread_between_runs,0
 sfg_top_clk,max_delays_ns,10.941
 sfg_top_clk,period_ns,0.941
-sfg_top_clk,power_mw,296.031
-sfg_top_clk,setup_slack_ns,0.020592
+sfg_top_clk,power_mw,295.818
+sfg_top_clk,setup_slack_ns,0.065359
 sfg_top_clk,synth_cells,8301
 sfg_top_clk,timed_endpoints,53952
-sfg_top_clk,wire_length_um,299331
+sfg_top_clk,wire_length_um,287145
 sfg_top_eco,bench_cycles,10213
 sfg_top_eco,bench_idle_end_ns,10679.4
 sfg_top_eco,bench_idle_start_ns,3151.4
@@ -175,20 +175,20 @@ sfg_top_lp,bench_latency_spread_cycles,0
 sfg_top_lp,bench_peak_window_cycles,160
 sfg_top_lp,bench_steady_end_ns,7688
 sfg_top_lp,bench_steady_start_ns,3058.2
-sfg_top_lp,cell_area_um2,2270.81
+sfg_top_lp,cell_area_um2,2269.95
 sfg_top_lp,core_area_um2,149910
 sfg_top_lp,die_area_um2,151690
 sfg_top_lp,excepted_endpoints,819
 sfg_top_lp,exceptions,13
-sfg_top_lp,hold_slack_ns,0.009545
+sfg_top_lp,hold_slack_ns,0.008868
 sfg_top_lp,latency_spread_between_runs,0
 sfg_top_lp,max_delays_ns,10.941
 sfg_top_lp,period_ns,0.941
-sfg_top_lp,power_mw,295.554
-sfg_top_lp,setup_slack_ns,0.114061
+sfg_top_lp,power_mw,295.614
+sfg_top_lp,setup_slack_ns,0.080239
 sfg_top_lp,synth_cells,8322
 sfg_top_lp,timed_endpoints,53730
-sfg_top_lp,wire_length_um,285085
+sfg_top_lp,wire_length_um,284244
 sfg_top_metal,bench_cycles,10213
 sfg_top_metal,bench_idle_end_ns,10679.4
 sfg_top_metal,bench_idle_start_ns,3151.4
@@ -197,20 +197,20 @@ sfg_top_metal,bench_latency_spread_cycles,0
 sfg_top_metal,bench_peak_window_cycles,160
 sfg_top_metal,bench_steady_end_ns,7688
 sfg_top_metal,bench_steady_start_ns,3058.2
-sfg_top_metal,cell_area_um2,2385.39
+sfg_top_metal,cell_area_um2,2376.2
 sfg_top_metal,core_area_um2,149910
 sfg_top_metal,die_area_um2,151690
-sfg_top_metal,excepted_endpoints,378
+sfg_top_metal,excepted_endpoints,825
 sfg_top_metal,exceptions,13
-sfg_top_metal,hold_slack_ns,0.006941
+sfg_top_metal,hold_slack_ns,0.005775
 sfg_top_metal,latency_spread_between_runs,0
-sfg_top_metal,max_delays_ns,0.941
+sfg_top_metal,max_delays_ns,10.941
 sfg_top_metal,period_ns,0.941
-sfg_top_metal,power_mw,296.272
-sfg_top_metal,setup_slack_ns,0.061622
-sfg_top_metal,synth_cells,8447
-sfg_top_metal,timed_endpoints,50367
-sfg_top_metal,wire_length_um,286428
+sfg_top_metal,power_mw,296.28
+sfg_top_metal,setup_slack_ns,0.048444
+sfg_top_metal,synth_cells,8332
+sfg_top_metal,timed_endpoints,54048
+sfg_top_metal,wire_length_um,290913
 sfg_top_spare,bench_cycles,10213
 sfg_top_spare,bench_idle_end_ns,10679.4
 sfg_top_spare,bench_idle_start_ns,3151.4
@@ -219,17 +219,17 @@ sfg_top_spare,bench_latency_spread_cycles,0
 sfg_top_spare,bench_peak_window_cycles,160
 sfg_top_spare,bench_steady_end_ns,7688
 sfg_top_spare,bench_steady_start_ns,3058.2
-sfg_top_spare,cell_area_um2,2385.39
+sfg_top_spare,cell_area_um2,2376.2
 sfg_top_spare,core_area_um2,149910
 sfg_top_spare,die_area_um2,151690
-sfg_top_spare,excepted_endpoints,378
+sfg_top_spare,excepted_endpoints,825
 sfg_top_spare,exceptions,13
-sfg_top_spare,hold_slack_ns,0.006942
+sfg_top_spare,hold_slack_ns,0.00683
 sfg_top_spare,latency_spread_between_runs,0
-sfg_top_spare,max_delays_ns,0.941
+sfg_top_spare,max_delays_ns,10.941
 sfg_top_spare,period_ns,0.941
-sfg_top_spare,power_mw,296.271
-sfg_top_spare,setup_slack_ns,0.061622
-sfg_top_spare,synth_cells,8493
-sfg_top_spare,timed_endpoints,50361
-sfg_top_spare,wire_length_um,286164
+sfg_top_spare,power_mw,296.277
+sfg_top_spare,setup_slack_ns,0.047044
+sfg_top_spare,synth_cells,8322
+sfg_top_spare,timed_endpoints,54042
+sfg_top_spare,wire_length_um,290634
