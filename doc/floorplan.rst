@@ -303,7 +303,12 @@ The steps are:
 #. The tree builder balances a tile against the longest path of its
    internal tree, which leaves the tile flops early by half the spread of
    that path. Each tile pin whose flops come more than 16 ps early at the
-   slow corner gets one ``BUFx4`` in front of it.
+   slow corner gets one ``BUFx4`` in front of it. The low-power tops of
+   releases 1.3 and 1.4 step every tile pin whose flops come more than
+   6 ps early, with one ``BUFx12f``, about half a ``BUFx4``
+   (``TILE_CLOCK_STEP_CELL``, ``TILE_CLOCK_STEP_EARLY``): with the
+   ``BUFx4`` at 16 ps, tiles left 10 to 15 ps early came out over 30 ps
+   from their channel registers on the routed tree.
 #. Each tile's five banks get a branch of their own. Its root buffer
    stands at the tile's clock pin and is fed from the net of that pin,
    behind the engine gate, and the tree builder builds the rest of the
@@ -555,6 +560,18 @@ mend, the hold closure of the low-power flow takes the wires off every net
 and routes the whole die again, globally and in detail. Such a marker lies
 where the wires already there leave too few tracks, so routing again from
 them puts the same nets back.
+
+The base top of release 1.4, and the release 1.5 top built on its hooks,
+keep standard cells off the middle channel's M5 power stubs where a stub
+stands within a micron of a tile's or bank's side
+(``flow/sfg_top_spare/place_post.tcl``). A stub runs from one row of blocks
+to the other with a via stack on every rail, and where it stands at a
+block's corner, the nets from the merge to the corner pins all pass its
+stacks, and the pins of cells under it reach no track. The hook finds such
+stubs by query after detailed placement, puts placement blockages over a
+band from 0.4 um beyond the stub and the block's side, across the channel,
+round the end caps and taps, legalizes, and stops if a logic cell is left on
+a band. The base top has six bands.
 
 Scan chain ends
 ~~~~~~~~~~~~~~~

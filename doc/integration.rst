@@ -472,19 +472,25 @@ find a window's start without counting beats, also after a core reset that
 cut a window short. The bit comes from the spare flop
 ``spare_merge_out_0_ff0`` on the ungated ``core_clk``, through an inverter
 and the group's ``BUFx4``, and meets the output budget of the ``out_*``
-ports (380 ps) as follows (``make metal-timing``, mode func):
+ports (380 ps) as follows on the revision built from this tree (``make
+metal-timing`` at ``1b3b47e``, mode func):
 
 =========================== ============ ============
 Path                        Slow corner  Fast corner
 =========================== ============ ============
-``out_data[15]``, setup     +233.1 ps    +365.7 ps
-``out_data[15]``, hold      +142.6 ps    +76.7 ps
-flag register D, setup      +139.0 ps    +521.7 ps
-flag register D, hold       +127.6 ps    +54.3 ps
+``out_data[15]``, setup     +226.7 ps    +364.2 ps
+``out_data[15]``, hold      +134.8 ps    +73.7 ps
+flag register D, setup      +54.3 ps     +470.1 ps
+flag register D, hold       +128.2 ps    +52.3 ps
 =========================== ============ ============
 
 The flag's register hangs on the clock leaf of the registers of
-``out_valid`` and ``out_last`` (``clknet_leaf_67_core_clk``).
+``out_valid`` and ``out_last`` (``clknet_leaf_77_core_clk``). Its reset
+term comes from an ``INVx1`` 110 um from the group, through the ``BUFx4`` of
+the group ``spare_merge_7`` beside that inverter: the plan sends each input
+that lies more than 60 um from the group through the buffer of the spare
+group nearest its driver, and without it the D path missed setup by
+53.5 ps.
 
 Spare cells
 ~~~~~~~~~~~
@@ -643,7 +649,7 @@ the 30 ps bound, which leaves about 10 ps for such a change.
 Open items
 ----------
 
-The first two items stand in ``signoff/pending``.
+The first item stands in ``signoff/pending``.
 
 ================== ===================================== ==========================================
 Item               Figure                                Run
@@ -656,18 +662,14 @@ flat timing        flat timing differ by up to 7.7 ps    release run
                    side, up to 8.2 ps on the grade
                    top, 7.3 ps on the low-power top
                    and 5.45 ps on the tops of release
-                   1.4
-plain SDC of the   ``s_axis_tready`` 7.4 ps pessimistic  ``make grade-handoff``, release run
-grade top          at the slow corner, because one
-                   output delay carries the clock credit
-                   of one of its two launching registers
+                   1.4 (4.80 ps as built from this
+                   tree)
 channel clocks,    at the slow corner the tile reset     ``make spare-checks`` and
-release 1.4        registers of tiles 5 and 8 sit 30.2   ``make metal-checks``, working
-                   and 30.1 ps from their channel        build at ``c78770a``
-                   registers, against 30.0 ps, and 82
-                   register pairs of tile 11 up to
-                   33.9 ps on the metal revision; the
-                   fast corner passes at 18.7 ps
+release 1.4 as     registers of tiles 5 and 8 sit 30.2   ``make metal-checks``, release run;
+tagged             and 30.1 ps from their channel        the tops built from this tree pass
+                   registers, against 30.0 ps, and 82    at 25.1 ps slow and 26.7 and 27.6 ps
+                   register pairs of tile 11 up to       fast
+                   33.9 ps on the metal revision
 bank lead window   applied to each tile's mean lead at   ``doc/design_review.rst``, reading of
                    placement estimates, single banks     the bank clock plan
                    lie up to about 10 ps outside it

@@ -62,7 +62,8 @@ Open in release 1.5:
 * the power goal (``sfg_top_clk:goals:power_mw`` in ``signoff/pending``)
   after three attempts, and with it the block's 55.52 mW,
 * the clearance check of the ruled clock nets, 25 shapes of 16 nets under
-  the rule's spacing after the repair (``clock-clearance``),
+  the rule's spacing after the repair (``clock-clearance``), 46 shapes of
+  28 nets as built from the tree after the release of 1.4,
 * the release run, with the hand-off views and the view check of the new
   top,
 * no trial metal change was made on the new top, so the rule's protection
@@ -101,6 +102,18 @@ Changed in the build of every release (``runs/ring_status_scan_en.rst``):
   outputs.
 * Placement, the clock tree, routing and the final stage count the level's
   constraints among their inputs, so a changed flow SDC rebuilds them.
+* The base top of release 1.4 (and the release 1.5 top, on its hooks) keeps
+  cells off the middle channel's M5 power stubs that stand at a block's
+  side, where the stubs' via stacks left the cells' pins no track and
+  detailed routing did not close.
+* The low-power tops of releases 1.3 and 1.4 step every tile clock pin whose
+  flops come more than 6 ps early, with one ``BUFx12f``, in place of one
+  ``BUFx4`` beyond 16 ps, which left the channel clocks over 30 ps.
+* The release 1.5 top holds its bank branch cells in place through the hold
+  repair of its clock step on routes, which had sent one branch round the
+  die's edge and two banks out of their lead windows.
+* The metal revision's plan brings an input that lies more than 60 um from
+  the spare group through the buffer of the spare group nearest its driver.
 
 Release 1.4
 -----------
@@ -364,7 +377,9 @@ Open items
   about 325 ps, the others at 295 to 305 ps at the slow corner), and tiles 5
   and 8 are the earliest; a fix would move the early tile pins towards the
   channel registers and route the metal revision's new wires away from the
-  gated clock net, and needs a new base and a new revision.
+  gated clock net, and needs a new base and a new revision. Both tops
+  built from the tree after the release, with the new clock step, pass
+  (Changed in the build of every release, above).
 * The sign-off runs of ``make signoff`` take every core each, so the four
   streams loaded the 15 cores of the release run's machine about fourfold
   and used up to 41 of its 47 GB. The layout steps keep their pinned four

@@ -1630,7 +1630,11 @@ After the tree, ``flow/clk/cts_branches.tcl`` builds every tile's branch:
    each tile's earliest bank to 155 ps at the slow corner on the routes,
    with ``BUFx4`` cells at the bank branch's root while the latest bank
    keeps 40 ps at the fast corner, since the step moves a tile and not its
-   banks, and repairs the hold that the moved branches break. It also makes
+   banks, and repairs the hold that the moved branches break. The branch
+   cells that the tree placed stay where they are through that repair, its
+   legalization and the incremental route after it: when legalization moved
+   one of them 4.75 um, the route took its branch round the die's edge and
+   two banks left their lead windows. It also makes
    the buffer behind each input port dont-touch, because the recovery
    after detailed routing had taken out the one behind ``ring_rst_n``. In the second
    build the routes had put the channel registers 15 to 25 ps later than
