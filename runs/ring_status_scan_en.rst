@@ -485,4 +485,6 @@ Not run
   run, whose bench script could not start ("Text file busy") while two
   layout runs loaded the machine. The same command run again at that commit
   passed, mutants included, and the whole of CI passed at ``7c8b730``
-  (26 steps, empty ``HOME``).
+  (26 steps, empty ``HOME``). After the third round it passed at
+  ``749adeb`` and at ``a02a3c7``, 26 steps each, in a fresh clone with an
+  empty ``HOME``.
