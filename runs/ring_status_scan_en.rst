@@ -471,8 +471,13 @@ Release             Results
 Not run
 -------
 
-* The 1.0 and ECO levels were not built again after ``bdb9547``; their
-  sign-offs stand at the commits named above.
+* The 1.0 and ECO levels were not signed off again after ``bdb9547``;
+  their sign-offs stand at the commits named above. The 1.0 tile and top
+  were built again at ``ae0265d`` in a clone of the working build, from
+  placement on: their DEF and netlists, and the tile's timing views and
+  LEF, came out the same byte for byte, and their GDS files differ only in
+  the header time (KLayout's layout comparison finds them equal). The ECO
+  top was not built again.
 * No ``make signoff`` of the whole was run from a fresh clone at one
   commit. The sign-offs above ran in three build folders at the commits
   named, and the inputs checks above stand in for a run at the commit of
