@@ -378,9 +378,10 @@ and ended hold closure at +73.8 ps. The release 1.5 top held 141 bank
 branch cells, and its step added 175 hold buffers where it had added 445.
 
 The sign-offs ran one at a time in that clone, with ``signoff run
-signoff/NAME.toml --record -j 8``, at ``df2ab92`` for the base top and
-``1b3b47e`` for the others (the commits between change no file that a
-sign-off reads but the metal revision's plan and ECO). The base tile keeps its run at
+signoff/NAME.toml --record -j 8``, at ``df2ab92`` for the base top,
+``1b3b47e`` for the others, and ``749adeb`` for the release 1.5 top's
+second run (below). ``1b3b47e`` changes only the metal revision's plan and
+ECO scripts, which the base top's sign-off does not read. The base tile keeps its run at
 ``841ed8a`` on the same GDS (inputs check: 29 files, none changed). The
 low-power tile was signed off again, because the bench had changed since its
 run at ``2cc50d1``; its figures are the same.
