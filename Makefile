@@ -241,16 +241,21 @@ $(B)/final.gds: $(STAMPS)/final
 
 # Abstract: LEF and one timing view per corner, each in a session of its own
 ABSTRACT_SDC := constraints/$(LEVEL_NAME).abstract.sdc
+SHIFT_VIEW_SDC := constraints/sfg_tile_shift_view.sdc
 abstract: $(B)/abstract/$(LEVEL).lef
 
-$(B)/abstract/$(LEVEL).lef: $(foreach corner,slow typical fast,$(B)/abstract/$(LEVEL)_$(corner).lib)
+$(B)/abstract/$(LEVEL).lef: $(foreach corner,slow typical fast,$(B)/abstract/$(LEVEL)_$(corner).lib $(B)/abstract/$(LEVEL)_shift_$(corner).lib)
+	test -s $@
+
+# The session of each corner writes the view of mode shift too
+$(B)/abstract/$(LEVEL)_shift_%.lib: $(B)/abstract/$(LEVEL)_%.lib
 	test -s $@
 
 $(B)/abstract/$(LEVEL)_%.lib: STAGE_SDC = $(ABSTRACT_SDC)
 $(B)/abstract/$(LEVEL)_%.lib: STAGE_NAME = $*
 $(B)/abstract/$(LEVEL)_%.lib: STAGE_LIBS = $(LIBS_$*)
 $(STAMPS)/abstract: $(B)/final.gds FORCE
-	$(call stamp,$(B)/final.odb $(LEVEL_SDCS) flow/common/abstract.tcl,$(if $(GRADE),$(THRESHOLDS)))
+	$(call stamp,$(B)/final.odb $(LEVEL_SDCS) $(SHIFT_VIEW_SDC) flow/common/abstract.tcl,$(if $(GRADE),$(THRESHOLDS)))
 
 $(B)/abstract/$(LEVEL)_%.lib: $(STAMPS)/abstract
 	mkdir -p $(@D)

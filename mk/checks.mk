@@ -3,7 +3,7 @@
 CHECKS := $(BUILD)/checks
 CHECK_MODELS := $(CHECKS)/models
 CHECK_BANK_LIB := $(LIB_DIR)/fakeram_256x64.lib
-CHECK_TILE_VIEW = $(BUILD)/sfg_tile/abstract/sfg_tile_$(1).lib
+CHECK_TILE_VIEW = $(BUILD)/sfg_tile/abstract/sfg_tile$(if $(filter shift,$(2)),_shift)_$(1).lib
 
 .PHONY: checks scan-shift scan-shift-tile scan-shift-top scan-capture xcheck flat-timing
 

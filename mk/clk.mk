@@ -5,7 +5,8 @@
 
 CLK_BUILD := $(BUILD)/clk
 CLK_TILE_AS_BUILT := $(foreach file,final.gds final.odb final.def abstract/sfg_tile.lef \
-  abstract/sfg_tile_slow.lib abstract/sfg_tile_typical.lib abstract/sfg_tile_fast.lib,-o $(CLK_BUILD)/sfg_tile/$(file))
+  abstract/sfg_tile_slow.lib abstract/sfg_tile_typical.lib abstract/sfg_tile_fast.lib \
+  abstract/sfg_tile_shift_slow.lib abstract/sfg_tile_shift_typical.lib abstract/sfg_tile_shift_fast.lib,-o $(CLK_BUILD)/sfg_tile/$(file))
 CLK_MAKE = $(MAKE) GRADE=clk LEVEL=sfg_top BUILD=$(CLK_BUILD) BASE_BUILD=$(BASE_BUILD) $(CLK_TILE_AS_BUILT) \
   RTL='$(addprefix $(METAL_SRC)/,$(TOP_RTL))'
 

@@ -79,7 +79,9 @@ ECO_VIEW := $(ECO)/view
 # rebuild a level through the view.
 ECO_AS_BUILT := $(foreach file,sfg_tile/final.gds sfg_tile/abstract/sfg_tile.lef \
   sfg_tile/abstract/sfg_tile_slow.lib sfg_tile/abstract/sfg_tile_typical.lib \
-  sfg_tile/abstract/sfg_tile_fast.lib sfg_top/final.gds sfg_top/synth.v,-o $(ECO_VIEW)/$(file))
+  sfg_tile/abstract/sfg_tile_fast.lib sfg_tile/abstract/sfg_tile_shift_slow.lib \
+  sfg_tile/abstract/sfg_tile_shift_typical.lib sfg_tile/abstract/sfg_tile_shift_fast.lib \
+  sfg_top/final.gds sfg_top/synth.v,-o $(ECO_VIEW)/$(file))
 
 .PHONY: eco-view eco-checks eco-power eco-handoff
 eco-view:

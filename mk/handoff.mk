@@ -13,7 +13,8 @@ HANDOFF_COMMIT := $(shell git rev-parse --short HEAD)
 
 # The tile's views go with it, and the top is timed on them
 ifeq ($(LEVEL),sfg_tile)
-HANDOFF_ABSTRACT := $(HANDOFF)/$(LEVEL).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(LEVEL)_$(corner).lib)
+HANDOFF_ABSTRACT := $(HANDOFF)/$(LEVEL).lef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(LEVEL)_$(corner).lib $(HANDOFF)/$(LEVEL)_shift_$(corner).lib)
 HANDOFF_TILE_VIEWS :=
 else
 HANDOFF_ABSTRACT := $(HANDOFF)/$(LEVEL).lef
@@ -106,11 +107,14 @@ $(HANDOFF_CHECK)/%.handoff: $(HANDOFF)/$(LEVEL).%.sdc scripts/timing_dump.tcl
 	  $(call layout_script,scripts/timing_dump.tcl,$(B)/final.odb,$@.log)
 
 # Time the tile and its timing view with the view's own constraints, one session a corner.
-# At the top, time the paths across the tile boundary flat and on the tile's views instead.
+# At the top, time the paths across the tile boundary flat and on the tile's view of each mode instead.
+# Both top sessions read the hand-off constraints, whose port budgets keep the signed-off clock
+# reference. Read flat, the plain constraints would measure that reference over the tiles' registers
+# too, which the views hide, and move every port budget of the flat session.
 VIEW_CHECK := $(B)/view_check
 
 ifeq ($(LEVEL),sfg_tile)
-VIEW_PAIRS := $(foreach corner,$(HANDOFF_CORNERS),tile.$(corner):model.$(corner))
+VIEW_PAIRS := $(foreach corner,$(HANDOFF_CORNERS),tile.$(corner):model.$(corner) tile.$(corner).shift:model.$(corner).shift)
 else
 VIEW_PAIRS := $(foreach corner,slow fast,$(foreach mode,$(HANDOFF_MODES),flat.$(corner).$(mode):views.$(corner).$(mode)))
 endif
@@ -128,19 +132,21 @@ view-check: $(foreach pair,$(VIEW_PAIRS),$(addprefix $(VIEW_CHECK)/,$(subst :, ,
 ifeq ($(LEVEL),sfg_tile)
 $(VIEW_CHECK)/%: STAGE_NAME = $*
 $(VIEW_CHECK)/%: STAGE_SDC = $(ABSTRACT_SDC)
-$(VIEW_CHECK)/%: STAGE_LIBS = $(LIBS_$(subst .,,$(suffix $*)))
-$(VIEW_CHECK)/%: $(B)/abstract/$(LEVEL).lef scripts/timing_dump.tcl
+$(VIEW_CHECK)/%: STAGE_LIBS = $(LIBS_$(word 2,$(subst ., ,$*)))
+$(VIEW_CHECK)/%: $(B)/abstract/$(LEVEL).lef scripts/timing_dump.tcl $(SHIFT_VIEW_SDC)
 	mkdir -p $(@D)
 	TIMING_DUMP=$(abspath $@) \
+	VIEW_MODE_SDC=$(abspath $(SHIFT_VIEW_SDC)) \
 	  $(call layout_script,scripts/timing_dump.tcl,$(B)/final.odb,$@.log)
 else
+VIEW_TILE_VIEWS := $(foreach corner,slow fast,$(foreach mode,$(HANDOFF_MODES),$(call CHECK_TILE_VIEW,$(corner),$(mode))))
 $(VIEW_CHECK)/%: STAGE_NAME = $*
-$(VIEW_CHECK)/%: STAGE_SDC = constraints/$(LEVEL_NAME)$(suffix $*).sdc
+$(VIEW_CHECK)/%: STAGE_SDC = $(HANDOFF)/$(LEVEL)$(suffix $*)$(suffix $(basename $*)).sdc
 $(VIEW_CHECK)/%: STAGE_LIBS = $(LIBS_$(subst .,,$(suffix $(basename $*))))
-$(VIEW_CHECK)/%: $(CHECKS)/sfg_top/netlist.v $(CHECKS)/sfg_tile/netlist.v scripts/boundary_timing.tcl
+$(VIEW_CHECK)/%: $(CHECKS)/sfg_top/netlist.v $(CHECKS)/sfg_tile/netlist.v scripts/boundary_timing.tcl $(HANDOFF_SDCS) $(VIEW_TILE_VIEWS)
 	mkdir -p $(@D)
 	TIMING_DUMP=$(abspath $@) \
 	BOUNDARY_CHECKS=$(abspath $(CHECKS)) \
-	BOUNDARY_TILE_LIB=$(abspath $(call CHECK_TILE_VIEW,$(subst .,,$(suffix $(basename $*))))) \
+	BOUNDARY_TILE_LIB=$(abspath $(call CHECK_TILE_VIEW,$(subst .,,$(suffix $(basename $*))),$(subst .,,$(suffix $*)))) \
 	  $(call layout_script,scripts/boundary_timing.tcl,$(B)/final.odb,$@.log)
 endif

@@ -105,7 +105,9 @@ $(METAL_B)/flag_timing_%.txt: $(METAL_B)/metal.done scripts/metal_timing.tcl
 METAL_VIEW := $(BASE_BUILD)/metal/view
 METAL_AS_BUILT := $(foreach file,sfg_tile/final.gds sfg_tile/abstract/sfg_tile.lef \
   sfg_tile/abstract/sfg_tile_slow.lib sfg_tile/abstract/sfg_tile_typical.lib \
-  sfg_tile/abstract/sfg_tile_fast.lib sfg_top/final.gds sfg_top/synth.v,-o $(METAL_VIEW)/$(file))
+  sfg_tile/abstract/sfg_tile_fast.lib sfg_tile/abstract/sfg_tile_shift_slow.lib \
+  sfg_tile/abstract/sfg_tile_shift_typical.lib sfg_tile/abstract/sfg_tile_shift_fast.lib \
+  sfg_top/final.gds sfg_top/synth.v,-o $(METAL_VIEW)/$(file))
 METAL_VIEW_MAKE = $(MAKE) GRADE=spare BUILD=$(METAL_VIEW) BASE_BUILD=$(BASE_BUILD) $(METAL_AS_BUILT)
 
 metal-view:

@@ -1,7 +1,15 @@
 # Slack at every port and endpoint
 
-lassign [split $::env(LAYOUT_STAGE) .] session corner
+lassign [split $::env(LAYOUT_STAGE) .] session corner mode
 set design $::env(LAYOUT_DESIGN)
+set view_name ${design}_$corner.lib
+if {$mode ne ""} {
+  if {![info exists ::env(VIEW_MODE_SDC)] || ![file readable $::env(VIEW_MODE_SDC)]} {
+    puts "Timing dump: FAIL mode $mode needs the view's mode constraints in VIEW_MODE_SDC"
+    exit 1
+  }
+  set view_name ${design}_${mode}_$corner.lib
+}
 set dump $::env(TIMING_DUMP)
 file mkdir [file dirname $dump]
 puts "Timing dump: $session session, $corner corner, [file tail $::env(LAYOUT_SDC)]"
@@ -12,7 +20,7 @@ foreach lib $::env(LAYOUT_LIBS) {
 
 # Load the routed level, or a wrapper around the level's timing view
 if {$session eq "model"} {
-  read_liberty $::env(LAYOUT_OUT)/abstract/${design}_$corner.lib
+  read_liberty $::env(LAYOUT_OUT)/abstract/$view_name
 
   # Copy the port declarations of the routed netlist into a wrapper with one instance of the view
   set stream [open $::env(LAYOUT_OUT)/final.v]
@@ -56,6 +64,9 @@ if {$session eq "routed"} {
   set ::clock_tree_built 1
 }
 read_sdc $::env(LAYOUT_SDC)
+if {$mode ne ""} {
+  read_sdc $::env(VIEW_MODE_SDC)
+}
 set_propagated_clock [all_clocks]
 if {$session ne "routed"} {
   set_clock_latency -source 0 [all_clocks]

@@ -25,6 +25,10 @@ set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 write_timing_model $out/${design}_$corner.lib
 
+# Write the view of mode shift, with the top's constants of that mode
+read_sdc [file join [file dirname [info script]] .. .. constraints sfg_tile_shift_view.sdc]
+write_timing_model $out/${design}_shift_$corner.lib
+
 # Write the LEF once, beside the slow view
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $out/$design.lef
