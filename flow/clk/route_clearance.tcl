@@ -292,13 +292,16 @@ proc route_clearance::strip_beside {layer box other moving} {
     }
   }
 
-  # Cut out the pins below and above as well, which are reached through this layer
+  # Cut out the pins below and above as well, which are reached through this
+  # layer. Supply rails and straps stay covered, because no signal wire
+  # reaches them, and a gap at each crossing of the grid lets rerouted wires
+  # in beside the clock wire.
   foreach other_layer [lrange [dict get $stack $layer] 1 end] {
     for {set i [expr {($s0 - $far) / $bin}]} {$i <= ($s1 + $far) / $bin} {incr i} {
       for {set j [expr {($t0 - $far) / $bin}]} {$j <= ($t1 + $far) / $bin} {incr j} {
         if {[info exists grid($other_layer,$i,$j)]} {
           foreach entry $grid($other_layer,$i,$j) {
-            if {[lindex $entry 5] ne "wire" && ![string match "obstruction of *" [lindex $entry 4]]} {
+            if {[lindex $entry 5] eq "fixed" && ![string match "obstruction of *" [lindex $entry 4]]} {
               lappend keep $entry
             }
           }
@@ -414,34 +417,12 @@ proc route_clearance::repair {pairs ruled seed} {
     }
   }
 
-  # Block both sides of the ruled shapes where the moved nets ran, so that
-  # neither they nor the wires that the router shifts for them land beside a
-  # clock wire
+  # Block both sides of every ruled shape, so that neither the moved nets nor
+  # the wires that the router shifts for them land beside a clock wire. The
+  # router shifts wires far beyond the moved nets' own boxes.
   variable ruled_shapes
-  variable bin
-  set regions {}
-  foreach name [dict keys $moving] {
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-      set box [$wire getBBox]
-      lappend regions [list [expr {[$box xMin] - $bin}] [expr {[$box yMin] - $bin}] [expr {[$box xMax] + $bin}] [expr {[$box yMax] + $bin}]]
-    }
-  }
-  set guarded {}
-  dict for {name boxes} $ruled_shapes {
-    foreach box $boxes {
-      lassign $box layer x0 y0 x1 y1
-      foreach region $regions {
-        lassign $region c0 d0 c1 d1
-        if {$x1 >= $c0 && $x0 <= $c1 && $y1 >= $d0 && $y0 <= $d1} {
-          lappend guarded [list $layer $x0 $y0 $x1 $y1]
-          break
-        }
-      }
-    }
-  }
-  foreach guard $guarded {
-    lassign $guard layer x0 y0 x1 y1
+  foreach box [concat {*}[dict values $ruled_shapes]] {
+    lassign $box layer x0 y0 x1 y1
     set box [list $x0 $y0 $x1 $y1]
     if {[[$tech findLayer $layer] getDirection] eq "HORIZONTAL"} {
       set sides [list [list $x0 $y1 $x1 $y1] [list $x0 $y0 $x1 $y0]]
