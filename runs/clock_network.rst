@@ -251,3 +251,80 @@ gates (88.7% of the top's own), no SLVT cell. Global route overflow before
 the extra passes: not compared for build 14; builds 1 to 3 ran 9,243 to
 10,406 tracks against 8,095 for the 1.4 base, and every build routed with
 no violation left.
+
+Clearance repair, built from this tree
+--------------------------------------
+
+Built from this tree with the ring's new status logic and the held bank
+branches, the top failed the clearance check on 46 shapes of 28 ruled
+nets, against 25 on 16 in build 14. The route stage of that layout was run
+again in a scratch folder, with snapshots after the first detailed route and
+before the repair, and it reproduced the layout exactly (82 shapes before
+the repair, 46 after). All 46 shapes lie in the middle channel (y 133.3 to
+142.1 um), mostly beside tiles 1, 7, 4 and 10.
+
+=========================================================== ======
+Step that put the other net beside the clock wire           Shapes
+=========================================================== ======
+first detailed route (a pin or cell blockage)               7
+route fixes after detailed routing                          3
+the clearance repair                                        36
+=========================================================== ======
+
+No clock wire moves in the repair. Its detailed route shifts other nets to
+make room for the nets that it moves, 64 of the 76 neighbours listed were
+not among those, and the repair blocked the sides of the clock wires only
+inside the moved nets' boxes. Its strips beside a clock wire were also cut
+open wherever a supply rail or strap crossed on the layer above or below: a
+strip below ``clknet_0_clock_flop_2_0_out`` on M6 was open for x 217.256 to
+217.696 um round an M5 strap, and ``net350`` was routed into that gap. Its
+passes went 49, 53, 47, 53, 46, 53, 47, 52 and it stopped at its eighth
+with 46. The count after the first detailed route is mostly the router's
+draw: from the same global route, other router seeds gave 40 to 66 shapes
+with the bank branch cells held, and 39 to 56 without, so holding them did
+not cause the rise, and no held cell's pin stands beside a failing shape.
+
+The repair now blocks both sides of every ruled shape and cuts its strips
+only round pins (``daed76b``). Trials from the snapshot before the repair:
+
+=================================== ================ ===========
+Repair                              Shapes (nets)    Repair time
+=================================== ================ ===========
+as before                           42 (27)          579 s
+every clock wire guarded            31 (20)          245 s
+power grid not cut                  23 (14)          922 s
+both, as committed                  20 (12)          1,428 s
+strips also at wire ends            36 (23)          833 s
+=================================== ================ ===========
+
+These scratch sessions read no extracted wires, so they differ a little
+from the flow. The release 1.5 top was then built again from its route
+stage in the clone of the third round (``make clk`` at ``daed76b``, four
+threads); its passes went 82, 26, 24, 24 (taken back), 23, 22, 21, 23 and
+23 (both taken back), and the stage took 22 minutes, the repair 20 of them.
+
+====================================== ============================ ============================
+Figure                                 Before (``749adeb``)         After (``daed76b``)
+====================================== ============================ ============================
+clearance (``make clk-clock-report``)  46 shapes on 28 nets,        21 shapes on 12 nets,
+                                       worst 0.032 um on M6         worst 0.018 um on M2
+routing violations                     0                            0
+bank leads, slow; fast                 87.1 to 156.6; 54.8 to       86.9 to 156.6; 54.7 to
+                                       90.8 ps                      90.8 ps
+channel clocks, slow; fast (27 ps)     24.4; 22.3 ps                24.6; 22.3 ps
+engine gates, slow; fast               22.9; 20.7 ps                22.9; 20.7 ps
+sign-off setup; hold                   +65.4; +7.7 ps               +65.2; +6.2 ps
+hold buffers, top                      896                          896
+====================================== ============================ ============================
+
+Of the 21 shapes left, seven are the pins and blockage from the first
+detailed route, which the repair cannot mend because it never moves a clock
+net, three come from the route fixes (one between two ruled nets), and
+eleven, on M2 and M3, are wires that the repair moved where its strips are
+cut open round the cells' M1 pins. The check still fails, and the row
+``clock-clearance`` stays in ``signoff/pending``. The sign-off at
+``daed76b`` gives SIGNOFF OPEN on the power goal alone, as before (295.82
+mW), with DRC passing; its worst hold path, from
+``u_distributor.g_column[2].data[72]`` to ``g_half[1].data[50]/SI`` at the
+fast corner, is the same as before and lost 1.5 ps, which was not traced. One layout was built with
+the new repair, so 21 is one draw of the router.

@@ -469,22 +469,80 @@ Release             Results
                     corner and 5.25 ps at the fast corner in mode shift
 =================== ==================================================================
 
+Fourth round: views, clearance and the 1.0 and ECO levels
+---------------------------------------------------------
+
+Two own checks came out worse on the rebuilt layouts than their figures
+before: the view check of the tops (up to 8.37 ps on the 1.0 and ECO tops,
+and 18.37 ps pessimistic and 3.65 ps optimistic on the grade top) and the
+clearance of the release 1.5 top's ruled clock nets (46 shapes on 28 nets).
+Both causes were traced and mended in the flow; the run records `View check
+of the top <view_check.rst>`_ (section Shift views and hand-off
+constraints) and `Release 1.5 clock network <clock_network.rst>`_ (section
+Clearance repair, built from this tree) give the detail. The view mend
+(``b0bddee``) writes new shift views beside the old ones, which come out byte
+for byte the same, so no top's layout or sign-off input changed with it.
+The clearance mend (``daed76b``) changes the release 1.5 top's route stage,
+which was built again in the clone of the third round.
+
+The 1.0 and ECO levels were signed off again in the working build. ``make
+abstract LEVEL=sfg_tile`` and ``make gds LEVEL=sfg_top`` at ``fea327a`` ran
+the tile and top again from placement, because their stamps held older
+inputs; the DEF files came out the same as those of the rebuild at
+``ae0265d``, and the ECO's stamp did not change, so its top stands as
+built. The tile's sign-off ran at ``fea327a`` and the tops' at ``b0bddee``,
+one at a time with ``--record -j 8``; their figures equal the first
+rebuild's. ``make checks census`` (1.0) and ``make eco-checks`` pass: scan
+shift (8 and 16 chains), scan capture, four-state, flat timing and census.
+Power was not run again on these layouts.
+
+=================== ============ ================== ========= ======== =========== ========
+Configuration       Commit       Sign-off           Setup     Hold     Cell area   Placed
+                                                                       (um2)       cells
+=================== ============ ================== ========= ======== =========== ========
+``sfg_tile``        ``fea327a``  SIGNOFF PASS, 27   +27.6 ps  +5.0 ps  3,675.6     22,400
+``sfg_top``         ``b0bddee``  SIGNOFF PASS, 29   +96.5 ps  +9.9 ps  2,508.3     16,294
+``sfg_top_eco``     ``b0bddee``  SIGNOFF PASS, 30   +53.8 ps  +10.1 ps 2,586.0     17,169
+``sfg_top_clk``     ``daed76b``  SIGNOFF OPEN, 28   +65.2 ps  +6.2 ps  2,409.1     15,013
+=================== ============ ================== ========= ======== =========== ========
+
+.. code-block:: text
+
+   SIGNOFF PASS sfg_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS sfg_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS sfg_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+   SIGNOFF OPEN sfg_top_clk (not signed off): 28 passed; open: goals; not applicable: lock, antenna, rebuilt, faults, record
+
+The release 1.5 top was built again from its route stage at ``daed76b`` in
+the clone of the third round and signed off there, after the 1.0 and ECO
+tops. Its own checks on that layout: ``make clk-checks`` passes (scan,
+capture, four-state, flat timing +31.7 ps and hold +3.2 ps, census, bank
+leads 86.9 to 156.6 ps slow and 54.7 to 90.8 ps fast, engine gates 22.9 and
+20.7 ps, channel clocks 24.6 and 22.3 ps against 27 ps); ``make
+clk-clock-report`` fails its clearance on 21 shapes of 12 nets; ``make
+clk-hold-report`` counts 896 hold buffers; ``make clk-spare-report`` finds
+39 groups and no fault; ``make clk-power`` gives POWER PASS, block
+55.793 mW, top's own 5.578 mW (clock network 3.03 mW), half 50.9%, idle
+3.5%; ``make clk-handoff`` passes its 9 SDC comparisons and the LEF
+comparison, and its view check fails by 3.55 ps (slow) and 3.25 ps (fast).
+
+The grade levels, the low-power levels, the base tile and top and the metal
+revision keep their sign-offs: an inputs check of each record against its
+files after the view mend found no file changed (grade tile 29 files, grade
+top 34, low-power tile 29 and top 34, base tile 29, base top 34, metal
+revision 34).
+
 Not run
 -------
 
-* The 1.0 and ECO levels were not signed off again after ``bdb9547``;
-  their sign-offs stand at the commits named above. The 1.0 tile and top
-  were built again at ``ae0265d`` in a clone of the working build, from
-  placement on: their DEF and netlists, and the tile's timing views and
-  LEF, came out the same byte for byte, and their GDS files differ only in
-  the header time (KLayout's layout comparison finds them equal). The ECO
-  top was not built again.
 * No ``make signoff`` of the whole was run from a fresh clone at one
   commit. The sign-offs above ran in three build folders at the commits
   named, and the inputs checks above stand in for a run at the commit of
   this record.
-* The base tile was not signed off again in the third round; its run at
-  ``841ed8a`` read the same files.
+* The base tile was not signed off again in the third or fourth round;
+  its run at ``841ed8a`` read the same files.
+* Power of the 1.0 and ECO tops was not run again in the fourth round; their
+  layouts are those of the first rebuild's power runs.
 * CI (``.ci/run``) passed on this machine at ``70b3151`` (26 steps, empty
   ``HOME``), after the first round. At ``01e4f0f`` 25 of its 26 steps
   passed. The step ``signoff_bench`` failed in the sign-off command's mutant

@@ -104,4 +104,7 @@ ring rebuild, metal       top 1.4  1b3b47e eco   +48    0   +6     --       0   
 ring rebuild, lp top 2    top 1.3  492e8be gds   +80    0   +9     --       0   149,910 13,724 ``ring_status_scan_en.rst``
 ring rebuild, 1.5 top 2   top 1.5  492e8be route --     --  --     --       6   149,910 --     ``ring_status_scan_en.rst``
 ring rebuild, 1.5 top 3   top 1.5  df2ab92 gds   +65    0   +8     --       0   149,910 15,013 ``ring_status_scan_en.rst``
+ring rebuild, tile again  sfg_tile fea327a gds   +28    0   +5     --       0   5,781   22,400 ``ring_status_scan_en.rst``
+ring rebuild, top again   sfg_top  fea327a gds   +97    0   +10    --       0   149,910 16,294 ``ring_status_scan_en.rst``
+clearance repair, 1.5 top top 1.5  daed76b gds   +65    0   +6     --       0   149,910 15,013 ``clock_network.rst``
 ========================= ======== ======= ===== ====== === ====== ======== === ======= ====== ==============================

@@ -136,15 +136,15 @@ sfg_top_clk,core_area_um2,149910
 sfg_top_clk,die_area_um2,151690
 sfg_top_clk,excepted_endpoints,777
 sfg_top_clk,exceptions,13
-sfg_top_clk,hold_slack_ns,0.007675
+sfg_top_clk,hold_slack_ns,0.006189
 sfg_top_clk,latency_spread_between_runs,0
 sfg_top_clk,max_delays_ns,10.941
 sfg_top_clk,period_ns,0.941
-sfg_top_clk,power_mw,295.818
-sfg_top_clk,setup_slack_ns,0.065359
+sfg_top_clk,power_mw,295.819
+sfg_top_clk,setup_slack_ns,0.065178
 sfg_top_clk,synth_cells,8301
 sfg_top_clk,timed_endpoints,53952
-sfg_top_clk,wire_length_um,287145
+sfg_top_clk,wire_length_um,286916
 sfg_top_eco,bench_cycles,10213
 sfg_top_eco,bench_idle_end_ns,10679.4
 sfg_top_eco,bench_idle_start_ns,3151.4

@@ -240,3 +240,86 @@ between the two, and that was not checked elsewhere. In mode shift, case
 analysis also holds ``scan_en`` and ``test_mode`` at every tile pin, which
 the view cannot see either. Their share was not separated, because with
 the tie cells taken off no input setup figure exceeds 1.63 ps.
+
+Shift views and hand-off constraints
+------------------------------------
+
+Built again from this tree, the tops failed the check by more than the
+figures listed before: the 1.0 and ECO tops by 8.37 ps, and the grade top
+by 18.37 ps for input hold at the tile pins fed by
+``u_distributor.ready``, with input setup 3.65 ps optimistic at the fast
+corner on the same pin. Three causes were traced in the dumps of those
+builds and in path reports through the worst pins.
+
+* Mode shift. At the first flops of the chains the flat and view sessions
+  agree on data and clock arrival within 0.06 ps, and differ in the check
+  alone. ``SDFHx1`` has setup checks at SI under the conditions ``D*SE``
+  and ``!D*SE`` and one without a condition. In mode shift the top holds
+  ``scan_en`` high and ties bits 15:12 of every ``ld_data`` lane low, so
+  flat timing takes the ``!D*SE`` check (8.48 ps at
+  ``u_tile_0/u_ctrl.ld_data_q[95]``), while the view, written with both
+  free, keeps the unconditional one (about 18 ps). The tile alone gives the
+  gain only with both constants held. The late clock-to-output misses of
+  mode shift at the fast corner are the same path, from one tile's
+  ``scan_out`` to the next tile's ``scan_in``.
+* The port budgets' clock reference. The top's port delays are written
+  against the register nearest the mean clock arrival
+  (``at_mean_arrival``). Read flat, the plain constraints took that mean
+  over 68,395 registers, the tiles' included, and chose a tile register,
+  while the views session and the top's sign-off see 3,667 and choose
+  ``u_distributor.g_column[3].data[27]``, which the hand-off constraints
+  name. The clock reconvergence credit against the two differs by 18.5 ps,
+  the whole of the grade top's miss, on paths from ``u_distributor.ready``
+  to the output ``s_axis_tready`` that never enter a tile.
+* A tile output hold buffer on a long top wire. At ``hold6665/A`` on the
+  1.0 top a ``BUFx2`` behind the tile's output buffer drives 16 to 26 fF of
+  top wire with a 137 to 219 ps edge. The view's arc reaches the pin 4.9 ps
+  later than flat timing, the wire after it is 2.5 ps faster, the top's
+  clock buffer into the lumped 9.17 fF ``core_clk`` pin is 1.58 ps slower,
+  and the slower edge adds 0.4 ps in the next cell. With the same lumped
+  load the view matches the tile within 0.5 ps, so the term comes from a
+  table standing in for the driver and the tile's wire on a resistive net.
+  The top slews at the tile pins (7 to 60 ps) lie inside the tables.
+
+Each corner's abstract session now also writes a view of mode shift,
+``sfg_tile_shift_CORNER.lib``, after reading
+``constraints/sfg_tile_shift_view.sdc`` with those constants
+(``b0bddee``). The views of the other modes and the LEF come out byte for
+byte as before on the 1.0, grade, low-power and base tiles, so no top's
+layout or sign-off input changes. The tile's own check now compares the
+shift views with the tile in mode shift too. The top's check reads the view
+of its session's mode, and both of its sessions read the hand-off
+constraints, which ``make handoff-check`` holds equal to the signed-off
+ones. The third cause needs a tile layout change, and stays open.
+
+============================= =================== ================== ================== ================= ===========
+Top                           Before, pessimistic Before, optimistic After, pessimistic After, optimistic After
+============================= =================== ================== ================== ================= ===========
+1.0 (``sfg_top``)             8.37 ps             2.46 ps            4.47 ps            2.46 ps           fails, slow
+1.1 (``sfg_top_eco``)         8.37 ps             not read           4.46 ps            2.46 ps           fails, slow
+1.2 (``sfg_top_1200``)        18.37 ps            3.65 ps            2.55 ps            1.74 ps           passes
+1.3 (``sfg_top_lp``)          4.54 ps             2.61 ps            3.77 ps            2.61 ps           fails, slow
+1.4 base (``sfg_top_spare``)  4.80 ps             2.35 ps            3.65 ps            2.35 ps           fails, slow
+1.4 metal (``sfg_top_metal``) 4.80 ps             not read           3.65 ps            2.35 ps           fails, slow
+1.5 (``sfg_top_clk``)         5.25 ps             2.65 ps            3.55 ps            2.62 ps           fails, both
+============================= =================== ================== ================== ================= ===========
+
+The release 1.5 top's row is that of its rebuild with the new clearance
+repair (``daed76b``); on its earlier layout the views read 3.58 and
+2.65 ps. After the change no view is optimistic by more than 2.62 ps (the
+release 1.5 top, early clock-to-output at the slow corner). Every remaining miss is
+a late clock-to-output at a top register or buffer fed by a tile output
+(``hold6665/A`` on the 1.0 and ECO tops, ``u_merge.g_tile[N].held[*]/D``
+on the others), 3.25 ps at the fast corner on the release 1.5 top. The
+tile's check passes on all six pairs of every tile, within 0.64 ps; read as
+the shift view, the function view fails it by 9.54 ps at ``scan_in[3]``.
+
+The runs: ``make abstract LEVEL=sfg_tile`` and ``make handoff view-check``
+for both levels in the working build (1.0), ``make grade-handoff`` and
+``make eco-handoff`` there, and ``make lp-handoff``, ``spare-handoff``,
+``metal-handoff`` and ``clk-handoff`` in the clone of the third round, all
+at ``b0bddee``, and ``clk-handoff`` again on the rebuilt release 1.5 top at
+``daed76b``. The view folders of the metal revision, the release 1.5 top
+and the ECO top take the tile's files as built (make's ``-o``), so their
+old dumps were deleted by hand before the run. The typical corner is still
+not compared at the top.
