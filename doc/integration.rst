@@ -298,9 +298,10 @@ File                         Purpose                                        Corn
 ============================ ============================================== =========== =========== =========================
 ``sfg_tile.gds``             routed tile layout, for the chip's GDS merge   all         all         ``make handoff``
 ``sfg_tile.lef``             abstract for placement and routing above it    all         all         ``make abstract``
-``sfg_tile_slow.lib``        timing model, written in its own session       slow        both        ``make abstract``
-``sfg_tile_typical.lib``     timing model, written in its own session       typical     both        ``make abstract``
-``sfg_tile_fast.lib``        timing model, written in its own session       fast        both        ``make abstract``
+``sfg_tile_slow.lib``        timing model, written in its own session       slow        all         ``make abstract``
+``sfg_tile_typical.lib``     timing model, written in its own session       typical     all         ``make abstract``
+``sfg_tile_fast.lib``        timing model, written in its own session       fast        all         ``make abstract``
+``sfg_tile_shift_*.lib``     timing models of mode shift, three files       one each    shift       ``make abstract``
 ``sfg_tile.v``               routed netlist, for simulation and LVS         all         all         ``make handoff``
 ``sfg_tile.spef``            routed parasitics                              every       all         ``make handoff``
 ``sfg_tile.MODE.CORNER.sdc`` constraints in plain SDC, nine files           one each    one each    ``make handoff``
@@ -313,9 +314,14 @@ File                         Purpose                                        Corn
 The SPEF of each level is one extraction with the platform's rules, which
 hold a single set of RC values for every corner, so the same file serves
 slow, typical and fast. The top's SPEF covers its own nets only. Read the
-tile's SPEF at each tile instance for flat timing. The timing models are
-written from ``constraints/sfg_tile.abstract.sdc``, which leaves
-``scan_en`` free, so each model holds the arcs of both modes.
+tile's SPEF at each tile instance for flat timing. The timing models
+``sfg_tile_CORNER.lib`` are written from
+``constraints/sfg_tile.abstract.sdc``, which leaves ``scan_en`` free, so
+each holds the arcs of every mode. The top's layout and sign-off read them.
+The models ``sfg_tile_shift_CORNER.lib`` are written in the same sessions
+with the constants that the top gives the tile in mode shift
+(``constraints/sfg_tile_shift_view.sdc``): ``scan_en`` high and bits 15:12
+of every ``ld_data`` lane low. Use them when you time mode shift.
 
 The plain SDC files need no helper of the sign-off installation. Each
 holds one mode at one corner, with every port budget written against the
@@ -325,21 +331,23 @@ its head that it is generated and by which script
 sign-off helper ``at_mean_arrival`` and are not meant for your tools.
 
 The tile's timing models agree with the tile's own timing on its routed
-wires within 0.64 ps at every corner. The top timed on the models agrees
-with flat timing within 3 ps at all but a few boundary nets, where the
-models are pessimistic for setup for two reasons that they cannot express. A
-model cannot carry a constant at one pin to the flops behind it, so the scan
-input setup of the tile flops whose data input the top ties low (the unread
-upper lane bits) counts as if that input were free, up to 9.5 ps more than
-flat timing in mode shift. A model also has no wire behind its pins, so the
-timer reduces the boundary nets differently from flat timing. Where a tile
-output hold buffer drives a long top wire, and where the top's clock buffer
-drives the tile's clock pin, the driver delays differ from flat timing by up
-to 3.2 ps and 2.0 ps. The same effect makes hold at the top's registers up
-to 2.8 ps optimistic, against at least 58 ps of flat hold slack at every
-boundary pin. When you time the tile from its models, expect these
-differences on paths of those kinds (View check of the top, section Cause,
-and Open items below).
+wires within 0.64 ps at every corner, the shift models in mode shift too.
+Timed on the models of its mode, every top agrees with flat timing within 3
+ps at all but a few boundary nets, and no model is optimistic by more than
+2.62 ps. A model has no wire behind its pins, so where a tile output hold
+buffer drives a long top wire, and where the top's clock buffer drives the
+tile's clock pin as one 9.17 fF load, the timer reduces the load differently
+from flat timing. There the late clock-to-output at the slow corner is
+pessimistic by up to 4.47 ps on the 1.0 and ECO tops and by 3.55 to 3.77 ps
+on the tops of releases 1.3 to 1.5 (3.25 ps at the fast corner on the
+release 1.5 top). In mode shift the function model is also up to 9.5 ps
+pessimistic for the scan input setup of the tile flops behind the dropped
+``ld_data`` bits, because a model cannot carry the top's constant at those
+bits to the flops behind them. The shift models carry it. Time a top with
+the hand-off constraints, whose port budgets name the clock reference of
+sign-off: a flat session that measures the reference itself takes the mean
+arrival over the tiles' registers too, and moves every port budget (run
+record View check of the top, and Open items below).
 
 The banks are ``fakeram_256x64``, whose Liberty is a typical-only stand-in
 used at every corner with twice the derate of the cells, and whose GDS cell
@@ -654,16 +662,15 @@ The first item stands in ``signoff/pending``.
 ================== ===================================== ==========================================
 Item               Figure                                Run
 ================== ===================================== ==========================================
-tile views against at a few boundary nets the views and  ``make view-check LEVEL=sfg_top``,
-flat timing        flat timing differ by up to 7.7 ps    release run
-                   for input setup and 4.8 ps for
-                   clock-to-output, against a 3 ps
-                   bound, always on the pessimistic
-                   side, up to 8.2 ps on the grade
-                   top, 7.3 ps on the low-power top
-                   and 5.45 ps on the tops of release
-                   1.4 (4.80 ps as built from this
-                   tree)
+tile views against at a few boundary nets the views      ``make view-check LEVEL=sfg_top``,
+flat timing        are pessimistic for late              ``make eco-handoff``,
+                   clock-to-output at the slow corner,   ``make lp-handoff``,
+                   by up to 4.47 ps on the 1.0 and ECO   ``make spare-handoff``,
+                   tops and 3.55 to 3.77 ps on the tops  ``make metal-handoff``,
+                   of releases 1.3 to 1.5 (3.25 ps at    ``make clk-handoff``; the grade top
+                   the fast corner on 1.5), against a    passes (``make grade-handoff``)
+                   3 ps bound; no view is optimistic
+                   by more than 2.62 ps
 channel clocks,    at the slow corner the tile reset     ``make spare-checks`` and
 release 1.4 as     registers of tiles 5 and 8 sit 30.2   ``make metal-checks``, release run;
 tagged             and 30.1 ps from their channel        the tops built from this tree pass

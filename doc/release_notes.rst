@@ -61,9 +61,9 @@ Open in release 1.5:
 
 * the power goal (``sfg_top_clk:goals:power_mw`` in ``signoff/pending``)
   after three attempts, and with it the block's 55.52 mW,
-* the clearance check of the ruled clock nets, 25 shapes of 16 nets under
-  the rule's spacing after the repair (``clock-clearance``), 46 shapes of
-  28 nets as built from the tree after the release of 1.4,
+* the clearance check of the ruled clock nets (``clock-clearance``), with
+  shapes of other nets under the rule's spacing after the repair: 25 on 16
+  nets in the working build, 21 on 12 nets as built from this tree,
 * the release run, with the hand-off views and the view check of the new
   top,
 * no trial metal change was made on the new top, so the rule's protection
@@ -114,6 +114,16 @@ Changed in the build of every release (``runs/ring_status_scan_en.rst``):
   die's edge and two banks out of their lead windows.
 * The metal revision's plan brings an input that lies more than 60 um from
   the spare group through the buffer of the spare group nearest its driver.
+* Each tile's abstract also writes timing views of mode shift
+  (``sfg_tile_shift_CORNER.lib``), with ``scan_en`` high and the dropped
+  ``ld_data`` bits low as the top holds them, and the tile's view check
+  compares them too. The views that the tops are built on do not change.
+* The top's view check times both its sessions with the hand-off
+  constraints, whose port budgets name the signed-off clock reference, and
+  times mode shift on the shift views (``runs/view_check.rst``).
+* The release 1.5 top's clearance repair blocks both sides of every ruled
+  clock wire, and no longer opens its strips where the power grid crosses
+  them (``runs/clock_network.rst``).
 
 Release 1.4
 -----------
