@@ -550,5 +550,5 @@ Not run
   layout runs loaded the machine. The same command run again at that commit
   passed, mutants included, and the whole of CI passed at ``7c8b730``
   (26 steps, empty ``HOME``). After the third round it passed at
-  ``749adeb`` and at ``a02a3c7``, 26 steps each, in a fresh clone with an
-  empty ``HOME``.
+  ``749adeb`` and at ``a02a3c7``, and after the fourth at ``9960569``, 26
+  steps each, in a fresh clone with an empty ``HOME``.
