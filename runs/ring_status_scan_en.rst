@@ -494,7 +494,8 @@ built. The tile's sign-off ran at ``fea327a`` and the tops' at ``b0bddee``,
 one at a time with ``--record -j 8``; their figures equal the first
 rebuild's. ``make checks census`` (1.0) and ``make eco-checks`` pass: scan
 shift (8 and 16 chains), scan capture, four-state, flat timing and census.
-Power was not run again on these layouts.
+``make power`` and ``make eco-power`` at ``154f89f`` give POWER PASS,
+block 66.019 and 66.097 mW, half 50.6%, idle 2.5%, as before.
 
 =================== ============ ================== ========= ======== =========== ========
 Configuration       Commit       Sign-off           Setup     Hold     Cell area   Placed
@@ -541,8 +542,6 @@ Not run
   this record.
 * The base tile was not signed off again in the third or fourth round;
   its run at ``841ed8a`` read the same files.
-* Power of the 1.0 and ECO tops was not run again in the fourth round; their
-  layouts are those of the first rebuild's power runs.
 * CI (``.ci/run``) passed on this machine at ``70b3151`` (26 steps, empty
   ``HOME``), after the first round. At ``01e4f0f`` 25 of its 26 steps
   passed. The step ``signoff_bench`` failed in the sign-off command's mutant
